@@ -1,0 +1,170 @@
+=============================
+Sines-DTM integration notes
+=============================
+
+Sines-DTM is delivered as one flat hard block, ``sines_dtm``, in ASAP7 with an outline of about 210 x 105 um
+(estimate until the trial netlist). It connects the debug probe pins, the AXI4 fabric, the management controller's
+register port, the I/O die's local access port and the eight die link adapters. These notes list what the chip
+team provides to the block and what it receives. Port behaviour is specified in the Sines-DTM interface document,
+and the block's internals in the Sines-DTM specification.
+
+
+Clocks
+======
+
+.. table:: Clocks to provide
+
+   =============  ==============  ===============================  ======================================
+   Pin            Period          Source                           Notes
+   =============  ==============  ===============================  ======================================
+   ``core_clk``   941 ps          package PLL                      enters at the middle of the west edge
+   ``fab_clk``    1.25 ns         AXI4 fabric                      asynchronous to the others
+   ``cfg_clk``    4 ns            management controller            asynchronous to the others
+   ``probe_clk``  20 ns or more   debug pins (SWCLK or TCK)        may stop at any time
+   =============  ==============  ===============================  ======================================
+
+- The block contains the whole core_clk tree: a trunk to the five region gates, at most 150 ps from the pin and
+  within 20 ps of each other, and the trees behind them, with insertion at most 350 ps and skew at most 80 ps.
+  The measured trunk and gate latencies are handed over with the block.
+- Each die link adapter and the local access port must be clocked from core_clk with the block's mean register
+  arrival as reference, since the port budgets count from it.
+- In shift mode all four clock pins run at 100 MHz.
+
+
+Resets
+======
+
+The four resets ``core_rst_n``, ``fab_rst_n``, ``cfg_rst_n`` and ``probe_rst_n`` are active low, asserted
+asynchronously and released inside the block through synchronizers. Each may be asserted alone at any
+time and in any order, and the interface document states what each does to traffic in flight.
+
+- Hold a reset low for at least one period of its clock, and keep that clock running while it is released.
+- Reset the I/O die's local access port with ``core_rst_n``, because both sides restart their credit counts
+  together.
+- A die behind a link may be reset alone. Its link re-initializes and the block retires the die's
+  outstanding commands with an error.
+
+
+Port timing budgets
+===================
+
+Each budget is the largest delay that the parent may use outside the block, counted from the block's mean clock
+arrival at its port registers, with no least delay. Every port goes straight to or from a register near its pin.
+
+.. table:: Port budgets, functional mode
+
+   ==============================================  ===========  ==================================
+   Ports                                           Clock        Budget outside the block
+   ==============================================  ===========  ==================================
+   ``dl0_`` to ``dl7_``                            core_clk     470 ps
+   ``lap_``                                        core_clk     330 ps
+   ``axi_``                                        fab_clk      500 ps
+   ``cfg_``                                        cfg_clk      1.6 ns
+   ``probe_``                                      probe_clk    9 ns, counted from the clock pin
+   resets, ``scan_en``, ``scan_mode``, chains      their clock  40% of the clock period
+   ==============================================  ===========  ==================================
+
+The probe budget counts from the probe clock pin because that clock arrives from the debug pins with its data.
+Inputs are timed as driven by a drive-4 buffer (``BUFx4``) and outputs as loaded with 4 fF. A parent with stronger
+loads or weaker drivers must buffer at the boundary. In shift mode every port gets 40% of the 10 ns period.
+
+The SWD data pin is bidirectional outside the block only. The pad takes ``probe_swdio_out`` with
+``probe_swdio_oe`` as its enable and returns ``probe_swdio_tms``, and ``probe_tdo`` is enabled by
+``probe_tdo_oe`` in the same way. The block has no tri-state.
+
+
+Pin sides
+=========
+
+.. table:: Pin placement
+
+   ====================  ===========  ===============================================================
+   Pins                  Edge         Order
+   ====================  ===========  ===============================================================
+   ``dl0_`` to ``dl3_``  north        links west to east, each link's pins in the adapter order
+   ``dl4_`` to ``dl7_``  south        links west to east, each link's pins in the adapter order
+   ``lap_``              west
+   ``axi_``              west
+   ``cfg_``              west
+   ``probe_``            west
+   ``scan_``             west
+   clocks and resets     west         ``core_clk`` at the middle of the edge
+   ====================  ===========  ===============================================================
+
+The adapter order of a link is the pin order in the interface document. Each link's retry buffer sits under its
+pins, so the adapter should sit directly across the edge from them.
+
+
+Link peers
+==========
+
+- Every die behind a link must implement the link protocol of the interface document, including initialization.
+- Its command receive buffer must hold at least 32 flits, or download packets will not leave every 9 cycles.
+- The adapters must hold a flit while ready is low and must not add more than 15 cycles of delay in the flit and
+  status directions together.
+
+
+Power
+=====
+
+The block's supply pins are ``VDD`` and ``VSS`` on the M8 and M9 mesh, where the parent grid lands. Below it,
+M5 and M6 straps reach the macros' M4 supply pins, and M1 and M2 follow the rows. Signals use M1 to M7 only, so M8
+and M9 carry only the grid.
+
+The block keeps its static drop within 2.5% per rail at the workload's power, counting 3 mW for each of its 14
+SRAMs. This is the block's share. The parent's grid adds its drop, so the parent must budget its levels
+against the package limit. Idle and full-load power reports are handed over, taken from the testbench's idle
+window and sustained workload.
+
+
+Scan
+====
+
+The block has 19 scan chains, one set per clock domain, so that no chain crosses a clock.
+
+.. table:: Scan chains
+
+   ==========  ============  ==========================================
+   Chains      Clock         Pins
+   ==========  ============  ==========================================
+   0 to 15     core_clk      ``scan_in[15:0]``, ``scan_out[15:0]``
+   16          fab_clk       ``scan_in[16]``, ``scan_out[16]``
+   17          cfg_clk       ``scan_in[17]``, ``scan_out[17]``
+   18          probe_clk     ``scan_in[18]``, ``scan_out[18]``
+   ==========  ============  ==========================================
+
+- Chains are stitched by location in the layout, so their lengths are known only from the routed database and are
+  handed over with it.
+- ``scan_en`` selects the scan inputs and opens every clock gate through its test enable. It has a buffer
+  tree inside the block.
+- ``scan_mode`` holds every reset synchronizer released, so a reset pin cannot disturb a shift.
+- No chain ends on a synchronizer's first stage, and the reset synchronizer flops are not in any chain.
+- In functional mode both ``scan_en`` and ``scan_mode`` must be held low.
+
+
+Hand-off views
+==============
+
+The Makefile builds every view from a clean checkout and the routed database.
+
+.. table:: Views
+
+   =========  ====================================================================
+   View       Content
+   =========  ====================================================================
+   GDS        merged layout of the block with its macros
+   LEF        abstract with pins, blockages and supply pins
+   Liberty    timing model of the block at the slow and fast corners
+   Netlist    routed Verilog netlist with scan
+   SPEF       extracted parasitics
+   SDC        one file per mode, ``func`` and ``shift``
+   =========  ====================================================================
+
+The SRAM macros have typical-only views, so every timing figure that rests on them is an estimate, and the block's
+Liberty model carries the same caveat.
+
+
+Status
+======
+
+The block is not signed off.

@@ -1,0 +1,413 @@
+=========================
+Sines-DTM specification
+=========================
+
+Sines-DTM is the packetized multi-drop debug transport on the I/O die of a nine-die package. A debug probe, the
+platform controller's firmware download over AXI4 and the management controller's register port end here. Every
+access leaves as a packet on one of eight die links or on the local access port of the I/O die, and packets
+between two dies are forwarded through the block. We build it as one flat block, ``sines_dtm``, in ASAP7 at
+1.0625 GHz (941 ps), with about 50,000 standard-cell instances and 14 SRAM macros.
+
+The ports, packet formats, link protocol and registers are specified in the Sines-DTM interface document. This
+document covers how the block is built to meet them. Figures marked as estimates rest on the typical-only SRAM
+views or on the plan's cell count, and are replaced by the trial netlist's figures.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Units
+=====
+
+.. table:: Units
+
+   ===============  ===============  ===================  =========================================================
+   Unit             Clock            Region               Function
+   ===============  ===============  ===================  =========================================================
+   ``probe_dp``     probe_clk                             SWD and JTAG debug port, DP registers, WAIT and sticky
+                                                          error
+   ``probe_sync``   probe, core                           four-phase handshake for one AP register access
+   ``ap_bank``      core_clk         host                 nine AP register models, builds AP command packets
+   ``cmd_queue``    core_clk         host, download       debug queue ``u_cmdq_dbg`` and download queue
+                                                          ``u_cmdq_dl``
+   ``axi_slave``    fab, core                             AXI4 slave, write data FIFO to core, write response
+                                                          return
+   ``download``     core_clk         download             two download banks and the packetizer
+   ``host_port``    core_clk         host                 merges both queues onto switch port 0, inserts tags
+   ``switch``       core_clk         switch               10x10 crossbar and allocator, dead outputs
+   ``lap_port``     core_clk         switch               local access port, switch port 1
+   ``link``         core_clk         north, south         link layer of links 0 to 7, switch ports 2 to 9
+   ``scoreboard``   core_clk         host                 tag rings, response stores, in-order retirement
+   ``cfg_regs``     cfg, core        host                 register port handshake and registers
+   ``clock_ctrl``   core_clk         ungated              five region clock gates, wake flops, core reset
+                                                          synchronizer
+   ===============  ===============  ===================  =========================================================
+
+Each unit is one module in a file of the same name. SRAMs, clock gates and synchronizers sit behind the wrappers
+``sram_sp_256x64``, ``sram_2p_128x64``, ``sram_2p_64x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``, and
+the macro inside each SRAM wrapper is named ``u_macro``.
+
+
+Pipelines
+=========
+
+Logic depth is set in the RTL for 941 ps at the slow corner, which leaves roughly 20 to 25 gate levels between
+flops. An SRAM read takes 240 ps from the clock to its output, so its data is registered before any wide logic.
+Allocation and crossbar traversal are in separate cycles, as are CRC checking and credit checks.
+
+Forwarding
+----------
+
+A flit between two awake ports takes five rising edges from the receive pins to the transmit pins.
+
+.. table:: Forwarding path
+
+   =====  ================  =============================================================================
+   Edge   Unit              Step
+   =====  ================  =============================================================================
+   1      link              receive pin register
+   2      link              CRC and sequence check, route from ``dest``, write into the class receive
+                            buffer. The head is visible to the switch after this edge.
+   3      switch            allocation, round-robin per output over (input, class) requesters with credits
+                            for the whole packet. The grant is registered.
+   4      switch            crossbar traversal into the output register
+   5      link              transmit register, with sequence number and CRC, drives the pins
+   =====  ================  =============================================================================
+
+The route is known after edge 2, and ``route_req`` then wakes a sleeping destination region one cycle before
+allocation, so the transmit register is clocked in time. The switch allocates the next packet while the current
+one streams, so packets follow each other on an output without an idle cycle.
+
+Download drain
+--------------
+
+A full or committed bank is read one word per cycle into the download queue. Each line becomes a header, which is
+built from the bank's die and line counter without a read, and eight data words. The bank thus delivers 9 flits in
+9 cycles, and the SRAM idles in the header cycle. The download queue, host port, switch and link each move one flit
+per cycle, so a full bank of 32 lines leaves in 288 cycles, one packet every 9 cycles, as long as the queue has
+space and the die returns credits in time. The host port keeps the download queue on port 0 while a bank drains,
+and debug packets go between banks.
+
+Tag loop
+--------
+
+A download packet holds a tag slot from the cycle the host port pops its header until the die's write response
+retires. Inside the block this loop takes about 19 cycles.
+
+.. table:: Tag slot loop inside the block (estimate)
+
+   ================================================================  ======
+   Step                                                              Cycles
+   ================================================================  ======
+   header from the host port through allocation, crossbar and tx     4
+   eight data flits behind the header                                8
+   response through rx, check, allocation and crossbar to port 0     5
+   scoreboard write, retirement and slot release                     2
+   ================================================================  ======
+
+With a remote turnaround of X = 40 cycles (the die model's, from the last command flit received to the response
+sent), a die needs at least ``(19 + X) / 9`` = 6.6, so 7 slots, to keep one packet leaving every 9 cycles. We plan
+``OUTSTANDING`` = 16, which covers a loop of 144 cycles and so a turnaround of up to 125 cycles, adapter delays
+included. The trial synthesis may move it within 8 to 24 to meet the cell count.
+
+Peer receive buffer
+-------------------
+
+A packet is granted only with credits for all its flits, so the peer's command buffer must cover one packet plus
+the credit loop. Let flit j leave our transmit pins in cycle j. Its credit is usable at our allocator after the
+credit return time ``R``.
+
+.. table:: Credit return time R
+
+   ============================================================  ===========
+   Step                                                          Cycles
+   ============================================================  ===========
+   adapter, flit direction                                       A\ :sub:`f`
+   peer receive register, check and buffer write                 2
+   flit leaves the peer's buffer, count updated                  1
+   peer status frame register                                    1
+   adapter, status direction                                     A\ :sub:`s`
+   our status capture and credit limit register                  2
+   ============================================================  ===========
+
+The packet that starts in cycle 9p is granted 3 cycles earlier, and needs the credit of flit 9p + 8 - D, where D
+is the peer's depth. Sustained rate then needs ``9p + 8 - D + R <= 9p - 3``, so ``D >= 11 + R = 17 + A_f + A_s``.
+Without adapter delay this is 17 flits, and a depth of 32 covers adapters that add up to 15 cycles in the two
+directions together. We therefore require at least 32 flits of command receive buffer in every peer, and the
+testbench's die model has exactly 32 per class, drains its buffer at one flit per cycle and has no adapter delay.
+The block's receive buffers hold 16 flits per class, which takes a 9-flit packet with margin for traffic from the dies,
+where no rate is specified.
+
+
+Memories
+========
+
+.. table:: Macros (LEF sizes)
+
+   ===============================  ==================  ===========  ========  =========  =========
+   Instance                         Macro               Size um      Area um2  Pins       Region
+   ===============================  ==================  ===========  ========  =========  =========
+   ``u_download/u_dl_bank0``, 1     fakeram_256x64      16.72x42     702       141        download
+   ``u_cmdq_dbg/u_store``           fakeregfile_128x64  8.36x33.6    281       212        host
+   ``u_cmdq_dl/u_store``            fakeregfile_128x64  8.36x33.6    281       212        download
+   ``u_scoreboard/u_rsp0``, 1       fakeregfile_128x64  8.36x33.6    281       212        host
+   ``u_linkN/u_rb``, N = 0 to 7     fakeregfile_64x64   8.36x28      234       210        north, south
+   ===============================  ==================  ===========  ========  =========  =========
+
+The 14 macros take 4,401 um2. Every macro is on core_clk, so none has two clocks. Reads are synchronous with one
+cycle of latency, and a read of the address written in the same cycle returns the old word. The kit gives these
+macros only a typical Liberty view, so their timing carries a 10% derate and every figure that rests on them is an
+estimate.
+
+- Download banks hold 32 lines each. Their single port is written from the FIFO or read for the drain, never both
+  in one cycle, because a bank is either filling or draining.
+- Command queues keep first-word fall-through with prefetch registers, so they read and write one flit per cycle.
+- Response stores hold dies 0 to 4 (store 0) and dies 5 to 8 (store 1) at entry ``(die - first) * OUTSTANDING +
+  tag``, so 5 x 24 = 120 entries fit in 128 at the top of the range.
+- Each retry buffer is written at ``seq mod 64``. Abort marks are kept in a 64-bit flop vector beside it, since
+  the macro stores only the 64 data bits.
+
+
+Clocks and resets
+=================
+
+The four clock domains and their resets are listed in the interface document. Inside each domain every flop uses a
+synchronous active-high reset from that domain's ``reset_sync``, because ASAP7 scan flops have no asynchronous
+reset. Only the synchronizer flops reset asynchronously. In scan mode the synchronizers are held released.
+
+Every region gate is open while the core is in reset (the wake flops reset to awake), so the synchronous reset
+reaches the gated flops.
+
+Crossings
+---------
+
+Each crossing is reset as a unit. While either side is in reset both halves are held in reset, and each side's
+reset status reaches the other through a held four-phase handshake, so a reset pulse of one core cycle is seen
+even while probe_clk is stopped. A port stays not ready until both sides are out of reset.
+
+.. table:: Crossings
+
+   ========================  ==============  ====================================  =================================
+   Crossing                  Direction       Scheme                                Bound
+   ========================  ==============  ====================================  =================================
+   AP access                 probe to core   four-phase request and acknowledge,   request seen in 3 core cycles,
+                                             data held stable                      acknowledge in 3 probe cycles
+   Register access           cfg to core     four-phase request and acknowledge,   request seen in 3 core cycles,
+                                             data held stable                      acknowledge in 3 cfg cycles
+   Write data FIFO           fab to core     Gray pointers, flop storage           word visible in 3 core cycles
+   Burst done                core to fab     handshake, one per burst              3 fab cycles each way
+   Reset status              each pair       held four-phase handshake             3 cycles of each clock per phase
+   ========================  ==============  ====================================  =================================
+
+Each bound counts a two-stage synchronizer as at most three cycles of the receiving clock. A synchronized request
+waits at least two receiving cycles after its data became stable, so the data paths need only a skew below one
+receiving period. The Gray pointer paths need a skew below one sending period, so that at most one bit changes
+between samples. Constraints bound these paths with a maximum delay and no hold check, each with its reason.
+
+The write data FIFO must hold the pointer round trip to pass one beat per fab cycle. A beat written at a fab edge
+is seen by the core after at most 3 core cycles (2.3 fab cycles), popped in the next core cycle, and its freed
+slot is seen by the fab side after 3 fab cycles and one registered compare, about 7 fab cycles in total, so the
+FIFO needs at least 8 entries.
+
+After a fab reset alone the FIFO is cleared in three steps so that no stale word is read: pushes and pops stop on
+both sides through the reset status handshake, both halves are then cleared, and only then released. The pointers
+take no part in the domain reset.
+
+
+Regions and gating
+==================
+
+core_clk enters at the middle of the west edge. A short balanced trunk drives five region clock gates placed
+together near the root, and a sixth, ungated branch (``clk_free``) carries the wake flops, the synchronizers, the
+reset synchronizer and the link status capture.
+
+.. table:: Region wake requests
+
+   ========  ========================================  =========================================================
+   Region    Contents                                  Wake request (OR)
+   ========  ========================================  =========================================================
+   north     links 0 to 3 and their retry buffers      link wake terms of links 0 to 3, ``route_req`` toward them
+   south     links 4 to 7 and their retry buffers      the same for links 4 to 7
+   switch    crossbar, allocator, local access port    switch busy, local access port busy, raw ``lap_rx_valid``
+                                                       and ``dlN_rx_valid`` pins, any switch input valid
+   host      AP models, debug queue, host port,        probe and register requests, debug queue not empty,
+             scoreboard, response stores, registers    download queue not empty, ``route_req`` toward port 0,
+                                                       scoreboard, AP bank and host port busy
+   download  banks, packetizer, download queue,        FIFO not empty, download retirements pending, download
+             FIFO core half                            busy, download queue not empty
+   ========  ========================================  =========================================================
+
+A link's wake term covers the raw ``rx_valid`` pin, a change on its status inputs, receive buffers not empty,
+unacknowledged flits, credits or acks not yet reported, status repeats pending, a replay in progress, an
+initialization not complete and a switch output flit waiting for it. A link therefore sleeps only once both
+directions have settled and its last status frame has been repeated.
+
+Every ready, pop or valid that hands data into another region is ANDed with that region's ``region_en``, so a
+unit never takes a transfer in a cycle in which its clock does not tick.
+
+Wake timing
+-----------
+
+The wake request is registered in the wake flop on ``clk_free``, and the flop's output goes straight to the gate
+enable with no logic between. A region therefore runs from the second edge after its request.
+
+A flit that arrives on a sleeping link is held by the adapter, because ``rx_ready`` comes from ``region_en`` and is
+low. Counting as in the forwarding table, the raw ``rx_valid`` sets the wake flop at edge 1, where an awake link
+would have captured the flit. The registered ``rx_ready`` rises at edge 2, and the flit is captured at edge 3,
+two cycles late. It reaches the transmit pins after edge 7, so the 5-cycle bound holds between awake ports and a
+sleeping source adds two cycles. The switch's wake sees the same raw valid, so the switch runs before the flit
+reaches it.
+
+
+Floorplan
+=========
+
+The sizes below are estimates until the trial netlist gives the cell area per region, and the outline is frozen
+at RTL freeze.
+
+- Core area. With about 7,000 um2 of standard cells and 4,401 um2 of macros at 53% utilization, the core needs
+  ``11,401 / 0.53`` = 21,500 um2. At 2:1 this is 207 x 104 um, which we round to about 210 x 105 um.
+- West column. It holds the host and download logic, both banks, both command queues and both response stores,
+  2,528 um2 of macros with 1,130 macro pins. Its logic of 1,700 to 1,900 um2 needs 2,830 to 3,170 um2 of rows at
+  60% local density. With the macros and about 1,000 um2 of halos and channels this is 6,400 to 6,700 um2, or 61 to
+  64 um at 105 um height. We plan about 75 um, which leaves room for the pin channels.
+- Link columns. The remaining width of about 135 um gives four columns of about 34 um. Each holds a north and a
+  south link with their retry buffers (8.36 um wide) flush with the core edge under their pins, and the switch in
+  the middle band.
+- Macros are only flipped, never rotated, because their pins are horizontal M4 stubs, and they face the logic that
+  uses them. Channels between macros are kept free of cells with blockages.
+
+Pins follow the interface document. Die links 0 to 3 are on the north edge and 4 to 7 on the south edge, west to
+east, each in its adapter order. All other pins are on the west edge, with core_clk at its middle.
+
+
+Power grid
+==========
+
+M1 and M2 follow the rows. Straps on M5 and M6 reach every macro's M4 supply pins, and a mesh on M8 and M9
+carries the block's supply pins, where the parent grid lands. Signals stay on M1 to M7. The static drop must stay
+within 2.5% per rail at the workload's power, counting 3 mW per SRAM. The 14 macros then draw 42 mW, about as much
+as the logic (estimate), so the strap pitch over the macro column is set from the drop report.
+
+
+Timing budgets
+==============
+
+Every core_clk path must fit 941 ps at SS, 0.63 V and 100 C with 5% OCV, 28 ps of setup uncertainty, and with
+scan flops and clock gates in place.
+
+.. table:: Port budgets (setup, at the boundary register)
+
+   ===============  =========  ============  ===========  ==========================
+   Interface        Period     External      Uncertainty  Left inside, less setup
+   ===============  =========  ============  ===========  ==========================
+   Die links        941 ps     470 ps        28 ps        443 ps
+   Local access     941 ps     330 ps        28 ps        583 ps
+   AXI4             1250 ps    500 ps        37.5 ps      712 ps
+   Register port    4 ns       1.6 ns        120 ps       2.28 ns
+   Probe            20 ns      9 ns          600 ps       10.4 ns, from the clock pin
+   ===============  =========  ============  ===========  ==========================
+
+Port budgets count from the mean clock arrival at the registers. The probe pins count from the probe clock pin,
+because that clock arrives from the debug pins with its data. Every die link input therefore goes straight to a
+register near its pin.
+
+Wake enable path
+----------------
+
+The wake flop sits on the ungated branch and is clocked about 200 ps after the gate it drives, and the gate
+captures its enable one period after its clock edge. We take 941 ps, less the 200 ps launch offset, 28 ps of
+uncertainty, about 20 ps of OCV on the two clock paths, and about 170 ps for the flop's clock-to-output and the
+gate's setup at SS. This leaves about 520 ps for the wire, which covers about 250 um of buffered route, so every
+wake flop sits within 250 um of its gate.
+
+Hold
+----
+
+Hold is checked at SS and FF with 10 ps of uncertainty. The macros need about 50 ps of hold on their inputs
+(estimate, typical view), which the flow fixes with delay cells on the macro input nets.
+
+Cells
+-----
+
+We use RVT and LVT first and SLVT only where slack needs it, at most 35% of instances.
+
+
+Idle power
+==========
+
+Idle power is the standard-cell power with links idle and no probe or download traffic, and must stay within 15%
+of the full-load figure. In idle all five regions sleep once their links have settled, so only the trunk, the
+ungated branch, the fab_clk and cfg_clk domains and leakage remain. The fab_clk and cfg_clk registers sit behind
+local clock gates for this reason, and at least 90% of core_clk flops sit behind the region gates. The
+workload run prints the times of its sustained phase and of its idle window, so that one run gives both power
+figures.
+
+
+Rules from the review
+=====================
+
+The plan review and a second round of review cases settled the rules below. The design review document lists each
+finding and the run that covers it.
+
+- Dead output. An output with a packet waiting without enough credits for DEAD_TIMEOUT cycles, or whose link is
+  not UP, is dead, and packets toward it are discarded whole at every input in both classes. Discarded host
+  commands retire with an error, so one die that stops taking flits costs only its own accesses.
+- Late responses. A timed-out slot is quarantined until its late response arrives or the link re-initializes, so
+  a late response never completes a newer command with the same tag. Initialization is the confirmation that the
+  peer dropped every earlier command and response.
+- Truncated packets. A link that leaves UP in mid-packet makes the switch drop the rest of the outgoing packet
+  and release the output, and completes a partly forwarded incoming packet with aborted padding flits. The abort
+  mark is CRC-covered (inverted CRC), so receivers discard the packet and framing stays intact.
+- FIFO reset. The write data FIFO is cleared only after pushes and pops have stopped on both sides, and its
+  pointers stay out of the domain reset, so no word is read that was not written.
+- Accepted AXI bursts. The fab side tracks accepted bursts. After a core reset it answers each with SLVERR and
+  drops its remaining beats. The register port answers a pending request with an error.
+- Peer buffer. Peers must have at least 32 flits of command receive buffer (derived above), and the die model has
+  exactly that.
+
+
+Protocol model checking
+=======================
+
+The link protocol (go-back-N with cumulative ack and nak, status frames with cumulative two-class credits and
+initialization after a reset on either side) and the transmit and retry pipeline are model-checked in Murphi
+before their RTL is written, with ``make model``. The models, their sizes, what they leave out and what they found
+are recorded in the model checking notes, and every counterexample has a directed test.
+
+
+Verification
+============
+
+A Python reference model is written from this specification and the interface document. The self-checking top-level testbench is
+written from the interface document, not from the RTL, and each run ends with ``BENCH PASS`` or fails.
+
+.. table:: Testbench runs
+
+   ===============  ============================================================================================
+   Run              Covers
+   ===============  ============================================================================================
+   workload         sustained download of several full banks and a committed partial bank, probe accesses
+                    during the downloads, forwarded and local access port traffic, then an idle window. Prints
+                    ``FIGURE download_packet_cycles`` (at most 9) and the idle window's times.
+   link_errors      CRC errors, damaged headers, naks in mid-packet, damaged and lost status frames, replay timer,
+                    credits returned after the link region sleeps
+   init             core reset and peer reset in mid-traffic, initialization, LINK_DOWN retirement, no stale
+                    response accepted, truncated packets aborted
+   forwarding       5-cycle bound between awake ports (asserted), sleeping source and destination regions,
+                    download into a sleeping block
+   credits          command credits exhausted toward a die while responses flow to it, dead die costing only its
+                    own accesses
+   resets           each domain's reset alone in mid-traffic and an access in the first cycle after it, a short
+                    core reset with probe_clk stopped, SLVERR for accepted bursts, no stale FIFO word
+   probe            SWD and JTAG framing, DP registers, the AP model (CSW rules, auto-increment wrap, BDn, posted
+                    reads, WAIT, sticky error, security rules)
+   registers        every register, reset values, ``cfg_err`` cases
+   ===============  ============================================================================================
+
+Every die model and the local access port model check each packet's header fields, length and download line
+address against the interface document. Unit benches cover the link (error injection, resets on either end,
+credit exhaustion and the counterexamples of the models), the switch, the memory units and the control units.
+Our own scripts also run a scan shift simulation through every chain and a short four-state simulation in which no
+control output is unknown after reset.
