@@ -452,6 +452,8 @@ module sines_dtm
   logic dl_draining;
   logic download_busy;
   logic [15:0] dl_errors;
+  logic [31:0] dl_status;
+  logic [15:0] stray_responses;
   logic lap_busy;
 
   // CROSS-REGION HANDSHAKES
@@ -661,6 +663,7 @@ module sines_dtm
     .dl_ret_en(host_dl_en),
     .dl_pending(dl_pending),
     .timeouts(timeouts),
+    .stray_responses(stray_responses),
     .busy(scoreboard_busy)
   );
 
@@ -744,6 +747,7 @@ module sines_dtm
     .fifo_payload(fifo_payload),
     .fifo_pop(fifo_pop_free),
     .burst_done(burst_done_free),
+    .dl_status(dl_status),
     .wake(axi_wake),
     .fab_in_reset(fab_in_reset)
   );
@@ -765,6 +769,7 @@ module sines_dtm
     .ret_valid(dl_ret_valid_download),
     .ret_status(dl_ret_status),
     .errors(dl_errors),
+    .status(dl_status),
     .busy(download_busy)
   );
 
