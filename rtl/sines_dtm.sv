@@ -787,7 +787,7 @@ module sines_dtm
   );
 
   // SWITCH REGION
-  switch u_switch (
+  crossbar u_switch (
     .clk(region_clk[REGION_SWITCH]),
     .rst(core_rst),
     .in_valid(sw_in_valid),

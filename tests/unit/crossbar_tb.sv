@@ -1,0 +1,1050 @@
+module crossbar_tb;
+  import sines_pkg::*;
+
+  localparam int NUM_REQ = 2 * NUM_PORTS;
+  localparam int WATCHDOG = 200000;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  int cycle = 0;
+  int errors = 0;
+
+  always #5 clk = ~clk;
+
+  // SWITCH UNDER TEST
+  logic [NUM_PORTS-1:0][1:0] in_valid;
+  flit_t [NUM_PORTS-1:0][1:0] in_flit;
+  logic [NUM_PORTS-1:0][1:0] in_pop;
+  logic [NUM_PORTS-1:0] out_valid;
+  flit_t [NUM_PORTS-1:0] out_flit;
+  logic [NUM_PORTS-1:0] out_ready;
+  logic [NUM_PORTS-1:0][CREDIT_W-1:0] out_cmd_limit;
+  logic [NUM_PORTS-1:0][CREDIT_W-1:0] out_rsp_limit;
+  logic [NUM_PORTS-1:0] out_up;
+  logic [15:0] dead_timeout;
+  logic [NUM_PORTS-1:0] route_req;
+  logic [NUM_PORTS-1:0] out_dead;
+  logic discard_valid;
+  logic [DIE_W-1:0] discard_die;
+  logic [TAG_W-1:0] discard_tag;
+  logic [1:0] discard_status;
+  logic [15:0] discards;
+  logic busy;
+
+  crossbar u_dut (
+    .clk(clk),
+    .rst(rst),
+    .in_valid(in_valid),
+    .in_flit(in_flit),
+    .in_pop(in_pop),
+    .out_valid(out_valid),
+    .out_flit(out_flit),
+    .out_ready(out_ready),
+    .out_cmd_limit(out_cmd_limit),
+    .out_rsp_limit(out_rsp_limit),
+    .out_up(out_up),
+    .dead_timeout(dead_timeout),
+    .route_req(route_req),
+    .out_dead(out_dead),
+    .discard_valid(discard_valid),
+    .discard_die(discard_die),
+    .discard_tag(discard_tag),
+    .discard_status(discard_status),
+    .discards(discards),
+    .busy(busy)
+  );
+
+  // PACKET RECORDS
+  typedef struct {
+    int source;
+    int destination;
+    int len;
+    bit discard;
+  } packet_t;
+
+  packet_t packets [int];
+  int expected [NUM_REQ][NUM_PORTS][$];
+  flit_t source [NUM_REQ][$];
+  int next_id = 1;
+  int delivered = 0;
+
+  // SOURCE AND SINK SETTINGS
+  int gap_percent = 0;
+  int ready_percent = 100;
+  int release_percent = 100;
+  int depth [NUM_PORTS];
+  bit frozen [NUM_PORTS];
+  int occupancy [NUM_PORTS][2];
+
+  // OUTPUT REASSEMBLY
+  bit receiving [NUM_PORTS];
+  int receive_id [NUM_PORTS];
+  int receive_index [NUM_PORTS];
+  int arrivals [NUM_PORTS][$];
+  int header_arrival [int];
+  int inject_cycle [int];
+
+  function automatic int port_die(int port);
+    if (port == PORT_HOST) begin
+      return 15;
+    end
+    return port - 1;
+  endfunction
+
+  function automatic logic [FLIT_W-1:0] make_header(int id, int packet_class, int dest, int len, int tag);
+    logic [FLIT_W-1:0] data;
+    data = '0;
+    if (packet_class == 0) begin
+      data[HDR_TYPE_MSB:HDR_TYPE_LSB] = (len == 8) ? TYPE_DL_WRITE : (len == 2) ? TYPE_AP_WRITE : TYPE_AP_READ;
+    end else begin
+      data[HDR_TYPE_MSB:HDR_TYPE_LSB] = (len == 0) ? 4'h9 : TYPE_READ_RSP;
+    end
+    data[HDR_CLASS] = packet_class[0];
+    data[HDR_DEST_MSB:HDR_DEST_LSB] = dest[3:0];
+    data[HDR_SRC_MSB:HDR_SRC_LSB] = 4'hF;
+    data[HDR_TAG_MSB:HDR_TAG_LSB] = tag[4:0];
+    data[HDR_LEN_MSB:HDR_LEN_LSB] = len[3:0];
+    data[31:0] = id;
+    return data;
+  endfunction
+
+  // Queues a packet at an input port and class toward a die, and returns its id.
+  function automatic int send(int port, int packet_class, int dest, int len, int tag, bit discard);
+    int id;
+    int r;
+    int destination;
+    flit_t flit;
+    id = next_id;
+    next_id++;
+    r = 2 * port + packet_class;
+    destination = (dest == 15) ? PORT_HOST : (dest == 0) ? PORT_LAP : (dest <= 8) ? dest + 1 : -1;
+    packets[id] = '{source: r, destination: destination, len: len, discard: discard};
+    if (!discard) begin
+      expected[r][destination].push_back(id);
+    end
+    flit.aborted = 1'b0;
+    flit.last = len == 0;
+    flit.data = make_header(id, packet_class, dest, len, tag);
+    source[r].push_back(flit);
+    for (int k = 1; k <= len; k++) begin
+      flit.last = k == len;
+      flit.data = {id[31:0], k[31:0]};
+      source[r].push_back(flit);
+    end
+    inject_cycle[id] = cycle + 1;
+    return id;
+  endfunction
+
+  // CHECK ONE DELIVERED FLIT
+  task automatic receive_flit(int o, flit_t flit);
+    int id;
+    int packet_class;
+    arrivals[o].push_back(cycle);
+    if (!receiving[o]) begin
+      id = flit.data[31:0];
+      if (!packets.exists(id)) begin
+        $error("output %0d: flit %h is not a known header", o, flit.data);
+        errors++;
+        return;
+      end
+      if (packets[id].discard) begin
+        $error("output %0d: packet %0d was to be discarded", o, id);
+        errors++;
+      end
+      if (packets[id].destination != o) begin
+        $error("output %0d: packet %0d routed to the wrong output", o, id);
+        errors++;
+      end else if (expected[packets[id].source][o].size() == 0 || expected[packets[id].source][o][0] != id) begin
+        $error("output %0d: packet %0d out of order", o, id);
+        errors++;
+      end else begin
+        void'(expected[packets[id].source][o].pop_front());
+      end
+      header_arrival[id] = cycle;
+      receive_id[o] = id;
+      receive_index[o] = 0;
+      receiving[o] = 1'b1;
+    end else begin
+      id = receive_id[o];
+      if (flit.data != {id[31:0], receive_index[o][31:0] + 32'd1}) begin
+        $error("output %0d: flit %h inside packet %0d (interleaved or lost)", o, flit.data, id);
+        errors++;
+      end
+      receive_index[o]++;
+    end
+    if (flit.last != (receive_index[o] == packets[id].len)) begin
+      $error("output %0d: last mark wrong in packet %0d", o, id);
+      errors++;
+    end
+    if (flit.last) begin
+      receiving[o] = 1'b0;
+      delivered++;
+    end
+    packet_class = packets[id].source % 2;
+    if (o != PORT_HOST) begin
+      occupancy[o][packet_class]++;
+      if (occupancy[o][packet_class] > depth[o]) begin
+        $error("output %0d: class %0d buffer overrun (credits not honoured)", o, packet_class);
+        errors++;
+      end
+    end
+  endtask
+
+  // BENCH CLOCK EDGE
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle > WATCHDOG) begin
+      $error("watchdog expired");
+      $finish;
+    end
+    if (!rst) begin
+      for (int r = 0; r < NUM_REQ; r++) begin
+        if (in_pop[r / 2][r % 2]) begin
+          if (!in_valid[r / 2][r % 2]) begin
+            $error("input %0d class %0d popped while not valid", r / 2, r % 2);
+            errors++;
+          end else begin
+            void'(source[r].pop_front());
+          end
+        end
+      end
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        if (out_valid[o] && out_ready[o]) begin
+          receive_flit(o, out_flit[o]);
+        end
+      end
+      for (int o = 1; o < NUM_PORTS; o++) begin
+        for (int c = 0; c < 2; c++) begin
+          if (!frozen[o] && out_up[o] && occupancy[o][c] > 0 && $urandom_range(99) < release_percent) begin
+            occupancy[o][c]--;
+            if (c == 0) begin
+              out_cmd_limit[o] <= out_cmd_limit[o] + 8'd1;
+            end else begin
+              out_rsp_limit[o] <= out_rsp_limit[o] + 8'd1;
+            end
+          end
+        end
+      end
+    end
+    for (int r = 0; r < NUM_REQ; r++) begin
+      if (source[r].size() > 0 && $urandom_range(99) >= gap_percent) begin
+        in_valid[r / 2][r % 2] <= 1'b1;
+        in_flit[r / 2][r % 2] <= source[r][0];
+      end else begin
+        in_valid[r / 2][r % 2] <= 1'b0;
+        in_flit[r / 2][r % 2] <= '0;
+      end
+    end
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      out_ready[o] <= $urandom_range(99) < ready_percent;
+    end
+  end
+
+  // WAITS AND CHECKS
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_drained(int limit);
+    int waited;
+    int pending;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      pending = 0;
+      for (int r = 0; r < NUM_REQ; r++) begin
+        pending += source[r].size();
+      end
+    end while ((pending != 0 || busy) && waited < limit);
+    if (pending != 0 || busy) begin
+      $error("traffic did not drain in %0d cycles (%0d flits left)", limit, pending);
+      errors++;
+    end
+  endtask
+
+  task automatic check_all_delivered(string name);
+    for (int r = 0; r < NUM_REQ; r++) begin
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        if (expected[r][o].size() != 0) begin
+          $error("%s: %0d packets from requester %0d never reached output %0d", name, expected[r][o].size(), r, o);
+          errors++;
+          expected[r][o].delete();
+        end
+      end
+    end
+  endtask
+
+  // Sets an output's link state the way a re-initialized peer would.
+  task automatic set_up(int o, bit up);
+    out_up[o] = up;
+    occupancy[o][0] = 0;
+    occupancy[o][1] = 0;
+    receiving[o] = 1'b0;
+    out_cmd_limit[o] = up ? depth[o][7:0] : 8'd0;
+    out_rsp_limit[o] = up ? depth[o][7:0] : 8'd0;
+  endtask
+
+  // A new buffer depth takes effect through a re-initialization, which restarts the sent counts.
+  task automatic reinit(int o);
+    set_up(o, 1'b0);
+    wait_cycles(2);
+    set_up(o, 1'b1);
+  endtask
+
+  task automatic expect_discard_report(int die, int tag, logic [1:0] status, int limit);
+    int waited;
+    waited = 0;
+    while (!discard_valid && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!discard_valid) begin
+      $error("no discard report for die %0d", die);
+      errors++;
+    end else if (discard_die != die[3:0] || discard_tag != tag[4:0] || discard_status != status) begin
+      $error("discard report die %0d tag %0d status %0d, expected %0d %0d %0d", discard_die, discard_tag,
+             discard_status, die, tag, status);
+      errors++;
+    end
+    @(negedge clk);
+  endtask
+
+  // TESTS
+  task automatic test_latency();
+    int id;
+    $display("test: forwarding latency");
+    wait_cycles(4);
+    id = send(3, 0, 5, 1, 0, 0);
+    wait_drained(100);
+    if (header_arrival[id] - inject_cycle[id] - 1 != 2) begin
+      $error("header reached the output register %0d edges after it was visible, expected 2",
+             header_arrival[id] - inject_cycle[id] - 1);
+      errors++;
+    end
+    id = send(0, 0, 0, 2, 7, 0);
+    wait_drained(100);
+    if (header_arrival[id] - inject_cycle[id] - 1 != 2) begin
+      $error("host to LAP latency %0d edges, expected 2", header_arrival[id] - inject_cycle[id] - 1);
+      errors++;
+    end
+  endtask
+
+  task automatic test_back_to_back();
+    int first;
+    $display("test: back-to-back download packets");
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      arrivals[o].delete();
+    end
+    for (int k = 0; k < 10; k++) begin
+      void'(send(0, 0, 2, 8, k, 0));
+    end
+    wait_drained(500);
+    first = arrivals[3][0];
+    if (arrivals[3].size() != 90 || arrivals[3][89] - first != 89) begin
+      $error("90 flits from one queue took %0d cycles on output 3", arrivals[3][arrivals[3].size() - 1] - first + 1);
+      errors++;
+    end
+    arrivals[4].delete();
+    for (int k = 0; k < 6; k++) begin
+      void'(send(2, 0, 3, 8, 0, 0));
+      void'(send(5, 0, 3, 8, 0, 0));
+    end
+    wait_drained(500);
+    if (arrivals[4].size() != 108 || arrivals[4][107] - arrivals[4][0] != 107) begin
+      $error("packets from two inputs left gaps on output 4");
+      errors++;
+    end
+    arrivals[2].delete();
+    for (int k = 0; k < 20; k++) begin
+      void'(send(6, 1, 1, 1, 0, 0));
+    end
+    wait_drained(500);
+    if (arrivals[2][39] - arrivals[2][0] != 39) begin
+      $error("two-flit responses from one queue left gaps on output 2");
+      errors++;
+    end
+  endtask
+
+  task automatic test_credit_limit();
+    $display("test: credit limit of one longest packet");
+    depth[4] = 9;
+    reinit(4);
+    release_percent = 5;
+    for (int k = 0; k < 5; k++) begin
+      void'(send(2, 0, 3, 8, 0, 0));
+      void'(send(7, 0, 3, 2, 0, 0));
+      void'(send(8, 1, 3, 1, 0, 0));
+    end
+    wait_drained(5000);
+    release_percent = 100;
+    depth[4] = 32;
+    reinit(4);
+  endtask
+
+  task automatic test_responses_pass_commands();
+    int id;
+    $display("test: responses pass commands that lack credits");
+    frozen[6] = 1'b1;
+    void'(send(0, 0, 5, 8, 1, 0));
+    void'(send(0, 0, 5, 8, 2, 0));
+    void'(send(0, 0, 5, 8, 3, 0));
+    void'(send(0, 0, 5, 8, 4, 0));
+    wait_cycles(20);
+    id = send(4, 1, 5, 1, 0, 0);
+    wait_cycles(20);
+    if (!header_arrival.exists(id)) begin
+      $error("response waited behind commands without credits");
+      errors++;
+    end
+    frozen[6] = 1'b0;
+    wait_drained(1000);
+  endtask
+
+  task automatic test_dead_output();
+    int id;
+    int count_before;
+    $display("test: dead output discards and recovers");
+    dead_timeout = 16'd40;
+    depth[5] = 9;
+    reinit(5);
+    frozen[5] = 1'b1;
+    void'(send(0, 0, 4, 8, 3, 0));
+    void'(send(0, 0, 4, 8, 4, 1));
+    for (int k = 0; k < 8; k++) begin
+      void'(send(9, 1, 6, 1, 0, 0));
+    end
+    expect_discard_report(4, 4, STATUS_TIMEOUT, 200);
+    if (!out_dead[5]) begin
+      $error("output 5 not marked dead");
+      errors++;
+    end
+    count_before = discards;
+    void'(send(3, 0, 4, 2, 0, 1));
+    void'(send(3, 0, 4, 8, 0, 1));
+    wait_cycles(30);
+    if (discards != count_before + 2) begin
+      $error("dead output: %0d discards counted, expected 2", discards - count_before);
+      errors++;
+    end
+    frozen[5] = 1'b0;
+    wait_cycles(30);
+    if (out_dead[5]) begin
+      $error("output 5 still dead after its credits returned");
+      errors++;
+    end
+    id = send(3, 0, 4, 2, 0, 0);
+    wait_drained(500);
+    dead_timeout = 16'hFFFF;
+    depth[5] = 32;
+    reinit(5);
+  endtask
+
+  task automatic test_link_down_mid_packet();
+    int cut_id;
+    int first;
+    $display("test: output link goes down in mid-packet");
+    ready_percent = 100;
+    cut_id = send(3, 0, 6, 8, 0, 0);
+    void'(source[6].pop_back());
+    void'(source[6].pop_back());
+    void'(source[6].pop_back());
+    void'(source[6].pop_back());
+    void'(source[6].pop_back());
+    wait_cycles(10);
+    if (!receiving[7]) begin
+      $error("cut packet did not start on output 7");
+      errors++;
+    end
+    set_up(7, 1'b0);
+    for (int k = 5; k <= 8; k++) begin
+      flit_t flit;
+      flit.aborted = 1'b0;
+      flit.last = k == 8;
+      flit.data = {cut_id[31:0], k[31:0]};
+      source[6].push_back(flit);
+    end
+    wait_cycles(2);
+    void'(send(0, 0, 6, 1, 9, 1));
+    expect_discard_report(6, 9, STATUS_LINK_DOWN, 50);
+    void'(send(4, 1, 6, 1, 0, 1));
+    wait_cycles(20);
+    if (source[6].size() != 0 || source[8].size() != 0 || source[0].size() != 0) begin
+      $error("rest of the cut packet or packets toward the down link were not popped");
+      errors++;
+    end
+    if (!out_dead[7] || out_valid[7]) begin
+      $error("down output 7 still holds a flit or is not reported dead");
+      errors++;
+    end
+    set_up(7, 1'b1);
+    arrivals[7].delete();
+    void'(send(2, 0, 6, 8, 0, 0));
+    wait_drained(200);
+    first = arrivals[7].size();
+    if (first != 9) begin
+      $error("output 7 delivered %0d flits after coming up, expected 9", first);
+      errors++;
+    end
+  endtask
+
+  task automatic test_bad_dest();
+    int count_before;
+    $display("test: packets without a valid route");
+    count_before = discards;
+    void'(send(2, 0, 12, 2, 0, 1));
+    void'(send(4, 0, 15, 1, 0, 1));
+    void'(send(5, 1, 15, 1, 0, 0));
+    wait_drained(100);
+    if (discards != count_before + 2) begin
+      $error("bad dest: %0d discards counted, expected 2", discards - count_before);
+      errors++;
+    end
+  endtask
+
+  task automatic test_random(int packets_per_input);
+    int dest;
+    int len;
+    int packet_class;
+    int choice;
+    $display("test: random traffic, %0d packets per input class", packets_per_input);
+    gap_percent = 20;
+    ready_percent = 70;
+    release_percent = 60;
+    for (int o = 1; o < NUM_PORTS; o++) begin
+      depth[o] = (o % 3 == 0) ? 9 : (o % 3 == 1) ? 16 : 32;
+      reinit(o);
+    end
+    for (int k = 0; k < packets_per_input; k++) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        for (packet_class = 0; packet_class < 2; packet_class++) begin
+          if (port == PORT_HOST && packet_class == 1) begin
+            continue;
+          end
+          if (packet_class == 0) begin
+            dest = $urandom_range(8);
+            choice = $urandom_range(2);
+            len = (choice == 0) ? 1 : (choice == 1) ? 2 : 8;
+          end else begin
+            choice = $urandom_range(9);
+            dest = (choice < 5) ? 15 : $urandom_range(8);
+            len = $urandom_range(1);
+          end
+          void'(send(port, packet_class, dest, len, k % 16, 0));
+        end
+      end
+    end
+    wait_drained(100000);
+    gap_percent = 0;
+    ready_percent = 100;
+    release_percent = 100;
+  endtask
+
+
+  // HOST PORT AND LOCAL ACCESS PORT IN FRONT OF A SECOND SWITCH
+  logic dbg_valid;
+  logic [FLIT_W-1:0] dbg_flit;
+  logic dbg_pop;
+  logic dl_valid;
+  logic [FLIT_W-1:0] dl_flit;
+  logic dl_pop;
+  logic dl_draining;
+  logic [NUM_DIES-1:0] tag_ready;
+  logic [NUM_DIES-1:0][TAG_W-1:0] tag_next;
+  logic tag_take;
+  logic [DIE_W-1:0] tag_take_die;
+  logic tag_take_owner;
+  logic [NUM_DIES-1:0] die_dead;
+  logic [NUM_DIES-1:0] die_up;
+  logic hp_discard_valid;
+  logic [DIE_W-1:0] hp_discard_die;
+  logic hp_discard_owner;
+  logic [1:0] hp_discard_status;
+  logic host_busy;
+  logic lap_tx_valid;
+  logic lap_tx_ready;
+  logic [FLIT_W-1:0] lap_tx_data;
+  logic lap_tx_last;
+  logic lap_tx_abort;
+  logic lap_rx_valid;
+  logic lap_rx_ready;
+  logic [FLIT_W-1:0] lap_rx_data;
+  logic lap_rx_last;
+  logic [CREDIT_W-1:0] lap_cmd_credits;
+  logic [CREDIT_W-1:0] lap_rsp_credits;
+  logic [CREDIT_W-1:0] lap_out_cmd_credits;
+  logic [CREDIT_W-1:0] lap_out_rsp_credits;
+  logic lap_busy;
+  logic lap_region_en;
+  logic [NUM_PORTS-1:0][1:0] chain_in_valid;
+  flit_t [NUM_PORTS-1:0][1:0] chain_in_flit;
+  logic [NUM_PORTS-1:0][1:0] chain_in_pop;
+  logic [NUM_PORTS-1:0] chain_out_valid;
+  flit_t [NUM_PORTS-1:0] chain_out_flit;
+  logic [NUM_PORTS-1:0] chain_out_ready;
+  logic [NUM_PORTS-1:0][CREDIT_W-1:0] chain_cmd_limit;
+  logic [NUM_PORTS-1:0][CREDIT_W-1:0] chain_rsp_limit;
+  logic [NUM_PORTS-1:0] chain_up;
+  logic [NUM_PORTS-1:0] chain_route_req;
+  logic [NUM_PORTS-1:0] chain_dead;
+  logic chain_discard_valid;
+  logic [DIE_W-1:0] chain_discard_die;
+  logic [TAG_W-1:0] chain_discard_tag;
+  logic [1:0] chain_discard_status;
+  logic [15:0] chain_discards;
+  logic chain_busy;
+
+  host_port u_host_port (
+    .clk(clk),
+    .rst(rst),
+    .dbg_valid(dbg_valid),
+    .dbg_flit(dbg_flit),
+    .dbg_pop(dbg_pop),
+    .dl_valid(dl_valid),
+    .dl_flit(dl_flit),
+    .dl_pop(dl_pop),
+    .dl_draining(dl_draining),
+    .tag_ready(tag_ready),
+    .tag_next(tag_next),
+    .tag_take(tag_take),
+    .tag_take_die(tag_take_die),
+    .tag_take_owner(tag_take_owner),
+    .die_dead(die_dead),
+    .die_up(die_up),
+    .discard_valid(hp_discard_valid),
+    .discard_die(hp_discard_die),
+    .discard_owner(hp_discard_owner),
+    .discard_status(hp_discard_status),
+    .sw_valid(chain_in_valid[PORT_HOST][CLASS_CMD]),
+    .sw_flit(chain_in_flit[PORT_HOST][CLASS_CMD]),
+    .sw_pop(chain_in_pop[PORT_HOST][CLASS_CMD]),
+    .busy(host_busy)
+  );
+
+  lap_port u_lap_port (
+    .clk(clk),
+    .rst(rst),
+    .region_en(lap_region_en),
+    .tx_valid(lap_tx_valid),
+    .tx_ready(lap_tx_ready),
+    .tx_data(lap_tx_data),
+    .tx_last(lap_tx_last),
+    .tx_abort(lap_tx_abort),
+    .rx_valid(lap_rx_valid),
+    .rx_ready(lap_rx_ready),
+    .rx_data(lap_rx_data),
+    .rx_last(lap_rx_last),
+    .cmd_credits(lap_cmd_credits),
+    .rsp_credits(lap_rsp_credits),
+    .out_cmd_credits(lap_out_cmd_credits),
+    .out_rsp_credits(lap_out_rsp_credits),
+    .sw_rx_valid(chain_in_valid[PORT_LAP]),
+    .sw_rx_flit(chain_in_flit[PORT_LAP]),
+    .sw_rx_pop(chain_in_pop[PORT_LAP]),
+    .sw_tx_valid(chain_out_valid[PORT_LAP]),
+    .sw_tx_flit(chain_out_flit[PORT_LAP]),
+    .sw_tx_ready(chain_out_ready[PORT_LAP]),
+    .peer_cmd_limit(chain_cmd_limit[PORT_LAP]),
+    .peer_rsp_limit(chain_rsp_limit[PORT_LAP]),
+    .link_up(chain_up[PORT_LAP]),
+    .busy(lap_busy)
+  );
+
+  crossbar u_chain (
+    .clk(clk),
+    .rst(rst),
+    .in_valid(chain_in_valid),
+    .in_flit(chain_in_flit),
+    .in_pop(chain_in_pop),
+    .out_valid(chain_out_valid),
+    .out_flit(chain_out_flit),
+    .out_ready(chain_out_ready),
+    .out_cmd_limit(chain_cmd_limit),
+    .out_rsp_limit(chain_rsp_limit),
+    .out_up(chain_up),
+    .dead_timeout(16'hFFFF),
+    .route_req(chain_route_req),
+    .out_dead(chain_dead),
+    .discard_valid(chain_discard_valid),
+    .discard_die(chain_discard_die),
+    .discard_tag(chain_discard_tag),
+    .discard_status(chain_discard_status),
+    .discards(chain_discards),
+    .busy(chain_busy)
+  );
+
+
+  // CHAIN MODELS
+  logic [FLIT_W-1:0] dbg_queue [$];
+  logic [FLIT_W-1:0] dl_queue [$];
+  logic [TAG_W-1:0] tag_counter [NUM_DIES];
+  int chain_received [NUM_PORTS][2];
+  flit_t chain_log [NUM_PORTS][$];
+  int chain_cycle [NUM_PORTS][$];
+  int take_count = 0;
+  int lap_send_class [$];
+  logic [FLIT_W:0] lap_rx_queue [$];
+  flit_t lap_tx_log [$];
+  int lap_tx_ready_percent = 100;
+  int lap_released [2];
+  int lap_sent [2];
+
+  assign chain_in_valid[PORT_HOST][CLASS_RSP] = 1'b0;
+  assign chain_in_flit[PORT_HOST][CLASS_RSP] = '0;
+  for (genvar port = PORT_LINK0; port < NUM_PORTS; port++) begin : g_chain_idle
+    assign chain_in_valid[port] = '0;
+    assign chain_in_flit[port] = '0;
+    assign chain_out_ready[port] = 1'b1;
+    assign chain_up[port] = 1'b1;
+    assign chain_cmd_limit[port] = CREDIT_W'(chain_received[port][0] + 32);
+    assign chain_rsp_limit[port] = CREDIT_W'(chain_received[port][1] + 32);
+  end
+  assign chain_out_ready[PORT_HOST] = 1'b1;
+  assign chain_up[PORT_HOST] = 1'b1;
+  assign chain_cmd_limit[PORT_HOST] = '0;
+  assign chain_rsp_limit[PORT_HOST] = '0;
+
+  always_comb begin
+    for (int die = 0; die < NUM_DIES; die++) begin
+      tag_next[die] = tag_counter[die];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      for (int die = 0; die < NUM_DIES; die++) begin
+        tag_counter[die] <= '0;
+      end
+    end else begin
+      if (dbg_valid && dbg_pop) begin
+        void'(dbg_queue.pop_front());
+      end
+      if (dl_valid && dl_pop) begin
+        void'(dl_queue.pop_front());
+      end
+      if (tag_take) begin
+        tag_counter[tag_take_die] <= tag_counter[tag_take_die] + 5'd1;
+        take_count++;
+      end
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        if (chain_out_valid[o] && chain_out_ready[o]) begin
+          chain_log[o].push_back(chain_out_flit[o]);
+          chain_cycle[o].push_back(cycle);
+        end
+      end
+      if (lap_rx_valid && lap_rx_ready) begin
+        void'(lap_rx_queue.pop_front());
+      end
+      if (lap_tx_valid && lap_tx_ready) begin
+        lap_tx_log.push_back({lap_tx_abort, lap_tx_last, lap_tx_data});
+        lap_released[lap_tx_data[HDR_CLASS]]++;
+      end
+    end
+    dbg_valid <= dbg_queue.size() > 0;
+    dbg_flit <= (dbg_queue.size() > 0) ? dbg_queue[0] : '0;
+    dl_valid <= dl_queue.size() > 0;
+    dl_flit <= (dl_queue.size() > 0) ? dl_queue[0] : '0;
+    lap_rx_valid <= lap_rx_queue.size() > 0;
+    {lap_rx_last, lap_rx_data} <= (lap_rx_queue.size() > 0) ? lap_rx_queue[0] : '0;
+    lap_tx_ready <= $urandom_range(99) < lap_tx_ready_percent;
+  end
+
+  // The local AP model releases every flit it takes at once.
+  assign lap_cmd_credits = CREDIT_W'(16 + lap_tx_log.size());
+  assign lap_rsp_credits = 8'd16;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int o = PORT_LINK0; o < NUM_PORTS; o++) begin
+        if (chain_out_valid[o] && chain_out_ready[o]) begin
+          chain_received[o][chain_out_flit[o].data[HDR_CLASS]]++;
+        end
+      end
+    end
+  end
+
+  function automatic logic [FLIT_W-1:0] host_header(int die, int len);
+    logic [FLIT_W-1:0] data;
+    data = '0;
+    data[HDR_TYPE_MSB:HDR_TYPE_LSB] = (len == 8) ? TYPE_DL_WRITE : (len == 2) ? TYPE_AP_WRITE : TYPE_AP_READ;
+    data[HDR_CLASS] = CLASS_CMD;
+    data[HDR_DEST_MSB:HDR_DEST_LSB] = die[3:0];
+    data[HDR_SRC_MSB:HDR_SRC_LSB] = DIE_HOST;
+    data[HDR_LEN_MSB:HDR_LEN_LSB] = len[3:0];
+    data[31:0] = 32'hA5A5_0000 + next_id;
+    next_id++;
+    return data;
+  endfunction
+
+  task automatic queue_host(bit download, int die, int len);
+    logic [FLIT_W-1:0] header_data;
+    header_data = host_header(die, len);
+    if (download) begin
+      dl_queue.push_back(header_data);
+    end else begin
+      dbg_queue.push_back(header_data);
+    end
+    for (int k = 1; k <= len; k++) begin
+      if (download) begin
+        dl_queue.push_back({header_data[31:0], k[31:0]});
+      end else begin
+        dbg_queue.push_back({header_data[31:0], k[31:0]});
+      end
+    end
+  endtask
+
+  task automatic wait_chain_idle(int limit);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while ((dbg_queue.size() != 0 || dl_queue.size() != 0 || lap_rx_queue.size() != 0 || host_busy || lap_busy
+                || chain_busy) && waited < limit);
+    if (waited >= limit) begin
+      $error("host and LAP traffic did not drain in %0d cycles", limit);
+      errors++;
+    end
+  endtask
+
+  // Checks that packets on one output are whole and carry the tags taken for their die in order.
+  task automatic check_chain_output(int o, int packets_expected, int die_expected, int first_tag);
+    int packets_seen;
+    int remaining;
+    int tag;
+    packets_seen = 0;
+    remaining = 0;
+    tag = first_tag;
+    for (int k = 0; k < chain_log[o].size(); k++) begin
+      if (remaining == 0) begin
+        if (chain_log[o][k].data[HDR_DEST_MSB:HDR_DEST_LSB] != die_expected[3:0]
+            || chain_log[o][k].data[HDR_TAG_MSB:HDR_TAG_LSB] != tag[4:0]) begin
+          $error("output %0d header %0d: die %0d tag %0d, expected die %0d tag %0d", o, packets_seen,
+                 chain_log[o][k].data[HDR_DEST_MSB:HDR_DEST_LSB], chain_log[o][k].data[HDR_TAG_MSB:HDR_TAG_LSB],
+                 die_expected, tag);
+          errors++;
+        end
+        remaining = chain_log[o][k].data[HDR_LEN_MSB:HDR_LEN_LSB];
+        tag++;
+        packets_seen++;
+      end else begin
+        remaining--;
+      end
+      if (chain_log[o][k].last != (remaining == 0)) begin
+        $error("output %0d: last mark wrong at flit %0d", o, k);
+        errors++;
+      end
+    end
+    if (packets_seen != packets_expected) begin
+      $error("output %0d: %0d packets seen, expected %0d", o, packets_seen, packets_expected);
+      errors++;
+    end
+  endtask
+
+  task automatic test_host_download_priority();
+    int first;
+    $display("test: host port streams the download queue first while it drains");
+    dl_draining = 1'b1;
+    for (int k = 0; k < 10; k++) begin
+      queue_host(1'b1, 2, 8);
+    end
+    queue_host(1'b0, 2, 1);
+    wait_chain_idle(500);
+    check_chain_output(3, 11, 2, 0);
+    first = chain_cycle[3][0];
+    if (chain_cycle[3][89] - first != 89) begin
+      $error("download packets through the host port left gaps (%0d cycles for 90 flits)",
+             chain_cycle[3][89] - first + 1);
+      errors++;
+    end
+    if (chain_log[3][90].data[HDR_LEN_MSB:HDR_LEN_LSB] != 4'd1) begin
+      $error("debug packet did not wait for the draining download queue");
+      errors++;
+    end
+    dl_draining = 1'b0;
+  endtask
+
+  task automatic test_host_round_robin();
+    $display("test: host port alternates queues by packet");
+    chain_log[4].delete();
+    for (int k = 0; k < 3; k++) begin
+      queue_host(1'b1, 3, 8);
+      queue_host(1'b0, 3, 2);
+    end
+    wait_chain_idle(500);
+    check_chain_output(4, 6, 3, 0);
+    if (chain_log[4][9].data[HDR_LEN_MSB:HDR_LEN_LSB] != 4'd2 || chain_log[4][12].data[HDR_LEN_MSB:HDR_LEN_LSB] != 4'd8) begin
+      $error("host port did not alternate between the queues");
+      errors++;
+    end
+  endtask
+
+  task automatic test_host_tag_wait();
+    $display("test: host port waits for a tag without blocking the other queue");
+    chain_log[6].delete();
+    chain_log[5].delete();
+    tag_ready[5] = 1'b0;
+    queue_host(1'b0, 5, 1);
+    queue_host(1'b1, 4, 8);
+    wait_cycles(40);
+    if (chain_log[5].size() != 9 || chain_log[6].size() != 0) begin
+      $error("tag wait: %0d flits to die 4 and %0d to die 5", chain_log[5].size(), chain_log[6].size());
+      errors++;
+    end
+    tag_ready[5] = 1'b1;
+    wait_chain_idle(100);
+    check_chain_output(6, 1, 5, 0);
+  endtask
+
+  task automatic test_host_discard();
+    int takes;
+    $display("test: host port discards toward dead and down dies before taking a tag");
+    takes = take_count;
+    die_dead[6] = 1'b1;
+    queue_host(1'b1, 6, 8);
+    @(negedge clk);
+    while (!hp_discard_valid) begin
+      @(negedge clk);
+    end
+    if (hp_discard_die != 4'd6 || hp_discard_owner != 1'b1 || hp_discard_status != STATUS_TIMEOUT) begin
+      $error("host discard report die %0d owner %0d status %0d", hp_discard_die, hp_discard_owner, hp_discard_status);
+      errors++;
+    end
+    die_up[7] = 1'b0;
+    die_dead[7] = 1'b1;
+    queue_host(1'b0, 7, 2);
+    @(negedge clk);
+    while (!hp_discard_valid) begin
+      @(negedge clk);
+    end
+    if (hp_discard_die != 4'd7 || hp_discard_owner != 1'b0 || hp_discard_status != STATUS_LINK_DOWN) begin
+      $error("host discard report die %0d owner %0d status %0d", hp_discard_die, hp_discard_owner, hp_discard_status);
+      errors++;
+    end
+    wait_chain_idle(100);
+    if (take_count != takes || chain_log[7].size() != 0 || chain_log[8].size() != 0) begin
+      $error("discarded host packets took a tag or reached the switch");
+      errors++;
+    end
+    die_dead[6] = 1'b0;
+    die_dead[7] = 1'b0;
+    die_up[7] = 1'b1;
+  endtask
+
+  // Sends one packet into the LAP pins. The flit numbered wrong_last carries an early last mark.
+  task automatic queue_lap(int packet_class, int die, int len, int wrong_last);
+    logic [FLIT_W-1:0] data;
+    data = '0;
+    data[HDR_TYPE_MSB:HDR_TYPE_LSB] = packet_class ? TYPE_READ_RSP : TYPE_AP_READ;
+    data[HDR_CLASS] = packet_class[0];
+    data[HDR_DEST_MSB:HDR_DEST_LSB] = die[3:0];
+    data[HDR_LEN_MSB:HDR_LEN_LSB] = len[3:0];
+    data[31:0] = 32'h1A90_0000 + next_id;
+    next_id++;
+    lap_rx_queue.push_back({(len == 0) || (wrong_last == 0), data});
+    for (int k = 1; k <= len; k++) begin
+      lap_rx_queue.push_back({(k == len) || (wrong_last == k), data[31:0], k[31:0]});
+    end
+    lap_sent[packet_class] += len + 1;
+  endtask
+
+  task automatic test_lap();
+    int aborted;
+    $display("test: local access port receive, transmit and credits");
+    chain_log[PORT_HOST].delete();
+    for (int k = 0; k < 6; k++) begin
+      queue_lap(1, 15, 1, -1);
+    end
+    queue_lap(0, 3, 2, -1);
+    wait_chain_idle(200);
+    if (chain_log[PORT_HOST].size() != 12 || lap_out_rsp_credits != CREDIT_W'(16 + 12)
+        || lap_out_cmd_credits != CREDIT_W'(16 + 3)) begin
+      $error("LAP receive: %0d flits to the host, credits out %0d / %0d", chain_log[PORT_HOST].size(),
+             lap_out_cmd_credits, lap_out_rsp_credits);
+      errors++;
+    end
+    for (int k = 0; k < chain_log[PORT_HOST].size(); k++) begin
+      if (chain_log[PORT_HOST][k].aborted) begin
+        $error("LAP receive: clean packet marked aborted");
+        errors++;
+      end
+    end
+    chain_log[PORT_HOST].delete();
+    queue_lap(1, 15, 1, 0);
+    wait_chain_idle(100);
+    aborted = 0;
+    for (int k = 0; k < chain_log[PORT_HOST].size(); k++) begin
+      aborted += chain_log[PORT_HOST][k].aborted;
+    end
+    if (chain_log[PORT_HOST].size() != 2 || aborted == 0 || !chain_log[PORT_HOST][1].last) begin
+      $error("LAP receive: packet with a wrong last mark was not framed by len and aborted");
+      errors++;
+    end
+    lap_region_en = 1'b0;
+    @(negedge clk);
+    if (lap_rx_ready) begin
+      $error("LAP rx_ready high while its region is disabled");
+      errors++;
+    end
+    lap_region_en = 1'b1;
+    lap_tx_ready_percent = 40;
+    for (int k = 0; k < 8; k++) begin
+      queue_host(1'b0, 0, (k % 2) ? 2 : 8);
+    end
+    wait_chain_idle(1000);
+    wait_cycles(10);
+    if (lap_tx_log.size() != 4 * 9 + 4 * 3) begin
+      $error("LAP transmit: %0d flits on the pins, expected 48", lap_tx_log.size());
+      errors++;
+    end
+    foreach (lap_tx_log[k]) begin
+      if (lap_tx_log[k].aborted) begin
+        $error("LAP transmit: abort mark on a clean flit");
+        errors++;
+      end
+    end
+    lap_tx_ready_percent = 100;
+  endtask
+
+  // MAIN
+  initial begin
+    in_valid = '0;
+    in_flit = '0;
+    out_ready = '1;
+    out_up = '1;
+    dead_timeout = 16'hFFFF;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      depth[o] = 32;
+      frozen[o] = 1'b0;
+      set_up(o, 1'b1);
+    end
+    dl_draining = 1'b0;
+    tag_ready = '1;
+    die_dead = '0;
+    die_up = '1;
+    lap_region_en = 1'b1;
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+    test_latency();
+    test_back_to_back();
+    test_credit_limit();
+    test_responses_pass_commands();
+    test_dead_output();
+    test_link_down_mid_packet();
+    test_bad_dest();
+    test_random(40);
+    test_host_download_priority();
+    test_host_round_robin();
+    test_host_tag_wait();
+    test_host_discard();
+    test_lap();
+    check_all_delivered("end");
+    $display("crossbar_tb: %0d packets delivered, %0d discards counted, %0d errors", delivered, discards, errors);
+    if (errors != 0) begin
+      $fatal(1, "switch_tb FAILED");
+    end
+    $display("crossbar_tb PASSED");
+    $finish;
+  end
+
+endmodule
