@@ -4,3 +4,10 @@ SIM_LINT ?= poppy verilate --lint-only
 SYNTH    ?= gatesyn
 PNR      ?= laypnr
 EQCHECK  ?= eqcheck
+
+# TOOL SCRIPTS
+# Synthesis runs a script of its own, and the equivalence check a job that its hook writes.
+SYNTH_RUN_SCRIPT ?= tools/synth.tcl
+EQUIV_HOOK       ?= tools/equiv.sh
+SIM_NETLIST ?= poppy sim -nospecify --threads 4
+SIM_DUMP ?= -vcd
