@@ -373,6 +373,7 @@ module sines_dtm
   // REGISTERS
   logic sdevice_en;
   logic dbg_en;
+  logic ctrl_load;
   logic [15:0] rsp_timeout;
   logic [15:0] dead_timeout;
   logic cfg_wake;
@@ -584,6 +585,7 @@ module sines_dtm
     .acc_err(access_err),
     .sdevice_en(sdevice_en),
     .dbg_en(dbg_en),
+    .ctrl_load(ctrl_load),
     .q_wr_valid(dbgq_wr_valid),
     .q_wr_flit(dbgq_wr_flit),
     .q_free(dbgq_free),
@@ -684,6 +686,7 @@ module sines_dtm
     .cfg_err(cfg_err),
     .sdevice_en(sdevice_en),
     .dbg_en(dbg_en),
+    .ctrl_load(ctrl_load),
     .rsp_timeout(rsp_timeout),
     .dead_timeout(dead_timeout),
     .die_up(die_up),

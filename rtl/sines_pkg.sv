@@ -62,7 +62,6 @@ package sines_pkg;
   localparam int HDR_SIZE_LSB = 39;
   localparam int HDR_PROT_MSB = 38;
   localparam int HDR_PROT_LSB = 32;
-  localparam int HDR_NONSEC = 31;
   localparam int HDR_STRB_MSB = 7;
   localparam int HDR_STRB_LSB = 0;
   localparam int HDR_STATUS_MSB = 41;

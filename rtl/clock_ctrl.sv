@@ -1,0 +1,73 @@
+// Regional clock gates of core_clk with their wake flops and the core reset synchronizer.
+module clock_ctrl
+  import sines_pkg::*;
+(
+  input  logic core_clk,
+  input  logic core_rst_n,
+  input  logic scan_en,
+  input  logic scan_mode,
+  input  logic [NUM_REGIONS-1:0] wake_req,
+  output logic clk_free,
+  output logic [NUM_REGIONS-1:0] region_clk,
+  output logic [NUM_REGIONS-1:0] region_en,
+  output logic rst
+);
+
+  // UNGATED BRANCH
+  assign clk_free = core_clk;
+
+  reset_sync u_reset_sync (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst(rst)
+  );
+
+  // WAKE FLOPS
+  // Each flop drives its gate enable with no logic between, because it is clocked about
+  // 200 ps after the gate. They reset to awake so that the synchronous reset reaches every region.
+  always_ff @(posedge clk_free) begin
+    if (rst) begin
+      region_en <= '1;
+    end else begin
+      region_en <= wake_req;
+    end
+  end
+
+  // REGIONAL GATES
+  clock_gate #(.DRIVE(4)) u_gate_north (
+    .clk(core_clk),
+    .en(region_en[REGION_NORTH]),
+    .test_en(scan_en),
+    .gclk(region_clk[REGION_NORTH])
+  );
+
+  clock_gate #(.DRIVE(4)) u_gate_south (
+    .clk(core_clk),
+    .en(region_en[REGION_SOUTH]),
+    .test_en(scan_en),
+    .gclk(region_clk[REGION_SOUTH])
+  );
+
+  clock_gate #(.DRIVE(4)) u_gate_switch (
+    .clk(core_clk),
+    .en(region_en[REGION_SWITCH]),
+    .test_en(scan_en),
+    .gclk(region_clk[REGION_SWITCH])
+  );
+
+  clock_gate #(.DRIVE(4)) u_gate_host (
+    .clk(core_clk),
+    .en(region_en[REGION_HOST]),
+    .test_en(scan_en),
+    .gclk(region_clk[REGION_HOST])
+  );
+
+  clock_gate #(.DRIVE(4)) u_gate_download (
+    .clk(core_clk),
+    .en(region_en[REGION_DOWNLOAD]),
+    .test_en(scan_en),
+    .gclk(region_clk[REGION_DOWNLOAD])
+  );
+
+endmodule

@@ -1,0 +1,20 @@
+// Behavioural model of the ASAP7 integrated clock gate (x2) for RTL simulation.
+module ICGx2_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  // LATCH OPEN WHILE CLK IS LOW
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
