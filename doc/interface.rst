@@ -261,8 +261,8 @@ Credits
 Each class has separate credits. Counts are cumulative and taken mod 256.
 
 - The receiver advertises its limit, which starts at its receive buffer depth after initialization and grows by
-  one each time a flit of that class leaves its receive buffer. The block's receive buffers hold 16 flits per
-  class, so its first normal frame advertises 16 and 16.
+  one each time a flit of that class leaves its receive buffer. The block's receive buffers hold 9 flits per
+  class, so its first normal frame advertises 9 and 9.
 - The sender counts the flits of each class that it has sent since initialization, replays excluded. A packet of
   L + 1 flits may start only when ``(limit - sent) mod 256`` is at least L + 1, so a packet never waits half sent
   for credits.
@@ -333,7 +333,7 @@ then. The class of a packet comes from its header.
    ===========================  =====  =====  ========================================================
 
 Credits follow the die link rules, counted from the core reset, which resets the local access port as well. Its
-limits start at its buffer depth. The block's limits start at 16 per class and grow by one as each flit
+limits start at its buffer depth. The block's limits start at 9 per class and grow by one as each flit
 leaves its receive buffer. Framing follows the header's ``len``. A packet whose ``lap_rx_last`` disagrees with
 ``len`` is treated as aborted and discarded by its receiver. The local access port is reachable whenever the core
 is out of reset.

@@ -136,8 +136,9 @@ is the peer's depth. Sustained rate then needs ``9p + 8 - D + R <= 9p - 3``, so 
 Without adapter delay this is 17 flits, and a depth of 32 covers adapters that add up to 15 cycles in the two
 directions together. We therefore require at least 32 flits of command receive buffer in every peer, and the
 testbench's die model has exactly 32 per class, drains its buffer at one flit per cycle and has no adapter delay.
-The block's receive buffers hold 16 flits per class, which takes a 9-flit packet with margin for traffic from the dies,
-where no rate is specified.
+The block's receive buffers hold 9 flits per class, one longest packet, which is the least that lets a packet be
+granted whole. Traffic from the dies has no specified rate, so a deeper buffer would only add area: the buffers of
+the eight links and the local access port are already the largest share of the cells.
 
 
 Memories

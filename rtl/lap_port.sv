@@ -30,7 +30,6 @@ module lap_port
   output logic busy
 );
 
-  localparam int RX_DEPTH = 16;
   localparam int RX_COUNT_W = $clog2(RX_DEPTH + 1);
   localparam int STAGE_W = FLIT_W + 1;
 

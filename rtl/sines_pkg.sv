@@ -11,6 +11,7 @@ package sines_pkg;
   localparam int NUM_LINKS = 8;
   localparam int NUM_PORTS = 10;
   localparam int PORT_W = 4;
+  localparam int RX_DEPTH = 9;        // receive buffer of each class, one longest packet
 
   // PORT NUMBERS
   localparam int PORT_HOST = 0;
