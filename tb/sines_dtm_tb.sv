@@ -1,0 +1,1970 @@
+`timescale 1ns/1ps
+
+module sines_dtm_tb;
+  import sines_pkg::*;
+  import endpoint_pkg::*;
+
+  // CLOCKS
+  real core_period;
+  logic core_clk;
+  logic fab_clk;
+  logic cfg_clk;
+  logic probe_clk;
+  bit probe_clk_run;
+  longint core_cycle;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.941;
+    end
+    core_clk = 1'b0;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    fab_clk = 1'b0;
+    forever begin
+      #0.625;
+      fab_clk = ~fab_clk;
+    end
+  end
+
+  initial begin
+    cfg_clk = 1'b0;
+    forever begin
+      #2.0;
+      cfg_clk = ~cfg_clk;
+    end
+  end
+
+  // The probe clock can be stopped low, as a probe does between transfers.
+  initial begin
+    probe_clk = 1'b0;
+    probe_clk_run = 1'b1;
+    forever begin
+      #10.0;
+      if (probe_clk_run || probe_clk) begin
+        probe_clk = ~probe_clk;
+      end
+    end
+  end
+
+  initial begin
+    core_cycle = 0;
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  // RESETS AND SCAN
+  logic core_rst_n;
+  logic fab_rst_n;
+  logic cfg_rst_n;
+  logic probe_rst_n;
+  logic scan_en;
+  logic scan_mode;
+  logic [18:0] scan_in;
+  logic [18:0] scan_out;
+  logic observe;
+
+  initial begin
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    probe_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    observe = 1'b0;
+  end
+
+  // Block outputs are judged only once the first core reset has acted.
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      observe <= 1'b1;
+    end
+  end
+
+  // DIE LINK 0
+  logic dl0_tx_valid;
+  logic dl0_tx_ready;
+  logic [63:0] dl0_tx_data;
+  logic [6:0] dl0_tx_seq;
+  logic [15:0] dl0_tx_crc;
+  logic dl0_rx_valid;
+  logic dl0_rx_ready;
+  logic [63:0] dl0_rx_data;
+  logic [6:0] dl0_rx_seq;
+  logic [15:0] dl0_rx_crc;
+  logic dl0_so_valid;
+  logic dl0_so_init;
+  logic dl0_so_nak;
+  logic [6:0] dl0_so_ack_seq;
+  logic [7:0] dl0_so_cmd_credits;
+  logic [7:0] dl0_so_rsp_credits;
+  logic [7:0] dl0_so_crc;
+  logic dl0_si_valid;
+  logic dl0_si_init;
+  logic dl0_si_nak;
+  logic [6:0] dl0_si_ack_seq;
+  logic [7:0] dl0_si_cmd_credits;
+  logic [7:0] dl0_si_rsp_credits;
+  logic [7:0] dl0_si_crc;
+
+  // DIE LINK 1
+  logic dl1_tx_valid;
+  logic dl1_tx_ready;
+  logic [63:0] dl1_tx_data;
+  logic [6:0] dl1_tx_seq;
+  logic [15:0] dl1_tx_crc;
+  logic dl1_rx_valid;
+  logic dl1_rx_ready;
+  logic [63:0] dl1_rx_data;
+  logic [6:0] dl1_rx_seq;
+  logic [15:0] dl1_rx_crc;
+  logic dl1_so_valid;
+  logic dl1_so_init;
+  logic dl1_so_nak;
+  logic [6:0] dl1_so_ack_seq;
+  logic [7:0] dl1_so_cmd_credits;
+  logic [7:0] dl1_so_rsp_credits;
+  logic [7:0] dl1_so_crc;
+  logic dl1_si_valid;
+  logic dl1_si_init;
+  logic dl1_si_nak;
+  logic [6:0] dl1_si_ack_seq;
+  logic [7:0] dl1_si_cmd_credits;
+  logic [7:0] dl1_si_rsp_credits;
+  logic [7:0] dl1_si_crc;
+
+  // DIE LINK 2
+  logic dl2_tx_valid;
+  logic dl2_tx_ready;
+  logic [63:0] dl2_tx_data;
+  logic [6:0] dl2_tx_seq;
+  logic [15:0] dl2_tx_crc;
+  logic dl2_rx_valid;
+  logic dl2_rx_ready;
+  logic [63:0] dl2_rx_data;
+  logic [6:0] dl2_rx_seq;
+  logic [15:0] dl2_rx_crc;
+  logic dl2_so_valid;
+  logic dl2_so_init;
+  logic dl2_so_nak;
+  logic [6:0] dl2_so_ack_seq;
+  logic [7:0] dl2_so_cmd_credits;
+  logic [7:0] dl2_so_rsp_credits;
+  logic [7:0] dl2_so_crc;
+  logic dl2_si_valid;
+  logic dl2_si_init;
+  logic dl2_si_nak;
+  logic [6:0] dl2_si_ack_seq;
+  logic [7:0] dl2_si_cmd_credits;
+  logic [7:0] dl2_si_rsp_credits;
+  logic [7:0] dl2_si_crc;
+
+  // DIE LINK 3
+  logic dl3_tx_valid;
+  logic dl3_tx_ready;
+  logic [63:0] dl3_tx_data;
+  logic [6:0] dl3_tx_seq;
+  logic [15:0] dl3_tx_crc;
+  logic dl3_rx_valid;
+  logic dl3_rx_ready;
+  logic [63:0] dl3_rx_data;
+  logic [6:0] dl3_rx_seq;
+  logic [15:0] dl3_rx_crc;
+  logic dl3_so_valid;
+  logic dl3_so_init;
+  logic dl3_so_nak;
+  logic [6:0] dl3_so_ack_seq;
+  logic [7:0] dl3_so_cmd_credits;
+  logic [7:0] dl3_so_rsp_credits;
+  logic [7:0] dl3_so_crc;
+  logic dl3_si_valid;
+  logic dl3_si_init;
+  logic dl3_si_nak;
+  logic [6:0] dl3_si_ack_seq;
+  logic [7:0] dl3_si_cmd_credits;
+  logic [7:0] dl3_si_rsp_credits;
+  logic [7:0] dl3_si_crc;
+
+  // DIE LINK 4
+  logic dl4_tx_valid;
+  logic dl4_tx_ready;
+  logic [63:0] dl4_tx_data;
+  logic [6:0] dl4_tx_seq;
+  logic [15:0] dl4_tx_crc;
+  logic dl4_rx_valid;
+  logic dl4_rx_ready;
+  logic [63:0] dl4_rx_data;
+  logic [6:0] dl4_rx_seq;
+  logic [15:0] dl4_rx_crc;
+  logic dl4_so_valid;
+  logic dl4_so_init;
+  logic dl4_so_nak;
+  logic [6:0] dl4_so_ack_seq;
+  logic [7:0] dl4_so_cmd_credits;
+  logic [7:0] dl4_so_rsp_credits;
+  logic [7:0] dl4_so_crc;
+  logic dl4_si_valid;
+  logic dl4_si_init;
+  logic dl4_si_nak;
+  logic [6:0] dl4_si_ack_seq;
+  logic [7:0] dl4_si_cmd_credits;
+  logic [7:0] dl4_si_rsp_credits;
+  logic [7:0] dl4_si_crc;
+
+  // DIE LINK 5
+  logic dl5_tx_valid;
+  logic dl5_tx_ready;
+  logic [63:0] dl5_tx_data;
+  logic [6:0] dl5_tx_seq;
+  logic [15:0] dl5_tx_crc;
+  logic dl5_rx_valid;
+  logic dl5_rx_ready;
+  logic [63:0] dl5_rx_data;
+  logic [6:0] dl5_rx_seq;
+  logic [15:0] dl5_rx_crc;
+  logic dl5_so_valid;
+  logic dl5_so_init;
+  logic dl5_so_nak;
+  logic [6:0] dl5_so_ack_seq;
+  logic [7:0] dl5_so_cmd_credits;
+  logic [7:0] dl5_so_rsp_credits;
+  logic [7:0] dl5_so_crc;
+  logic dl5_si_valid;
+  logic dl5_si_init;
+  logic dl5_si_nak;
+  logic [6:0] dl5_si_ack_seq;
+  logic [7:0] dl5_si_cmd_credits;
+  logic [7:0] dl5_si_rsp_credits;
+  logic [7:0] dl5_si_crc;
+
+  // DIE LINK 6
+  logic dl6_tx_valid;
+  logic dl6_tx_ready;
+  logic [63:0] dl6_tx_data;
+  logic [6:0] dl6_tx_seq;
+  logic [15:0] dl6_tx_crc;
+  logic dl6_rx_valid;
+  logic dl6_rx_ready;
+  logic [63:0] dl6_rx_data;
+  logic [6:0] dl6_rx_seq;
+  logic [15:0] dl6_rx_crc;
+  logic dl6_so_valid;
+  logic dl6_so_init;
+  logic dl6_so_nak;
+  logic [6:0] dl6_so_ack_seq;
+  logic [7:0] dl6_so_cmd_credits;
+  logic [7:0] dl6_so_rsp_credits;
+  logic [7:0] dl6_so_crc;
+  logic dl6_si_valid;
+  logic dl6_si_init;
+  logic dl6_si_nak;
+  logic [6:0] dl6_si_ack_seq;
+  logic [7:0] dl6_si_cmd_credits;
+  logic [7:0] dl6_si_rsp_credits;
+  logic [7:0] dl6_si_crc;
+
+  // DIE LINK 7
+  logic dl7_tx_valid;
+  logic dl7_tx_ready;
+  logic [63:0] dl7_tx_data;
+  logic [6:0] dl7_tx_seq;
+  logic [15:0] dl7_tx_crc;
+  logic dl7_rx_valid;
+  logic dl7_rx_ready;
+  logic [63:0] dl7_rx_data;
+  logic [6:0] dl7_rx_seq;
+  logic [15:0] dl7_rx_crc;
+  logic dl7_so_valid;
+  logic dl7_so_init;
+  logic dl7_so_nak;
+  logic [6:0] dl7_so_ack_seq;
+  logic [7:0] dl7_so_cmd_credits;
+  logic [7:0] dl7_so_rsp_credits;
+  logic [7:0] dl7_so_crc;
+  logic dl7_si_valid;
+  logic dl7_si_init;
+  logic dl7_si_nak;
+  logic [6:0] dl7_si_ack_seq;
+  logic [7:0] dl7_si_cmd_credits;
+  logic [7:0] dl7_si_rsp_credits;
+  logic [7:0] dl7_si_crc;
+  // LOCAL ACCESS PORT
+  logic lap_tx_valid;
+  logic lap_tx_ready;
+  logic [63:0] lap_tx_data;
+  logic lap_tx_last;
+  logic lap_tx_abort;
+  logic lap_rx_valid;
+  logic lap_rx_ready;
+  logic [63:0] lap_rx_data;
+  logic lap_rx_last;
+  logic [7:0] lap_cmd_credits;
+  logic [7:0] lap_rsp_credits;
+  logic [7:0] lap_out_cmd_credits;
+  logic [7:0] lap_out_rsp_credits;
+
+  // AXI4
+  logic [3:0] axi_awid;
+  logic [63:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic axi_awlock;
+  logic [3:0] axi_awcache;
+  logic [2:0] axi_awprot;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [63:0] axi_wdata;
+  logic [7:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [3:0] axi_bid;
+  logic [1:0] axi_bresp;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [3:0] axi_arid;
+  logic [63:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_arlock;
+  logic [3:0] axi_arcache;
+  logic [2:0] axi_arprot;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [3:0] axi_rid;
+  logic [63:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+  logic axi_rvalid;
+  logic axi_rready;
+
+  // REGISTER PORT
+  logic cfg_req;
+  logic cfg_write;
+  logic [7:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic cfg_err;
+
+  // PROBE
+  logic probe_swd_sel;
+  logic probe_swdio_tms;
+  logic probe_swdio_out;
+  logic probe_swdio_oe;
+  logic probe_tdi;
+  logic probe_tdo;
+  logic probe_tdo_oe;
+  logic probe_sticky_err;
+
+  // DESIGN
+  sines_dtm dut (.*);
+
+  // PEERS
+  lap_model u_lap (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .observe(observe),
+    .tx_valid(lap_tx_valid),
+    .tx_ready(lap_tx_ready),
+    .tx_data(lap_tx_data),
+    .tx_last(lap_tx_last),
+    .tx_abort(lap_tx_abort),
+    .rx_valid(lap_rx_valid),
+    .rx_ready(lap_rx_ready),
+    .rx_data(lap_rx_data),
+    .rx_last(lap_rx_last),
+    .cmd_credits(lap_cmd_credits),
+    .rsp_credits(lap_rsp_credits),
+    .out_cmd_credits(lap_out_cmd_credits),
+    .out_rsp_credits(lap_out_rsp_credits)
+  );
+
+  die_model #(.DIE(1)) u_die1 (
+    .clk(core_clk),
+    .observe(observe),
+    .tx_valid(dl0_tx_valid),
+    .tx_ready(dl0_tx_ready),
+    .tx_data(dl0_tx_data),
+    .tx_seq(dl0_tx_seq),
+    .tx_crc(dl0_tx_crc),
+    .rx_valid(dl0_rx_valid),
+    .rx_ready(dl0_rx_ready),
+    .rx_data(dl0_rx_data),
+    .rx_seq(dl0_rx_seq),
+    .rx_crc(dl0_rx_crc),
+    .so_valid(dl0_so_valid),
+    .so_init(dl0_so_init),
+    .so_nak(dl0_so_nak),
+    .so_ack_seq(dl0_so_ack_seq),
+    .so_cmd_credits(dl0_so_cmd_credits),
+    .so_rsp_credits(dl0_so_rsp_credits),
+    .so_crc(dl0_so_crc),
+    .si_valid(dl0_si_valid),
+    .si_init(dl0_si_init),
+    .si_nak(dl0_si_nak),
+    .si_ack_seq(dl0_si_ack_seq),
+    .si_cmd_credits(dl0_si_cmd_credits),
+    .si_rsp_credits(dl0_si_rsp_credits),
+    .si_crc(dl0_si_crc)
+  );
+
+  die_model #(.DIE(2)) u_die2 (
+    .clk(core_clk),
+    .observe(observe),
+    .tx_valid(dl1_tx_valid),
+    .tx_ready(dl1_tx_ready),
+    .tx_data(dl1_tx_data),
+    .tx_seq(dl1_tx_seq),
+    .tx_crc(dl1_tx_crc),
+    .rx_valid(dl1_rx_valid),
+    .rx_ready(dl1_rx_ready),
+    .rx_data(dl1_rx_data),
+    .rx_seq(dl1_rx_seq),
+    .rx_crc(dl1_rx_crc),
+    .so_valid(dl1_so_valid),
+    .so_init(dl1_so_init),
+    .so_nak(dl1_so_nak),
+    .so_ack_seq(dl1_so_ack_seq),
+    .so_cmd_credits(dl1_so_cmd_credits),
+    .so_rsp_credits(dl1_so_rsp_credits),
+    .so_crc(dl1_so_crc),
+    .si_valid(dl1_si_valid),
+    .si_init(dl1_si_init),
+    .si_nak(dl1_si_nak),
+    .si_ack_seq(dl1_si_ack_seq),
+    .si_cmd_credits(dl1_si_cmd_credits),
+    .si_rsp_credits(dl1_si_rsp_credits),
+    .si_crc(dl1_si_crc)
+  );
+
+  die_model #(.DIE(3)) u_die3 (
+    .clk(core_clk),
+    .observe(observe),
+    .tx_valid(dl2_tx_valid),
+    .tx_ready(dl2_tx_ready),
+    .tx_data(dl2_tx_data),
+    .tx_seq(dl2_tx_seq),
+    .tx_crc(dl2_tx_crc),
+    .rx_valid(dl2_rx_valid),
+    .rx_ready(dl2_rx_ready),
+    .rx_data(dl2_rx_data),
+    .rx_seq(dl2_rx_seq),
+    .rx_crc(dl2_rx_crc),
+    .so_valid(dl2_so_valid),
+    .so_init(dl2_so_init),
+    .so_nak(dl2_so_nak),
+    .so_ack_seq(dl2_so_ack_seq),
+    .so_cmd_credits(dl2_so_cmd_credits),
+    .so_rsp_credits(dl2_so_rsp_credits),
+    .so_crc(dl2_so_crc),
+    .si_valid(dl2_si_valid),
+    .si_init(dl2_si_init),
+    .si_nak(dl2_si_nak),
+    .si_ack_seq(dl2_si_ack_seq),
+    .si_cmd_credits(dl2_si_cmd_credits),
+    .si_rsp_credits(dl2_si_rsp_credits),
+    .si_crc(dl2_si_crc)
+  );
+
+  die_model #(.DIE(4)) u_die4 (
+    .clk(core_clk),
+    .observe(observe),
+    .tx_valid(dl3_tx_valid),
+    .tx_ready(dl3_tx_ready),
+    .tx_data(dl3_tx_data),
+    .tx_seq(dl3_tx_seq),
+    .tx_crc(dl3_tx_crc),
+    .rx_valid(dl3_rx_valid),
+    .rx_ready(dl3_rx_ready),
+    .rx_data(dl3_rx_data),
+    .rx_seq(dl3_rx_seq),
+    .rx_crc(dl3_rx_crc),
+    .so_valid(dl3_so_valid),
+    .so_init(dl3_so_init),
+    .so_nak(dl3_so_nak),
+    .so_ack_seq(dl3_so_ack_seq),
+    .so_cmd_credits(dl3_so_cmd_credits),
+    .so_rsp_credits(dl3_so_rsp_credits),
+    .so_crc(dl3_so_crc),
+    .si_valid(dl3_si_valid),
+    .si_init(dl3_si_init),
+    .si_nak(dl3_si_nak),
+    .si_ack_seq(dl3_si_ack_seq),
+    .si_cmd_credits(dl3_si_cmd_credits),
+    .si_rsp_credits(dl3_si_rsp_credits),
+    .si_crc(dl3_si_crc)
+  );
+
+  die_model #(.DIE(5)) u_die5 (
+    .clk(core_clk),
+    .observe(observe),
+    .tx_valid(dl4_tx_valid),
+    .tx_ready(dl4_tx_ready),
+    .tx_data(dl4_tx_data),
+    .tx_seq(dl4_tx_seq),
+    .tx_crc(dl4_tx_crc),
+    .rx_valid(dl4_rx_valid),
+    .rx_ready(dl4_rx_ready),
+    .rx_data(dl4_rx_data),
+    .rx_seq(dl4_rx_seq),
+    .rx_crc(dl4_rx_crc),
+    .so_valid(dl4_so_valid),
+    .so_init(dl4_so_init),
+    .so_nak(dl4_so_nak),
+    .so_ack_seq(dl4_so_ack_seq),
+    .so_cmd_credits(dl4_so_cmd_credits),
+    .so_rsp_credits(dl4_so_rsp_credits),
+    .so_crc(dl4_so_crc),
+    .si_valid(dl4_si_valid),
+    .si_init(dl4_si_init),
+    .si_nak(dl4_si_nak),
+    .si_ack_seq(dl4_si_ack_seq),
+    .si_cmd_credits(dl4_si_cmd_credits),
+    .si_rsp_credits(dl4_si_rsp_credits),
+    .si_crc(dl4_si_crc)
+  );
+
+  die_model #(.DIE(6)) u_die6 (
+    .clk(core_clk),
+    .observe(observe),
+    .tx_valid(dl5_tx_valid),
+    .tx_ready(dl5_tx_ready),
+    .tx_data(dl5_tx_data),
+    .tx_seq(dl5_tx_seq),
+    .tx_crc(dl5_tx_crc),
+    .rx_valid(dl5_rx_valid),
+    .rx_ready(dl5_rx_ready),
+    .rx_data(dl5_rx_data),
+    .rx_seq(dl5_rx_seq),
+    .rx_crc(dl5_rx_crc),
+    .so_valid(dl5_so_valid),
+    .so_init(dl5_so_init),
+    .so_nak(dl5_so_nak),
+    .so_ack_seq(dl5_so_ack_seq),
+    .so_cmd_credits(dl5_so_cmd_credits),
+    .so_rsp_credits(dl5_so_rsp_credits),
+    .so_crc(dl5_so_crc),
+    .si_valid(dl5_si_valid),
+    .si_init(dl5_si_init),
+    .si_nak(dl5_si_nak),
+    .si_ack_seq(dl5_si_ack_seq),
+    .si_cmd_credits(dl5_si_cmd_credits),
+    .si_rsp_credits(dl5_si_rsp_credits),
+    .si_crc(dl5_si_crc)
+  );
+
+  die_model #(.DIE(7)) u_die7 (
+    .clk(core_clk),
+    .observe(observe),
+    .tx_valid(dl6_tx_valid),
+    .tx_ready(dl6_tx_ready),
+    .tx_data(dl6_tx_data),
+    .tx_seq(dl6_tx_seq),
+    .tx_crc(dl6_tx_crc),
+    .rx_valid(dl6_rx_valid),
+    .rx_ready(dl6_rx_ready),
+    .rx_data(dl6_rx_data),
+    .rx_seq(dl6_rx_seq),
+    .rx_crc(dl6_rx_crc),
+    .so_valid(dl6_so_valid),
+    .so_init(dl6_so_init),
+    .so_nak(dl6_so_nak),
+    .so_ack_seq(dl6_so_ack_seq),
+    .so_cmd_credits(dl6_so_cmd_credits),
+    .so_rsp_credits(dl6_so_rsp_credits),
+    .so_crc(dl6_so_crc),
+    .si_valid(dl6_si_valid),
+    .si_init(dl6_si_init),
+    .si_nak(dl6_si_nak),
+    .si_ack_seq(dl6_si_ack_seq),
+    .si_cmd_credits(dl6_si_cmd_credits),
+    .si_rsp_credits(dl6_si_rsp_credits),
+    .si_crc(dl6_si_crc)
+  );
+
+  die_model #(.DIE(8)) u_die8 (
+    .clk(core_clk),
+    .observe(observe),
+    .tx_valid(dl7_tx_valid),
+    .tx_ready(dl7_tx_ready),
+    .tx_data(dl7_tx_data),
+    .tx_seq(dl7_tx_seq),
+    .tx_crc(dl7_tx_crc),
+    .rx_valid(dl7_rx_valid),
+    .rx_ready(dl7_rx_ready),
+    .rx_data(dl7_rx_data),
+    .rx_seq(dl7_rx_seq),
+    .rx_crc(dl7_rx_crc),
+    .so_valid(dl7_so_valid),
+    .so_init(dl7_so_init),
+    .so_nak(dl7_so_nak),
+    .so_ack_seq(dl7_so_ack_seq),
+    .so_cmd_credits(dl7_so_cmd_credits),
+    .so_rsp_credits(dl7_so_rsp_credits),
+    .so_crc(dl7_so_crc),
+    .si_valid(dl7_si_valid),
+    .si_init(dl7_si_init),
+    .si_nak(dl7_si_nak),
+    .si_ack_seq(dl7_si_ack_seq),
+    .si_cmd_credits(dl7_si_cmd_credits),
+    .si_rsp_credits(dl7_si_rsp_credits),
+    .si_crc(dl7_si_crc)
+  );
+  axi_master u_axi (
+    .fab_clk(fab_clk),
+    .fab_rst_n(fab_rst_n),
+    .awid(axi_awid),
+    .awaddr(axi_awaddr),
+    .awlen(axi_awlen),
+    .awsize(axi_awsize),
+    .awburst(axi_awburst),
+    .awlock(axi_awlock),
+    .awcache(axi_awcache),
+    .awprot(axi_awprot),
+    .awvalid(axi_awvalid),
+    .awready(axi_awready),
+    .wdata(axi_wdata),
+    .wstrb(axi_wstrb),
+    .wlast(axi_wlast),
+    .wvalid(axi_wvalid),
+    .wready(axi_wready),
+    .bid(axi_bid),
+    .bresp(axi_bresp),
+    .bvalid(axi_bvalid),
+    .bready(axi_bready),
+    .arid(axi_arid),
+    .araddr(axi_araddr),
+    .arlen(axi_arlen),
+    .arsize(axi_arsize),
+    .arburst(axi_arburst),
+    .arlock(axi_arlock),
+    .arcache(axi_arcache),
+    .arprot(axi_arprot),
+    .arvalid(axi_arvalid),
+    .arready(axi_arready),
+    .rid(axi_rid),
+    .rdata(axi_rdata),
+    .rresp(axi_rresp),
+    .rlast(axi_rlast),
+    .rvalid(axi_rvalid),
+    .rready(axi_rready)
+  );
+
+  cfg_host u_cfg_host (
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .cfg_err(cfg_err)
+  );
+
+  probe_host u_probe_host (
+    .probe_clk(probe_clk),
+    .probe_rst_n(probe_rst_n),
+    .swd_sel(probe_swd_sel),
+    .swdio_tms(probe_swdio_tms),
+    .swdio_out(probe_swdio_out),
+    .swdio_oe(probe_swdio_oe),
+    .tdi(probe_tdi),
+    .tdo(probe_tdo),
+    .tdo_oe(probe_tdo_oe),
+    .sticky_err(probe_sticky_err)
+  );
+
+  // HANDLES BY DIE NUMBER
+  endpoint eps [9];
+  link_control ctls [9];
+
+  initial begin
+    eps[0] = u_lap.ep;
+    ctls[0] = u_lap.ctl;
+    eps[1] = u_die1.ep;
+    ctls[1] = u_die1.ctl;
+    eps[2] = u_die2.ep;
+    ctls[2] = u_die2.ctl;
+    eps[3] = u_die3.ep;
+    ctls[3] = u_die3.ctl;
+    eps[4] = u_die4.ep;
+    ctls[4] = u_die4.ctl;
+    eps[5] = u_die5.ep;
+    ctls[5] = u_die5.ctl;
+    eps[6] = u_die6.ep;
+    ctls[6] = u_die6.ctl;
+    eps[7] = u_die7.ep;
+    ctls[7] = u_die7.ctl;
+    eps[8] = u_die8.ep;
+    ctls[8] = u_die8.ctl;
+  end
+
+  // Link reset of a die by number, for the runs that pick a die at random.
+  task automatic die_reset(input int die, input int cycles);
+    case (die)
+      1: u_die1.reset_die(cycles);
+      2: u_die2.reset_die(cycles);
+      3: u_die3.reset_die(cycles);
+      4: u_die4.reset_die(cycles);
+      5: u_die5.reset_die(cycles);
+      6: u_die6.reset_die(cycles);
+      7: u_die7.reset_die(cycles);
+      8: u_die8.reset_die(cycles);
+      default: bench_fail($sformatf("no die %0d to reset", die));
+    endcase
+  endtask
+
+  // BENCH SERVICES
+  int bench_errors;
+  string test;
+  longint watchdog_ns;
+
+  function automatic void bench_fail(input string message);
+    bench_errors++;
+    $display("BENCH FAIL %s", message);
+    $error("%s", message);
+  endfunction
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic logic [63:0] die_peek(input int die, input logic [63:0] byte_addr);
+    return eps[die].peek(byte_addr);
+  endfunction
+
+  task automatic die_poke(input int die, input logic [63:0] byte_addr, input logic [63:0] word);
+    eps[die].poke(byte_addr, word);
+  endtask
+
+  task automatic die_mem_write(input int die, input logic [63:0] addr, input logic [63:0] data);
+    eps[die].poke(addr, data);
+  endtask
+
+  task automatic die_mem_read(input int die, input logic [63:0] addr, output logic [63:0] data);
+    data = eps[die].peek(addr);
+  endtask
+
+  // Probe domain reset around a change of probe_swd_sel, with the probe clock running.
+  task automatic probe_domain_reset();
+    probe_clk_run = 1'b1;
+    @(negedge probe_clk);
+    probe_rst_n = 1'b0;
+    repeat (3) @(negedge probe_clk);
+    probe_rst_n = 1'b1;
+    repeat (4) @(negedge probe_clk);
+    u_probe_host.forget_state();
+  endtask
+
+  // Probe reset pulse of the given length in ns, with the probe clock running.
+  task automatic reset_probe(input int length_ns);
+    probe_clk_run = 1'b1;
+    @(negedge probe_clk);
+    probe_rst_n = 1'b0;
+    #(real'(length_ns));
+    @(negedge probe_clk);
+    probe_rst_n = 1'b1;
+    repeat (4) @(negedge probe_clk);
+  endtask
+
+  task automatic die_set_late(input int die, input int extra_cycles);
+    eps[die].late_cycles = extra_cycles;
+  endtask
+
+  task automatic die_set_mute(input int die, input bit mute);
+    eps[die].mute = mute;
+  endtask
+
+  task automatic die_set_dead(input int die, input bit dead);
+    ctls[die].dead = dead;
+  endtask
+
+  function automatic int die_last_cmd(input int die, output logic [63:0] header, output logic [63:0] address);
+    header = eps[die].last_header;
+    address = eps[die].last_address;
+    return eps[die].commands;
+  endfunction
+
+  // Waits for a condition on the dies; fails with the message after the limit.
+  task automatic wait_links_up(input int limit);
+    int count;
+    bit all_up;
+    count = 0;
+    do begin
+      @(posedge core_clk);
+      count++;
+      all_up = 1;
+      for (int die = 1; die < 9; die++) begin
+        all_up &= ctls[die].up;
+      end
+    end while (!all_up && count < limit);
+    if (!all_up) begin
+      bench_fail($sformatf("links not up %0d cycles after reset", limit));
+    end
+  endtask
+
+  task automatic wait_quiet(input int limit, input string what);
+    int count;
+    bit quiet;
+    count = 0;
+    do begin
+      @(posedge core_clk);
+      count++;
+      quiet = 1;
+      for (int die = 0; die < 9; die++) begin
+        quiet &= ctls[die].quiet;
+      end
+    end while (!quiet && count < limit);
+    if (!quiet) begin
+      for (int die = 0; die < 9; die++) begin
+        if (!ctls[die].quiet) begin
+          $display("die %0d busy: answers %0d requests %0d to send %0d", die, eps[die].answers.size(),
+                   eps[die].requests.num(), eps[die].send_lengths.size());
+        end
+      end
+      bench_fail($sformatf("%s: traffic not settled after %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic reset_all();
+    probe_clk_run = 1'b1;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    probe_rst_n = 1'b0;
+    #100.0;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    probe_rst_n = 1'b1;
+    core_cycles(10);
+  endtask
+
+  // AXI DOWNLOAD
+  logic [63:0] download_image [logic [63:0]];        // {die, byte address} -> word
+  bit unchecked_dies [9];                            // dies that also took beats of bursts cut by a reset
+  int download_lines [9];
+  int full_bank_die [$];
+  logic [39:0] full_bank_line [$];
+  logic [2:0] expected_b [$];                        // {check, resp}
+  int b_received;
+
+  function automatic logic [63:0] download_key(input int die, input logic [63:0] address);
+    return {4'(die), address[59:3], 3'b000};
+  endfunction
+
+  function automatic logic [63:0] download_address(input int die, input logic [63:0] address);
+    return {8'h00, 6'd0, 4'(die), address[45:0]};
+  endfunction
+
+  // Write responses come back in burst order.
+  initial begin
+    logic [3:0] id;
+    logic [1:0] resp;
+    bit ok;
+    b_received = 0;
+    forever begin
+      u_axi.wait_response(id, resp, 1000, ok);
+      if (ok) begin
+        b_received++;
+        if (expected_b.size() == 0) begin
+          bench_fail($sformatf("write response %0d/%0d with no burst outstanding", id, resp));
+        end else if (expected_b[0][2] && expected_b[0][1:0] != resp) begin
+          bench_fail($sformatf("write response %0d, expected %0d", resp, expected_b[0][1:0]));
+          void'(expected_b.pop_front());
+        end else begin
+          void'(expected_b.pop_front());
+        end
+      end
+    end
+  end
+
+  // Lines of one die, in bursts of burst_beats; the last line may be cut after line_beats words.
+  task automatic download(input int die, input logic [63:0] first_byte, input int lines, input int burst_beats,
+                          input int last_line_beats);
+    int total;
+    int done;
+    int length;
+    logic [63:0] address;
+    logic [63:0] word;
+    bit ok;
+    total = (lines - 1) * 8 + last_line_beats;
+    done = 0;
+    while (done < total) begin
+      length = total - done < burst_beats ? total - done : burst_beats;
+      address = first_byte + 64'(8 * done);
+      for (int i = 0; i < length; i++) begin
+        word = {$urandom(), $urandom()};
+        u_axi.put_beat(word, 8'hFF);
+        download_image[download_key(die, address + 64'(8 * i))] = word;
+      end
+      expected_b.push_back({1'b1, 2'd0});
+      u_axi.write_burst(4'(die), download_address(die, address), length, 3'd3, 2'd1, ok);
+      if (!ok) begin
+        bench_fail("download burst not taken");
+      end
+      done += length;
+    end
+    download_lines[die] += lines;
+    if (last_line_beats < 8) begin
+      for (int i = last_line_beats; i < 8; i++) begin
+        download_image[download_key(die, first_byte + 64'(8 * ((lines - 1) * 8 + i)))] = '0;
+      end
+    end
+  endtask
+
+  task automatic download_commit();
+    bit ok;
+    u_axi.put_beat('0, 8'hFF);
+    expected_b.push_back({1'b1, 2'd0});
+    u_axi.write_burst(4'd15, 64'h0100_0000_0000_0000, 1, 3'd3, 2'd1, ok);
+    if (!ok) begin
+      bench_fail("commit not taken");
+    end
+  endtask
+
+  task automatic download_full_bank(input int die, input logic [63:0] first_byte);
+    full_bank_die.push_back(die);
+    full_bank_line.push_back(first_byte[45:6]);
+    download(die, first_byte, 32, 64, 8);
+  endtask
+
+  task automatic wait_b_done(input int limit);
+    int count;
+    count = 0;
+    while (expected_b.size() > 0 && count < limit) begin
+      @(posedge fab_clk);
+      count++;
+    end
+    if (expected_b.size() > 0) begin
+      bench_fail($sformatf("%0d write responses missing", expected_b.size()));
+    end
+  endtask
+
+  // Download packets drain after the write responses, so wait for every line to land.
+  task automatic wait_downloads(input int limit);
+    int count;
+    bit done;
+    count = 0;
+    do begin
+      done = 1;
+      for (int d = 0; d < 9; d++) begin
+        done &= eps[d].download_packets >= download_lines[d];
+      end
+      if (!done) begin
+        core_cycles(1);
+        count++;
+      end
+    end while (!done && count < limit);
+    core_cycles(20);
+  endtask
+
+  function automatic void check_download_image();
+    int die;
+    int wrong;
+    wrong = 0;
+    foreach (download_image[key]) begin
+      die = int'(key[63:60]);
+      if (eps[die].peek({4'd0, key[59:0]}) != download_image[key]) begin
+        wrong++;
+        if (wrong < 5) begin
+          bench_fail($sformatf("die %0d word %h holds %h, download wrote %h", die, {4'd0, key[59:0]},
+                               eps[die].peek({4'd0, key[59:0]}), download_image[key]));
+        end
+      end
+    end
+    for (int d = 0; d < 9; d++) begin
+      if (eps[d].download_packets != download_lines[d] && !(unchecked_dies[d] && eps[d].download_packets > download_lines[d]))
+      begin
+        bench_fail($sformatf("die %0d took %0d download packets, %0d lines were written", d,
+                             eps[d].download_packets, download_lines[d]));
+      end
+    end
+    if (wrong > 0) begin
+      bench_fail($sformatf("%0d download words wrong", wrong));
+    end
+  endfunction
+
+  // Mean cycles between the headers of each full bank at the link pins.
+  function automatic real download_packet_cycles();
+    longint first;
+    longint last;
+    longint span;
+    int gaps;
+    int found;
+    span = 0;
+    gaps = 0;
+    foreach (full_bank_die[b]) begin
+      found = 0;
+      first = 0;
+      last = 0;
+      foreach (ctls[full_bank_die[b]].download_line[i]) begin
+        if (ctls[full_bank_die[b]].download_line[i] == full_bank_line[b]) begin
+          first = ctls[full_bank_die[b]].download_cycle[i];
+          found++;
+        end
+        if (ctls[full_bank_die[b]].download_line[i] == full_bank_line[b] + 40'd31) begin
+          last = ctls[full_bank_die[b]].download_cycle[i];
+          found++;
+        end
+      end
+      if (found != 2) begin
+        bench_fail($sformatf("full bank of die %0d at line %h not seen whole at the pins", full_bank_die[b],
+                             full_bank_line[b]));
+      end else begin
+        span += last - first;
+        gaps += 31;
+      end
+    end
+    return gaps > 0 ? real'(span) / real'(gaps) : 0.0;
+  endfunction
+
+  // DIE TRAFFIC
+  typedef struct packed {
+    logic [3:0] dest;
+    logic [63:0] address;
+    logic [63:0] data;
+  } written_t;
+
+  written_t die_writes [$];
+  int forwarded;
+
+  // Commands from one die (or the local access port) to others, each answered and checked.
+  task automatic die_traffic(input int src, input int targets [$], input int count, input int window);
+    int dest;
+    logic [63:0] address;
+    logic [63:0] data;
+    written_t entry;
+    for (int i = 0; i < count; i++) begin
+      dest = targets[$urandom_range(targets.size() - 1)];
+      address = 64'h0000_0040_0000_0000 + 64'(src) * 64'h1_0000 + 64'(8 * i);
+      while (eps[src].requests.num() >= window) begin
+        core_cycles(1);
+      end
+      if ($urandom_range(1) == 0) begin
+        data = {$urandom(), $urandom()};
+        void'(eps[src].request(4'(dest), TYPE_AP_WRITE, address, data, '0, 1'b0));
+        entry.dest = 4'(dest);
+        entry.address = address;
+        entry.data = data & 64'h0000_0000_FFFF_FFFF;
+        die_writes.push_back(entry);
+      end else begin
+        address += 64'h8000;
+        void'(eps[src].request(4'(dest), TYPE_AP_READ, address, '0, eps[dest].peek(address), 1'b1));
+      end
+      forwarded++;
+      core_cycles($urandom_range(20, 4));
+    end
+  endtask
+
+  function automatic void abandon_requests();
+    for (int die = 0; die < 9; die++) begin
+      eps[die].lost_requests += eps[die].requests.num();
+      eps[die].requests.delete();
+      eps[die].reinit_seen = 1;
+    end
+  endfunction
+
+  function automatic void check_die_writes();
+    foreach (die_writes[i]) begin
+      if ((eps[die_writes[i].dest].peek(die_writes[i].address) & 64'h0000_0000_FFFF_FFFF) != die_writes[i].data)
+      begin
+        bench_fail($sformatf("die %0d word %h holds %h after a forwarded write of %h", die_writes[i].dest,
+                             die_writes[i].address, eps[die_writes[i].dest].peek(die_writes[i].address),
+                             die_writes[i].data));
+      end
+    end
+  endfunction
+
+  // IDLE WINDOW
+  bit idle_watch;
+  int idle_activity;
+
+  always @(posedge core_clk) begin
+    if (idle_watch) begin
+      if (dl0_tx_valid | dl1_tx_valid | dl2_tx_valid | dl3_tx_valid | dl4_tx_valid | dl5_tx_valid | dl6_tx_valid
+          | dl7_tx_valid | dl0_so_valid | dl1_so_valid | dl2_so_valid | dl3_so_valid | dl4_so_valid
+          | dl5_so_valid | dl6_so_valid | dl7_so_valid | lap_tx_valid | axi_bvalid | axi_rvalid | cfg_ack) begin
+        idle_activity++;
+      end
+    end
+  end
+
+  // RUNS
+  `include "probe_tests.svh"
+
+  // PROBE TRAFFIC
+  task automatic probe_connect();
+    logic [31:0] data;
+    u_probe_host.swd_line_reset();
+    probe_dp_read(PROBE_DP_DPIDR, data);
+    if (data != PROBE_DPIDR_VALUE) begin
+      bench_fail($sformatf("DPIDR reads %h", data));
+    end
+  endtask
+
+  task automatic run_workload();
+    real idle_start;
+    real idle_end;
+    real packet_cycles;
+    bit downloads_done;
+    int step;
+    int lap_targets [$];
+    reset_all();
+    wait_links_up(2000);
+    core_cycles(50);
+    probe_connect();
+    downloads_done = 0;
+    lap_targets = '{1, 3, 6};
+    fork
+      begin
+        download_full_bank(2, 64'h0000_0000_1000_0000);
+        download_full_bank(5, 64'h0000_0000_2000_0000);
+        download_full_bank(8, 64'h0000_0012_3456_0000);
+        download_full_bank(2, 64'h0000_0000_1000_0800);
+        download_full_bank(5, 64'h0000_0000_2000_1000);
+        download_full_bank(8, 64'h0000_0000_0000_0000);
+        download(5, 64'h0000_0000_3000_0000, 11, 32, 3);
+        download_commit();
+        wait_b_done(20000);
+        downloads_done = 1;
+      end
+      begin
+        step = 0;
+        while (!downloads_done || step < 4) begin
+          probe_workload_step(step);
+          step++;
+        end
+      end
+      die_traffic(1, '{3, 4, 0}, 40, 6);
+      die_traffic(3, '{1, 6, 7}, 40, 6);
+      die_traffic(4, '{6, 7, 0}, 40, 6);
+      die_traffic(6, '{1, 3, 4}, 40, 6);
+      die_traffic(7, '{0, 1, 4}, 40, 6);
+      die_traffic(0, lap_targets, 40, 6);
+    join
+    wait_quiet(20000, "workload");
+    wait_downloads(20000);
+    check_download_image();
+    check_die_writes();
+    packet_cycles = download_packet_cycles();
+    $display("FIGURE download_packet_cycles %0.2f", packet_cycles);
+    if (packet_cycles > 9.0) begin
+      bench_fail($sformatf("download packets leave a full bank every %0.2f cycles, more than 9", packet_cycles));
+    end
+    $display("workload: %0d forwarded commands, %0d probe steps, %0d AXI beats, %0d wait cycles", forwarded, step,
+             u_axi.beats_sent, u_axi.wait_cycles);
+
+    // Idle window
+    core_cycles(600);
+    idle_start = $realtime;
+    idle_activity = 0;
+    idle_watch = 1;
+    core_cycles(3000);
+    idle_watch = 0;
+    idle_end = $realtime;
+    if (idle_activity > 0) begin
+      bench_fail($sformatf("%0d cycles of activity at the pins in the idle window", idle_activity));
+    end
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", idle_end);
+  endtask
+
+  // REGISTER PORT
+  task automatic cfg_read(input logic [7:0] address, output logic [31:0] data);
+    logic err;
+    u_cfg_host.read(address, data, err);
+    if (err) begin
+      bench_fail($sformatf("register read of %h answered with cfg_err", address));
+    end
+  endtask
+
+  task automatic cfg_write_reg(input logic [7:0] address, input logic [31:0] data);
+    logic err;
+    u_cfg_host.write(address, data, err);
+    if (err) begin
+      bench_fail($sformatf("register write of %h answered with cfg_err", address));
+    end
+  endtask
+
+  // A probe read that is expected to fail (error status), with the sticky error then cleared.
+  task automatic probe_read_fails(input int die, input logic [63:0] address, input string why);
+    logic [31:0] data;
+    logic ok;
+    u_probe_host.mem_read32(die, address, data, ok);
+    if (ok) begin
+      bench_fail($sformatf("probe read of die %0d at %h succeeded (%h), expected an error: %s", die, address, data,
+                           why));
+    end else if (data != '0) begin
+      bench_fail($sformatf("failed probe read of die %0d returned %h, not 0", die, data));
+    end
+  endtask
+
+  task automatic probe_read_checked(input int die, input logic [63:0] address, input string why);
+    logic [31:0] data;
+    logic [63:0] word;
+    logic [31:0] seen;
+    logic ok;
+    word = die_peek(die, address);
+    seen = address[2] ? word[63:32] : word[31:0];
+    u_probe_host.mem_read32(die, address, data, ok);
+    if (!ok || data != seen) begin
+      bench_fail($sformatf("probe read of die %0d at %h: ok %0d, read %h, die holds %h (%s)", die, address, ok, data,
+                           seen, why));
+    end
+  endtask
+
+  // Traffic between dies while the run does its own work; every request is checked.
+  task automatic background_traffic(input int count);
+    fork
+      die_traffic(1, '{3, 6, 0}, count, 4);
+      die_traffic(3, '{1, 4, 7}, count, 4);
+      die_traffic(6, '{7, 1, 8}, count, 4);
+      die_traffic(0, '{4, 6, 8}, count, 4);
+    join
+  endtask
+
+  task automatic wait_link_idle(input int die, input int limit);
+    int count;
+    count = 0;
+    while (!ctls[die].quiet && count < limit) begin
+      core_cycles(1);
+      count++;
+    end
+  endtask
+
+  // LINK ERRORS
+  task automatic run_link_errors();
+    logic [31:0] counts;
+    longint drop_cycle;
+    int count_before;
+    reset_all();
+    wait_links_up(2000);
+    probe_connect();
+    cfg_write_reg(8'h18, 32'd0);
+    fork
+      background_traffic(60);
+      begin
+        // Damaged flits and damaged headers toward the block
+        core_cycles(100);
+        ctls[1].corrupt_flits = 2;
+        ctls[3].corrupt_flits = 1;
+        ctls[3].corrupt_headers_only = 1;
+        core_cycles(200);
+
+        // Nak in mid-packet from the die
+        ctls[6].force_drops = 1;
+        ctls[6].drop_body_only = 1;
+        core_cycles(200);
+
+        // Lost nak, so the replay timer must resend
+        ctls[4].force_drops = 1;
+        ctls[4].suppress_nak = 1;
+        core_cycles(200);
+
+        // Damaged and lost status frames in both directions
+        ctls[7].damage_frames = 1;
+        ctls[8].lose_frames = 1;
+        ctls[1].ignore_frames = 1;
+        core_cycles(100);
+      end
+    join
+    wait_quiet(4000, "link errors");
+    check_die_writes();
+    if (ctls[1].naks_received == 0 || ctls[1].nak_replays == 0) begin
+      bench_fail("no nak for the damaged flits from die 1");
+    end
+    if (ctls[3].naks_received == 0) begin
+      bench_fail("no nak for the damaged header from die 3");
+    end
+    if (ctls[6].crc_drops == 0 || ctls[6].duplicates + ctls[6].flits_received == 0) begin
+      bench_fail("no replay after the nak in mid-packet");
+    end
+    cfg_read(8'h18, counts);
+    if (counts[7:0] < 8'd2 || counts[15:8] == 8'd0) begin
+      bench_fail($sformatf("ERR_COUNT %h after three damaged flits and replays", counts));
+    end
+
+    // Replay timer after a lost nak, with traffic toward die 4 alone
+    count_before = eps[4].commands;
+    ctls[4].force_drops = 1;
+    ctls[4].suppress_nak = 1;
+    drop_cycle = core_cycle;
+    void'(eps[1].request(4'd4, TYPE_AP_READ, 64'h0000_0040_7000_0000, '0, eps[4].peek(64'h0000_0040_7000_0000), 1'b1));
+    while (eps[4].commands == count_before && core_cycle - drop_cycle < 1000) begin
+      core_cycles(1);
+    end
+    if (eps[4].commands == count_before) begin
+      bench_fail("lost nak: the replay timer never resent the dropped flit");
+    end
+
+    // Credits returned while the link region sleeps: 30 of 32 flits used, then freed while asleep
+    wait_quiet(2000, "before the sleeping-link credit case");
+    ctls[8].stall = 1;
+    for (int i = 0; i < 10; i++) begin
+      void'(eps[0].request(4'd8, TYPE_AP_WRITE, 64'h0000_0040_7100_0000 + 64'(8 * i), 64'(i), '0, 1'b0));
+    end
+    core_cycles(800);
+    ctls[8].stall = 0;
+    core_cycles(800);
+    for (int i = 10; i < 22; i++) begin
+      void'(eps[0].request(4'd8, TYPE_AP_WRITE, 64'h0000_0040_7100_0000 + 64'(8 * i), 64'(i), '0, 1'b0));
+    end
+    wait_quiet(3000, "credits returned to a sleeping link");
+    $display("link errors: CRC drops at dies %0d/%0d, naks %0d/%0d/%0d, timer replays %0d, ERR_COUNT %h",
+             ctls[1].crc_drops, ctls[6].crc_drops, ctls[1].naks_received, ctls[3].naks_received,
+             ctls[6].naks_sent, ctls[4].timer_replays, counts);
+  endtask
+
+  // LINK INITIALIZATION
+  task automatic run_init();
+    int reinits [9];
+    int count_before;
+    logic [31:0] data;
+    logic ok;
+    reset_all();
+    wait_links_up(2000);
+    probe_connect();
+
+    // Core reset in mid-traffic
+    for (int die = 1; die < 9; die++) begin
+      reinits[die] = ctls[die].reinits;
+    end
+    fork
+      background_traffic(30);
+      begin
+        core_cycles(300);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        core_cycles(20);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+
+        // Commands toward a link that is not up yet are discarded, so those requests are given up.
+        wait_links_up(2000);
+        core_cycles(200);
+        abandon_requests();
+      end
+    join
+    wait_links_up(2000);
+    for (int die = 1; die < 9; die++) begin
+      if (ctls[die].reinits == reinits[die]) begin
+        bench_fail($sformatf("die %0d link did not re-initialize after the core reset", die));
+      end
+    end
+    core_cycles(100);
+    die_writes.delete();
+    background_traffic(10);
+    wait_quiet(4000, "traffic after a core reset");
+    check_die_writes();
+    u_probe_host.forget_state();
+    probe_connect();
+
+    // Peer reset with a host read outstanding at that die
+    eps[3].late_cycles = 3000;
+    count_before = eps[3].host_commands;
+    fork
+      probe_read_fails(3, 64'h0000_0000_6000_0000, "die 3 reset with the read outstanding");
+      begin
+        for (int i = 0; i < 20000 && eps[3].host_commands == count_before; i++) begin
+          core_cycles(1);
+        end
+        core_cycles(20);
+        die_reset(3, 30);
+      end
+    join
+    eps[3].late_cycles = 0;
+    wait_links_up(2000);
+    probe_read_checked(3, 64'h0000_0000_6000_0008, "after die 3 re-initialized");
+
+    // Late answers: the timed-out slot must not take a newer answer
+    cfg_write_reg(8'h0C, 32'd300);
+    eps[4].late_cycles = 2500;
+    probe_read_fails(4, 64'h0000_0000_6100_0000, "late answer past the response timeout");
+    eps[4].late_cycles = 0;
+    for (int i = 1; i < 5; i++) begin
+      probe_read_checked(4, 64'h0000_0000_6100_0000 + 64'(8 * i), "while a late answer is still coming");
+    end
+    core_cycles(2600);
+    probe_read_checked(4, 64'h0000_0000_6100_0100, "after the late answer arrived");
+
+    // A download whose answers come late: slots time out and stay quarantined
+    eps[4].late_cycles = 400;
+    cfg_write_reg(8'h0C, 32'd200);
+    download_full_bank(4, 64'h0000_0000_6200_0000);
+    wait_b_done(20000);
+    wait_quiet(20000, "late download answers");
+    eps[4].late_cycles = 0;
+    cfg_write_reg(8'h0C, 32'd4096);
+    wait_downloads(20000);
+    check_download_image();
+
+    // Peer reset in mid-packet: the forwarded part ends aborted, the next packet is whole
+    count_before = ctls[6].header_in_data.size();
+    ctls[1].tx_gap = 5;
+    begin
+      logic [63:0] body [$];
+      logic [63:0] header;
+      header = '0;
+      header[HDR_TYPE_MSB:HDR_TYPE_LSB] = TYPE_DL_WRITE;
+      header[HDR_DEST_MSB:HDR_DEST_LSB] = 4'd6;
+      header[HDR_SRC_MSB:HDR_SRC_LSB] = 4'd1;
+      header[HDR_LEN_MSB:HDR_LEN_LSB] = 4'd8;
+      for (int k = 0; k < 8; k++) begin
+        body.push_back(64'hABCD_0000_0000_0000 + 64'(k));
+      end
+      eps[1].queue_packet(CLASS_CMD, header, body);
+    end
+    while (ctls[6].header_in_data.size() == count_before) begin
+      core_cycles(1);
+    end
+    core_cycles(4);
+    die_reset(1, 10);
+    ctls[1].tx_gap = 0;
+    wait_links_up(2000);
+    wait_quiet(2000, "truncated packet");
+    if (eps[6].aborted_packets != 1) begin
+      bench_fail($sformatf("die 6 discarded %0d aborted packets after the source reset mid-packet, expected 1",
+                           eps[6].aborted_packets));
+    end
+    die_writes.delete();
+    die_traffic(1, '{6}, 6, 2);
+    wait_quiet(2000, "traffic after a truncated packet");
+    check_die_writes();
+  endtask
+
+  // FORWARDING LATENCY
+  // Latency of the headers that src sent to dest, from the rx pins to the tx pins.
+  function automatic int worst_latency(input int src, input int dest, input int skip, output int count);
+    int worst;
+    int seen;
+    worst = 0;
+    count = 0;
+    seen = 0;
+    foreach (ctls[src].header_out_data[i]) begin
+      if (ctls[src].header_out_data[i][HDR_DEST_MSB:HDR_DEST_LSB] == 4'(dest)
+          && ctls[src].header_out_data[i][HDR_CLASS] == CLASS_CMD) begin
+        foreach (ctls[dest].header_in_data[j]) begin
+          if (ctls[dest].header_in_data[j] == ctls[src].header_out_data[i]) begin
+            seen++;
+            if (seen > skip) begin
+              count++;
+              if (int'(ctls[dest].header_in_cycle[j] - ctls[src].header_out_cycle[i]) > worst) begin
+                worst = int'(ctls[dest].header_in_cycle[j] - ctls[src].header_out_cycle[i]);
+              end
+            end
+          end
+        end
+      end
+    end
+    return worst;
+  endfunction
+
+  task automatic clear_header_logs();
+    for (int die = 0; die < 9; die++) begin
+      ctls[die].header_in_cycle.delete();
+      ctls[die].header_in_data.delete();
+      ctls[die].header_out_cycle.delete();
+      ctls[die].header_out_data.delete();
+    end
+  endtask
+
+  // A train of packets, one every `spacing` cycles, so both ports stay awake.
+  task automatic packet_train(input int src, input int dest, input int count, input int spacing);
+    for (int i = 0; i < count; i++) begin
+      void'(eps[src].request(4'(dest), TYPE_AP_READ, 64'h0000_0040_8000_0000 + 64'(8 * i), '0,
+                             eps[dest].peek(64'h0000_0040_8000_0000 + 64'(8 * i)), 1'b1));
+      core_cycles(spacing);
+    end
+  endtask
+
+  task automatic check_latency(input int src, input int dest, input int skip, input int bound, input string what);
+    int worst;
+    int count;
+    worst = worst_latency(src, dest, skip, count);
+    $display("forwarding %0d -> %0d %s: %0d headers, worst %0d cycles", src, dest, what, count, worst);
+    if (count == 0) begin
+      bench_fail($sformatf("forwarding %0d -> %0d %s: no header measured", src, dest, what));
+    end else if (worst > bound) begin
+      bench_fail($sformatf("forwarding %0d -> %0d %s takes %0d cycles, bound %0d", src, dest, what, worst, bound));
+    end
+  endtask
+
+  task automatic run_forwarding();
+    int lap_in_worst;
+    int lap_in_count;
+    int lap_out_worst;
+    int lap_out_count;
+    reset_all();
+    wait_links_up(2000);
+    probe_connect();
+
+    // Awake ports, north to north, north to south, south to north, to and from the local access port
+    clear_header_logs();
+    fork
+      packet_train(1, 3, 12, 10);
+      packet_train(2, 7, 12, 10);
+      packet_train(8, 4, 12, 10);
+      packet_train(5, 0, 12, 10);
+      packet_train(0, 6, 12, 10);
+    join
+    wait_quiet(2000, "awake forwarding");
+    check_latency(1, 3, 2, 5, "between awake ports");
+    check_latency(2, 7, 2, 5, "between awake ports");
+    check_latency(8, 4, 2, 5, "between awake ports");
+    lap_in_worst = worst_latency(5, 0, 2, lap_in_count);
+    lap_out_worst = worst_latency(0, 6, 2, lap_out_count);
+
+    // Sleeping source: two cycles more
+    core_cycles(800);
+    clear_header_logs();
+    packet_train(6, 2, 1, 1);
+    wait_quiet(2000, "sleeping source");
+    check_latency(6, 2, 0, 7, "from a sleeping source");
+
+    // Sleeping destination region, awake source
+    core_cycles(800);
+    clear_header_logs();
+    fork
+      packet_train(3, 1, 8, 8);
+      begin
+        core_cycles(40);
+        packet_train(3, 8, 1, 1);
+      end
+    join
+    wait_quiet(2000, "sleeping destination");
+    check_latency(3, 8, 0, 5, "into a sleeping region");
+    $display("forwarding 5 -> 0 into the local access port: %0d headers, worst %0d cycles", lap_in_count,
+             lap_in_worst);
+    $display("forwarding 0 -> 6 from the local access port: %0d headers, worst %0d cycles", lap_out_count,
+             lap_out_worst);
+    if (lap_in_count == 0 || lap_in_worst > 5 || lap_out_count == 0 || lap_out_worst > 5) begin
+      bench_fail("forwarding to or from the local access port exceeds 5 cycles between awake ports");
+    end
+
+    // Download into a sleeping block
+    core_cycles(1500);
+    download_full_bank(2, 64'h0000_0000_7000_0000);
+    download(2, 64'h0000_0000_7000_0800, 3, 8, 8);
+    download_commit();
+    wait_b_done(20000);
+    wait_quiet(10000, "download into a sleeping block");
+    wait_downloads(20000);
+    check_download_image();
+  endtask
+
+  // CREDITS AND DEAD DIES
+  task automatic run_credits();
+    int responses_before;
+    logic [63:0] data;
+    logic [1:0] resp;
+    bit ok;
+    reset_all();
+    wait_links_up(2000);
+    probe_connect();
+
+    // Command credits toward die 3 used up while responses to die 3 still flow
+    ctls[3].stall_commands = 1;
+    fork
+      die_traffic(1, '{3}, 14, 14);
+      die_traffic(4, '{3}, 14, 14);
+      begin
+        core_cycles(300);
+        responses_before = eps[3].responses;
+        die_traffic(3, '{1, 4, 6}, 20, 8);
+        core_cycles(200);
+        if (eps[3].responses - responses_before < 20) begin
+          bench_fail($sformatf("die 3 got %0d of 20 responses while its command credits were used up",
+                               eps[3].responses - responses_before));
+        end
+        ctls[3].stall_commands = 0;
+      end
+    join
+    wait_quiet(4000, "command credits returned");
+    check_die_writes();
+
+    // A dead die costs only its own accesses
+    cfg_write_reg(8'h10, 32'd300);
+    ctls[5].dead = 1;
+    die_writes.delete();
+    for (int i = 0; i < 12; i++) begin
+      void'(eps[1].request(4'd5, TYPE_AP_WRITE, 64'h0000_0040_9000_0000 + 64'(8 * i), 64'(i), '0, 1'b0));
+    end
+    core_cycles(100);
+    probe_read_fails(5, 64'h0000_0000_6300_0000, "die 5 takes no flits");
+    probe_read_checked(2, 64'h0000_0000_6300_0000, "while die 5 is dead");
+    fork
+      die_traffic(6, '{1, 7}, 10, 4);
+    join
+    core_cycles(300);
+    if (eps[6].requests.num() != 0) begin
+      bench_fail("traffic between live dies stalled behind the dead die");
+    end
+    u_axi.read_burst(4'd1, 64'h0100_0000_0000_0008, 1, data, resp, ok);
+    if (!ok || resp != 2'd0 || data != 64'h5344_544D_0001_0000) begin
+      bench_fail($sformatf("DL_ID read %h/%0d while die 5 is dead", data, resp));
+    end
+
+    // The die comes back
+    ctls[5].dead = 0;
+    core_cycles(2000);
+    probe_read_checked(5, 64'h0000_0000_6300_0008, "after die 5 took flits again");
+    cfg_write_reg(8'h10, 32'd8192);
+  endtask
+
+  // DOMAIN RESETS
+  task automatic run_resets();
+    logic [31:0] data;
+    logic err;
+    logic ok;
+    int count_before;
+    int writes_seen;
+    reset_all();
+    wait_links_up(2000);
+    probe_connect();
+    cfg_write_reg(8'h0C, 32'd1234);
+
+    // Core reset alone in mid-download: bursts in flight get SLVERR or OKAY
+    fork
+      begin
+        for (int i = 0; i < 8; i++) begin
+          expected_b.push_back({1'b0, 2'd0});
+          download_unchecked(6, 64'h0000_0000_4000_0000 + 64'(512 * i), 64);
+        end
+      end
+      begin
+        core_cycles(200);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        core_cycles(30);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+
+        // First cycle after the core reset: register and probe accesses (die 0 is reachable at once)
+        u_probe_host.forget_state();
+        fork
+          begin
+            u_cfg_host.read(8'h00, data, err);
+            if (err || data != 32'h5344_0100) begin
+              bench_fail($sformatf("ID read right after the core reset: %h err %0d", data, err));
+            end
+          end
+          begin
+            probe_after_reset("core");
+          end
+        join
+      end
+    join
+    wait_b_done(20000);
+    wait_links_up(2000);
+    download_full_bank(7, 64'h0000_0000_4100_0000);
+    wait_b_done(20000);
+    wait_quiet(10000, "download after a core reset");
+    wait_downloads(20000);
+    check_download_image();
+    check_no_stale(6, 64'h0000_0000_4000_0000, 512);
+    u_probe_host.forget_state();
+    probe_connect();
+    probe_read_checked(1, 64'h0000_0000_4200_0000, "after the core reset");
+
+    // Fab reset alone in mid-download: no response for those bursts, no stale word later
+    fork
+      begin
+        expected_b.push_back({1'b0, 2'd0});
+        download_unchecked(8, 64'h0000_0000_4300_0000, 128);
+      end
+      begin
+        core_cycles(60);
+        @(negedge fab_clk);
+        fab_rst_n = 1'b0;
+        repeat (4) @(negedge fab_clk);
+        fab_rst_n = 1'b1;
+      end
+    join
+    expected_b.delete();
+    probe_after_reset("fab");
+    download_commit();
+    download(8, 64'h0000_0000_4400_0000, 4, 16, 8);
+    download_commit();
+    wait_b_done(20000);
+    wait_quiet(10000, "download after a fab reset");
+    wait_downloads(20000);
+    check_download_image();
+    check_no_stale(8, 64'h0000_0000_4300_0000, 128);
+
+    // Cfg reset alone during a request; the registers keep their values
+    cfg_write_reg(8'h0C, 32'd1234);
+    fork
+      u_cfg_host.read(8'h08, data, err);
+      begin
+        repeat (2) @(negedge cfg_clk);
+        cfg_rst_n = 1'b0;
+        repeat (2) @(negedge cfg_clk);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    cfg_read(8'h0C, data);
+    if (data != 32'd1234) begin
+      bench_fail($sformatf("RSP_TIMEOUT %0d after a cfg reset, written 1234", data));
+    end
+    probe_after_reset("cfg");
+
+    // Probe reset alone while an AP read is pending in the core: it completes there and its result is dropped
+    eps[2].late_cycles = 1500;
+    count_before = eps[2].host_commands;
+    begin
+      logic [31:0] unused;
+      logic [2:0] ack;
+      u_probe_host.mem_setup(2, 64'h0000_0000_4500_0000, ok);
+      u_probe_host.ap_read_posted(2, 8'h0C, unused, ack);
+    end
+    for (int i = 0; i < 5000 && eps[2].host_commands == count_before; i++) begin
+      core_cycles(1);
+    end
+    if (eps[2].host_commands == count_before) begin
+      bench_fail("the posted AP read never reached die 2");
+    end
+    reset_probe(60);
+    eps[2].late_cycles = 0;
+    u_probe_host.forget_state();
+    probe_after_reset("probe");
+    probe_read_checked(2, 64'h0000_0000_4500_0008, "right after the probe reset");
+
+    // Short core reset while probe_clk is stopped: the pending write is done at most once
+    eps[4].late_cycles = 200;
+    count_before = eps[4].commands;
+    fork
+      begin
+        u_probe_host.mem_write32(4, 64'h0000_0000_4600_0000, 32'h1234_5678, ok);
+      end
+      begin
+        for (int i = 0; i < 20000 && eps[4].commands == count_before; i++) begin
+          core_cycles(1);
+        end
+        probe_clk_run = 1'b0;
+        core_cycles(20);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        core_cycles(50);
+        probe_clk_run = 1'b1;
+      end
+    join
+    eps[4].late_cycles = 0;
+    wait_links_up(2000);
+    writes_seen = eps[4].commands - count_before;
+    if (writes_seen > 1) begin
+      bench_fail($sformatf("the probe write reached die 4 %0d times across a short core reset", writes_seen));
+    end
+    probe_after_reset("core");
+    probe_read_checked(4, 64'h0000_0000_4600_0008, "after a short core reset with probe_clk stopped");
+  endtask
+
+  // Download beats whose landing is not checked (bursts cut by a reset).
+  logic [63:0] unchecked_words [logic [63:0]];
+
+  task automatic download_unchecked(input int die, input logic [63:0] first_byte, input int beats);
+    logic [63:0] word;
+    bit ok;
+    unchecked_dies[die] = 1;
+    for (int i = 0; i < beats; i++) begin
+      word = {$urandom(), $urandom()};
+      u_axi.put_beat(word, 8'hFF);
+      unchecked_words[download_key(die, first_byte + 64'(8 * i))] = word;
+    end
+    u_axi.write_burst(4'(die), download_address(die, first_byte), beats, 3'd3, 2'd1, ok);
+  endtask
+
+  function automatic bit stale_free(input int die, input logic [63:0] address, input logic [63:0] word);
+    return unchecked_words.exists(download_key(die, address)) && unchecked_words[download_key(die, address)] == word;
+  endfunction
+
+  // Every word of a range cut by a reset holds its old contents, a written beat or zero padding.
+  function automatic void check_no_stale(input int die, input logic [63:0] first_byte, input int beats);
+    logic [63:0] word;
+    logic [63:0] address;
+    for (int i = 0; i < beats; i++) begin
+      address = first_byte + 64'(8 * i);
+      word = eps[die].peek(address);
+      if (word != pattern(die, address) && word != '0 && !stale_free(die, address, word)) begin
+        bench_fail($sformatf("die %0d word %h holds %h, which no beat wrote", die, address, word));
+      end
+    end
+  endfunction
+
+  // DOWNLOAD CASES
+  task automatic axi_read_check(input logic [63:0] address, input int beats, input logic [63:0] mask,
+                                input logic [63:0] expected, input logic [1:0] expected_resp, input string what);
+    logic [63:0] data;
+    logic [1:0] resp;
+    bit ok;
+    u_axi.read_burst(4'd3, address, beats, data, resp, ok);
+    if (!ok || resp != expected_resp || (data & mask) != (expected & mask)) begin
+      bench_fail($sformatf("%s: read %h resp %0d, expected %h resp %0d", what, data, resp, expected, expected_resp));
+    end
+  endtask
+
+  task automatic bad_burst(input int die, input logic [63:0] first_byte, input int beats, input logic [2:0] size,
+                           input logic [1:0] burst, input logic [7:0] strb);
+    bit ok;
+    for (int i = 0; i < beats; i++) begin
+      u_axi.put_beat({$urandom(), $urandom()}, strb);
+    end
+    expected_b.push_back({1'b1, 2'd2});
+    u_axi.write_burst(4'd9, download_address(die, first_byte), beats, size, burst, ok);
+    if (!ok) begin
+      bench_fail("bad burst not taken");
+    end
+  endtask
+
+  task automatic run_download();
+    logic [63:0] status;
+    logic [63:0] data;
+    logic [1:0] resp;
+    bit ok;
+    reset_all();
+    wait_links_up(2000);
+
+    // Status and identification reads
+    axi_read_check(64'h0100_0000_0000_0008, 4, '1, 64'h5344_544D_0001_0000, 2'd0, "DL_ID");
+    axi_read_check(64'h0100_0000_0000_0000, 1, 64'h0000_0001_FF03_FFFF, 64'd0, 2'd0, "DL_STATUS after reset");
+    axi_read_check(64'h0100_0000_0000_0010, 2, '1, 64'd0, 2'd2, "unmapped read");
+    axi_read_check(64'h0000_0000_0000_0000, 1, '1, 64'd0, 2'd2, "read of the download window");
+
+    // Commit with nothing filled
+    download_commit();
+    wait_b_done(5000);
+
+    // Beats that are not stored
+    bad_burst(1, 64'h0000_0000_8000_0000, 4, 3'd3, 2'd1, 8'h0F);
+    bad_burst(1, 64'h0000_0000_8000_0000, 4, 3'd2, 2'd1, 8'hFF);
+    bad_burst(1, 64'h0000_0000_8000_0000, 4, 3'd3, 2'd0, 8'hFF);
+    bad_burst(10, 64'h0000_0000_8000_0000, 4, 3'd3, 2'd1, 8'hFF);
+    wait_b_done(5000);
+    u_axi.read_burst(4'd3, 64'h0100_0000_0000_0000, 1, status, resp, ok);
+    if (status[15:8] != 8'd16) begin
+      bench_fail($sformatf("DL_STATUS %h: %0d beats not stored, expected 16", status, status[15:8]));
+    end
+
+    // Other control writes are answered SLVERR
+    u_axi.put_beat('0, 8'hFF);
+    expected_b.push_back({1'b1, 2'd2});
+    u_axi.write_burst(4'd2, 64'h0100_0000_0000_0008, 1, 3'd3, 2'd1, ok);
+    wait_b_done(5000);
+
+    // A partial bank, the lines counted, then a break in the sequence that closes it
+    download(1, 64'h0000_0000_8100_0000, 5, 40, 8);
+    wait_b_done(5000);
+    repeat (50) @(posedge fab_clk);
+    u_axi.read_burst(4'd3, 64'h0100_0000_0000_0000, 1, status, resp, ok);
+    if (status[31:24] != 8'd5) begin
+      bench_fail($sformatf("DL_STATUS %h: %0d lines in the filling bank, expected 5", status, status[31:24]));
+    end
+    download(1, 64'h0000_0000_8200_0000, 2, 16, 8);
+    download(3, 64'h0000_0000_8200_0000, 2, 16, 4);
+    download_commit();
+
+    // A later beat to the same word replaces the earlier one
+    download(6, 64'h0000_0000_8300_0000, 1, 8, 5);
+    download(6, 64'h0000_0000_8300_0000, 2, 16, 8);
+    download_lines[6] -= 1;
+    download_commit();
+
+    // Full banks back to back in single 256-beat bursts, with a slow die, so both banks fill
+    ctls[4].ready_pct = 30;
+    download(4, 64'h0000_0000_8400_0000, 32, 256, 8);
+    download(4, 64'h0000_0000_8400_0800, 32, 256, 8);
+    download(4, 64'h0000_0000_8400_1000, 32, 256, 8);
+    u_axi.read_burst(4'd3, 64'h0100_0000_0000_0000, 1, status, resp, ok);
+    if (status[17:16] == 2'b00) begin
+      bench_fail($sformatf("DL_STATUS %h shows no bank draining during a full-bank download", status));
+    end
+    wait_b_done(40000);
+    wait_quiet(20000, "download cases");
+    ctls[4].ready_pct = 100;
+    wait_downloads(20000);
+    check_download_image();
+    $display("download: %0d AXI wait cycles", u_axi.wait_cycles);
+  endtask
+
+  // PROBE AND REGISTER RUNS
+  task automatic run_probe();
+    reset_all();
+    wait_links_up(2000);
+    probe_test_swd();
+  endtask
+
+  task automatic run_registers();
+    reset_all();
+    wait_links_up(2000);
+    core_cycles(100);
+    cfg_test();
+    probe_test_jtag();
+  endtask
+
+  // MAIN
+  function automatic int model_errors();
+    int total;
+    total = u_axi.errors + u_cfg_host.error_count + u_probe_host.error_count + probe_errors;
+    for (int die = 0; die < 9; die++) begin
+      total += eps[die].errors + ctls[die].errors;
+    end
+    return total;
+  endfunction
+
+  initial begin
+    bench_errors = 0;
+    forwarded = 0;
+    idle_watch = 0;
+    idle_activity = 0;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    #0.001;
+    case (test)
+      "workload": run_workload();
+      "link_errors": run_link_errors();
+      "init": run_init();
+      "forwarding": run_forwarding();
+      "credits": run_credits();
+      "resets": run_resets();
+      "download": run_download();
+      "probe": run_probe();
+      "registers": run_registers();
+      default: bench_fail($sformatf("no run named %s", test));
+    endcase
+    core_cycles(20);
+    if (bench_errors == 0 && model_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d bench errors, %0d model errors", bench_errors, model_errors());
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    if (!$value$plusargs("watchdog_ns=%d", watchdog_ns)) begin
+      watchdog_ns = 400000;
+    end
+    #(real'(watchdog_ns));
+    $display("BENCH FAIL watchdog: run %s still going at %0d ns", test, watchdog_ns);
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
