@@ -512,7 +512,8 @@ module sines_dtm
   // WAKE REQUESTS
   assign wake_req[REGION_NORTH] = |link_wake[3:0] | |route_req[5:2];
   assign wake_req[REGION_SOUTH] = |link_wake[7:4] | |route_req[9:6];
-  assign wake_req[REGION_SWITCH] = switch_busy | lap_busy | lap_rx_valid | |in_valid
+  // A link that re-initializes wakes the switch, so that its credit counts for that output are cleared.
+  assign wake_req[REGION_SWITCH] = switch_busy | lap_busy | lap_rx_valid | |in_valid | |link_reinit
                                  | dl0_rx_valid | dl1_rx_valid | dl2_rx_valid | dl3_rx_valid
                                  | dl4_rx_valid | dl5_rx_valid | dl6_rx_valid | dl7_rx_valid;
   assign wake_req[REGION_HOST] = probe_sync_wake | cfg_wake | dbgq_wake | dlq_rd_valid | route_req[PORT_HOST]
