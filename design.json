@@ -91,7 +91,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=link_errors",
+      "+test=init",
+      "+test=forwarding",
+      "+test=credits",
+      "+test=resets",
+      "+test=download",
+      "+test=probe",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,49 @@
+include tools/tools.mk
+
+CONFIG := signoff/sines_dtm.toml
+BUILD := build
+PYTHON ?= python3
+
+
+.PHONY: all test ci lint sim sim-all model model-test bench signoff early check-floorplan clean
+
+all: place
+
+# VERIFICATION
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module sines_dtm -f rtl/rtl.f
+
+BENCH_RUNS := workload link_errors init forwarding credits resets download probe registers
+
+sim:
+	$(SIM) -f tests/sim.f --top sines_dtm_tb --seed $(or $(SEED),1) +test=$(or $(TEST),workload)
+
+sim-all:
+	mkdir -p $(BUILD)/sim
+	status=0; for run in $(BENCH_RUNS); do \
+	  $(SIM) -f tests/sim.f --top sines_dtm_tb --seed 1 +test=$$run > $(BUILD)/sim/$$run.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(BUILD)/sim/$$run.log; then echo "PASS $$run"; else echo "FAIL $$run"; status=1; fi; \
+	done; exit $$status
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+model:
+	$(MAKE) -C models model
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+early: place
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# CONTINUOUS INTEGRATION
+test: model-test bench
+
+ci: test place check-floorplan equiv early
+
+include flow/flow.mk
+include flow/checks.mk
+
+clean:
+	rm -rf $(BUILD)/*
