@@ -28,25 +28,56 @@ module crossbar
   localparam int NUM_REQ = 2 * NUM_PORTS;
   localparam logic [NUM_REQ-1:0] RSP_REQUESTERS = {NUM_PORTS{2'b10}};
   localparam int COUNT_W = $clog2(NUM_REQ + 1);
-  localparam logic [CREDIT_W-1:0] LONGEST_PACKET = CREDIT_W'(9);
+  localparam int REQ_HOST_RSP = 2 * PORT_HOST + 1;
+
+  // Requesters that can own each output. The host port sends commands only, and the host output takes
+  // responses only, so the grant registers and data selects of the other pairs are left out.
+  function automatic logic [NUM_PORTS-1:0][NUM_REQ-1:0] reach_table();
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int r = 0; r < NUM_REQ; r++) begin
+        reach_table[o][r] = (r != REQ_HOST_RSP) & ((o != PORT_HOST) | ((r % 2) == 1));
+      end
+    end
+  endfunction
+
+  localparam logic [NUM_PORTS-1:0][NUM_REQ-1:0] REACH = reach_table();
+
+  // Credit sizes in flits. Lengths 0, 1 and 2 are told apart, 3 to 8 take a longest packet, and longer
+  // headers, which no unit sends, wait for a whole 16-flit buffer.
+  localparam int NUM_SIZES = 5;
+  localparam int SIZE_LONGEST = 3;
+  localparam logic [NUM_SIZES-1:0][CREDIT_W-1:0] SIZE_FLITS = {8'd16, 8'd9, 8'd3, 8'd2, 8'd1};
 
   // INPUT HEADS
   logic [NUM_REQ-1:0] head_valid;
   flit_t [NUM_REQ-1:0] head;
+  logic [NUM_REQ-1:0][DIE_W-1:0] head_dest;
   logic [NUM_REQ-1:0][3:0] head_len;
+  logic [NUM_REQ-1:0][NUM_SIZES-1:0] head_size;
   logic [NUM_REQ-1:0] at_header;     // the queue's next flit starts a packet
   logic [NUM_REQ-1:0] granted;       // packet owns an output or waits in its next slot
   logic [NUM_REQ-1:0] dropping;      // popping the rest of a discarded or cut packet
   logic [NUM_REQ-1:0] header;
   logic [NUM_REQ-1:0] free_header;
-  logic [NUM_REQ-1:0] route_ok;
-  logic [NUM_PORTS-1:0][NUM_REQ-1:0] route_to;
 
   always_comb begin
     for (int r = 0; r < NUM_REQ; r++) begin
-      head_valid[r] = in_valid[r / 2][r % 2];
+      head_valid[r] = in_valid[r / 2][r % 2] & (r != REQ_HOST_RSP);
       head[r] = in_flit[r / 2][r % 2];
+      head_dest[r] = head[r].data[HDR_DEST_MSB:HDR_DEST_LSB];
       head_len[r] = head[r].data[HDR_LEN_MSB:HDR_LEN_LSB];
+      head_size[r] = '0;
+      if (head_len[r] == 4'd0) begin
+        head_size[r][0] = 1'b1;
+      end else if (head_len[r] == 4'd1) begin
+        head_size[r][1] = 1'b1;
+      end else if (head_len[r] == 4'd2) begin
+        head_size[r][2] = 1'b1;
+      end else if (head_len[r] <= 4'd8) begin
+        head_size[r][SIZE_LONGEST] = 1'b1;
+      end else begin
+        head_size[r][4] = 1'b1;
+      end
       header[r] = head_valid[r] & at_header[r] & ~dropping[r];
       free_header[r] = header[r] & ~granted[r];
     end
@@ -54,14 +85,15 @@ module crossbar
 
   // ROUTE
   // Dest 15 is only valid for responses, and dest 9 to 14 has no port.
+  logic [NUM_REQ-1:0] route_ok;
+  logic [NUM_PORTS-1:0][NUM_REQ-1:0] route_to;
+
   always_comb begin
-    logic [DIE_W-1:0] dest;
     for (int r = 0; r < NUM_REQ; r++) begin
-      dest = head[r].data[HDR_DEST_MSB:HDR_DEST_LSB];
-      route_to[PORT_HOST][r] = (dest == DIE_HOST) & ((r % 2) == 1);
-      route_to[PORT_LAP][r] = dest == DIE_IO;
+      route_to[PORT_HOST][r] = (head_dest[r] == DIE_HOST) & ((r % 2) == 1);
+      route_to[PORT_LAP][r] = head_dest[r] == DIE_IO;
       for (int o = PORT_LINK0; o < NUM_PORTS; o++) begin
-        route_to[o][r] = dest == DIE_W'(o - 1);
+        route_to[o][r] = head_dest[r] == DIE_W'(o - 1);
       end
     end
     for (int r = 0; r < NUM_REQ; r++) begin
@@ -72,28 +104,25 @@ module crossbar
     end
   end
 
-  // CREDITS
-  logic [NUM_PORTS-1:0][1:0][CREDIT_W-1:0] sent;
-  logic [NUM_PORTS-1:0][1:0][CREDIT_W-1:0] charge;
-  logic [NUM_PORTS-1:0][1:0][CREDIT_W-1:0] avail;
+  // CREDIT FLAGS
+  // Each output's room for every size is registered, so the credit check is a select by the head's size.
+  // A grant is charged one cycle later, and its class is blocked for that cycle to avoid granting the same
+  // credits twice.
+  logic [NUM_PORTS-1:0][1:0][NUM_SIZES-1:0] room;
+  logic [NUM_PORTS-1:0][1:0][NUM_SIZES-1:0] open_room;
   logic [NUM_PORTS-1:0] pend_valid;
   logic [NUM_PORTS-1:0] pend_class;
-  logic [NUM_PORTS-1:0] pend_cont;    // charged length held in pend_len
-  logic [NUM_PORTS-1:0] pend_next;    // granted packet waits in the next slot
-  logic [NUM_PORTS-1:0][3:0] pend_len;
-  logic [NUM_PORTS-1:0][3:0] charge_len;
   logic [NUM_PORTS-1:0][NUM_REQ-1:0] credit_raw;
   logic [NUM_PORTS-1:0][NUM_REQ-1:0] credit_ok;
-  logic [NUM_PORTS-1:0] roomy;
 
-  // The available count is registered, so a grant reaches it one cycle later. The class that was granted is
-  // blocked for that cycle to avoid granting the same credits twice.
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
-      roomy[o] = (avail[o][CLASS_CMD] >= LONGEST_PACKET) & (avail[o][CLASS_RSP] >= LONGEST_PACKET);
+      for (int c = 0; c < 2; c++) begin
+        open_room[o][c] = room[o][c] & {NUM_SIZES{~(pend_valid[o] & (pend_class[o] == (c == 1)))}};
+      end
       for (int r = 0; r < NUM_REQ; r++) begin
-        credit_raw[o][r] = (o == PORT_HOST) | (avail[o][r % 2] > {4'd0, head_len[r]});
-        credit_ok[o][r] = credit_raw[o][r] & ~(pend_valid[o] & (pend_class[o] == ((r % 2) == 1)));
+        credit_raw[o][r] = |(room[o][r % 2] & head_size[r]);
+        credit_ok[o][r] = |(open_room[o][r % 2] & head_size[r]);
       end
     end
   end
@@ -101,21 +130,29 @@ module crossbar
   // OUTPUT STATE
   logic [NUM_PORTS-1:0] cur_valid;
   logic [NUM_PORTS-1:0] cur_cont;    // tentative: the owner may go on with its next packet
-  logic [NUM_PORTS-1:0][NUM_REQ-1:0] cur_hot;
+  logic [NUM_PORTS-1:0][NUM_REQ-1:0] cur_grant;
   logic [NUM_PORTS-1:0] nxt_valid;
-  logic [NUM_PORTS-1:0][NUM_REQ-1:0] nxt_hot;
+  logic [NUM_PORTS-1:0][NUM_REQ-1:0] nxt_grant;
   logic [NUM_PORTS-1:0] dead;
-  logic [NUM_PORTS-1:0][15:0] dead_count;
+  logic [NUM_PORTS-1:0][NUM_REQ-1:0] cur_hot;
+  logic [NUM_PORTS-1:0][NUM_REQ-1:0] nxt_hot;
+
+  assign cur_hot = cur_grant & REACH;
+  assign nxt_hot = nxt_grant & REACH;
 
   // ALLOCATION
+  // Requests wait out an output's continuation cycle, so a continued packet and a new grant are never
+  // charged in the same cycle.
+  logic [NUM_PORTS-1:0] cont_window;
   logic [NUM_PORTS-1:0][NUM_REQ-1:0] request;
   logic [NUM_PORTS-1:0] alloc_valid;
   logic [NUM_PORTS-1:0][NUM_REQ-1:0] alloc_hot;
 
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
-      request[o] = free_header & route_to[o] & credit_ok[o] & {NUM_REQ{out_up[o] & ~nxt_valid[o]}}
-                 & ~(cur_hot[o] & {NUM_REQ{cur_cont[o]}});
+      cont_window[o] = cur_valid[o] & cur_cont[o];
+      request[o] = free_header & route_to[o] & credit_ok[o] & REACH[o]
+                 & {NUM_REQ{out_up[o] & ~nxt_valid[o] & ~cont_window[o]}};
     end
   end
 
@@ -130,44 +167,76 @@ module crossbar
   end
 
   // CONTINUATION
-  // The owner of a finished packet keeps the output for one cycle. Its next header goes straight through when
-  // nobody else asks for the output, so packets from one queue leave back to back.
-  logic [NUM_PORTS-1:0] others;
-  logic [NUM_PORTS-1:0] cont_grant;
+  // The owner of a finished packet keeps the output for one cycle, and its next header goes straight through
+  // when it has the same dest and room. The check runs per requester against the dest registered with its
+  // last header, so it needs no route decode, and a waiting requester is served from the next slot after it.
+  logic [NUM_REQ-1:0][DIE_W-1:0] header_dest;
+  logic [NUM_REQ-1:0][4:0] header_flits;
+  logic [NUM_REQ-1:0][NUM_SIZES-1:0] own_room;
+  logic [NUM_REQ-1:0] cont_ok;
+  logic [NUM_PORTS-1:0] cont_take;
 
   always_comb begin
+    for (int r = 0; r < NUM_REQ; r++) begin
+      own_room[r] = '0;
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        own_room[r] = own_room[r] | (open_room[o][r % 2] & {NUM_SIZES{cur_hot[o][r] & cont_window[o]}});
+      end
+      cont_ok[r] = free_header[r] & (head_dest[r] == header_dest[r]) & |(own_room[r] & head_size[r]);
+    end
     for (int o = 0; o < NUM_PORTS; o++) begin
-      others[o] = |(free_header & route_to[o] & ~cur_hot[o]);
-      cont_grant[o] = cur_valid[o] & cur_cont[o] & out_up[o] & ~others[o]
-                    & |(free_header & route_to[o] & credit_ok[o] & cur_hot[o]);
+      cont_take[o] = cont_window[o] & out_up[o] & |(cur_hot[o] & cont_ok);
     end
   end
 
   // TRAVERSAL
-  logic [NUM_PORTS-1:0] active;
+  // Pops are formed per requester from registered grant state, and the late continuation check enters only
+  // at the last gate.
+  logic [NUM_PORTS-1:0] out_free;
+  logic [NUM_PORTS-1:0] send_ok;
+  logic [NUM_PORTS-1:0] cont_ready;
   logic [NUM_PORTS-1:0] move;
   flit_t [NUM_PORTS-1:0] move_flit;
   logic [NUM_PORTS-1:0] cur_done;
   logic [NUM_PORTS-1:0] cur_free;
+  logic [NUM_REQ-1:0] move_pop;
+  logic [NUM_REQ-1:0] cont_up;       // owns an up output in its continuation cycle
 
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
-      active[o] = cur_valid[o] & (~cur_cont[o] | cont_grant[o]) & out_up[o];
-      move[o] = active[o] & |(head_valid & cur_hot[o]) & (~out_valid[o] | out_ready[o]);
+      out_free[o] = ~out_valid[o] | out_ready[o];
+      send_ok[o] = cur_valid[o] & ~cur_cont[o] & out_up[o] & out_free[o];
+      cont_ready[o] = cont_window[o] & out_up[o] & out_free[o];
+      move[o] = (send_ok[o] | (cont_take[o] & out_free[o])) & |(head_valid & cur_hot[o]);
       move_flit[o] = '0;
       for (int r = 0; r < NUM_REQ; r++) begin
         move_flit[o] = move_flit[o] | (head[r] & {FLIT_T_W{cur_hot[o][r]}});
       end
       cur_done[o] = move[o] & move_flit[o].last;
-      cur_free[o] = ~cur_valid[o] | cur_done[o] | (cur_cont[o] & ~cont_grant[o]);
+      cur_free[o] = ~cur_valid[o] | cur_done[o] | (cur_cont[o] & ~cont_take[o]);
+    end
+  end
+
+  always_comb begin
+    logic send_pop;
+    logic cont_pop;
+    for (int r = 0; r < NUM_REQ; r++) begin
+      send_pop = 1'b0;
+      cont_pop = 1'b0;
+      cont_up[r] = 1'b0;
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        send_pop = send_pop | (cur_hot[o][r] & send_ok[o]);
+        cont_pop = cont_pop | (cur_hot[o][r] & cont_ready[o]);
+        cont_up[r] = cont_up[r] | (cur_hot[o][r] & cont_window[o] & out_up[o]);
+      end
+      move_pop[r] = (head_valid[r] & send_pop) | (cont_pop & cont_ok[r]);
     end
   end
 
   // DISCARD
   // A header toward a missing or down output, or toward a dead output without credits, is marked in one cycle
-  // and popped whole from the next, which keeps the credit compare out of the pop path.
+  // and popped whole from the next, which keeps the credit check out of the pop path.
   logic [NUM_REQ-1:0] discard_start;
-  logic [NUM_REQ-1:0] move_pop;
   logic [NUM_REQ-1:0] drop_pop;
   logic [NUM_REQ-1:0] pop;
   logic [NUM_REQ-1:0] grant_set;
@@ -178,18 +247,16 @@ module crossbar
     logic blocked;
     for (int r = 0; r < NUM_REQ; r++) begin
       blocked = 1'b0;
-      move_pop[r] = 1'b0;
       grant_set[r] = 1'b0;
-      grant_clear[r] = 1'b0;
       cut[r] = 1'b0;
       for (int o = 0; o < NUM_PORTS; o++) begin
         blocked = blocked | (route_to[o][r] & (~out_up[o] | (dead[o] & ~credit_raw[o][r])));
-        move_pop[r] = move_pop[r] | (move[o] & cur_hot[o][r]);
-        grant_set[r] = grant_set[r] | (alloc_valid[o] & alloc_hot[o][r]) | (cont_grant[o] & cur_hot[o][r]);
-        grant_clear[r] = grant_clear[r] | (cur_done[o] & cur_hot[o][r]);
+        grant_set[r] = grant_set[r] | alloc_hot[o][r];
         cut[r] = cut[r] | (~out_up[o] & ((cur_valid[o] & ~cur_cont[o] & cur_hot[o][r])
                                          | (nxt_valid[o] & nxt_hot[o][r])));
       end
+      grant_set[r] = grant_set[r] | (cont_up[r] & cont_ok[r]);
+      grant_clear[r] = move_pop[r] & head[r].last;
       discard_start[r] = free_header[r] & (~route_ok[r] | blocked);
       drop_pop[r] = dropping[r] & head_valid[r];
       pop[r] = move_pop[r] | drop_pop[r];
@@ -220,14 +287,24 @@ module crossbar
     end
   end
 
+  // A waiting header's dest and size are registered, for the continuation check and for the charge.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < NUM_REQ; r++) begin
+      if (free_header[r]) begin
+        header_dest[r] <= head_dest[r];
+        header_flits[r] <= {1'b0, head_len[r]} + 5'd1;
+      end
+    end
+  end
+
   // GRANT REGISTERS
   always_ff @(posedge clk) begin
     if (rst) begin
       cur_valid <= '0;
       cur_cont <= '0;
-      cur_hot <= '0;
+      cur_grant <= '0;
       nxt_valid <= '0;
-      nxt_hot <= '0;
+      nxt_grant <= '0;
     end else begin
       for (int o = 0; o < NUM_PORTS; o++) begin
         if (~out_up[o]) begin
@@ -238,12 +315,12 @@ module crossbar
           if (nxt_valid[o]) begin
             cur_valid[o] <= 1'b1;
             cur_cont[o] <= 1'b0;
-            cur_hot[o] <= nxt_hot[o];
+            cur_grant[o] <= nxt_grant[o];
             nxt_valid[o] <= 1'b0;
           end else if (alloc_valid[o]) begin
             cur_valid[o] <= 1'b1;
             cur_cont[o] <= 1'b0;
-            cur_hot[o] <= alloc_hot[o];
+            cur_grant[o] <= alloc_hot[o];
           end else if (cur_done[o]) begin
             cur_valid[o] <= 1'b1;
             cur_cont[o] <= 1'b1;
@@ -252,12 +329,12 @@ module crossbar
             cur_cont[o] <= 1'b0;
           end
         end else begin
-          if (cont_grant[o]) begin
+          if (cont_take[o]) begin
             cur_cont[o] <= 1'b0;
           end
           if (alloc_valid[o]) begin
             nxt_valid[o] <= 1'b1;
-            nxt_hot[o] <= alloc_hot[o];
+            nxt_grant[o] <= alloc_hot[o];
           end
         end
       end
@@ -265,6 +342,8 @@ module crossbar
   end
 
   // OUTPUT REGISTERS
+  // The flit register loads whenever its output is owned and free, so move and its fanout stay off its enable.
+  // out_valid qualifies what it holds.
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= '0;
@@ -283,118 +362,123 @@ module crossbar
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < NUM_PORTS; o++) begin
-      if (move[o]) begin
+      if (cur_valid[o] & out_free[o]) begin
         out_flit[o] <= move_flit[o];
       end
     end
   end
 
-  // SENT COUNTERS
-  // The length of each waiting header is registered, so a grant is charged in the next cycle, off the arbiter's
-  // path. A continued header has already moved, so its length is held in pend_len.
-  logic [NUM_PORTS-1:0][3:0] cont_len;
-  logic [NUM_REQ-1:0][3:0] header_len;
+  // CREDITS AND DEAD OUTPUTS
+  // The host output has unlimited credits and never dies, so it keeps no counts. Its limit inputs and the
+  // host port's response input are tied off in the top and left unused.
+  for (genvar o = 0; o < NUM_PORTS; o++) begin : g_output
+    if (o == PORT_HOST) begin : g_host
+      logic tied_unused;
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < NUM_REQ; r++) begin
-      if (free_header[r]) begin
-        header_len[r] <= head_len[r];
-      end
-    end
-  end
+      assign tied_unused = |{out_cmd_limit[o], out_rsp_limit[o], in_valid[o][CLASS_RSP], in_flit[o][CLASS_RSP]};
+      assign room[o] = '1;
+      assign pend_valid[o] = 1'b0;
+      assign pend_class[o] = CLASS_RSP;
+      assign dead[o] = 1'b0;
+    end else begin : g_credit
+      logic pend_cont;               // charged size held in pend_flits
+      logic pend_next;               // granted packet waits in the next slot
+      logic [4:0] pend_flits;
+      logic [3:0] cont_len;
+      logic [4:0] cont_flits;
+      logic [4:0] charge_flits;
+      logic [1:0][CREDIT_W-1:0] limit;
+      logic [1:0][CREDIT_W-1:0] charge;
+      logic [1:0][CREDIT_W-1:0] sent;
+      logic [1:0][CREDIT_W-1:0] avail;
+      logic [15:0] dead_count;
+      logic waiting;
+      logic has_credit;
 
-  always_comb begin
-    for (int o = 0; o < NUM_PORTS; o++) begin
-      cont_len[o] = '0;
-      charge_len[o] = pend_len[o];
-      for (int r = 0; r < NUM_REQ; r++) begin
-        cont_len[o] = cont_len[o] | (head_len[r] & {4{cur_hot[o][r]}});
-      end
-      if (~pend_cont[o]) begin
-        charge_len[o] = '0;
+      // SENT COUNTERS
+      // The size of each waiting header is registered, so a grant is charged in the next cycle, off the
+      // arbiter's path. A continued header has already moved, so its size is held in pend_flits.
+      always_comb begin
+        cont_len = '0;
+        charge_flits = pend_flits;
         for (int r = 0; r < NUM_REQ; r++) begin
-          charge_len[o] = charge_len[o] | (header_len[r] & {4{pend_next[o] ? nxt_hot[o][r] : cur_hot[o][r]}});
+          cont_len = cont_len | (head_len[r] & {4{cur_hot[o][r]}});
+        end
+        cont_flits = {1'b0, cont_len} + 5'd1;
+        if (~pend_cont) begin
+          charge_flits = '0;
+          for (int r = 0; r < NUM_REQ; r++) begin
+            charge_flits = charge_flits | (header_flits[r] & {5{pend_next ? nxt_hot[o][r] : cur_hot[o][r]}});
+          end
+        end
+        limit[CLASS_CMD] = out_cmd_limit[o];
+        limit[CLASS_RSP] = out_rsp_limit[o];
+        for (int c = 0; c < 2; c++) begin
+          charge[c] = '0;
+          if (pend_valid[o] & (pend_class[o] == (c == 1))) begin
+            charge[c] = CREDIT_W'(charge_flits);
+          end
+          avail[c] = limit[c] - sent[c] - charge[c];
         end
       end
-    end
-  end
 
-  always_comb begin
-    for (int o = 0; o < NUM_PORTS; o++) begin
-      for (int c = 0; c < 2; c++) begin
-        charge[o][c] = '0;
-        if (pend_valid[o] & (pend_class[o] == (c == 1))) begin
-          charge[o][c] = {4'd0, charge_len[o]} + CREDIT_W'(1);
-        end
-      end
-    end
-  end
-
-  // A link reports fresh limits as it comes up, so no credit is counted in the first cycle after out_up rises.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pend_valid <= '0;
-      pend_class <= '0;
-      pend_cont <= '0;
-      pend_next <= '0;
-      pend_len <= '0;
-      sent <= '0;
-      avail <= '0;
-    end else begin
-      for (int o = 0; o < NUM_PORTS; o++) begin
-        pend_valid[o] <= out_up[o] & (alloc_valid[o] | cont_grant[o]);
-        pend_class[o] <= |((alloc_valid[o] ? alloc_hot[o] : cur_hot[o]) & RSP_REQUESTERS);
-        pend_cont[o] <= cont_grant[o];
-        pend_next[o] <= ~cur_free[o];
-        pend_len[o] <= cont_len[o];
-        if (out_up[o]) begin
-          sent[o][CLASS_CMD] <= sent[o][CLASS_CMD] + charge[o][CLASS_CMD];
-          sent[o][CLASS_RSP] <= sent[o][CLASS_RSP] + charge[o][CLASS_RSP];
-          avail[o][CLASS_CMD] <= out_cmd_limit[o] - sent[o][CLASS_CMD] - charge[o][CLASS_CMD];
-          avail[o][CLASS_RSP] <= out_rsp_limit[o] - sent[o][CLASS_RSP] - charge[o][CLASS_RSP];
+      // A link reports fresh limits as it comes up, so no credit is counted in the first cycle after out_up
+      // rises.
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          pend_valid[o] <= 1'b0;
+          pend_class[o] <= 1'b0;
+          pend_cont <= 1'b0;
+          pend_next <= 1'b0;
+          pend_flits <= '0;
+          sent <= '0;
+          room[o] <= '0;
         end else begin
-          sent[o] <= '0;
-          avail[o] <= '0;
+          pend_valid[o] <= out_up[o] & (alloc_valid[o] | cont_take[o]);
+          pend_class[o] <= |((alloc_valid[o] ? alloc_hot[o] : cur_hot[o]) & RSP_REQUESTERS);
+          pend_cont <= cont_take[o];
+          pend_next <= ~cur_free[o];
+          pend_flits <= cont_flits;
+          for (int c = 0; c < 2; c++) begin
+            if (out_up[o]) begin
+              sent[c] <= sent[c] + charge[c];
+              for (int s = 0; s < NUM_SIZES; s++) begin
+                room[o][c][s] <= avail[c] >= SIZE_FLITS[s];
+              end
+            end else begin
+              sent[c] <= '0;
+              room[o][c] <= '0;
+            end
+          end
         end
       end
-    end
-  end
 
-  // DEAD OUTPUTS
-  // An output is dead after a packet has waited DEAD_TIMEOUT cycles without credits for it. It comes back when a
-  // waiting packet has credits or both classes have room for a longest packet.
-  logic [NUM_PORTS-1:0] waiting;
-  logic [NUM_PORTS-1:0] has_credit;
+      // DEAD OUTPUT
+      // An output is dead after a packet has waited DEAD_TIMEOUT cycles without credits for it. It comes back
+      // when a waiting packet has credits or both classes have room for a longest packet.
+      assign waiting = |(free_header & route_to[o] & ~credit_raw[o]);
+      assign has_credit = |(free_header & route_to[o] & credit_raw[o]);
 
-  always_comb begin
-    for (int o = 0; o < NUM_PORTS; o++) begin
-      waiting[o] = |(free_header & route_to[o] & ~credit_raw[o]);
-      has_credit[o] = |(free_header & route_to[o] & credit_raw[o]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      dead <= '0;
-      dead_count <= '0;
-    end else begin
-      for (int o = 0; o < NUM_PORTS; o++) begin
-        if (~out_up[o]) begin
+      always_ff @(posedge clk) begin
+        if (rst) begin
           dead[o] <= 1'b0;
-          dead_count[o] <= '0;
+          dead_count <= '0;
+        end else if (~out_up[o]) begin
+          dead[o] <= 1'b0;
+          dead_count <= '0;
         end else if (dead[o]) begin
-          dead_count[o] <= '0;
-          if (has_credit[o] | roomy[o]) begin
+          dead_count <= '0;
+          if (has_credit | (room[o][CLASS_CMD][SIZE_LONGEST] & room[o][CLASS_RSP][SIZE_LONGEST])) begin
             dead[o] <= 1'b0;
           end
-        end else if (waiting[o]) begin
-          if (dead_count[o] >= dead_timeout) begin
+        end else if (waiting) begin
+          if (dead_count >= dead_timeout) begin
             dead[o] <= 1'b1;
           end else begin
-            dead_count[o] <= dead_count[o] + 16'd1;
+            dead_count <= dead_count + 16'd1;
           end
         end else begin
-          dead_count[o] <= '0;
+          dead_count <= '0;
         end
       end
     end
@@ -472,6 +556,21 @@ module crossbar
       busy <= |out_valid | |(cur_valid & ~cur_cont) | |nxt_valid | |head_valid | |dropping | |pend_valid
             | |discard_seen | discard_valid;
     end
+  end
+
+  // CHECKS
+  // Pops, grant flags and continuation are formed per requester, which holds only while a requester owns
+  // at most one output.
+  for (genvar r = 0; r < NUM_REQ; r++) begin : g_check
+    logic [NUM_PORTS-1:0] owned;
+
+    always_comb begin
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        owned[o] = cur_valid[o] & cur_hot[o][r];
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst) (owned & (owned - 1'b1)) == '0);
   end
 
 endmodule

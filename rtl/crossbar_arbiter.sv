@@ -11,15 +11,18 @@ module crossbar_arbiter #(
 
   logic [WIDTH-1:0] priority_mask;   // requesters after the last winner
   logic [WIDTH-1:0] masked;
-  logic [WIDTH-1:0] masked_first;
-  logic [WIDTH-1:0] request_first;
+  logic [WIDTH-1:0] masked_through;  // bits up to and including the lowest set bit
+  logic [WIDTH-1:0] request_through;
+  logic [WIDTH-1:0] through;
 
   // LOWEST SET BIT
-  // Both searches run in parallel, so the wrap-around costs one mux level.
+  // Both searches run in parallel, and the next mask comes from the same prefix as the grant, so the
+  // wrap-around costs one mux level and the pointer update none.
   assign masked = request & priority_mask;
-  assign masked_first = masked & ~(masked - WIDTH'(1));
-  assign request_first = request & ~(request - WIDTH'(1));
-  assign grant_hot = (|masked) ? masked_first : request_first;
+  assign masked_through = masked ^ (masked - WIDTH'(1));
+  assign request_through = request ^ (request - WIDTH'(1));
+  assign through = (|masked) ? masked_through : request_through;
+  assign grant_hot = ((|masked) ? masked : request) & through & ~(through >> 1);
   assign grant_valid = |request;
 
   // PRIORITY POINTER
@@ -27,7 +30,7 @@ module crossbar_arbiter #(
     if (rst) begin
       priority_mask <= '1;
     end else if (grant_valid) begin
-      priority_mask <= ~(grant_hot | (grant_hot - WIDTH'(1)));
+      priority_mask <= ~through;
     end
   end
 

@@ -851,7 +851,7 @@ module sines_dtm
   );
 
   // DIE LINKS
-  link #(.LINK_ID(0), .RX_DEPTH(RX_DEPTH)) u_link0 (
+  link #(.LINK_ID(0)) u_link0 (
     .clk(region_clk[REGION_NORTH]),
     .clk_free(clk_free),
     .rst(core_rst),
@@ -895,7 +895,7 @@ module sines_dtm
     .replays(link_replays[0])
   );
 
-  link #(.LINK_ID(1), .RX_DEPTH(RX_DEPTH)) u_link1 (
+  link #(.LINK_ID(1)) u_link1 (
     .clk(region_clk[REGION_NORTH]),
     .clk_free(clk_free),
     .rst(core_rst),
@@ -939,7 +939,7 @@ module sines_dtm
     .replays(link_replays[1])
   );
 
-  link #(.LINK_ID(2), .RX_DEPTH(RX_DEPTH)) u_link2 (
+  link #(.LINK_ID(2)) u_link2 (
     .clk(region_clk[REGION_NORTH]),
     .clk_free(clk_free),
     .rst(core_rst),
@@ -983,7 +983,7 @@ module sines_dtm
     .replays(link_replays[2])
   );
 
-  link #(.LINK_ID(3), .RX_DEPTH(RX_DEPTH)) u_link3 (
+  link #(.LINK_ID(3)) u_link3 (
     .clk(region_clk[REGION_NORTH]),
     .clk_free(clk_free),
     .rst(core_rst),
@@ -1027,7 +1027,7 @@ module sines_dtm
     .replays(link_replays[3])
   );
 
-  link #(.LINK_ID(4), .RX_DEPTH(RX_DEPTH)) u_link4 (
+  link #(.LINK_ID(4)) u_link4 (
     .clk(region_clk[REGION_SOUTH]),
     .clk_free(clk_free),
     .rst(core_rst),
@@ -1071,7 +1071,7 @@ module sines_dtm
     .replays(link_replays[4])
   );
 
-  link #(.LINK_ID(5), .RX_DEPTH(RX_DEPTH)) u_link5 (
+  link #(.LINK_ID(5)) u_link5 (
     .clk(region_clk[REGION_SOUTH]),
     .clk_free(clk_free),
     .rst(core_rst),
@@ -1115,7 +1115,7 @@ module sines_dtm
     .replays(link_replays[5])
   );
 
-  link #(.LINK_ID(6), .RX_DEPTH(RX_DEPTH)) u_link6 (
+  link #(.LINK_ID(6)) u_link6 (
     .clk(region_clk[REGION_SOUTH]),
     .clk_free(clk_free),
     .rst(core_rst),
@@ -1159,7 +1159,7 @@ module sines_dtm
     .replays(link_replays[6])
   );
 
-  link #(.LINK_ID(7), .RX_DEPTH(RX_DEPTH)) u_link7 (
+  link #(.LINK_ID(7)) u_link7 (
     .clk(region_clk[REGION_SOUTH]),
     .clk_free(clk_free),
     .rst(core_rst),

@@ -382,6 +382,45 @@ module crossbar_tb;
     reinit(4);
   endtask
 
+  task automatic test_competing_input();
+    int stream [$];
+    int late;
+    int passed;
+    $display("test: an input that joins a stream is served after at most one more packet");
+    for (int k = 0; k < 6; k++) begin
+      stream.push_back(send(2, 0, 6, 8, 0, 0));
+    end
+    wait_cycles(12);
+    late = send(5, 0, 6, 2, 0, 0);
+    wait_drained(500);
+    passed = 0;
+    foreach (stream[k]) begin
+      if (header_arrival[stream[k]] > inject_cycle[late] && header_arrival[stream[k]] < header_arrival[late]) begin
+        passed++;
+      end
+    end
+    if (passed > 1) begin
+      $error("a joining input waited for %0d packets of a stream", passed);
+      errors++;
+    end
+  endtask
+
+  task automatic test_odd_lengths();
+    $display("test: other lengths wait for the credits of a longest packet or of a whole buffer");
+    depth[4] = 9;
+    reinit(4);
+    release_percent = 10;
+    for (int k = 0; k < 4; k++) begin
+      void'(send(2, 0, 3, 5, 0, 0));
+      void'(send(6, 1, 3, 3, 0, 0));
+    end
+    void'(send(8, 0, 6, 12, 0, 0));
+    wait_drained(5000);
+    release_percent = 100;
+    depth[4] = 32;
+    reinit(4);
+  endtask
+
   task automatic test_responses_pass_commands();
     int id;
     $display("test: responses pass commands that lack credits");
@@ -873,7 +912,8 @@ module crossbar_tb;
     end
     wait_chain_idle(500);
     check_chain_output(4, 6, 3, 0);
-    if (chain_log[4][9].data[HDR_LEN_MSB:HDR_LEN_LSB] != 4'd2 || chain_log[4][12].data[HDR_LEN_MSB:HDR_LEN_LSB] != 4'd8) begin
+    if (chain_log[4][9].data[HDR_LEN_MSB:HDR_LEN_LSB] != 4'd2
+        || chain_log[4][12].data[HDR_LEN_MSB:HDR_LEN_LSB] != 4'd8) begin
       $error("host port did not alternate between the queues");
       errors++;
     end
@@ -957,8 +997,8 @@ module crossbar_tb;
     end
     queue_lap(0, 3, 2, -1);
     wait_chain_idle(200);
-    if (chain_log[PORT_HOST].size() != 12 || lap_out_rsp_credits != CREDIT_W'(16 + 12)
-        || lap_out_cmd_credits != CREDIT_W'(16 + 3)) begin
+    if (chain_log[PORT_HOST].size() != 12 || lap_out_rsp_credits != CREDIT_W'(RX_DEPTH + 12)
+        || lap_out_cmd_credits != CREDIT_W'(RX_DEPTH + 3)) begin
       $error("LAP receive: %0d flits to the host, credits out %0d / %0d", chain_log[PORT_HOST].size(),
              lap_out_cmd_credits, lap_out_rsp_credits);
       errors++;
@@ -1006,6 +1046,86 @@ module crossbar_tb;
     lap_tx_ready_percent = 100;
   endtask
 
+  // RECEIVE BUFFERS AGAINST A QUEUE MODEL
+  // Random pushes and pops, with phases that fill each buffer and push into a full one together with a pop.
+  // The head must show a word pushed into an empty buffer right after that edge.
+  localparam int NUM_FIFOS = 2;
+  localparam int FIFO_DEPTHS [NUM_FIFOS] = '{2, RX_DEPTH};
+
+  int fifo_pop_percent = 50;
+  int fifo_checks [NUM_FIFOS];
+  int fifo_full_pushes [NUM_FIFOS];
+
+  for (genvar k = 0; k < NUM_FIFOS; k++) begin : g_fifo
+    localparam int DEPTH = FIFO_DEPTHS[k];
+    localparam int COUNT_W = $clog2(DEPTH + 1);
+
+    logic push;
+    flit_t push_data;
+    logic pop;
+    logic head_valid;
+    flit_t head_data;
+    logic [COUNT_W-1:0] count;
+    flit_t model [$];
+
+    flit_fifo #(
+      .DEPTH(DEPTH),
+      .WIDTH(FLIT_T_W)
+    ) u_fifo (
+      .clk(clk),
+      .rst(rst),
+      .push(push),
+      .push_data(push_data),
+      .pop(pop),
+      .head_valid(head_valid),
+      .head_data(head_data),
+      .count(count)
+    );
+
+    always @(posedge clk) begin
+      int level;
+      if (rst) begin
+        model.delete();
+      end else begin
+        level = model.size();
+        if (head_valid != (level != 0) || count != COUNT_W'(level) || (level != 0 && head_data != model[0])) begin
+          $error("buffer of depth %0d: valid %0d count %0d head %h, model holds %0d", DEPTH, head_valid, count,
+                 head_data, level);
+          errors++;
+        end
+        fifo_checks[k]++;
+        if (pop && level != 0) begin
+          void'(model.pop_front());
+        end
+        if (push && (level < DEPTH || (pop && level != 0))) begin
+          model.push_back(push_data);
+          if (level == DEPTH) begin
+            fifo_full_pushes[k]++;
+          end
+        end
+      end
+      push <= $urandom_range(99) < 60;
+      pop <= $urandom_range(99) < fifo_pop_percent;
+      push_data <= {$urandom_range(1), $urandom_range(1), $urandom(), $urandom()};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cycle % 200 == 0) begin
+      fifo_pop_percent <= (fifo_pop_percent == 50) ? 30 : (fifo_pop_percent == 30) ? 90 : 50;
+    end
+  end
+
+  task automatic check_fifos();
+    for (int k = 0; k < NUM_FIFOS; k++) begin
+      if (fifo_checks[k] < 1000 || fifo_full_pushes[k] == 0) begin
+        $error("buffer of depth %0d: %0d cycles checked, %0d pushes into a full buffer", FIFO_DEPTHS[k],
+               fifo_checks[k], fifo_full_pushes[k]);
+        errors++;
+      end
+    end
+  endtask
+
   // MAIN
   initial begin
     in_valid = '0;
@@ -1028,6 +1148,8 @@ module crossbar_tb;
     test_latency();
     test_back_to_back();
     test_credit_limit();
+    test_competing_input();
+    test_odd_lengths();
     test_responses_pass_commands();
     test_dead_output();
     test_link_down_mid_packet();
@@ -1039,6 +1161,7 @@ module crossbar_tb;
     test_host_discard();
     test_lap();
     check_all_delivered("end");
+    check_fifos();
     $display("crossbar_tb: %0d packets delivered, %0d discards counted, %0d errors", delivered, discards, errors);
     if (errors != 0) begin
       $fatal(1, "switch_tb FAILED");
