@@ -484,15 +484,9 @@ module crossbar
     end
   end
 
-  // Registered for the host port, which discards toward a dead die before taking a tag. A packet that slips
-  // through in the cycle of the change is discarded here instead.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_dead <= '0;
-    end else begin
-      out_dead <= dead | ~out_up;
-    end
-  end
+  // The link state is taken as it is, because the switch can sleep through a link coming up. A packet that
+  // slips through in the cycle of a change is discarded here instead.
+  assign out_dead = dead | ~out_up;
 
   // DISCARD REPORT
   // Only host commands carry a tag that the scoreboard must retire.
@@ -548,13 +542,14 @@ module crossbar
     end
   end
 
-  // Registered: the top wakes the region from the raw input valids, so busy only has to hold it awake.
+  // Registered: the top wakes the region from the raw input valids, so busy only has to hold it awake. A dead
+  // output keeps the region awake until credits bring it back, so that it is never left dead while asleep.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
     end else begin
       busy <= |out_valid | |(cur_valid & ~cur_cont) | |nxt_valid | |head_valid | |dropping | |pend_valid
-            | |discard_seen | discard_valid;
+            | |discard_seen | discard_valid | |dead;
     end
   end
 

@@ -827,30 +827,55 @@ module die_model
     present_kind = 0;
   endfunction
 
-  // Packets enter the stream only with credits for the whole packet.
+  // Packets enter the stream only with credits for the whole packet. Each class keeps its own order, and a
+  // response never waits behind a command that lacks credits.
   function automatic void grant();
     int length;
+    int pick;
+    int offset;
+    int pick_offset;
     bit packet_class;
+    bit blocked [2];
     logic [7:0] room;
     while (state == UP && ep.send_lengths.size() > 0 && stream_data.size() == 0) begin
-      length = ep.send_lengths[0];
-      packet_class = ep.send_class[0];
-      room = packet_class == CLASS_CMD ? peer_cmd_limit - sent_cmd : peer_rsp_limit - sent_rsp;
-      if (int'(room) < length) begin
+      pick = -1;
+      pick_offset = 0;
+      offset = 0;
+      blocked = '{1'b0, 1'b0};
+      for (int p = 0; p < ep.send_lengths.size(); p++) begin
+        packet_class = ep.send_class[p];
+        if (!blocked[packet_class]) begin
+          room = packet_class == CLASS_CMD ? peer_cmd_limit - sent_cmd : peer_rsp_limit - sent_rsp;
+          if (int'(room) >= ep.send_lengths[p]) begin
+            pick = p;
+            pick_offset = offset;
+            break;
+          end
+          blocked[packet_class] = 1'b1;
+        end
+        if (blocked[0] && blocked[1]) begin
+          break;
+        end
+        offset += ep.send_lengths[p];
+      end
+      if (pick < 0) begin
         break;
       end
+      length = ep.send_lengths[pick];
+      packet_class = ep.send_class[pick];
       if (packet_class == CLASS_CMD) begin
         sent_cmd += 8'(length);
       end else begin
         sent_rsp += 8'(length);
       end
       for (int i = 0; i < length; i++) begin
-        stream_data.push_back(ep.send_flits.pop_front());
+        stream_data.push_back(ep.send_flits[pick_offset]);
+        ep.send_flits.delete(pick_offset);
         stream_abort.push_back(1'b0);
         stream_header.push_back(i == 0);
       end
-      void'(ep.send_lengths.pop_front());
-      void'(ep.send_class.pop_front());
+      ep.send_lengths.delete(pick);
+      ep.send_class.delete(pick);
     end
   endfunction
 

@@ -1512,14 +1512,22 @@ module sines_dtm_tb;
     wait_links_up(2000);
     probe_connect();
 
-    // Awake ports, north to north, north to south, south to north, to and from the local access port
+    // Awake ports, north to north, north to south, south to north, to and from the local access port. The local
+    // access port sits in the switch region, so an unmeasured stream from die 7 to die 2 keeps that region awake.
+    // The two trains of the local access port run one after the other, because the answers of each would
+    // otherwise share the port with the other's commands.
     clear_header_logs();
     fork
       packet_train(1, 3, 12, 10);
       packet_train(2, 7, 12, 10);
       packet_train(8, 4, 12, 10);
       packet_train(5, 0, 12, 10);
+      packet_train(7, 2, 64, 2);
+    join
+    wait_quiet(2000, "awake forwarding into the local access port");
+    fork
       packet_train(0, 6, 12, 10);
+      packet_train(7, 2, 64, 2);
     join
     wait_quiet(2000, "awake forwarding");
     check_latency(1, 3, 2, 5, "between awake ports");
@@ -1535,16 +1543,13 @@ module sines_dtm_tb;
     wait_quiet(2000, "sleeping source");
     check_latency(6, 2, 0, 7, "from a sleeping source");
 
-    // Sleeping destination region, awake source
+    // Sleeping destination region, awake source. The packet follows the source's last one by a few cycles, so that
+    // it waits behind no other packet at its input.
     core_cycles(800);
     clear_header_logs();
-    fork
-      packet_train(3, 1, 8, 8);
-      begin
-        core_cycles(40);
-        packet_train(3, 8, 1, 1);
-      end
-    join
+    packet_train(3, 1, 8, 8);
+    core_cycles(4);
+    packet_train(3, 8, 1, 1);
     wait_quiet(2000, "sleeping destination");
     check_latency(3, 8, 0, 5, "into a sleeping region");
     $display("forwarding 5 -> 0 into the local access port: %0d headers, worst %0d cycles", lap_in_count,
@@ -1878,10 +1883,10 @@ module sines_dtm_tb;
     download(3, 64'h0000_0000_8200_0000, 2, 16, 4);
     download_commit();
 
-    // A later beat to the same word replaces the earlier one
+    // A later beat to the same word breaks the sequence, so the first copy of the line is sent padded and the
+    // second copy lands after it
     download(6, 64'h0000_0000_8300_0000, 1, 8, 5);
     download(6, 64'h0000_0000_8300_0000, 2, 16, 8);
-    download_lines[6] -= 1;
     download_commit();
 
     // Full banks back to back in single 256-beat bursts, with a slow die, so both banks fill
