@@ -249,16 +249,17 @@ module axi_crossing
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       status_ack <= 1'b0;
-    end else if (status_req_core && !status_ack) begin
+    end else if (status_req_core && !status_ack && !core_reset_req) begin
       status_ack <= 1'b1;
     end else if (!status_req_core && status_ack) begin
       status_ack <= 1'b0;
     end
   end
 
-  // The hold register has no reset, because fab may be reading it when a core reset begins.
+  // The hold register has no reset, because fab may be reading it when a core reset begins. For the same
+  // reason it is not loaded again until the crossing is back up, by when fab has dropped its request.
   always_ff @(posedge core_clk) begin
-    if (status_req_core && !status_ack) begin
+    if (status_req_core && !status_ack && !core_rst && !core_reset_req) begin
       status_hold <= dl_status;
     end
   end

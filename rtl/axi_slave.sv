@@ -183,7 +183,7 @@ module axi_slave
   always_comb begin
     wready = 1'b0;
     if (write_active) begin
-      if (!fab_up) begin
+      if (!fab_up || !write_needs_core) begin
         wready = 1'b1;
       end else if (write_kind == WRITE_DOWNLOAD || (write_kind == WRITE_COMMIT && beat_last)) begin
         wready = fab_space;
@@ -201,9 +201,9 @@ module axi_slave
     if (aw_take && aw_kind == WRITE_DOWNLOAD) begin
       push = 1'b1;
       push_entry = {KIND_ADDR, 1'b0, aw_bad, awaddr};
-    end else if (w_take && fab_up && write_kind == WRITE_DOWNLOAD) begin
+    end else if (w_take && fab_up && write_needs_core && write_kind == WRITE_DOWNLOAD) begin
       push = 1'b1;
-    end else if (w_take && fab_up && write_kind == WRITE_COMMIT && beat_last) begin
+    end else if (w_take && fab_up && write_needs_core && write_kind == WRITE_COMMIT && beat_last) begin
       push = 1'b1;
       push_entry = {KIND_COMMIT, 1'b1, 1'b0, 64'd0};
     end
@@ -236,7 +236,8 @@ module axi_slave
           write_failed <= 1'b1;
         end
       end
-      // After a core reset the burst ends in SLVERR without the core, and its beats are dropped.
+      // After a core reset the burst ends in SLVERR without the core, and its beats are dropped even
+      // once the crossing is back up, because the core lost the burst address.
       if (write_active && !fab_up) begin
         write_failed <= 1'b1;
         write_needs_core <= 1'b0;

@@ -55,6 +55,8 @@ module cfg_regs
     G_WAIT_LOW,
     G_IDLE,
     G_REQUEST,
+    G_SETTLE1,
+    G_SETTLE2,
     G_CHECK,
     G_RESPOND
   } cfg_state_t;
@@ -64,6 +66,7 @@ module cfg_regs
     C_IDLE,
     C_HOLD1,
     C_HOLD2,
+    C_HOLD3,
     C_ACCESS,
     C_ACK
   } core_state_t;
@@ -145,8 +148,9 @@ module cfg_regs
   );
 
   // CFG SIDE
-  // A core reset answers the pending request with an error. The result is taken one cycle after
-  // the acknowledge, so that a core reset which cleared it in between is seen as a notice.
+  // A core reset answers the pending request with an error. The notice is checked three cycles after
+  // the result is taken, so that a reset which cleared the result during the capture has passed both
+  // synchronizer stages by then. The notice stays high until acknowledged, so one check is enough.
   always_ff @(posedge cfg_gclk) begin
     if (cfg_rst) begin
       cfg_state <= G_WAIT_LOW;
@@ -190,12 +194,20 @@ module cfg_regs
           end else if (acknowledge_sync) begin
             capture_rdata <= result_rdata;
             capture_err <= result_err;
-            cfg_state <= G_CHECK;
+            cfg_state <= G_SETTLE1;
           end
         end
 
-        G_CHECK: begin
+        G_SETTLE1: begin
           request <= 1'b0;
+          cfg_state <= G_SETTLE2;
+        end
+
+        G_SETTLE2: begin
+          cfg_state <= G_CHECK;
+        end
+
+        G_CHECK: begin
           cfg_ack <= 1'b1;
           cfg_rdata <= core_notice_sync ? '0 : capture_rdata;
           cfg_err <= core_notice_sync | capture_err;
@@ -213,8 +225,9 @@ module cfg_regs
   end
 
   // CORE SIDE
-  // The request is taken only after it has stayed high for two more cycles, because a cfg reset
-  // clears the hold registers at the same time as the request.
+  // The request is taken only after it has stayed high for three more cycles, because a cfg reset
+  // clears the hold registers on the edge that drops the request. The last check sees the request
+  // after that edge has passed both synchronizer stages.
   always_ff @(posedge clk_free) begin
     if (core_rst) begin
       core_state <= C_WAIT_LOW;
@@ -252,6 +265,10 @@ module cfg_regs
         end
 
         C_HOLD2: begin
+          core_state <= request_sync ? C_HOLD3 : C_IDLE;
+        end
+
+        C_HOLD3: begin
           settle <= '0;
           core_state <= request_sync ? C_ACCESS : C_IDLE;
         end
@@ -284,6 +301,7 @@ module cfg_regs
   assign wake = ((core_state == C_IDLE) & request_sync)
               | (core_state == C_HOLD1)
               | (core_state == C_HOLD2)
+              | (core_state == C_HOLD3)
               | (core_state == C_ACCESS);
 
   // ERROR COUNTS

@@ -30,9 +30,11 @@ module probe_sync (
   output logic probe_in_reset
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     P_IDLE,
     P_REQUEST,
+    P_SETTLE1,
+    P_SETTLE2,
     P_CHECK
   } probe_state_t;
 
@@ -41,6 +43,7 @@ module probe_sync (
     C_IDLE,
     C_HOLD1,
     C_HOLD2,
+    C_HOLD3,
     C_HANDOFF,
     C_BUSY,
     C_ACK
@@ -105,8 +108,9 @@ module probe_sync (
   );
 
   // PROBE SIDE
-  // A core reset drops the pending request with an error. The result is taken one cycle after
-  // the acknowledge, so that a core reset which cleared the result in between is seen as a notice.
+  // A core reset drops the pending request with an error. The notice is checked three cycles after the
+  // result is taken, so that a reset which cleared the result during the capture has passed both
+  // synchronizer stages by then. The notice stays high until acknowledged, so one check is enough.
   always_ff @(posedge probe_clk) begin
     if (probe_rst) begin
       probe_state <= P_IDLE;
@@ -155,8 +159,17 @@ module probe_sync (
           end else if (acknowledge_sync) begin
             capture_rdata <= result_rdata;
             capture_err <= result_err;
-            probe_state <= P_CHECK;
+            probe_state <= P_SETTLE1;
           end
+        end
+
+        P_SETTLE1: begin
+          request <= 1'b0;
+          probe_state <= P_SETTLE2;
+        end
+
+        P_SETTLE2: begin
+          probe_state <= P_CHECK;
         end
 
         default: begin
@@ -171,8 +184,9 @@ module probe_sync (
   end
 
   // CORE SIDE
-  // The request is taken only after it has stayed high for two more cycles, because a probe reset
-  // clears the hold registers at the same time as the request.
+  // The request is taken only after it has stayed high for three more cycles, because a probe reset
+  // clears the hold registers on the edge that drops the request. The last check sees the request
+  // after that edge has passed both synchronizer stages.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       core_state <= C_WAIT_LOW;
@@ -213,6 +227,10 @@ module probe_sync (
         end
 
         C_HOLD2: begin
+          core_state <= request_sync ? C_HOLD3 : C_IDLE;
+        end
+
+        C_HOLD3: begin
           core_state <= request_sync ? C_HANDOFF : C_IDLE;
         end
 
@@ -247,6 +265,7 @@ module probe_sync (
   assign wake = ((core_state == C_IDLE) & request_sync)
               | (core_state == C_HOLD1)
               | (core_state == C_HOLD2)
+              | (core_state == C_HOLD3)
               | (core_state == C_HANDOFF)
               | (core_state == C_BUSY);
 

@@ -207,6 +207,7 @@ module scoreboard
 
   // RETIREMENT SELECTION
   // Retirable flags are registered, so a die that retired in the last cycle waits one cycle for its new head.
+  // The expiry flag is cleared with the grant, because it still holds the old head's timer in the next cycle.
   logic [NUM_DIES-1:0] retirable;
   logic [NUM_DIES-1:0] retired_last;
   logic [NUM_DIES-1:0] candidates;
@@ -259,7 +260,7 @@ module scoreboard
       for (int die = 0; die < NUM_DIES; die++) begin
         retirable[die] <= slot_state[die][head[die]] == SLOT_DONE
                         | (slot_state[die][head[die]] == SLOT_OUTSTANDING & expired[die]);
-        expired[die] <= timer[die] >= rsp_timeout;
+        expired[die] <= ~grant[die] & timer[die] >= rsp_timeout;
       end
       retired_last <= grant;
       if (retire_valid) begin
@@ -471,6 +472,7 @@ module scoreboard
     end
   end
 
-  assign busy = slots_busy | in_packet | hit_valid | stage_valid | ap_discard_pending | ap_ret_valid;
+  // Pending download counts keep the host region awake, because they drain only while both regions run.
+  assign busy = slots_busy | in_packet | hit_valid | stage_valid | ap_discard_pending | ap_ret_valid | dl_pending;
 
 endmodule

@@ -130,8 +130,9 @@ module cfg_regs_tb;
   logic held_err;
   int ctrl_loads = 0;
 
+  // The reset pin is checked too, because the synchronizer may start released before its first edge.
   always @(posedge cfg_clk) begin
-    if (cfg_rst !== 1'b0) begin
+    if (cfg_rst !== 1'b0 || cfg_rst_n !== 1'b1) begin
       ack_seen <= 1'b0;
     end else begin
       check(!(cfg_ack && !cfg_req && !ack_seen), "cfg_ack without a request");
@@ -394,6 +395,24 @@ module cfg_regs_tb;
     cfg_req = 1'b0;
     drop_on_reset = 1'b1;
     expect_read(REG_ID, ID_VALUE, "ID after a held request was dropped");
+
+    // Core reset just before the cfg side takes a read result: the result or an error, never a cleared word
+    fork
+      begin
+        request_begin(1'b0, REG_ID, '0);
+        request_end(data, err, acked);
+      end
+      begin
+        @(posedge u_dut.acknowledge_sync);
+        #14;
+        core_rst_n = 1'b0;
+        repeat (10) @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+    join
+    check(acked && (err ? data === 32'h0 : data === ID_VALUE),
+          $sformatf("read of ID across a core reset: ack %b err %b data %h", acked, err, data));
+    expect_read(REG_ID, ID_VALUE, "ID after a core reset at the result");
   endtask
 
   // SEQUENCE

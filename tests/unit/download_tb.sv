@@ -213,9 +213,29 @@ module download_tb;
   logic [3:0] response_ids [$];
 
   always @(posedge fab_clk) begin
-    if (bvalid && bready) begin
+    if (!fab_rst && bvalid && bready) begin
       responses.push_back(bresp);
       response_ids.push_back(bid);
+    end
+  end
+
+  // STATUS SNAPSHOT MONITOR
+  // Once the core has acknowledged a status request, the fab side may read the snapshot at any time
+  // until its request falls, so the snapshot must not change in between.
+  logic status_acked = 1'b0;
+  logic [31:0] status_snapshot;
+
+  always @(posedge core_clk) begin
+    if (!u_axi_slave.u_crossing.status_req) begin
+      status_acked <= 1'b0;
+    end else if (u_axi_slave.u_crossing.status_ack) begin
+      status_acked <= 1'b1;
+    end
+    status_snapshot <= u_axi_slave.u_crossing.status_hold;
+    if (status_acked && u_axi_slave.u_crossing.status_hold !== status_snapshot) begin
+      $error("status snapshot changed from %h to %h while the fab side may read it", status_snapshot,
+             u_axi_slave.u_crossing.status_hold);
+      errors++;
     end
   end
 
@@ -338,6 +358,14 @@ module download_tb;
           errors++;
         end
       end
+    end
+  endtask
+
+  // A completion with no write response waiting for it would answer a later burst before its data is stored.
+  task automatic expect_no_completions(input string what);
+    if (u_axi_slave.dones != '0) begin
+      $error("%s: %0d burst completions left over", what, u_axi_slave.dones);
+      errors++;
     end
   endtask
 
@@ -470,6 +498,23 @@ module download_tb;
       errors++;
     end
 
+    // CORE RESET AS THE STATUS SNAPSHOT IS ACKNOWLEDGED
+    fork
+      read_register({8'h01, 56'h0}, 1, value, resp);
+      begin
+        @(posedge u_axi_slave.u_crossing.status_ack);
+        @(posedge core_clk);
+        core_rst <= 1'b1;
+        @(posedge core_clk);
+        core_rst <= 1'b0;
+      end
+    join
+    if (!value[32] && (value[7:0] != 8'd1 || value[15:8] != 8'd17)) begin
+      $error("DL_STATUS read across a core reset %h", value);
+      errors++;
+    end
+    wait_idle(2000);
+
     // CORE RESET ALONE IN MID-BURST
     fork
       write_burst(4'd8, download_address(4'd7, base), 64, 8'hFF, -1, 3'd3);
@@ -487,7 +532,33 @@ module download_tb;
     commit();
     expect_responses(2, 2'b00, "after core reset");
     wait_idle(2000);
-    packets.delete();
+    // Beats after the crossing comes back belong to the lost burst and must not be stored.
+    expect_packets(1, 4'd7, base[45:6], 0, 7, "after core reset");
+    expect_no_packets("after core reset");
+    expect_no_completions("after core reset");
+    header_cycle.delete();
+
+    // CORE RESET ALONE IN A LONG COMMIT BURST
+    fork
+      write_burst(4'd12, {8'h01, 56'd0}, 64, 8'hFF, -1, 3'd3);
+      begin
+        repeat (20) @(posedge fab_clk);
+        @(posedge core_clk);
+        core_rst <= 1'b1;
+        @(posedge core_clk);
+        core_rst <= 1'b0;
+      end
+    join
+    expect_responses(1, 2'b10, "core reset in a commit");
+    wait_idle(2000);
+    expect_no_completions("core reset in a commit");
+    write_burst(4'd13, download_address(4'd7, base), 8, 8'hFF, -1, 3'd3);
+    commit();
+    expect_responses(2, 2'b00, "after core reset in a commit");
+    wait_idle(2000);
+    expect_packets(1, 4'd7, base[45:6], 0, 7, "after core reset in a commit");
+    expect_no_packets("after core reset in a commit");
+    expect_no_completions("after core reset in a commit");
     header_cycle.delete();
 
     // FAB RESET ALONE IN MID-TRAFFIC

@@ -879,6 +879,28 @@ module probe_tb;
     take_sticky(sticky);
     check(!sticky, "STICKYERR after a core reset with no access pending");
     check(!probe_in_reset, "probe side reported in reset");
+
+    // Core reset just before the probe side takes a read result: the result or an error, never a cleared word
+    poke(2, 64'h4700_0000, 64'h0BAD_F00D_600D_CAFE);
+    ap_write(2, AP_CSW, 32'hC300_0012);
+    set_tar(2, 64'h4700_0000);
+    dp_read(DP_RDBUFF, data);
+    fork
+      ap_read_posted(2, AP_DRW, data);
+      begin
+        @(posedge u_probe_sync.acknowledge_sync);
+        #(2 * probe_half - 4);
+        core_rst_n = 1'b0;
+        repeat (10) @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+    join
+    swd(1'b0, 1'b1, DP_RDBUFF, '0, ack, data);
+    check(ack == ACK_FAULT || (ack == ACK_OK && data == 32'h600D_CAFE),
+          $sformatf("read across a core reset at the result: ACK %b data %h", ack, data));
+    take_sticky(sticky);
+    check(sticky == (ack == ACK_FAULT), "STICKYERR does not match the answer to a read across a core reset");
+    ap_expect(1, AP_IDR, 32'h0477_0028, "IDR after a core reset at the result");
   endtask
 
   // JTAG TESTS

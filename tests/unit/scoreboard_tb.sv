@@ -46,16 +46,20 @@ module scoreboard_tb;
   typedef struct {
     logic [1:0] status;
     logic [FLIT_W-1:0] data;
+    longint cycle;
   } retirement_t;
 
   retirement_t ap_log [$];
   logic [1:0] dl_log [$];
 
+  longint cycle = 0;
+
   always @(posedge clk) begin
-    if (ap_ret_valid) begin
-      ap_log.push_back('{ap_ret_status, ap_ret_data});
+    cycle++;
+    if (!rst && ap_ret_valid) begin
+      ap_log.push_back('{ap_ret_status, ap_ret_data, cycle});
     end
-    if (dl_ret_valid) begin
+    if (!rst && dl_ret_valid) begin
       dl_log.push_back(dl_ret_status);
     end
   end
@@ -178,6 +182,11 @@ module scoreboard_tb;
       $error("download retirement delivered while its region sleeps");
       errors++;
     end
+    // The host region must stay awake, because dl_ret_en needs both regions.
+    if (!busy) begin
+      $error("not busy while a download retirement waits");
+      errors++;
+    end
     dl_ret_en = 1'b1;
     repeat (3) @(negedge clk);
     if (dl_log.size() != 1 || dl_pending) begin
@@ -267,6 +276,26 @@ module scoreboard_tb;
       errors++;
     end
     dl_log.delete();
+
+    // BACK-TO-BACK TIMEOUTS
+    // Each slot times out only after it has been the oldest for the whole timeout.
+    rsp_timeout = 16'd40;
+    take(4, 1'b0, tags[0]);
+    take(4, 1'b0, tags[1]);
+    repeat (120) @(negedge clk);
+    if (ap_log.size() != 2) begin
+      $error("back-to-back timeouts: %0d retirements", ap_log.size());
+      errors++;
+    end else if (ap_log[1].cycle - ap_log[0].cycle < 40) begin
+      $error("second slot timed out %0d cycles after the first", ap_log[1].cycle - ap_log[0].cycle);
+      errors++;
+    end
+    expect_ap(ap_log.size(), STATUS_TIMEOUT, '0, 1'b0, "back-to-back timeouts");
+    rsp_timeout = 16'd4096;
+    @(negedge clk);
+    die_reinit[4] = 1'b1;
+    @(negedge clk);
+    die_reinit[4] = 1'b0;
 
     // IDLE
     repeat (10) @(negedge clk);
