@@ -133,7 +133,15 @@ module ap_bank
     end
   end
 
-  assign data_flit = access_addr[2] ? {req_wdata, 32'd0} : {32'd0, req_wdata};
+  logic [FLIT_W-1:0] placed_data;
+  logic [FLIT_W-1:0] strobe_mask;
+
+  // Bytes outside the strobes are sent as zero.
+  assign placed_data = access_addr[2] ? {req_wdata, 32'd0} : {32'd0, req_wdata};
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    assign strobe_mask[8*lane +: 8] = {8{strobes[lane]}};
+  end
+  assign data_flit = placed_data & strobe_mask;
   assign packet_flits = 8'(body_flits(packet_type)) + 8'd1;
 
   // Auto-increment wraps within the 1 KB block.

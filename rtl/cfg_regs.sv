@@ -151,9 +151,11 @@ module cfg_regs
   // A core reset answers the pending request with an error. The notice is checked three cycles after
   // the result is taken, so that a reset which cleared the result during the capture has passed both
   // synchronizer stages by then. The notice stays high until acknowledged, so one check is enough.
+  // A request seen low in the last cycle of the reset was dropped by the requester, so one raised after the
+  // reset is new and is served.
   always_ff @(posedge cfg_gclk) begin
     if (cfg_rst) begin
-      cfg_state <= G_WAIT_LOW;
+      cfg_state <= req_in ? G_WAIT_LOW : G_IDLE;
       request <= 1'b0;
       notice_ack <= 1'b0;
       hold_write <= 1'b0;

@@ -5,6 +5,9 @@ module link
   // verilator lint_off UNUSEDPARAM
   parameter int LINK_ID = 0,         // names the link in the hierarchy only
   // verilator lint_on UNUSEDPARAM
+  // verilator lint_off VARHIDDEN
+  parameter int RX_DEPTH = sines_pkg::RX_DEPTH,
+  // verilator lint_on VARHIDDEN
   parameter int STATUS_INTERVAL = 16,
   parameter int STATUS_REPEATS = 2,
   parameter int REPLAY_TIMEOUT = 256,
@@ -75,6 +78,24 @@ module link
   localparam int INTERVAL_W = $clog2(STATUS_INTERVAL);
   localparam int REPEAT_W = $clog2(STATUS_REPEATS + 1);
 
+  // STATUS CRC COLUMNS
+  function automatic logic [7:0][24:0] crc8_masks();
+    logic [24:0] unit;
+    logic [7:0] column;
+    for (int j = 0; j < 25; j++) begin
+      unit = '0;
+      unit[j] = 1'b1;
+      column = crc8(unit);
+      for (int i = 0; i < 8; i++) begin
+        crc8_masks[i][j] = column[i];
+      end
+    end
+  endfunction
+
+  localparam logic [7:0][24:0] STATUS_MASKS = crc8_masks();
+  localparam logic [7:0] INIT_COLUMN = crc8(25'h1 << 24);
+  localparam logic [7:0] NAK_COLUMN = crc8(25'h1 << 23);
+
   // STATUS IN, UNGATED
   logic si_valid_q;
   logic si_init_q;
@@ -83,6 +104,7 @@ module link
   logic [CREDIT_W-1:0] si_cmd_q;
   logic [CREDIT_W-1:0] si_rsp_q;
   logic [7:0] si_crc_q;
+  logic [7:0] frame_syndrome;
   logic frame_good;
   logic frame_differs;
   logic frame_pending;
@@ -113,7 +135,13 @@ module link
     end
   end
 
-  assign frame_good = si_valid_q & (si_crc_q == crc8({si_init_q, si_nak_q, si_ack_q, si_cmd_q, si_rsp_q}));
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      frame_syndrome[i] = ^({si_init_q, si_nak_q, si_ack_q, si_cmd_q, si_rsp_q} & STATUS_MASKS[i]) ^ si_crc_q[i];
+    end
+  end
+
+  assign frame_good = si_valid_q & (frame_syndrome == '0);
   assign frame_differs = {si_init_q, si_nak_q, si_ack_q, si_cmd_q, si_rsp_q}
                          != {frame_init, frame_nak, frame_ack, frame_cmd, frame_rsp};
 
@@ -144,6 +172,7 @@ module link
   link_state_t state;
   link_state_t state_next;
   logic [QUIET_W-1:0] quiet;
+  logic listening;                   // quiet time over
   logic take;
   logic take_i1;
   logic take_i2;
@@ -154,7 +183,7 @@ module link
 
   // After a reset, frames are ignored for longer than a round trip, so none that the peer sent before
   // it saw the reset can move the init on.
-  assign take = frame_pending & (quiet == '0);
+  assign take = frame_pending & listening;
   assign take_i1 = take & frame_init & ~frame_nak;
   assign take_i2 = take & frame_init & frame_nak;
   assign take_normal = take & ~frame_init;
@@ -189,6 +218,7 @@ module link
     if (rst) begin
       state <= INIT1;
       quiet <= QUIET_W'(QUIET_CYCLES);
+      listening <= QUIET_CYCLES == 0;
       link_reinit <= 1'b0;
       peer_cmd_limit <= '0;
       peer_rsp_limit <= '0;
@@ -197,6 +227,9 @@ module link
       link_reinit <= clear;
       if (quiet != '0) begin
         quiet <= quiet - 1'b1;
+      end
+      if (quiet == QUIET_W'(1)) begin
+        listening <= 1'b1;
       end
       if (clear) begin
         peer_cmd_limit <= '0;
@@ -263,7 +296,9 @@ module link
     .rdata(rb_rdata)
   );
 
-  link_rx u_rx (
+  link_rx #(
+    .RX_DEPTH(RX_DEPTH)
+  ) u_rx (
     .clk(clk),
     .rst(rst),
     .clear(clear),
@@ -286,6 +321,8 @@ module link
   );
 
   // STATUS OUT
+  // The frame CRC-8 starts from zero, so it is the XOR of one column per set bit. The counts' part of
+  // an outgoing frame is formed from registers, and the init and nak marks join it last.
   logic [INTERVAL_W-1:0] interval;
   logic [REPEAT_W-1:0] repeats;
   logic nak_due;
@@ -301,6 +338,8 @@ module link
   logic [SEQ_W-1:0] frame_out_ack;
   logic [CREDIT_W-1:0] frame_out_cmd;
   logic [CREDIT_W-1:0] frame_out_rsp;
+  logic [7:0] counts_crc;
+  logic [7:0] frame_out_crc;
 
   assign counts_changed = {expected_seq, cmd_credits, rsp_credits} != {sent_ack, sent_cmd, sent_rsp};
   assign send = send_now | (interval == INTERVAL_W'(STATUS_INTERVAL - 1))
@@ -321,6 +360,14 @@ module link
       frame_out_rsp = rsp_credits;
     end
   end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      counts_crc[i] = ^({expected_seq, cmd_credits, rsp_credits} & STATUS_MASKS[i][22:0]);
+    end
+  end
+
+  assign frame_out_crc = (counts_crc & {8{up}}) ^ (INIT_COLUMN & {8{~up}}) ^ (NAK_COLUMN & {8{frame_out_nak}});
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -348,7 +395,7 @@ module link
         so_ack_seq <= frame_out_ack;
         so_cmd_credits <= frame_out_cmd;
         so_rsp_credits <= frame_out_rsp;
-        so_crc <= crc8({frame_out_init, frame_out_nak, frame_out_ack, frame_out_cmd, frame_out_rsp});
+        so_crc <= frame_out_crc;
         interval <= '0;
       end else begin
         interval <= interval + 1'b1;
@@ -367,6 +414,15 @@ module link
       end
     end
   end
+
+  // CHECKS
+  assert property (@(posedge clk_free) disable iff (rst)
+                   frame_good == (si_valid_q
+                                  & (si_crc_q == crc8({si_init_q, si_nak_q, si_ack_q, si_cmd_q, si_rsp_q}))));
+  assert property (@(posedge clk) disable iff (rst) listening == (quiet == '0));
+  assert property (@(posedge clk) disable iff (rst)
+                   frame_out_crc
+                   == crc8({frame_out_init, frame_out_nak, frame_out_ack, frame_out_cmd, frame_out_rsp}));
 
   // WAKE
   assign wake = rx_valid | frame_wake | sw_tx_valid | tx_pending | rx_pending | send | ~settled;

@@ -1,7 +1,11 @@
 // Receive side of a die link: CRC and sequence check, receive buffers and credit counts.
 module link_rx
   import sines_pkg::*;
-(
+#(
+  // verilator lint_off VARHIDDEN
+  parameter int RX_DEPTH = sines_pkg::RX_DEPTH
+  // verilator lint_on VARHIDDEN
+) (
   input  logic clk,
   input  logic rst,
   input  logic clear,
@@ -31,6 +35,25 @@ module link_rx
 
   localparam int COUNT_W = $clog2(RX_DEPTH + 1);
 
+  // CRC-16 of a flit as one XOR tree per bit over data and sequence, with the all-zero message's CRC
+  // as its constant part.
+  localparam logic [15:0] CRC_ZERO = crc16('0, '0);
+
+  function automatic logic [15:0][SEQ_W+FLIT_W-1:0] crc16_masks();
+    logic [SEQ_W+FLIT_W-1:0] unit;
+    logic [15:0] column;
+    for (int j = 0; j < SEQ_W + FLIT_W; j++) begin
+      unit = '0;
+      unit[j] = 1'b1;
+      column = crc16(unit[SEQ_W+FLIT_W-1:FLIT_W], unit[FLIT_W-1:0]) ^ CRC_ZERO;
+      for (int i = 0; i < 16; i++) begin
+        crc16_masks[i][j] = column[i];
+      end
+    end
+  endfunction
+
+  localparam logic [15:0][SEQ_W+FLIT_W-1:0] CRC_MASKS = crc16_masks();
+
   // Pin registers
   logic rx_valid_q;
   logic rx_ready_q;
@@ -39,7 +62,7 @@ module link_rx
   logic [SEQ_W-1:0] rx_seq_q;
   logic [15:0] rx_crc_q;
 
-  logic [15:0] crc_expected;
+  logic [15:0] syndrome;
   logic taken;
   logic crc_good;
   logic crc_abort;
@@ -64,12 +87,13 @@ module link_rx
   logic [3:0] pad_remaining;
 
   logic [1:0] push;
+  logic [1:0] pad_push;
   flit_t [1:0] push_flit;
   logic [1:0] pop;
   logic [1:0] head_valid;
   logic [1:0][COUNT_W-1:0] count;
   logic [1:0] room;
-  logic [1:0][CREDIT_W-1:0] released;
+  logic [1:0][CREDIT_W-1:0] credits;
   logic [1:0][CREDIT_W-1:0] held;
   logic [1:0][3:0] pad_left;
 
@@ -96,10 +120,17 @@ module link_rx
   end
 
   // CHECK
-  assign crc_expected = crc16(rx_seq_q, rx_data_q);
+  // The syndrome is zero for a good flit and all ones for an abort mark.
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      syndrome[i] = ^(rx_data_q & CRC_MASKS[i][FLIT_W-1:0])
+                    ^ (^(rx_seq_q & CRC_MASKS[i][SEQ_W+FLIT_W-1:FLIT_W]) ^ CRC_ZERO[i] ^ rx_crc_q[i]);
+    end
+  end
+
   assign taken = rx_valid_q & rx_ready_seen;
-  assign crc_good = rx_crc_q == crc_expected;
-  assign crc_abort = rx_crc_q == ~crc_expected;
+  assign crc_good = syndrome == '0;
+  assign crc_abort = syndrome == '1;
   assign crc_error = up & ~clear & taken & ~crc_good & ~crc_abort;
   assign seq_match = rx_seq_q == expected_seq;
   assign header_class = rx_data_q[HDR_CLASS];
@@ -154,7 +185,8 @@ module link_rx
   // RECEIVE BUFFERS
   for (genvar c = 0; c < 2; c++) begin : g_class
     assign room[c] = count[c] != COUNT_W'(RX_DEPTH);
-    assign push[c] = (accept & (flit_class == c[0])) | (pad_active & (pad_class == c[0]));
+    assign pad_push[c] = pad_active & (pad_class == c[0]);
+    assign push[c] = (accept & (flit_class == c[0])) | pad_push[c];
     assign pop[c] = sw_rx_pop[c] & head_valid[c];
     assign sw_rx_valid[c] = head_valid[c] & region_en;
 
@@ -183,7 +215,9 @@ module link_rx
       .count(count[c])
     );
 
-    // Flits still held after the init, padding included, are taken off the new epoch's first count.
+    // Flits still held after the init, padding included, are taken off the new epoch's first count. No
+    // flit is accepted in the cycle of the init, so only padding can be pushed then, and the CRC check
+    // stays out of this sum.
     always_comb begin
       pad_left[c] = '0;
       if (rx_in_packet & (rx_class == c[0])) begin
@@ -192,24 +226,25 @@ module link_rx
         pad_left[c] = pad_remaining - 1'b1;
       end
     end
-    assign held[c] = CREDIT_W'(count[c]) + CREDIT_W'(push[c]) - CREDIT_W'(pop[c]) + CREDIT_W'(pad_left[c]);
+    assign held[c] = CREDIT_W'(count[c]) + CREDIT_W'(pad_push[c]) - CREDIT_W'(pop[c]) + CREDIT_W'(pad_left[c]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        released[c] <= '0;
+        credits[c] <= CREDIT_W'(RX_DEPTH);
       end else if (clear) begin
-        released[c] <= '0 - held[c];
+        credits[c] <= CREDIT_W'(RX_DEPTH) - held[c];
       end else if (pop[c]) begin
-        released[c] <= released[c] + 1'b1;
+        credits[c] <= credits[c] + 1'b1;
       end
     end
 
     // CHECKS
     assert property (@(posedge clk) disable iff (rst) push[c] |-> room[c]);
+    assert property (@(posedge clk) disable iff (rst) clear |-> push[c] == pad_push[c]);
   end
 
-  assign cmd_credits = released[CLASS_CMD] + CREDIT_W'(RX_DEPTH);
-  assign rsp_credits = released[CLASS_RSP] + CREDIT_W'(RX_DEPTH);
+  assign cmd_credits = credits[CLASS_CMD];
+  assign rsp_credits = credits[CLASS_RSP];
   assign pending = |head_valid | pad_active;
 
   // COUNTERS

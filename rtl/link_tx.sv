@@ -46,6 +46,25 @@ module link_tx
   localparam int TIMER_W = $clog2(REPLAY_TIMEOUT);
   localparam logic [SEQ_W-1:0] WINDOW = SEQ_W'(63);
 
+  // CRC-16 of a flit as one XOR tree per bit over data and sequence, with the all-zero message's CRC
+  // as its constant part.
+  localparam logic [15:0] CRC_ZERO = crc16('0, '0);
+
+  function automatic logic [15:0][SEQ_W+FLIT_W-1:0] crc16_masks();
+    logic [SEQ_W+FLIT_W-1:0] unit;
+    logic [15:0] column;
+    for (int j = 0; j < SEQ_W + FLIT_W; j++) begin
+      unit = '0;
+      unit[j] = 1'b1;
+      column = crc16(unit[SEQ_W+FLIT_W-1:FLIT_W], unit[FLIT_W-1:0]) ^ CRC_ZERO;
+      for (int i = 0; i < 16; i++) begin
+        crc16_masks[i][j] = column[i];
+      end
+    end
+  endfunction
+
+  localparam logic [15:0][SEQ_W+FLIT_W-1:0] CRC_MASKS = crc16_masks();
+
   logic [SEQ_W-1:0] next_seq;
   logic [SEQ_W-1:0] oldest_seq;
   logic [SEQ_W-1:0] unacked;
@@ -53,6 +72,12 @@ module link_tx
   logic ack_in_window;
   logic ack_moves;
   logic [SEQ_W-1:0] oldest_next;
+  logic [SEQ_W-1:0] next_seq_next;
+  logic [SEQ_W-1:0] ack_unacked;
+  logic ack_taken;
+  logic full_from_ack;
+  logic full_from_oldest;
+  logic window_full;
   logic [63:0] abort_mark;           // abort mark of each retry buffer entry
 
   // Skid register for a flit accepted while the pins stall
@@ -66,52 +91,101 @@ module link_tx
   logic read_valid;
   logic [SEQ_W-1:0] read_seq;
   logic read_abort;
+  logic read_free;
+  logic read_more;
   logic [TIMER_W-1:0] timer;
   logic timer_expired;
   logic replay_start;
 
   logic accept;
   logic advance;
-  logic load_read;
+  logic offer_read;
+  logic offer_hold;
+  logic offer_switch;
+  logic offer;
   logic load_hold;
   logic load_switch;
   logic issue_read;
-  logic [FLIT_W-1:0] load_data;
-  logic [SEQ_W-1:0] load_seq;
-  logic load_abort;
+  logic [FLIT_W-1:0] offer_data;
+  logic [SEQ_W-1:0] offer_seq;
+  logic offer_abort;
+  logic [15:0] offer_crc;
 
   // WINDOW
   assign unacked = next_seq - oldest_seq;
   assign ack_distance = ack_seq - oldest_seq;
   assign ack_in_window = ack_distance <= unacked;
-  assign ack_moves = ack_valid & ack_in_window & (ack_distance != '0);
-  assign oldest_next = (ack_valid & ack_in_window) ? ack_seq : oldest_seq;
+  assign ack_taken = ack_valid & ack_in_window;
+  assign ack_moves = ack_taken & (ack_distance != '0);
+  assign oldest_next = ack_taken ? ack_seq : oldest_seq;
+  assign next_seq_next = accept ? next_seq + 1'b1 : next_seq;
+
+  // The next window is judged from both possible oldest sequences and both outcomes of the accept, so
+  // that the ack check and the switch handshake only select the result.
+  assign ack_unacked = next_seq - ack_seq;
+  assign full_from_ack = accept ? ack_unacked == WINDOW - 1'b1 : ack_unacked == WINDOW;
+  assign full_from_oldest = accept ? unacked == WINDOW - 1'b1 : unacked == WINDOW;
 
   // A nak replays from its ack sequence, the timer from the oldest unacknowledged flit.
   assign timer_expired = timer == TIMER_W'(REPLAY_TIMEOUT - 1);
-  assign replay_start = up & (((ack_valid & ack_in_window & nak) & (ack_seq != next_seq))
+  assign replay_start = up & ((ack_taken & nak & (ack_seq != next_seq))
                               | (timer_expired & ~replaying & (unacked != '0)));
 
-  // ACCEPT AND LOAD
-  assign sw_tx_ready = region_en & up & ~clear & ~hold_valid & ~replaying & (unacked != WINDOW);
+  // OFFER
+  // The next flit, its sequence and its CRC are formed without tx_ready, which arrives late from the
+  // adapter and only chooses between load and hold at the transmit register.
+  assign sw_tx_ready = region_en & up & ~clear & ~hold_valid & ~replaying & ~window_full;
   assign accept = sw_tx_valid & sw_tx_ready;
-  assign advance = ~tx_valid | tx_ready;
-  assign load_read = advance & read_valid & ~replay_start;
-  assign load_hold = advance & hold_valid & ~replaying & ~replay_start;
-  assign load_switch = advance & accept & ~hold_valid;
+  assign offer_read = read_valid & ~replay_start;
+  assign offer_hold = hold_valid & ~replaying & ~replay_start;
+  assign offer_switch = accept & ~hold_valid;
+  assign offer = offer_read | offer_hold | offer_switch;
 
+  // A read in flight implies a replay, and a replay takes nothing from the switch, so the registers
+  // alone choose the source.
   always_comb begin
-    load_data = sw_tx_flit.data;
-    load_seq = next_seq;
-    load_abort = sw_tx_flit.aborted;
-    if (load_read) begin
-      load_data = rb_rdata;
-      load_seq = read_seq;
-      load_abort = read_abort;
-    end else if (load_hold) begin
-      load_data = hold_data;
-      load_seq = hold_seq;
-      load_abort = hold_abort;
+    offer_data = sw_tx_flit.data;
+    offer_seq = next_seq;
+    offer_abort = sw_tx_flit.aborted;
+    if (read_valid) begin
+      offer_data = rb_rdata;
+      offer_seq = read_seq;
+      offer_abort = read_abort;
+    end else if (hold_valid) begin
+      offer_data = hold_data;
+      offer_seq = hold_seq;
+      offer_abort = hold_abort;
+    end
+  end
+
+  // The sequence part and the abort mark come from registers and join the data tree last.
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      offer_crc[i] = ^(offer_data & CRC_MASKS[i][FLIT_W-1:0])
+                     ^ (^(offer_seq & CRC_MASKS[i][SEQ_W+FLIT_W-1:FLIT_W]) ^ CRC_ZERO[i] ^ offer_abort);
+    end
+  end
+
+  // TRANSMIT REGISTER
+  assign advance = ~tx_valid | tx_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      tx_valid <= 1'b0;
+    end else if (advance) begin
+      tx_valid <= offer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tx_data <= '0;
+      tx_seq <= '0;
+      tx_crc <= '0;
+    end else if (advance & offer) begin
+      tx_data <= offer_data;
+      tx_seq <= offer_seq;
+      tx_crc <= offer_crc;
     end
   end
 
@@ -119,49 +193,44 @@ module link_tx
   assign rb_wen = accept;
   assign rb_waddr = next_seq[5:0];
   assign rb_wdata = sw_tx_flit.data;
-  assign issue_read = replaying & ~replay_start & (replay_seq != next_seq) & (~read_valid | load_read);
+  assign read_more = replaying & ~replay_start & (replay_seq != next_seq);
+  assign read_free = ~read_valid | advance;
+  assign issue_read = read_more & read_free;
   assign rb_ren = issue_read;
   assign rb_raddr = replay_seq[5:0];
 
-  // TRANSMIT REGISTER
-  always_ff @(posedge clk) begin
-    if (rst | clear) begin
-      tx_valid <= 1'b0;
-      tx_data <= '0;
-      tx_seq <= '0;
-      tx_crc <= '0;
-    end else if (advance) begin
-      tx_valid <= load_read | load_hold | load_switch;
-      if (load_read | load_hold | load_switch) begin
-        tx_data <= load_data;
-        tx_seq <= load_seq;
-        tx_crc <= load_abort ? ~crc16(load_seq, load_data) : crc16(load_seq, load_data);
-      end
-    end
-  end
-
   // SEQUENCE AND SKID
+  // The skid register takes every accepted flit, and holds it only when the transmit register stalls.
+  assign load_hold = advance & offer_hold;
+  assign load_switch = advance & offer_switch;
+
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       next_seq <= '0;
       oldest_seq <= '0;
+      window_full <= 1'b0;
       hold_valid <= 1'b0;
-      hold_data <= '0;
-      hold_seq <= '0;
-      hold_abort <= 1'b0;
     end else begin
       oldest_seq <= oldest_next;
-      if (accept) begin
-        next_seq <= next_seq + 1'b1;
-      end
+      next_seq <= next_seq_next;
+      window_full <= ack_taken ? full_from_ack : full_from_oldest;
       if (replay_start | load_hold) begin
         hold_valid <= 1'b0;
       end else if (accept & ~load_switch) begin
         hold_valid <= 1'b1;
-        hold_data <= sw_tx_flit.data;
-        hold_seq <= next_seq;
-        hold_abort <= sw_tx_flit.aborted;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_data <= '0;
+      hold_seq <= '0;
+      hold_abort <= 1'b0;
+    end else if (accept) begin
+      hold_data <= sw_tx_flit.data;
+      hold_seq <= next_seq;
+      hold_abort <= sw_tx_flit.aborted;
     end
   end
 
@@ -186,15 +255,15 @@ module link_tx
       replay_seq <= oldest_next;
       read_valid <= 1'b0;
     end else begin
-      if (issue_read) begin
-        replay_seq <= replay_seq + 1'b1;
-        read_valid <= 1'b1;
+      if (read_free) begin
+        read_valid <= read_more;
         read_seq <= replay_seq;
         read_abort <= abort_mark[replay_seq[5:0]];
-      end else if (load_read) begin
-        read_valid <= 1'b0;
       end
-      if (replaying & (replay_seq == next_seq) & (~read_valid | load_read) & ~issue_read) begin
+      if (issue_read) begin
+        replay_seq <= replay_seq + 1'b1;
+      end
+      if (replaying & ~read_more & read_free) begin
         replaying <= 1'b0;
       end
     end
@@ -224,5 +293,7 @@ module link_tx
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst) unacked <= WINDOW);
+  assert property (@(posedge clk) disable iff (rst) window_full == (unacked == WINDOW));
+  assert property (@(posedge clk) disable iff (rst) read_valid |-> replaying);
 
 endmodule

@@ -21,7 +21,7 @@ task automatic case_credit_reinit();
   step(300);
   for (int c = 0; c < 2; c++) begin
     automatic int held = int'(g_side[1].u_link.u_rx.count[c]);
-    automatic int available = int'(CREDIT_W'((c ? peer_rsp_limit[0] : peer_cmd_limit[0]) - sent[0][c]));
+    automatic int available = int'(CREDIT_W'(((c != 0) ? peer_rsp_limit[0] : peer_cmd_limit[0]) - sent[0][c]));
     if (available != RX_DEPTH - held) begin
       $error("class %0d: side 0 may send %0d flits into %0d free entries", c, available, RX_DEPTH - held);
       errors++;

@@ -4,10 +4,10 @@ module link_tb;
   import sines_pkg::*;
 
   // SETTINGS
-  localparam int FLIT_LATENCY = 2;
-  localparam int STATUS_LATENCY = 2;
+  localparam longint unsigned FLIT_LATENCY = 2;
+  localparam longint unsigned STATUS_LATENCY = 2;
   localparam int ADAPTER_DEPTH = 4;
-  localparam int STALL_LIMIT = 4000;
+  localparam longint unsigned STALL_LIMIT = 4000;
 
   // CLOCK
   logic clk = 1'b0;
@@ -184,13 +184,19 @@ module link_tb;
       if (rx_valid[o] && rx_ready[o]) begin
         void'(flit_queue[s].pop_front());
       end
+      if (tx_valid[s] && tx_ready[s] && tx_crc[s] != crc16(tx_seq[s], tx_data[s])
+          && tx_crc[s] != ~crc16(tx_seq[s], tx_data[s])) begin
+        $error("side %0d: flit %0d sent with CRC %h", s, tx_seq[s], tx_crc[s]);
+        errors++;
+      end
       if (tx_valid[s] && tx_ready[s]) begin
         flit.data = tx_data[s];
         flit.seq = tx_seq[s];
         flit.crc = tx_crc[s];
         flit.due = cycle + FLIT_LATENCY;
         if (chance(flit_damage_percent)) begin
-          flit.data[$urandom_range(FLIT_W - 1)] ^= 1'b1;
+          automatic int unsigned position = $urandom_range(FLIT_W - 1);
+          flit.data[position] ^= 1'b1;
         end
         if (!chance(flit_loss_percent)) begin
           flit_queue[s].push_back(flit);
@@ -216,7 +222,8 @@ module link_tb;
         frame.crc = so_crc[s];
         frame.due = cycle + STATUS_LATENCY;
         if (chance(frame_damage_percent)) begin
-          frame.crc[$urandom_range(7)] ^= 1'b1;
+          automatic int unsigned position = $urandom_range(7);
+          frame.crc[position] ^= 1'b1;
         end
         if (frame_drop[s] != 0) begin
           frame_drop[s]--;
