@@ -75,7 +75,7 @@ What it leaves out
 Retry model
 -----------
 
-``models/link_retry.m`` copies the registers of ``link_tx`` one for one: the sequence and oldest
+``models/link_retry.m`` copies the registers of ``link_tx`` as first written: the sequence and oldest
 unacknowledged sequence, the skid register, the transmit register, the replay pointer, the read
 stage of the retry buffer and the abort marks. One rule is one clock edge, and its choices are the
 switch's valid and abort mark, the adapter's ready, the replay timer, a damaged flit, a lost status
@@ -95,6 +95,11 @@ liveness property, that every flit can still be delivered and acknowledged from 
 
 With ``WINDOW`` set to 5 the model reports a lost flit within 4 seconds, because the sequence
 space no longer tells a replay from new data.
+
+The transmit side was later reworked for timing. The window-full flag became a register computed ahead for
+every ack and accept, and the skid register's data now loads on every accepted flit. The valid-level behaviour
+is unchanged, but the model was not run again after that change, and the unit testbench is the only check of
+the reworked registers.
 
 Findings
 --------

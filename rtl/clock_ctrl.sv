@@ -10,8 +10,11 @@ module clock_ctrl
   output logic clk_free,
   output logic [NUM_REGIONS-1:0] region_clk,
   output logic [NUM_REGIONS-1:0] region_en,
+  output logic [NUM_LINKS-1:0] link_en,
   output logic rst
 );
+
+  logic [NUM_REGIONS-1:0] gate_enable;
 
   // UNGATED BRANCH
   assign clk_free = core_clk;
@@ -24,48 +27,54 @@ module clock_ctrl
   );
 
   // WAKE FLOPS
-  // Each flop drives its gate enable with no logic between, because it is clocked about
-  // 200 ps after the gate. They reset to awake so that the synchronous reset reaches every region.
+  // Each wake flop drives its gate enable with no logic between, because it is clocked about 200 ps after
+  // the gate. They reset to awake so that the synchronous reset reaches every region. Copies with the same
+  // input serve the handshakes between regions, and one more for each link drives its rx_ready pin, so that
+  // the flops next to the gates carry no other load.
   always_ff @(posedge clk_free) begin
     if (rst) begin
+      gate_enable <= '1;
       region_en <= '1;
+      link_en <= '1;
     end else begin
+      gate_enable <= wake_req;
       region_en <= wake_req;
+      link_en <= {{(NUM_LINKS / 2){wake_req[REGION_SOUTH]}}, {(NUM_LINKS / 2){wake_req[REGION_NORTH]}}};
     end
   end
 
   // REGIONAL GATES
   clock_gate #(.DRIVE(4)) u_gate_north (
     .clk(core_clk),
-    .en(region_en[REGION_NORTH]),
+    .en(gate_enable[REGION_NORTH]),
     .test_en(scan_en),
     .gclk(region_clk[REGION_NORTH])
   );
 
   clock_gate #(.DRIVE(4)) u_gate_south (
     .clk(core_clk),
-    .en(region_en[REGION_SOUTH]),
+    .en(gate_enable[REGION_SOUTH]),
     .test_en(scan_en),
     .gclk(region_clk[REGION_SOUTH])
   );
 
   clock_gate #(.DRIVE(4)) u_gate_switch (
     .clk(core_clk),
-    .en(region_en[REGION_SWITCH]),
+    .en(gate_enable[REGION_SWITCH]),
     .test_en(scan_en),
     .gclk(region_clk[REGION_SWITCH])
   );
 
   clock_gate #(.DRIVE(4)) u_gate_host (
     .clk(core_clk),
-    .en(region_en[REGION_HOST]),
+    .en(gate_enable[REGION_HOST]),
     .test_en(scan_en),
     .gclk(region_clk[REGION_HOST])
   );
 
   clock_gate #(.DRIVE(4)) u_gate_download (
     .clk(core_clk),
-    .en(region_en[REGION_DOWNLOAD]),
+    .en(gate_enable[REGION_DOWNLOAD]),
     .test_en(scan_en),
     .gclk(region_clk[REGION_DOWNLOAD])
   );

@@ -306,6 +306,7 @@ module sines_dtm
   logic [NUM_REGIONS-1:0] region_clk;
   logic [NUM_REGIONS-1:0] region_en;
   logic [NUM_REGIONS-1:0] wake_req;
+  logic [NUM_LINKS-1:0] link_en;
 
   clock_ctrl u_clock_ctrl (
     .core_clk(core_clk),
@@ -316,6 +317,7 @@ module sines_dtm
     .clk_free(clk_free),
     .region_clk(region_clk),
     .region_en(region_en),
+    .link_en(link_en),
     .rst(core_rst)
   );
 
@@ -855,7 +857,7 @@ module sines_dtm
     .clk(region_clk[REGION_NORTH]),
     .clk_free(clk_free),
     .rst(core_rst),
-    .region_en(region_en[REGION_NORTH]),
+    .region_en(link_en[0]),
     .tx_valid(dl0_tx_valid),
     .tx_ready(dl0_tx_ready),
     .tx_data(dl0_tx_data),
@@ -899,7 +901,7 @@ module sines_dtm
     .clk(region_clk[REGION_NORTH]),
     .clk_free(clk_free),
     .rst(core_rst),
-    .region_en(region_en[REGION_NORTH]),
+    .region_en(link_en[1]),
     .tx_valid(dl1_tx_valid),
     .tx_ready(dl1_tx_ready),
     .tx_data(dl1_tx_data),
@@ -943,7 +945,7 @@ module sines_dtm
     .clk(region_clk[REGION_NORTH]),
     .clk_free(clk_free),
     .rst(core_rst),
-    .region_en(region_en[REGION_NORTH]),
+    .region_en(link_en[2]),
     .tx_valid(dl2_tx_valid),
     .tx_ready(dl2_tx_ready),
     .tx_data(dl2_tx_data),
@@ -987,7 +989,7 @@ module sines_dtm
     .clk(region_clk[REGION_NORTH]),
     .clk_free(clk_free),
     .rst(core_rst),
-    .region_en(region_en[REGION_NORTH]),
+    .region_en(link_en[3]),
     .tx_valid(dl3_tx_valid),
     .tx_ready(dl3_tx_ready),
     .tx_data(dl3_tx_data),
@@ -1031,7 +1033,7 @@ module sines_dtm
     .clk(region_clk[REGION_SOUTH]),
     .clk_free(clk_free),
     .rst(core_rst),
-    .region_en(region_en[REGION_SOUTH]),
+    .region_en(link_en[4]),
     .tx_valid(dl4_tx_valid),
     .tx_ready(dl4_tx_ready),
     .tx_data(dl4_tx_data),
@@ -1075,7 +1077,7 @@ module sines_dtm
     .clk(region_clk[REGION_SOUTH]),
     .clk_free(clk_free),
     .rst(core_rst),
-    .region_en(region_en[REGION_SOUTH]),
+    .region_en(link_en[5]),
     .tx_valid(dl5_tx_valid),
     .tx_ready(dl5_tx_ready),
     .tx_data(dl5_tx_data),
@@ -1119,7 +1121,7 @@ module sines_dtm
     .clk(region_clk[REGION_SOUTH]),
     .clk_free(clk_free),
     .rst(core_rst),
-    .region_en(region_en[REGION_SOUTH]),
+    .region_en(link_en[6]),
     .tx_valid(dl6_tx_valid),
     .tx_ready(dl6_tx_ready),
     .tx_data(dl6_tx_data),
@@ -1163,7 +1165,7 @@ module sines_dtm
     .clk(region_clk[REGION_SOUTH]),
     .clk_free(clk_free),
     .rst(core_rst),
-    .region_en(region_en[REGION_SOUTH]),
+    .region_en(link_en[7]),
     .tx_valid(dl7_tx_valid),
     .tx_ready(dl7_tx_ready),
     .tx_data(dl7_tx_data),
