@@ -489,8 +489,8 @@ request may start once ``cfg_ack`` is low. A write returns ``cfg_rdata`` = 0.
    0x08    STATUS        RO                   [8:0] die reachable (die 0 local access port, 1 to 8 link UP),
                                               [16] probe side in reset, [17] fab side in reset
    0x0C    RSP_TIMEOUT   RW      4096         [15:0] response timeout in core cycles
-   0x10    DEAD_TIMEOUT  RW      8192         [15:0] cycles an output may lack credits before its packets are
-                                              discarded
+   0x10    DEAD_TIMEOUT  RW      8192         [15:0] cycles an output may make no progress before its packets
+                                              are discarded
    0x14    OUTSTANDING   RO      16           tag slots per die (build parameter, 8 to 24)
    0x18    ERR_COUNT     RC                   [7:0] link CRC errors, [15:8] link replays, [23:16] packets
                                               discarded (at the switch inputs, and responses without an
@@ -701,12 +701,16 @@ order. Responses from different dies may arrive in any order. The block sinks ev
 - A response whose tag is not outstanding is discarded and counted in ERR_COUNT.
 - When a link leaves UP, every outstanding command of that die retires with LINK_DOWN, in order, and its
   quarantined slots are freed. A response in the same cycle as the link leaving UP is discarded.
-- An output is dead while its link is not UP, or once a packet has waited for it without enough credits for
-  DEAD_TIMEOUT cycles. Packets toward a dead output are discarded whole at every input, in both classes. The
-  output stops being dead as soon as it has credits for the waiting packet or its link comes up. The host port
-  also discards a command toward a dead die before it takes a tag. A discarded host command retires with
-  LINK_DOWN when the link is down and with TIMEOUT otherwise. A die that stops taking flits therefore costs only
-  its own accesses.
+- An output is dead while its link is not UP, or once something has waited for it for DEAD_TIMEOUT cycles in
+  which no flit left its output register, whether for lack of credits or because the port took nothing. Packets
+  toward a dead output are discarded whole at every input, in both classes, with or without credits. A packet
+  already granted when the output dies is cut. The rest of it is dropped at its input, and the output completes
+  it toward the port with padding flits (data 0, aborted, the last one marked last) whenever the port takes flits
+  again, so the peer discards it. The output stops being dead once its output register is empty and both classes
+  have room for a longest packet, or when its link comes up again. The host port also discards a command toward a
+  dead die before it takes a tag. A discarded host command retires with LINK_DOWN when the link is down and with
+  TIMEOUT otherwise. A host command cut after its header left retires by the response timeout. A die that stops
+  taking flits therefore costs only its own accesses.
 
 
 Where requests meet

@@ -352,9 +352,11 @@ Rules from the review
 The plan review and a second round of review cases settled the rules below. The design review document lists each
 finding and the run that covers it.
 
-- Dead output. An output with a packet waiting without enough credits for DEAD_TIMEOUT cycles, or whose link is
-  not UP, is dead, and packets toward it are discarded whole at every input in both classes. Discarded host
-  commands retire with an error, so one die that stops taking flits costs only its own accesses.
+- Dead output. An output for which something has waited DEAD_TIMEOUT cycles with no flit leaving its output
+  register, or whose link is not UP, is dead, and packets toward it are discarded whole at every input in both
+  classes. A packet cut by the change is completed toward the port with aborted padding flits, so framing holds at
+  the peer. Discarded host commands retire with an error, so one die that stops taking flits costs only its own
+  accesses. A dead output keeps the switch region awake until it recovers.
 - Late responses. A timed-out slot is quarantined until its late response arrives or the link re-initializes, so
   a late response never completes a newer command with the same tag. Initialization is the confirmation that the
   peer dropped every earlier command and response.

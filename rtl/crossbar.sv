@@ -112,7 +112,6 @@ module crossbar
   logic [NUM_PORTS-1:0][1:0][NUM_SIZES-1:0] open_room;
   logic [NUM_PORTS-1:0] pend_valid;
   logic [NUM_PORTS-1:0] pend_class;
-  logic [NUM_PORTS-1:0][NUM_REQ-1:0] credit_raw;
   logic [NUM_PORTS-1:0][NUM_REQ-1:0] credit_ok;
 
   always_comb begin
@@ -121,7 +120,6 @@ module crossbar
         open_room[o][c] = room[o][c] & {NUM_SIZES{~(pend_valid[o] & (pend_class[o] == (c == 1)))}};
       end
       for (int r = 0; r < NUM_REQ; r++) begin
-        credit_raw[o][r] = |(room[o][r % 2] & head_size[r]);
         credit_ok[o][r] = |(open_room[o][r % 2] & head_size[r]);
       end
     end
@@ -134,11 +132,15 @@ module crossbar
   logic [NUM_PORTS-1:0] nxt_valid;
   logic [NUM_PORTS-1:0][NUM_REQ-1:0] nxt_grant;
   logic [NUM_PORTS-1:0] dead;
+  logic [NUM_PORTS-1:0] live;        // up and not dead
+  logic [NUM_PORTS-1:0] pad;         // dead with flits of a cut packet still to send
+  logic [NUM_PORTS-1:0] pad_last;
   logic [NUM_PORTS-1:0][NUM_REQ-1:0] cur_hot;
   logic [NUM_PORTS-1:0][NUM_REQ-1:0] nxt_hot;
 
   assign cur_hot = cur_grant & REACH;
   assign nxt_hot = nxt_grant & REACH;
+  assign live = out_up & ~dead;
 
   // ALLOCATION
   // Requests wait out an output's continuation cycle, so a continued packet and a new grant are never
@@ -152,7 +154,7 @@ module crossbar
     for (int o = 0; o < NUM_PORTS; o++) begin
       cont_window[o] = cur_valid[o] & cur_cont[o];
       request[o] = free_header & route_to[o] & credit_ok[o] & REACH[o]
-                 & {NUM_REQ{out_up[o] & ~nxt_valid[o] & ~cont_window[o]}};
+                 & {NUM_REQ{live[o] & ~nxt_valid[o] & ~cont_window[o]}};
     end
   end
 
@@ -185,7 +187,7 @@ module crossbar
       cont_ok[r] = free_header[r] & (head_dest[r] == header_dest[r]) & |(own_room[r] & head_size[r]);
     end
     for (int o = 0; o < NUM_PORTS; o++) begin
-      cont_take[o] = cont_window[o] & out_up[o] & |(cur_hot[o] & cont_ok);
+      cont_take[o] = cont_window[o] & live[o] & |(cur_hot[o] & cont_ok);
     end
   end
 
@@ -205,8 +207,8 @@ module crossbar
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       out_free[o] = ~out_valid[o] | out_ready[o];
-      send_ok[o] = cur_valid[o] & ~cur_cont[o] & out_up[o] & out_free[o];
-      cont_ready[o] = cont_window[o] & out_up[o] & out_free[o];
+      send_ok[o] = cur_valid[o] & ~cur_cont[o] & live[o] & out_free[o];
+      cont_ready[o] = cont_window[o] & live[o] & out_free[o];
       move[o] = (send_ok[o] | (cont_take[o] & out_free[o])) & |(head_valid & cur_hot[o]);
       move_flit[o] = '0;
       for (int r = 0; r < NUM_REQ; r++) begin
@@ -227,15 +229,16 @@ module crossbar
       for (int o = 0; o < NUM_PORTS; o++) begin
         send_pop = send_pop | (cur_hot[o][r] & send_ok[o]);
         cont_pop = cont_pop | (cur_hot[o][r] & cont_ready[o]);
-        cont_up[r] = cont_up[r] | (cur_hot[o][r] & cont_window[o] & out_up[o]);
+        cont_up[r] = cont_up[r] | (cur_hot[o][r] & cont_window[o] & live[o]);
       end
       move_pop[r] = (head_valid[r] & send_pop) | (cont_pop & cont_ok[r]);
     end
   end
 
   // DISCARD
-  // A header toward a missing or down output, or toward a dead output without credits, is marked in one cycle
-  // and popped whole from the next, which keeps the credit check out of the pop path.
+  // A header toward a missing, down or dead output is marked in one cycle and popped whole from the next. A
+  // packet that owns or waits for an output when it goes down or dead is cut, and the rest of a started one is
+  // dropped.
   logic [NUM_REQ-1:0] discard_start;
   logic [NUM_REQ-1:0] drop_pop;
   logic [NUM_REQ-1:0] pop;
@@ -250,9 +253,9 @@ module crossbar
       grant_set[r] = 1'b0;
       cut[r] = 1'b0;
       for (int o = 0; o < NUM_PORTS; o++) begin
-        blocked = blocked | (route_to[o][r] & (~out_up[o] | (dead[o] & ~credit_raw[o][r])));
+        blocked = blocked | (route_to[o][r] & ~live[o]);
         grant_set[r] = grant_set[r] | alloc_hot[o][r];
-        cut[r] = cut[r] | (~out_up[o] & ((cur_valid[o] & ~cur_cont[o] & cur_hot[o][r])
+        cut[r] = cut[r] | (~live[o] & ((cur_valid[o] & ~cur_cont[o] & cur_hot[o][r])
                                          | (nxt_valid[o] & nxt_hot[o][r])));
       end
       grant_set[r] = grant_set[r] | (cont_up[r] & cont_ok[r]);
@@ -307,7 +310,7 @@ module crossbar
       nxt_grant <= '0;
     end else begin
       for (int o = 0; o < NUM_PORTS; o++) begin
-        if (~out_up[o]) begin
+        if (~live[o]) begin
           cur_valid[o] <= 1'b0;
           cur_cont[o] <= 1'b0;
           nxt_valid[o] <= 1'b0;
@@ -343,7 +346,8 @@ module crossbar
 
   // OUTPUT REGISTERS
   // The flit register loads whenever its output is owned and free, so move and its fanout stay off its enable.
-  // out_valid qualifies what it holds.
+  // out_valid qualifies what it holds. A dead output completes its cut packet with aborted padding flits, so
+  // that the peer keeps its framing and discards the packet.
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= '0;
@@ -351,7 +355,7 @@ module crossbar
       for (int o = 0; o < NUM_PORTS; o++) begin
         if (~out_up[o]) begin
           out_valid[o] <= 1'b0;
-        end else if (move[o]) begin
+        end else if (move[o] | (pad[o] & out_free[o])) begin
           out_valid[o] <= 1'b1;
         end else if (out_ready[o]) begin
           out_valid[o] <= 1'b0;
@@ -362,7 +366,9 @@ module crossbar
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < NUM_PORTS; o++) begin
-      if (cur_valid[o] & out_free[o]) begin
+      if (pad[o] & out_free[o]) begin
+        out_flit[o] <= '{aborted: 1'b1, last: pad_last[o], data: '0};
+      end else if (cur_valid[o] & out_free[o]) begin
         out_flit[o] <= move_flit[o];
       end
     end
@@ -380,6 +386,8 @@ module crossbar
       assign pend_valid[o] = 1'b0;
       assign pend_class[o] = CLASS_RSP;
       assign dead[o] = 1'b0;
+      assign pad[o] = 1'b0;
+      assign pad_last[o] = 1'b0;
     end else begin : g_credit
       logic pend_cont;               // charged size held in pend_flits
       logic pend_next;               // granted packet waits in the next slot
@@ -391,9 +399,11 @@ module crossbar
       logic [1:0][CREDIT_W-1:0] charge;
       logic [1:0][CREDIT_W-1:0] sent;
       logic [1:0][CREDIT_W-1:0] avail;
+      logic [1:0][CREDIT_W-1:0] refund;
+      logic [3:0] out_left;          // flits of the current packet not yet in the output register
       logic [15:0] dead_count;
       logic waiting;
-      logic has_credit;
+      logic stalled;
 
       // SENT COUNTERS
       // The size of each waiting header is registered, so a grant is charged in the next cycle, off the
@@ -422,6 +432,39 @@ module crossbar
         end
       end
 
+      // REFUND
+      // A packet granted toward an output that goes dead before its header has moved is discarded at its
+      // input, so its charge is given back. The grants are still held in the first dead cycle, and no new
+      // charge can follow.
+      logic [4:0] cur_flits;
+      logic [4:0] nxt_flits;
+      logic cur_refund;
+      logic nxt_refund;
+      logic cur_rsp;
+      logic nxt_rsp;
+
+      always_comb begin
+        cur_flits = '0;
+        nxt_flits = '0;
+        for (int r = 0; r < NUM_REQ; r++) begin
+          cur_flits = cur_flits | (header_flits[r] & {5{cur_hot[o][r]}});
+          nxt_flits = nxt_flits | (header_flits[r] & {5{nxt_hot[o][r]}});
+        end
+        cur_refund = dead[o] & cur_valid[o] & ~cur_cont[o] & |(cur_hot[o] & at_header);
+        nxt_refund = dead[o] & nxt_valid[o];
+        cur_rsp = |(cur_hot[o] & RSP_REQUESTERS);
+        nxt_rsp = |(nxt_hot[o] & RSP_REQUESTERS);
+        for (int c = 0; c < 2; c++) begin
+          refund[c] = '0;
+          if (cur_refund & (cur_rsp == (c == 1))) begin
+            refund[c] = CREDIT_W'(cur_flits);
+          end
+          if (nxt_refund & (nxt_rsp == (c == 1))) begin
+            refund[c] = refund[c] + CREDIT_W'(nxt_flits);
+          end
+        end
+      end
+
       // A link reports fresh limits as it comes up, so no credit is counted in the first cycle after out_up
       // rises.
       always_ff @(posedge clk) begin
@@ -441,7 +484,7 @@ module crossbar
           pend_flits <= cont_flits;
           for (int c = 0; c < 2; c++) begin
             if (out_up[o]) begin
-              sent[c] <= sent[c] + charge[c];
+              sent[c] <= sent[c] + charge[c] - refund[c];
               for (int s = 0; s < NUM_SIZES; s++) begin
                 room[o][c][s] <= avail[c] >= SIZE_FLITS[s];
               end
@@ -453,11 +496,42 @@ module crossbar
         end
       end
 
+      // CUT PACKET
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          out_left <= '0;
+        end else if (~out_up[o]) begin
+          out_left <= '0;
+        end else if (move[o]) begin
+          if (move_flit[o].last) begin
+            out_left <= '0;
+          end else if (out_left == '0) begin
+            out_left <= move_flit[o].data[HDR_LEN_MSB:HDR_LEN_LSB];
+          end else begin
+            out_left <= out_left - 4'd1;
+          end
+        end else if (pad[o] & out_free[o]) begin
+          out_left <= out_left - 4'd1;
+        end
+      end
+
+      assign pad[o] = dead[o] & (out_left != '0);
+      assign pad_last[o] = out_left == 4'd1;
+
       // DEAD OUTPUT
-      // An output is dead after a packet has waited DEAD_TIMEOUT cycles without credits for it. It comes back
-      // when a waiting packet has credits or both classes have room for a longest packet.
-      assign waiting = |(free_header & route_to[o] & ~credit_raw[o]);
-      assign has_credit = |(free_header & route_to[o] & credit_raw[o]);
+      // The count runs while a header waits for the output, or its register holds a flit the port does not
+      // take, and no flit leaves the register. A header in the next slot waits as well. The stall is registered
+      // to keep the route decode off the counter. A dead output comes back once its padding has left and both
+      // classes have room for a longest packet.
+      assign waiting = |(free_header & route_to[o]) | nxt_valid[o] | (out_valid[o] & ~out_ready[o]);
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          stalled <= 1'b0;
+        end else begin
+          stalled <= waiting & ~(out_valid[o] & out_ready[o]);
+        end
+      end
 
       always_ff @(posedge clk) begin
         if (rst) begin
@@ -468,10 +542,11 @@ module crossbar
           dead_count <= '0;
         end else if (dead[o]) begin
           dead_count <= '0;
-          if (has_credit | (room[o][CLASS_CMD][SIZE_LONGEST] & room[o][CLASS_RSP][SIZE_LONGEST])) begin
+          if (~out_valid[o] & ~pad[o]
+              & room[o][CLASS_CMD][SIZE_LONGEST] & room[o][CLASS_RSP][SIZE_LONGEST]) begin
             dead[o] <= 1'b0;
           end
-        end else if (waiting) begin
+        end else if (stalled) begin
           if (dead_count >= dead_timeout) begin
             dead[o] <= 1'b1;
           end else begin
@@ -538,12 +613,13 @@ module crossbar
   // WAKE
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
-      route_req[o] = |(header & route_to[o]) | (cur_valid[o] & ~cur_cont[o]) | nxt_valid[o] | out_valid[o];
+      route_req[o] = |(header & route_to[o]) | (cur_valid[o] & ~cur_cont[o]) | nxt_valid[o] | out_valid[o]
+                   | pad[o];
     end
   end
 
   // Registered: the top wakes the region from the raw input valids, so busy only has to hold it awake. A dead
-  // output keeps the region awake until credits bring it back, so that it is never left dead while asleep.
+  // output keeps the region awake until it comes back, so that it is never left dead while asleep.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;

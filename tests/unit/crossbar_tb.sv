@@ -60,6 +60,8 @@ module crossbar_tb;
     int destination;
     int len;
     bit discard;
+    bit cut;                         // may end in padding
+    bit loose;                       // may also be discarded
   } packet_t;
 
   packet_t packets [int];
@@ -74,12 +76,16 @@ module crossbar_tb;
   int release_percent = 100;
   int depth [NUM_PORTS];
   bit frozen [NUM_PORTS];
+  bit held [NUM_PORTS];              // port takes no flits
+  bit flaky [NUM_PORTS];             // packets toward the port may be cut or discarded
   int occupancy [NUM_PORTS][2];
 
   // OUTPUT REASSEMBLY
   bit receiving [NUM_PORTS];
   int receive_id [NUM_PORTS];
   int receive_index [NUM_PORTS];
+  bit receive_padded [NUM_PORTS];
+  int padding [int];
   int arrivals [NUM_PORTS][$];
   int header_arrival [int];
   int inject_cycle [int];
@@ -118,7 +124,11 @@ module crossbar_tb;
     next_id++;
     r = 2 * port + packet_class;
     destination = (dest == 15) ? PORT_HOST : (dest == 0) ? PORT_LAP : (dest <= 8) ? dest + 1 : -1;
-    packets[id] = '{source: r, destination: destination, len: len, discard: discard};
+    packets[id] = '{source: r, destination: destination, len: len, discard: discard, cut: 1'b0, loose: 1'b0};
+    if (destination >= 0 && flaky[destination]) begin
+      packets[id].cut = 1'b1;
+      packets[id].loose = 1'b1;
+    end
     if (!discard) begin
       expected[r][destination].push_back(id);
     end
@@ -151,6 +161,10 @@ module crossbar_tb;
         $error("output %0d: packet %0d was to be discarded", o, id);
         errors++;
       end
+      while (expected[packets[id].source][o].size() != 0 && expected[packets[id].source][o][0] != id
+             && packets[expected[packets[id].source][o][0]].loose) begin
+        void'(expected[packets[id].source][o].pop_front());
+      end
       if (packets[id].destination != o) begin
         $error("output %0d: packet %0d routed to the wrong output", o, id);
         errors++;
@@ -163,10 +177,25 @@ module crossbar_tb;
       header_arrival[id] = cycle;
       receive_id[o] = id;
       receive_index[o] = 0;
+      receive_padded[o] = 1'b0;
       receiving[o] = 1'b1;
+      if (flit.aborted) begin
+        $error("output %0d: header of packet %0d marked aborted", o, id);
+        errors++;
+      end
     end else begin
       id = receive_id[o];
-      if (flit.data != {id[31:0], receive_index[o][31:0] + 32'd1}) begin
+      if (flit.aborted) begin
+        if (!packets[id].cut || flit.data != '0) begin
+          $error("output %0d: padding flit %h in packet %0d, which was not cut", o, flit.data, id);
+          errors++;
+        end
+        receive_padded[o] = 1'b1;
+        padding[id] = padding.exists(id) ? padding[id] + 1 : 1;
+      end else if (receive_padded[o]) begin
+        $error("output %0d: clean flit after padding in packet %0d", o, id);
+        errors++;
+      end else if (flit.data != {id[31:0], receive_index[o][31:0] + 32'd1}) begin
         $error("output %0d: flit %h inside packet %0d (interleaved or lost)", o, flit.data, id);
         errors++;
       end
@@ -236,7 +265,7 @@ module crossbar_tb;
       end
     end
     for (int o = 0; o < NUM_PORTS; o++) begin
-      out_ready[o] <= $urandom_range(99) < ready_percent;
+      out_ready[o] <= !held[o] && $urandom_range(99) < ready_percent;
     end
   end
 
@@ -266,6 +295,9 @@ module crossbar_tb;
   task automatic check_all_delivered(string name);
     for (int r = 0; r < NUM_REQ; r++) begin
       for (int o = 0; o < NUM_PORTS; o++) begin
+        while (expected[r][o].size() != 0 && packets[expected[r][o][0]].loose) begin
+          void'(expected[r][o].pop_front());
+        end
         if (expected[r][o].size() != 0) begin
           $error("%s: %0d packets from requester %0d never reached output %0d", name, expected[r][o].size(), r, o);
           errors++;
@@ -281,6 +313,7 @@ module crossbar_tb;
     occupancy[o][0] = 0;
     occupancy[o][1] = 0;
     receiving[o] = 1'b0;
+    receive_padded[o] = 1'b0;
     out_cmd_limit[o] = up ? depth[o][7:0] : 8'd0;
     out_rsp_limit[o] = up ? depth[o][7:0] : 8'd0;
   endtask
@@ -309,6 +342,23 @@ module crossbar_tb;
     end
     @(negedge clk);
   endtask
+
+  task automatic wait_dead(int o, int limit);
+    int waited;
+    waited = 0;
+    while (!out_dead[o] && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!out_dead[o]) begin
+      $error("output %0d not marked dead in %0d cycles", o, limit);
+      errors++;
+    end
+  endtask
+
+  function automatic int padding_of(int id);
+    return padding.exists(id) ? padding[id] : 0;
+  endfunction
 
   // TESTS
   task automatic test_latency();
@@ -477,6 +527,194 @@ module crossbar_tb;
     dead_timeout = 16'hFFFF;
     depth[5] = 32;
     reinit(5);
+  endtask
+
+  task automatic test_dead_port();
+    int stuck;
+    int behind;
+    int count_before;
+    $display("test: a port that takes no flits while credits remain goes dead");
+    dead_timeout = 16'd60;
+    held[5] = 1'b1;
+    stuck = send(0, 0, 4, 8, 5, 0);
+    packets[stuck].cut = 1'b1;
+    behind = send(0, 0, 2, 1, 6, 0);
+    wait_cycles(5);
+    void'(send(3, 1, 4, 1, 0, 1));
+    wait_cycles(25);
+    if (out_dead[5] || header_arrival.exists(behind)) begin
+      $error("output 5 dead or the host input released before the timeout");
+      errors++;
+    end
+    wait_dead(5, 200);
+    wait_cycles(20);
+    if (!header_arrival.exists(behind) || source[0].size() != 0 || source[7].size() != 0) begin
+      $error("host input still blocked by the cut packet, or the waiting response was not discarded");
+      errors++;
+    end
+    count_before = discards;
+    void'(send(3, 0, 4, 2, 0, 1));
+    void'(send(0, 0, 4, 1, 9, 1));
+    expect_discard_report(4, 9, STATUS_TIMEOUT, 50);
+    wait_cycles(10);
+    if (discards != count_before + 2 || source[6].size() != 0) begin
+      $error("dead output with credits: %0d discards counted, expected 2", discards - count_before);
+      errors++;
+    end
+    held[5] = 1'b0;
+    wait_cycles(30);
+    if (padding_of(stuck) != 8 || receiving[5]) begin
+      $error("cut packet on output 5 ended with %0d padding flits, expected 8", padding_of(stuck));
+      errors++;
+    end
+    if (out_dead[5]) begin
+      $error("output 5 still dead after its padding left");
+      errors++;
+    end
+    void'(send(3, 0, 4, 8, 0, 0));
+    void'(send(7, 1, 4, 0, 0, 0));
+    wait_drained(500);
+    dead_timeout = 16'hFFFF;
+  endtask
+
+  task automatic test_dead_held_flit();
+    int stuck;
+    int behind;
+    $display("test: a flit held in the output register alone makes the output dead");
+    dead_timeout = 16'd50;
+    held[6] = 1'b1;
+    stuck = send(0, 0, 5, 2, 1, 0);
+    packets[stuck].cut = 1'b1;
+    behind = send(0, 0, 1, 1, 2, 0);
+    wait_dead(6, 200);
+    wait_cycles(15);
+    if (!header_arrival.exists(behind)) begin
+      $error("host input still blocked behind a packet toward a dead output");
+      errors++;
+    end
+    held[6] = 1'b0;
+    wait_cycles(20);
+    if (padding_of(stuck) != 2 || out_dead[6]) begin
+      $error("output 6: %0d padding flits, expected 2, output %s", padding_of(stuck), out_dead[6] ? "dead" : "back");
+      errors++;
+    end
+    wait_drained(200);
+    dead_timeout = 16'hFFFF;
+  endtask
+
+  // The second packet holds the next grant when the output dies, so its charge must come back, or a buffer of
+  // one longest packet never again has room for one.
+  task automatic test_dead_refund();
+    int cut_id;
+    $display("test: a packet cut in mid-flight is padded, and a grant that never started is refunded");
+    dead_timeout = 16'd40;
+    depth[8] = 9;
+    reinit(8);
+    arrivals[8].delete();
+    cut_id = send(2, 0, 7, 8, 0, 0);
+    packets[cut_id].cut = 1'b1;
+    while (arrivals[8].size() < 3) begin
+      @(negedge clk);
+    end
+    held[8] = 1'b1;
+    void'(send(4, 1, 7, 1, 0, 1));
+    wait_dead(8, 200);
+    wait_cycles(10);
+    if (source[4].size() != 0 || source[9].size() != 0) begin
+      $error("rest of the cut packet or the granted packet toward the dead output was not dropped");
+      errors++;
+    end
+    held[8] = 1'b0;
+    wait_cycles(40);
+    if (padding_of(cut_id) == 0 || padding_of(cut_id) >= 8 || receiving[8]) begin
+      $error("packet cut in mid-flight ended with %0d padding flits", padding_of(cut_id));
+      errors++;
+    end
+    if (out_dead[8]) begin
+      $error("output 8 stayed dead, so the charge of the next grant was not returned");
+      errors++;
+    end
+    held[8] = 1'b1;
+    void'(send(9, 1, 7, 0, 0, 0));
+    wait_cycles(3);
+    void'(send(5, 0, 7, 8, 0, 1));
+    wait_dead(8, 200);
+    wait_cycles(20);
+    if (source[10].size() != 0) begin
+      $error("packet granted behind a held flit was not dropped when its output died");
+      errors++;
+    end
+    held[8] = 1'b0;
+    wait_cycles(30);
+    if (out_dead[8]) begin
+      $error("output 8 stayed dead, so the charge of a grant whose header never moved was not returned");
+      errors++;
+    end
+    void'(send(5, 0, 7, 8, 0, 0));
+    void'(send(6, 1, 7, 8, 0, 0));
+    wait_drained(500);
+    depth[8] = 32;
+    reinit(8);
+    dead_timeout = 16'hFFFF;
+  endtask
+
+  // Output 4 stops and starts taking flits at random under random traffic. Packets toward it may be cut or
+  // discarded, every other packet must arrive whole and in order, and its credits must be intact afterwards.
+  task automatic test_random_dead(int packets_per_input);
+    int dest;
+    int len;
+    int choice;
+    int cut_seen;
+    bit running;
+    $display("test: random traffic while output 4 stops and starts, %0d packets per input class", packets_per_input);
+    gap_percent = 20;
+    ready_percent = 80;
+    dead_timeout = 16'd30;
+    depth[4] = 9;
+    reinit(4);
+    flaky[4] = 1'b1;
+    running = 1'b1;
+    fork
+      while (running) begin
+        wait_cycles($urandom_range(10, 80));
+        held[4] = running && !held[4];
+      end
+    join_none
+    for (int k = 0; k < packets_per_input; k++) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        for (int packet_class = 0; packet_class < 2; packet_class++) begin
+          if (port == PORT_HOST && packet_class == 1) begin
+            continue;
+          end
+          choice = $urandom_range(9);
+          dest = (choice < 3) ? 3 : (packet_class == 1 && choice < 6) ? 15 : $urandom_range(8);
+          len = (packet_class == 1) ? $urandom_range(1) : (choice % 3 == 0) ? 8 : (choice % 3 == 1) ? 2 : 1;
+          void'(send(port, packet_class, dest, len, k % 16, 0));
+        end
+      end
+    end
+    wait_drained(20000);
+    running = 1'b0;
+    held[4] = 1'b0;
+    flaky[4] = 1'b0;
+    wait_drained(500);
+    wait_cycles(20);
+    cut_seen = 0;
+    foreach (padding[id]) begin
+      cut_seen += (packets[id].destination == 4);
+    end
+    if (out_dead[4] || cut_seen == 0) begin
+      $error("output 4 %s after random stops, %0d packets cut", out_dead[4] ? "still dead" : "back", cut_seen);
+      errors++;
+    end
+    void'(send(2, 0, 3, 8, 0, 0));
+    void'(send(5, 1, 3, 8, 0, 0));
+    wait_drained(500);
+    gap_percent = 0;
+    ready_percent = 100;
+    dead_timeout = 16'hFFFF;
+    depth[4] = 32;
+    reinit(4);
   endtask
 
   task automatic test_link_down_mid_packet();
@@ -1136,6 +1374,8 @@ module crossbar_tb;
     for (int o = 0; o < NUM_PORTS; o++) begin
       depth[o] = 32;
       frozen[o] = 1'b0;
+      held[o] = 1'b0;
+      flaky[o] = 1'b0;
       set_up(o, 1'b1);
     end
     dl_draining = 1'b0;
@@ -1152,6 +1392,10 @@ module crossbar_tb;
     test_odd_lengths();
     test_responses_pass_commands();
     test_dead_output();
+    test_dead_port();
+    test_dead_held_flit();
+    test_dead_refund();
+    test_random_dead(60);
     test_link_down_mid_packet();
     test_bad_dest();
     test_random(40);
