@@ -129,6 +129,7 @@ module crossbar
   logic [NUM_PORTS-1:0] cur_valid;
   logic [NUM_PORTS-1:0] cur_cont;    // tentative: the owner may go on with its next packet
   logic [NUM_PORTS-1:0][NUM_REQ-1:0] cur_grant;
+  logic [NUM_PORTS-1:0][NUM_REQ-1:0] data_grant;    // copy of cur_grant for the flit select
   logic [NUM_PORTS-1:0] nxt_valid;
   logic [NUM_PORTS-1:0][NUM_REQ-1:0] nxt_grant;
   logic [NUM_PORTS-1:0] dead;
@@ -137,9 +138,11 @@ module crossbar
   logic [NUM_PORTS-1:0] pad_last;
   logic [NUM_PORTS-1:0][NUM_REQ-1:0] cur_hot;
   logic [NUM_PORTS-1:0][NUM_REQ-1:0] nxt_hot;
+  logic [NUM_PORTS-1:0][NUM_REQ-1:0] data_hot;
 
   assign cur_hot = cur_grant & REACH;
   assign nxt_hot = nxt_grant & REACH;
+  assign data_hot = data_grant & REACH;
   assign live = out_up & ~dead;
 
   // ALLOCATION
@@ -212,7 +215,7 @@ module crossbar
       move[o] = (send_ok[o] | (cont_take[o] & out_free[o])) & |(head_valid & cur_hot[o]);
       move_flit[o] = '0;
       for (int r = 0; r < NUM_REQ; r++) begin
-        move_flit[o] = move_flit[o] | (head[r] & {FLIT_T_W{cur_hot[o][r]}});
+        move_flit[o] = move_flit[o] | (head[r] & {FLIT_T_W{data_hot[o][r]}});
       end
       cur_done[o] = move[o] & move_flit[o].last;
       cur_free[o] = ~cur_valid[o] | cur_done[o] | (cur_cont[o] & ~cont_take[o]);
@@ -301,11 +304,14 @@ module crossbar
   end
 
   // GRANT REGISTERS
+  // The flit select has its own copy of the grant, to keep the wide data select's load off the pop and
+  // credit paths.
   always_ff @(posedge clk) begin
     if (rst) begin
       cur_valid <= '0;
       cur_cont <= '0;
       cur_grant <= '0;
+      data_grant <= '0;
       nxt_valid <= '0;
       nxt_grant <= '0;
     end else begin
@@ -319,11 +325,13 @@ module crossbar
             cur_valid[o] <= 1'b1;
             cur_cont[o] <= 1'b0;
             cur_grant[o] <= nxt_grant[o];
+            data_grant[o] <= nxt_grant[o];
             nxt_valid[o] <= 1'b0;
           end else if (alloc_valid[o]) begin
             cur_valid[o] <= 1'b1;
             cur_cont[o] <= 1'b0;
             cur_grant[o] <= alloc_hot[o];
+            data_grant[o] <= alloc_hot[o];
           end else if (cur_done[o]) begin
             cur_valid[o] <= 1'b1;
             cur_cont[o] <= 1'b1;
@@ -390,8 +398,8 @@ module crossbar
       assign pad_last[o] = 1'b0;
     end else begin : g_credit
       logic pend_cont;               // charged size held in pend_flits
-      logic pend_next;               // granted packet waits in the next slot
       logic [4:0] pend_flits;
+      logic [NUM_REQ-1:0] charge_grant;  // last grant, kept apart from the grant registers' other loads
       logic [3:0] cont_len;
       logic [4:0] cont_flits;
       logic [4:0] charge_flits;
@@ -412,13 +420,13 @@ module crossbar
         cont_len = '0;
         charge_flits = pend_flits;
         for (int r = 0; r < NUM_REQ; r++) begin
-          cont_len = cont_len | (head_len[r] & {4{cur_hot[o][r]}});
+          cont_len = cont_len | (head_len[r] & {4{data_hot[o][r]}});
         end
         cont_flits = {1'b0, cont_len} + 5'd1;
         if (~pend_cont) begin
           charge_flits = '0;
           for (int r = 0; r < NUM_REQ; r++) begin
-            charge_flits = charge_flits | (header_flits[r] & {5{pend_next ? nxt_hot[o][r] : cur_hot[o][r]}});
+            charge_flits = charge_flits | (header_flits[r] & {5{charge_grant[r] & REACH[o][r]}});
           end
         end
         limit[CLASS_CMD] = out_cmd_limit[o];
@@ -472,16 +480,18 @@ module crossbar
           pend_valid[o] <= 1'b0;
           pend_class[o] <= 1'b0;
           pend_cont <= 1'b0;
-          pend_next <= 1'b0;
           pend_flits <= '0;
+          charge_grant <= '0;
           sent <= '0;
           room[o] <= '0;
         end else begin
           pend_valid[o] <= out_up[o] & (alloc_valid[o] | cont_take[o]);
           pend_class[o] <= |((alloc_valid[o] ? alloc_hot[o] : cur_hot[o]) & RSP_REQUESTERS);
           pend_cont <= cont_take[o];
-          pend_next <= ~cur_free[o];
           pend_flits <= cont_flits;
+          if (alloc_valid[o]) begin
+            charge_grant <= alloc_hot[o];
+          end
           for (int c = 0; c < 2; c++) begin
             if (out_up[o]) begin
               sent[c] <= sent[c] + charge[c] - refund[c];
@@ -611,10 +621,22 @@ module crossbar
   end
 
   // WAKE
+  // The request is registered, because the wake flops sit far from the switch. A header seen after the route
+  // stage still wakes its output's region in the cycle before the flit leaves the output register.
+  logic [NUM_PORTS-1:0] route_wanted;
+
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
-      route_req[o] = |(header & route_to[o]) | (cur_valid[o] & ~cur_cont[o]) | nxt_valid[o] | out_valid[o]
-                   | pad[o];
+      route_wanted[o] = |(header & route_to[o]) | (cur_valid[o] & ~cur_cont[o]) | nxt_valid[o] | out_valid[o]
+                      | pad[o];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      route_req <= '0;
+    end else begin
+      route_req <= route_wanted;
     end
   end
 
@@ -643,5 +665,7 @@ module crossbar
 
     assert property (@(posedge clk) disable iff (rst) (owned & (owned - 1'b1)) == '0);
   end
+
+  assert property (@(posedge clk) disable iff (rst) data_grant == cur_grant);
 
 endmodule

@@ -40,7 +40,10 @@ module host_port
   logic [1:0] head_known;            // dest is a die of this package
   logic [1:0] head_gone;             // die dead or down: discard before a tag is taken
   logic [1:0] head_down;
+  logic [1:0] head_sendable;         // tag ready and die seen live in the last cycle
+  logic [1:0] head_doomed;           // head was toward a gone die in the last cycle
   logic [1:0] head_eligible;
+  logic [NUM_DIES-1:0] die_gone;     // registered: the link state reaches here late
 
   assign head_valid = {dl_valid, dbg_valid};
   assign head_flit = {dl_flit, dbg_flit};
@@ -51,15 +54,28 @@ module host_port
       head_known[q] = head_die[q] < DIE_W'(NUM_DIES);
       head_down[q] = 1'b0;
       head_gone[q] = ~head_known[q];
-      head_eligible[q] = ~head_known[q];
+      head_sendable[q] = 1'b0;
       for (int die = 0; die < NUM_DIES; die++) begin
         if (head_die[q] == DIE_W'(die)) begin
           head_down[q] = ~die_up[die];
           head_gone[q] = die_dead[die] | ~die_up[die];
-          head_eligible[q] = die_dead[die] | ~die_up[die] | tag_ready[die];
+          head_sendable[q] = tag_ready[die] & ~die_gone[die];
         end
       end
-      head_eligible[q] = head_eligible[q] & head_valid[q];
+      head_eligible[q] = head_valid[q] & (head_sendable[q] | head_doomed[q]);
+    end
+  end
+
+  // A head toward a gone die is discarded one cycle after it is seen, so the link state stays off the queue
+  // pops. A header that leaves in that cycle toward a die that has just gone is discarded by the switch,
+  // which reports it with its tag.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      die_gone <= '0;
+      head_doomed <= '0;
+    end else begin
+      die_gone <= die_dead | ~die_up;
+      head_doomed <= head_valid & head_gone & ~{dl_pop, dbg_pop};
     end
   end
 
@@ -88,7 +104,7 @@ module host_port
   end
 
   assign queue = sending ? send_queue : pick_queue;
-  assign discard_mode = sending ? send_discard : head_gone[pick_queue];
+  assign discard_mode = sending ? send_discard : head_doomed[pick_queue];
   assign head_len = head_flit[queue][HDR_LEN_MSB:HDR_LEN_LSB];
   assign take = (sending ? head_valid[send_queue] : pick_valid) & (discard_mode | stage_room);
   assign take_last = sending ? (remaining == 4'd1) : (head_len == 4'd0);
@@ -106,7 +122,7 @@ module host_port
       sending <= ~take_last;
       if (~sending) begin
         send_queue <= pick_queue;
-        send_discard <= head_gone[pick_queue];
+        send_discard <= head_doomed[pick_queue];
         remaining <= head_len;
         last_dl <= pick_queue == QUEUE_DL;
       end else begin
@@ -124,7 +140,7 @@ module host_port
       discard_owner <= 1'b0;
       discard_status <= STATUS_OK;
     end else begin
-      discard_valid <= take & ~sending & head_gone[pick_queue] & head_known[pick_queue];
+      discard_valid <= take & ~sending & head_doomed[pick_queue] & head_known[pick_queue];
       discard_die <= head_die[pick_queue];
       discard_owner <= head_flit[pick_queue][HDR_TYPE_MSB:HDR_TYPE_LSB] == TYPE_DL_WRITE;
       discard_status <= head_down[pick_queue] ? STATUS_LINK_DOWN : STATUS_TIMEOUT;

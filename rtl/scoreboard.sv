@@ -85,9 +85,28 @@ module scoreboard
   assign link_lost = die_reinit | ~die_up;
 
   // TAG ALLOCATION
+  // The ready flag is registered for the ring's next tail. Only a take leaves a slot free state, and it takes
+  // the tail, so the flag looks at the slot after the tail when the tail moves. A slot freed in this cycle is
+  // seen one cycle late, which matters only while the ring is full.
+  logic [NUM_DIES-1:0] tail_free;
+  logic [NUM_DIES-1:0] after_tail_free;
+  logic [NUM_DIES-1:0] taking;
+
   for (genvar die = 0; die < NUM_DIES; die++) begin : g_tag
-    assign tag_ready[die] = slot_state[die][tail[die]] == SLOT_FREE;
+    assign tail_free[die] = slot_state[die][tail[die]] == SLOT_FREE;
+    assign after_tail_free[die] = slot_state[die][next_slot(tail[die])] == SLOT_FREE;
+    assign taking[die] = tag_take & tag_take_die == DIE_W'(die);
     assign tag_next[die] = TAG_W'(tail[die]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        tag_ready[die] <= 1'b0;
+      end else begin
+        tag_ready[die] <= taking[die] ? after_tail_free[die] : tail_free[die];
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst) tag_ready[die] |-> tail_free[die]);
   end
 
   // RESPONSE INTAKE
