@@ -3,7 +3,7 @@ SIM      ?= poppy sim
 SIM_LINT ?= poppy verilate --lint-only
 SYNTH    ?= gatesyn
 PNR      ?= laypnr
-EQCHECK  ?= eqcheck
+EQUIV    ?= eqcheck
 
 # TOOL SCRIPTS
 # Synthesis runs a script of its own, and the equivalence check a job that its hook writes.
