@@ -1,0 +1,112 @@
+FLOW_BUILD ?= $(CURDIR)/build/flow
+SYNTH_DIR ?= $(CURDIR)/build/synth
+FLOW_THREADS ?= 8
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/sines_dtm/base
+PLACED_DEF = $(FLOW_BUILD)/place/sines_dtm.def
+
+# RTL of the design as the file list gives it, without the macros' simulation models.
+FLOW_RTL ?= $(filter-out macros/%,$(filter %.sv %.v,$(shell cat rtl/rtl.f 2>/dev/null)))
+
+# Synthesis reads a copy of the RTL, and the equivalence check proves the layout against that same copy.
+SYNTH_RTL_COPY = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(FLOW_RTL)))
+
+# LIBRARIES
+# Slow corner. Synthesis maps to LVT and RVT cells; the layout also has SLVT (SL), which its repair takes
+# only where slack needs it. The macros have a typical view only.
+FLOW_SYNTH_VT ?= L R
+FLOW_LAYOUT_VT ?= L R SL
+FLOW_MACROS = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+flow_slow_libs = $(foreach flavour,$(1),\
+  $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(flavour)VT_SS_nldm_211120.lib.gz \
+  $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)VT_SS_nldm_220122.lib.gz \
+  $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(flavour)VT_SS_nldm_211120.lib.gz \
+  $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)VT_SS_nldm_220123.lib \
+  $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(flavour)VT_SS_nldm_211120.lib.gz)
+FLOW_SLOW_LIBS = $(call flow_slow_libs,$(FLOW_SYNTH_VT))
+FLOW_LAYOUT_LIBS = $(call flow_slow_libs,$(FLOW_LAYOUT_VT))
+FLOW_MACRO_LIBS = $(foreach macro,$(FLOW_MACROS),$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,$(FLOW_LAYOUT_VT),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,$(FLOW_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef)
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*
+
+# LAYOUT FLOW
+# The stock flow runs the router's steps with the project's hooks; synthesis is done here, so the flow is
+# told that its own synthesis results are up to date.
+FLOW_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) SYNTH_DIR=$(SYNTH_DIR) \
+  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(shell command -v $(PNR)) 'DONT_USE_CELLS=$(FLOW_DONT_USE) ICG*' \
+  'ASAP7_USE_VT=$(foreach flavour,$(FLOW_LAYOUT_VT),$(flavour)VT)' \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+FLOW_STEP = FLOW_SLOW_LIBS='$(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS)' FLOW_LEFS='$(FLOW_LEFS)' \
+  FLOW_PLATFORM=$(FLOW_PLATFORM) $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS)
+
+.PHONY: synth floorplan place check-floorplan equiv
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/sines_dtm.v
+
+$(SYNTH_DIR)/sines_dtm.v: $(FLOW_RTL) constraints/func.sdc constraints/common.tcl $(SYNTH_RUN_SCRIPT)
+	test -n "$(FLOW_RTL)" || { echo "synth: rtl/rtl.f lists no sources"; exit 1; }
+	rm -rf $(SYNTH_DIR)/rtl
+	mkdir -p $(SYNTH_DIR)/rtl
+	cp $(FLOW_RTL) $(SYNTH_DIR)/rtl/
+	SYNTH_TOP=sines_dtm SYNTH_RTL='$(SYNTH_RTL_COPY)' SYNTH_SDC=constraints/func.sdc SYNTH_OUT=$(SYNTH_DIR) \
+	  SYNTH_LIBS='$(FLOW_SLOW_LIBS) $(FLOW_MACRO_LIBS)' SYNTH_LEFS='$(FLOW_LEFS)' \
+	  SYNTH_DONT_USE='$(FLOW_DONT_USE)' SYNTH_EFFORT=medium NUM_CORES=$(FLOW_THREADS) \
+	  $(SYNTH) $(SYNTH_RUN_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 scripts/cell_counts.py $@ > $(SYNTH_DIR)/counts.txt
+	cat $(SYNTH_DIR)/counts.txt
+
+# FLOORPLAN AND PLACEMENT
+# The stock flow follows only its own results, so a change of the netlist, the constraints or the layout
+# scripts clears its floorplan and placement steps first.
+FLOW_SCRIPTS = flow/config.mk $(wildcard flow/*.tcl) constraints/func.sdc constraints/common.tcl
+
+floorplan: $(FLOW_BUILD)/floorplan/sines_dtm.def
+place: $(PLACED_DEF)
+
+$(FLOW_BUILD)/floorplan/sines_dtm.def: $(SYNTH_DIR)/sines_dtm.v $(FLOW_SCRIPTS)
+	mkdir -p $(FLOW_RESULTS)
+	$(FLOW_LAYOUT) clean_floorplan clean_place
+	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
+	cp $(SYNTH_DIR)/sines_dtm.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp constraints/common.tcl $(FLOW_RESULTS)/common.tcl
+	$(FLOW_LAYOUT) $(FLOW_RESULTS)/1_synth.odb
+	FLOW_DB=$(FLOW_RESULTS)/1_synth.odb FLOW_OUTLINE=$(FLOW_BUILD)/outline.mk $(FLOW_STEP) flow/outline.tcl \
+	  > $(FLOW_BUILD)/outline.log 2>&1 || { tail $(FLOW_BUILD)/outline.log; exit 1; }
+	cat $(FLOW_BUILD)/outline.mk
+	$(FLOW_LAYOUT) floorplan
+	FLOW_DB=$(FLOW_RESULTS)/2_floorplan.odb FLOW_OUT=$(FLOW_BUILD)/floorplan $(FLOW_STEP) flow/save_stage.tcl \
+	  > $(FLOW_BUILD)/floorplan.log 2>&1 || { tail $(FLOW_BUILD)/floorplan.log; exit 1; }
+
+# The placed design is held to its constraints, macros and supplies, and any name in the constraints that
+# matched nothing in any step fails it.
+$(PLACED_DEF): $(FLOW_BUILD)/floorplan/sines_dtm.def
+	$(FLOW_LAYOUT) place
+	FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_SDC=$(FLOW_RESULTS)/3_place.sdc FLOW_OUT=$(FLOW_BUILD)/place.tmp \
+	  $(FLOW_STEP) flow/check_place.tcl > $(FLOW_BUILD)/place_check.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/place_check.log; exit 1; }
+	! grep -E "STA-[0-9]+.*not found" $(FLOW_BUILD)/logs/asap7/sines_dtm/base/*.log $(FLOW_BUILD)/place_check.log
+	rm -rf $(FLOW_BUILD)/place
+	mv $(FLOW_BUILD)/place.tmp $(FLOW_BUILD)/place
+	cat $(FLOW_BUILD)/place/timing_summary.txt
+	FLOW_LEFS='$(FLOW_LEFS)' FLOW_DEF=$@ FLOW_IMAGE=$(FLOW_BUILD)/place/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
+	  || { tail $(FLOW_BUILD)/picture.log; exit 1; }
+
+# The floorplan check runs on the layout, and once on a case that it must refuse.
+FLOW_BAD_CASE = tests/cases/floorplan_turned_macro
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --placed $(PLACED_DEF) --floorplan $(FLOW_BUILD)/floorplan/sines_dtm.def \
+	  --settings flow/config.mk --lef $(FLOW_LEFS)
+	! python3 scripts/check_floorplan.py --placed $(FLOW_BAD_CASE)/placed.def --floorplan $(FLOW_BAD_CASE)/floorplan.def \
+	  --settings $(FLOW_BAD_CASE)/config.mk --lef $(FLOW_LEFS) > $(FLOW_BUILD)/check_floorplan_case.log
+	@echo "check_floorplan: the turned-macro case is refused, as it must be"
+
+# EQUIVALENCE
+equiv: $(PLACED_DEF)
+	SYNTH='$(SYNTH)' EQUIV='$(EQUIV)' EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_THREADS=$(FLOW_THREADS) \
+	  $(EQUIV_HOOK) $(FLOW_BUILD)/equiv $(FLOW_BUILD)/place/sines_dtm.v '$(SYNTH_RTL_COPY)' '$(FLOW_LAYOUT_LIBS)' '$(FLOW_MACRO_LIBS)'

@@ -1,0 +1,123 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_llx [expr {[$core xMin] / double($dbu)}]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_urx [expr {[$core xMax] / double($dbu)}]
+set core_ury [expr {[$core yMax] / double($dbu)}]
+set west_width [expr {[[odb::dbIntProperty_find $block west_column_width] getValue] / double($dbu)}]
+set column_width [expr {($core_urx - $core_llx - $west_width) / 4.0}]
+
+# Macro pins are all on the left edge in R0, so MY (FN) turns them east and R0 keeps them west. The lower left
+# corner is given, on the site grid, and the macro is fixed.
+proc place_macro {name x y orientation} {
+  set block [ord::get_db_block]
+  set core_llx [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
+  set site_width 0.054
+  set x [expr {$core_llx + round(($x - $core_llx) / $site_width) * $site_width}]
+  place_inst -name $name -location [list $x $y] -orientation $orientation -status FIXED
+}
+
+# The one macro whose name fits the pattern; generate blocks may stand between a unit and its wrapper.
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macros: [llength $found] macros fit $pattern"
+  }
+  return [lindex $found 0]
+}
+
+proc macro_size {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "macros: no macro $name"
+  }
+  set master [$inst getMaster]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# RETRY BUFFERS
+# Each link's retry buffer sits flush with the north (links 0 to 3) or south (links 4 to 7) core edge at the
+# west side of its column, under the link's transmit pins, with its pins facing east into the link logic.
+set column_margin 1.0
+for {set link 0} {$link < 8} {incr link} {
+  set name [find_macro u_link$link.*u_rb.u_macro]
+  lassign [macro_size $name] width height
+  set x [expr {$core_llx + $west_width + ($link % 4) * $column_width + $column_margin}]
+  if {$link < 4} {
+    place_macro $name $x [expr {$core_ury - $height}] MY
+  } else {
+    place_macro $name $x $core_lly R180
+  }
+}
+
+# DOWNLOAD BANKS
+# Both banks sit flush with the south core edge of the west column, pins facing each other across the
+# packetizer logic, with room to their west for the AXI FIFO beside its pins.
+set bank0 [find_macro u_download.*u_dl_bank0.u_macro]
+set bank1 [find_macro u_download.*u_dl_bank1.u_macro]
+lassign [macro_size $bank0] bank_width bank_height
+place_macro $bank0 [expr {$core_llx + 0.20 * $west_width}] $core_lly MY
+place_macro $bank1 [expr {$core_llx + $west_width - $bank_width - $column_margin}] $core_lly R0
+
+# QUEUES AND RESPONSE STORES
+# Two back-to-back pairs flush with the north core edge of the west column: the command queues beside the
+# probe and AP logic, the response stores toward the switch. Each pair faces outward into its logic.
+set pair_gap 1.0
+set pairs [list \
+  [list [find_macro u_cmdq_dbg.*u_macro] [find_macro u_cmdq_dl.*u_macro] 0.25] \
+  [list [find_macro u_scoreboard.*u_rsp0.u_macro] [find_macro u_scoreboard.*u_rsp1.u_macro] 0.62]]
+set gaps {}
+foreach pair $pairs {
+  lassign $pair west_name east_name share
+  lassign [macro_size $west_name] width height
+  set x [expr {$core_llx + $share * $west_width}]
+  place_macro $west_name $x [expr {$core_ury - $height}] R0
+  set east_x [expr {[[[$block findInst $west_name] getBBox] xMax] / double($dbu) + $pair_gap}]
+  place_macro $east_name $east_x [expr {$core_ury - $height}] MY
+  lappend gaps [list [expr {$east_x - $pair_gap}] [expr {$core_ury - $height}] $east_x $core_ury]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {
+    error "macros: no place for [$inst getName]"
+  }
+}
+
+# BLOCKAGES
+# The narrow gap between the macros of a pair takes no cells. Each macro's sides without pins get a soft
+# keep-out, where only buffers of later repair may go, so that the placer does not crowd cells there.
+foreach gap $gaps {
+  create_blockage -region $gap
+}
+set keep_out 2.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set llx [expr {[$box xMin] / double($dbu)}]
+  set lly [expr {[$box yMin] / double($dbu)}]
+  set urx [expr {[$box xMax] / double($dbu)}]
+  set ury [expr {[$box yMax] / double($dbu)}]
+  set pins_east [expr {[$inst getOrient] in {MY R180}}]
+  set regions [list \
+    [list $llx [expr {max($core_lly, $lly - $keep_out)}] $urx $lly] \
+    [list $llx $ury $urx [expr {min($core_ury, $ury + $keep_out)}]]]
+  if {$pins_east} {
+    lappend regions [list [expr {max($core_llx, $llx - $keep_out)}] $lly $llx $ury]
+  } else {
+    lappend regions [list $urx $lly [expr {min($core_urx, $urx + $keep_out)}] $ury]
+  }
+  foreach region $regions {
+    lassign $region x1 y1 x2 y2
+    if {$x2 - $x1 > 0.01 && $y2 - $y1 > 0.01} {
+      create_blockage -region $region -soft
+    }
+  }
+}

@@ -1,0 +1,28 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN sines_dtm ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 60000 60000 ) ;
+ROW ROW_0 asap7sc7p5t 2160 2160 N DO 1037 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 2160 2430 FS DO 1037 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 2160 57570 N DO 1037 BY 1 STEP 54 0 ;
+COMPONENTS 2 ;
+    - u_link0.u_rb.u_macro fakeregfile_64x64 + PLACED ( 20000 20000 ) W ;
+    - u_clock_ctrl.u_gate_north.g_x1.u_icg ICGx1_ASAP7_75t_R + PLACED ( 3000 30000 ) N ;
+END COMPONENTS
+PINS 2 ;
+    - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -200 -12 ) ( 200 12 )
+        + PLACED ( 200 5000 ) N ;
+    - dl0_tx_valid + NET dl0_tx_valid + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -200 -12 ) ( 200 12 )
+        + PLACED ( 200 30000 ) N ;
+END PINS
+NETS 2 ;
+    - core_clk ( PIN core_clk ) ( u_clock_ctrl.u_gate_north.g_x1.u_icg CLK ) + USE SIGNAL ;
+    - dl0_tx_valid ( PIN dl0_tx_valid ) + USE SIGNAL ;
+END NETS
+END DESIGN
