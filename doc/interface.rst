@@ -491,7 +491,7 @@ request may start once ``cfg_ack`` is low. A write returns ``cfg_rdata`` = 0.
    0x0C    RSP_TIMEOUT   RW      4096         [15:0] response timeout in core cycles
    0x10    DEAD_TIMEOUT  RW      8192         [15:0] cycles an output may make no progress before its packets
                                               are discarded
-   0x14    OUTSTANDING   RO      16           tag slots per die (build parameter, 8 to 24)
+   0x14    OUTSTANDING   RO      8            tag slots per die (build parameter, 8 to 24)
    0x18    ERR_COUNT     RC                   [7:0] link CRC errors, [15:8] link replays, [23:16] packets
                                               discarded (at the switch inputs, and responses without an
                                               outstanding tag), [31:24] response timeouts
@@ -692,7 +692,7 @@ Access errors
 Tags and responses
 ==================
 
-Host commands take tags per die in order from a ring of 16 slots (the OUTSTANDING register), and retire per die in
+Host commands take tags per die in order from a ring of 8 slots (the OUTSTANDING register), and retire per die in
 order. Responses from different dies may arrive in any order. The block sinks every response to the host.
 
 - The response timeout (RSP_TIMEOUT) counts from the cycle in which a slot becomes its die's oldest. On expiry the

@@ -107,9 +107,10 @@ retires. Inside the block this loop takes about 19 cycles.
    ================================================================  ======
 
 With a remote turnaround of X = 40 cycles (the die model's, from the last command flit received to the response
-sent), a die needs at least ``(19 + X) / 9`` = 6.6, so 7 slots, to keep one packet leaving every 9 cycles. We plan
-``OUTSTANDING`` = 16, which covers a loop of 144 cycles and so a turnaround of up to 125 cycles, adapter delays
-included. The trial synthesis may move it within 8 to 24 to meet the cell count.
+sent), a die needs at least ``(19 + X) / 9`` = 6.6, so 7 slots, to keep one packet leaving every 9 cycles. The
+plan set ``OUTSTANDING`` at 16 and let the trial synthesis move it within 8 to 24 toward 50,000 instances. The
+block came out near 108,000 cells at every setting, so we use 8, the setting nearest the estimate. It covers a loop
+of 72 cycles and so a turnaround of up to 53 cycles, adapter delays included.
 
 Peer receive buffer
 -------------------

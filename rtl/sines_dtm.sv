@@ -2,7 +2,7 @@
 module sines_dtm
   import sines_pkg::*;
 #(
-  parameter int OUTSTANDING = 16
+  parameter int OUTSTANDING = 8
 ) (
   // CLOCKS AND RESETS
   input  logic core_clk,
