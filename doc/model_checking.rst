@@ -97,9 +97,10 @@ With ``WINDOW`` set to 5 the model reports a lost flit within 4 seconds, because
 space no longer tells a replay from new data.
 
 The transmit side was later reworked for timing. The window-full flag became a register computed ahead for
-every ack and accept, and the skid register's data now loads on every accepted flit. The valid-level behaviour
-is unchanged, but the model was not run again after that change, and the unit testbench is the only check of
-the reworked registers.
+every ack and accept, the skid register's data now loads on every accepted flit together with the CRC worked out
+at that time, and the transmit data, sequence and CRC registers load on every advance, so the pins may change
+while ``tx_valid`` is low. The valid-level behaviour is unchanged, but the model was not run again after these
+changes, and the unit testbench is the only check of the reworked registers.
 
 Findings
 --------

@@ -67,6 +67,7 @@ module link_rx
   logic crc_good;
   logic crc_abort;
   logic crc_error;
+  logic crc_error_q;
   logic seq_match;
   logic accept;
   logic drop_error;
@@ -95,6 +96,7 @@ module link_rx
   logic [1:0] room;
   logic [1:0][CREDIT_W-1:0] credits;
   logic [1:0][CREDIT_W-1:0] held;
+  logic [1:0][CREDIT_W-1:0] credits_base;
   logic [1:0][3:0] pad_left;
 
   // PIN REGISTERS
@@ -226,15 +228,19 @@ module link_rx
         pad_left[c] = pad_remaining - 1'b1;
       end
     end
-    assign held[c] = CREDIT_W'(count[c]) + CREDIT_W'(pad_push[c]) - CREDIT_W'(pop[c]) + CREDIT_W'(pad_left[c]);
+    assign held[c] = CREDIT_W'(count[c]) + CREDIT_W'(pad_push[c]) + CREDIT_W'(pad_left[c]);
+
+    // A pop returns one credit in either case, so the pop, which arrives late from the switch, only
+    // selects the incremented count.
+    assign credits_base[c] = clear ? CREDIT_W'(RX_DEPTH) - held[c] : credits[c];
 
     always_ff @(posedge clk) begin
       if (rst) begin
         credits[c] <= CREDIT_W'(RX_DEPTH);
-      end else if (clear) begin
-        credits[c] <= CREDIT_W'(RX_DEPTH) - held[c];
       end else if (pop[c]) begin
-        credits[c] <= credits[c] + 1'b1;
+        credits[c] <= credits_base[c] + 1'b1;
+      end else begin
+        credits[c] <= credits_base[c];
       end
     end
 
@@ -245,14 +251,19 @@ module link_rx
 
   assign cmd_credits = credits[CLASS_CMD];
   assign rsp_credits = credits[CLASS_RSP];
-  assign pending = |head_valid | pad_active;
+  assign pending = |head_valid | pad_active | crc_error_q;
 
   // COUNTERS
+  // The error flag is registered before the counter because it ends the CRC tree.
   always_ff @(posedge clk) begin
     if (rst) begin
+      crc_error_q <= 1'b0;
       crc_errors <= '0;
-    end else if (crc_error & (crc_errors != 16'hFFFF)) begin
-      crc_errors <= crc_errors + 1'b1;
+    end else begin
+      crc_error_q <= crc_error;
+      if (crc_error_q & (crc_errors != 16'hFFFF)) begin
+        crc_errors <= crc_errors + 1'b1;
+      end
     end
   end
 

@@ -84,11 +84,12 @@ module link_tx
   logic hold_valid;
   logic [FLIT_W-1:0] hold_data;
   logic [SEQ_W-1:0] hold_seq;
-  logic hold_abort;
+  logic [15:0] hold_crc;
 
   logic replaying;
   logic [SEQ_W-1:0] replay_seq;
   logic read_valid;
+  logic read_select;                 // copy of read_valid for the CRC input only
   logic [SEQ_W-1:0] read_seq;
   logic read_abort;
   logic read_free;
@@ -96,6 +97,7 @@ module link_tx
   logic [TIMER_W-1:0] timer;
   logic timer_expired;
   logic replay_start;
+  logic replay_started;
 
   logic accept;
   logic advance;
@@ -106,9 +108,12 @@ module link_tx
   logic load_hold;
   logic load_switch;
   logic issue_read;
+  logic [FLIT_W-1:0] crc_data;
+  logic [SEQ_W-1:0] crc_seq;
+  logic crc_abort;
+  logic [15:0] flit_crc_next;
   logic [FLIT_W-1:0] offer_data;
   logic [SEQ_W-1:0] offer_seq;
-  logic offer_abort;
   logic [15:0] offer_crc;
 
   // WINDOW
@@ -141,28 +146,33 @@ module link_tx
   assign offer_switch = accept & ~hold_valid;
   assign offer = offer_read | offer_hold | offer_switch;
 
-  // A read in flight implies a replay, and a replay takes nothing from the switch, so the registers
-  // alone choose the source.
+  // The replay and the switch share one CRC tree, because a replay takes nothing from the switch. A held
+  // flit keeps the CRC it got on entry, so the skid select stays off the tree, and the tree's own select
+  // comes from a copy of read_valid that has no other load.
+  assign crc_data = read_select ? rb_rdata : sw_tx_flit.data;
+  assign crc_seq = read_valid ? read_seq : next_seq;
+  assign crc_abort = read_valid ? read_abort : sw_tx_flit.aborted;
+
+  // The sequence part and the abort mark join the data tree last.
   always_comb begin
-    offer_data = sw_tx_flit.data;
-    offer_seq = next_seq;
-    offer_abort = sw_tx_flit.aborted;
-    if (read_valid) begin
-      offer_data = rb_rdata;
-      offer_seq = read_seq;
-      offer_abort = read_abort;
-    end else if (hold_valid) begin
-      offer_data = hold_data;
-      offer_seq = hold_seq;
-      offer_abort = hold_abort;
+    for (int i = 0; i < 16; i++) begin
+      flit_crc_next[i] = ^(crc_data & CRC_MASKS[i][FLIT_W-1:0])
+                         ^ (^(crc_seq & CRC_MASKS[i][SEQ_W+FLIT_W-1:FLIT_W]) ^ CRC_ZERO[i] ^ crc_abort);
     end
   end
 
-  // The sequence part and the abort mark come from registers and join the data tree last.
+  // A read in flight implies a replay, so the registers alone choose the source.
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      offer_crc[i] = ^(offer_data & CRC_MASKS[i][FLIT_W-1:0])
-                     ^ (^(offer_seq & CRC_MASKS[i][SEQ_W+FLIT_W-1:FLIT_W]) ^ CRC_ZERO[i] ^ offer_abort);
+    offer_data = sw_tx_flit.data;
+    offer_seq = next_seq;
+    offer_crc = flit_crc_next;
+    if (read_valid) begin
+      offer_data = rb_rdata;
+      offer_seq = read_seq;
+    end else if (hold_valid) begin
+      offer_data = hold_data;
+      offer_seq = hold_seq;
+      offer_crc = hold_crc;
     end
   end
 
@@ -177,12 +187,14 @@ module link_tx
     end
   end
 
+  // The data registers load on every advance, valid or not, so that the replay start and the switch
+  // handshake stay off their enable.
   always_ff @(posedge clk) begin
     if (rst) begin
       tx_data <= '0;
       tx_seq <= '0;
       tx_crc <= '0;
-    end else if (advance & offer) begin
+    end else if (advance) begin
       tx_data <= offer_data;
       tx_seq <= offer_seq;
       tx_crc <= offer_crc;
@@ -200,7 +212,8 @@ module link_tx
   assign rb_raddr = replay_seq[5:0];
 
   // SEQUENCE AND SKID
-  // The skid register takes every accepted flit, and holds it only when the transmit register stalls.
+  // The skid register takes every accepted flit with its CRC, and holds it only when the transmit
+  // register stalls.
   assign load_hold = advance & offer_hold;
   assign load_switch = advance & offer_switch;
 
@@ -226,11 +239,11 @@ module link_tx
     if (rst) begin
       hold_data <= '0;
       hold_seq <= '0;
-      hold_abort <= 1'b0;
+      hold_crc <= '0;
     end else if (accept) begin
       hold_data <= sw_tx_flit.data;
       hold_seq <= next_seq;
-      hold_abort <= sw_tx_flit.aborted;
+      hold_crc <= flit_crc_next;
     end
   end
 
@@ -248,15 +261,18 @@ module link_tx
       replaying <= 1'b0;
       replay_seq <= '0;
       read_valid <= 1'b0;
+      read_select <= 1'b0;
       read_seq <= '0;
       read_abort <= 1'b0;
     end else if (replay_start) begin
       replaying <= 1'b1;
       replay_seq <= oldest_next;
       read_valid <= 1'b0;
+      read_select <= 1'b0;
     end else begin
       if (read_free) begin
         read_valid <= read_more;
+        read_select <= read_more;
         read_seq <= replay_seq;
         read_abort <= abort_mark[replay_seq[5:0]];
       end
@@ -281,11 +297,16 @@ module link_tx
   end
 
   // COUNTERS
+  // The replay start is registered before the counter because it ends the window compare.
   always_ff @(posedge clk) begin
     if (rst) begin
+      replay_started <= 1'b0;
       replays <= '0;
-    end else if (replay_start & (replays != 16'hFFFF)) begin
-      replays <= replays + 1'b1;
+    end else begin
+      replay_started <= replay_start;
+      if (replay_started & (replays != 16'hFFFF)) begin
+        replays <= replays + 1'b1;
+      end
     end
   end
 
@@ -295,5 +316,7 @@ module link_tx
   assert property (@(posedge clk) disable iff (rst) unacked <= WINDOW);
   assert property (@(posedge clk) disable iff (rst) window_full == (unacked == WINDOW));
   assert property (@(posedge clk) disable iff (rst) read_valid |-> replaying);
+  assert property (@(posedge clk) disable iff (rst) read_select == read_valid);
+  assert property (@(posedge clk) disable iff (rst) accept |-> ~read_valid);
 
 endmodule
