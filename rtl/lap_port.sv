@@ -194,12 +194,26 @@ module lap_port
     end
   end
 
+  // The marks are reset, because the local AP may read them as controls beside an idle tx_valid.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tx_abort <= 1'b0;
+      tx_last <= 1'b0;
+    end else if (tx_free) begin
+      if (skid_valid) begin
+        {tx_abort, tx_last} <= {skid_flit.aborted, skid_flit.last};
+      end else if (accept) begin
+        {tx_abort, tx_last} <= {sw_tx_flit.aborted, sw_tx_flit.last};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (tx_free) begin
       if (skid_valid) begin
-        {tx_abort, tx_last, tx_data} <= skid_flit;
+        tx_data <= skid_flit.data;
       end else if (accept) begin
-        {tx_abort, tx_last, tx_data} <= sw_tx_flit;
+        tx_data <= sw_tx_flit.data;
       end
     end
     if (accept & (skid_valid | ~tx_free)) begin

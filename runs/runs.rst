@@ -1,0 +1,22 @@
+Runs
+====
+
+One row for each run that decided something. Timing is core_clk at SS, 0.63 V, 100 C with 5% OCV and setup
+uncertainty, with ideal clocks before the tree. Overflow and DRC count need global and detailed routing, which no
+run has reached yet.
+
+=====  ===================  ==================  ============  =========  =========  ========  =====  ================
+Run    Record               Stage reached       WNS (ps)      TNS (ns)   Hold (ps)  Overflow  DRC    Cells / area
+=====  ===================  ==================  ============  =========  =========  ========  =====  ================
+S1     01-trial-synthesis   synthesis           estimate      n/a        n/a        n/a       n/a    142,096 / 24,382
+S2     01-trial-synthesis   synthesis           estimate      n/a        n/a        n/a       n/a    110,170 / 19,652
+S3     01-trial-synthesis   synthesis, 8 to 24  -52 to -82    n/a        n/a        n/a       n/a    107,827 to 115,473
+P1     02-first-placement   detailed placement  -522.3        -3706.6    -7.8       n/a       n/a    about 111,000
+P2     03-second-placement  detailed placement  -77.1         -1.38      -10.7      n/a       n/a    about 111,000
+P3     03-second-placement  detailed placement  -114.4        -3.58      -11.1      n/a       n/a    about 111,000
+P4     03-second-placement  detailed placement  -43.6         -2.95      -10.3      n/a       n/a    110,999
+P5     04-placement-met     detailed placement  -11.2         -0.014     -11.0      n/a       n/a    109,473
+=====  ===================  ==================  ============  =========  =========  ========  =====  ================
+
+Synthesis areas are in um2 and include the 14 SRAM macros. S3's figures are the synthesis estimates for
+``OUTSTANDING`` 8, 16 and 24.
