@@ -118,10 +118,11 @@ reason for none), and the testbench run or flow run that covers it. Results are 
      - A die that stops taking flits keeps a tagged packet at the head of port 0, so probe accesses to every other
        die time out.
      - serious
-     - Outputs that lack credits for DEAD_TIMEOUT cycles, or whose link is down, are dead. Packets toward them are
-       discarded whole at every input in both classes, discarded host commands retire with an error, and the
-       host port discards before taking a tag.
-     - credits (dead die, probe read of another die)
+     - An output for which something waits DEAD_TIMEOUT cycles with no flit leaving it, or whose link is down, is
+       dead. Packets toward it are discarded whole at every input in both classes, a packet cut in flight is
+       padded with aborted flits, discarded host commands retire with an error, and the host port discards
+       before taking a tag.
+     - credits (dead die, probe read of another die), crossbar unit bench
    * - RC-2
      - A late response to a timed-out command completes a newer command that reused its tag.
      - serious

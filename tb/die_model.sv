@@ -4,7 +4,7 @@ package endpoint_pkg;
   import sines_pkg::*;
 
   localparam int TURNAROUND = 40;
-  localparam int HOST_TAGS = 16;
+  localparam int HOST_TAGS = 8;                 // the OUTSTANDING register
 
   typedef struct packed {
     logic [31:0] due;
@@ -419,6 +419,7 @@ package endpoint_pkg;
     bit suppress_nak;                  // the nak of a forced drop is lost
     int damage_frames;                 // next status frames sent with a bad CRC
     int lose_frames;                   // next status frames not sent at all
+    bit frame_request;                 // send a status frame now, as after lost ones
     int ignore_frames;                 // next status frames from the block lost
     bit dead;                          // stop taking flits
     bit stall;                         // stop draining the receive buffers
@@ -427,6 +428,7 @@ package endpoint_pkg;
     int tx_gap;                        // idle cycles between new flits
     int ready_pct;                     // tx_ready high in this percentage of cycles
     bit peer_corrupts;                 // damaged flits from the other side are expected
+    int abort_host_answers;            // next answers to the host sent with only the header aborted
     // COUNTS
     int crc_drops;
     int naks_sent;
@@ -438,6 +440,7 @@ package endpoint_pkg;
     int flits_received;
     int duplicates;
     int frames_received;
+    int window_peak;                   // most new flits seen beyond the last ack delivered to the block
     // LOGS
     longint header_in_cycle [$];       // headers seen at the block's tx pins, first cycle shown
     logic [63:0] header_in_data [$];
@@ -550,6 +553,7 @@ module die_model
   bit seen_valid;
   logic [6:0] seen_seq;
   longint seen_first;
+  logic [6:0] ack_delivered;         // ack_seq of the last good frame sent while up
 
   // STATUS OUT
   int status_timer;
@@ -609,6 +613,7 @@ module die_model
     present_kind = 0;
     present_corrupt = 0;
     expect_seq = '0;
+    ack_delivered = '0;
     episode = 0;
     nak_due = 0;
     buffer_cmd.delete();
@@ -770,6 +775,16 @@ module die_model
       end
       return;
     end
+    // The block cannot know of a later ack than the last one delivered, so a flit this far ahead of it
+    // means more than WINDOW unacknowledged flits.
+    ahead = int'(7'(tx_seq - ack_delivered));
+    if (ahead >= WINDOW) begin
+      fail($sformatf("flit seq %0d sent with %0d flits unacknowledged since ack %0d, window %0d", tx_seq, ahead + 1,
+                     ack_delivered, WINDOW));
+    end
+    if (ahead + 1 > ctl.window_peak) begin
+      ctl.window_peak = ahead + 1;
+    end
     expect_seq++;
     episode = 0;
     ctl.flits_received++;
@@ -836,6 +851,7 @@ module die_model
     int pick_offset;
     bit packet_class;
     bit blocked [2];
+    bit abort_header;
     logic [7:0] room;
     while (state == UP && ep.send_lengths.size() > 0 && stream_data.size() == 0) begin
       pick = -1;
@@ -868,10 +884,15 @@ module die_model
       end else begin
         sent_rsp += 8'(length);
       end
+      abort_header = packet_class == CLASS_RSP && ctl.abort_host_answers > 0
+                     && ep.send_flits[pick_offset][HDR_DEST_MSB:HDR_DEST_LSB] == DIE_HOST;
+      if (abort_header) begin
+        ctl.abort_host_answers--;
+      end
       for (int i = 0; i < length; i++) begin
         stream_data.push_back(ep.send_flits[pick_offset]);
         ep.send_flits.delete(pick_offset);
-        stream_abort.push_back(1'b0);
+        stream_abort.push_back(abort_header && i == 0);
         stream_header.push_back(i == 0);
       end
       ep.send_lengths.delete(pick);
@@ -987,6 +1008,10 @@ module die_model
       tx_ready <= state == UP && !ctl.dead && ($urandom_range(99) < ctl.ready_pct);
 
       // Status frame
+      if (ctl.frame_request) begin
+        ctl.frame_request = 0;
+        frame_now = 1;
+      end
       send_frame = 0;
       status_timer++;
       if (state == UP) begin
@@ -1025,6 +1050,9 @@ module die_model
           si_valid <= 1'b1;
           {si_init, si_nak, si_ack_seq, si_cmd_credits, si_rsp_credits} <= frame;
           si_crc <= crc[7:0];
+          if (state == UP && crc[7:0] == crc8(frame)) begin
+            ack_delivered = expect_seq;
+          end
         end
       end else begin
         si_valid <= 1'b0;

@@ -140,7 +140,7 @@ module probe_host #(
     case (engine_op)
       OP_PACKET: begin
         swd_transfer(engine_in[37], engine_in[36], engine_in[35:32], engine_in[31:0], engine_in[38], engine_in[39],
-                     engine_ack, engine_out[31:0]);
+                     engine_ack, engine_out[31:0], engine_width);
       end
       OP_LINE_RESET: begin
         line_reset();
@@ -203,10 +203,11 @@ module probe_host #(
   endtask
 
   // One packet with no retry. ACK 3'b111 means that the line was not driven.
-  // bad_request damages the request parity, bad_data the write data parity.
+  // bad_request damages the request parity, bad_data the write data parity. tail_ones high bits follow the
+  // packet before the idle bits.
   task automatic swd_transfer(input logic ap, input logic read, input logic [3:0] addr, input logic [31:0] wdata,
                               input logic bad_request, input logic bad_data, output logic [2:0] ack,
-                              output logic [31:0] rdata);
+                              output logic [31:0] rdata, input int tail_ones = 0);
     logic [7:0] request;
     logic value;
     logic driven;
@@ -255,6 +256,9 @@ module probe_host #(
       end
     end
 
+    repeat (tail_ones) begin
+      swd_drive(1'b1);
+    end
     for (int i = 0; i < IDLE_CYCLES; i++) begin
       swd_drive(1'b0);
     end
@@ -442,6 +446,13 @@ module probe_host #(
     engine_request(OP_PACKET, {24'h0, bad_data, bad_request, ap, read, addr, wdata}, 0, 1'b0);
     ack = engine_ack;
     rdata = engine_out[31:0];
+  endtask
+
+  // A packet followed by high bits, which with the trailing high bits of a write count toward a line reset.
+  task automatic swd_packet_ones(input logic ap, input logic read, input logic [3:0] addr, input logic [31:0] wdata,
+                                 input int ones, output logic [2:0] ack);
+    engine_request(OP_PACKET, {24'h0, 1'b0, 1'b0, ap, read, addr, wdata}, ones, 1'b0);
+    ack = engine_ack;
   endtask
 
   task automatic jtag_reset();

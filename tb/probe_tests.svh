@@ -35,7 +35,7 @@ localparam logic [7:0] PROBE_REG_DEAD_TIMEOUT = 8'h10;
 localparam logic [7:0] PROBE_REG_OUTSTANDING = 8'h14;
 localparam logic [7:0] PROBE_REG_ERR_COUNT = 8'h18;
 localparam logic [31:0] PROBE_ID_VALUE = 32'h5344_0100;
-localparam logic [31:0] PROBE_OUTSTANDING_VALUE = 32'd16;
+localparam logic [31:0] PROBE_OUTSTANDING_VALUE = 32'd8;
 
 // Probe traffic of the workload stays above the 46-bit download window.
 localparam logic [63:0] PROBE_WORKLOAD_BASE = 64'h0001_0000_0000_0000;
@@ -60,6 +60,18 @@ task automatic probe_check_word(input string what, input int die, input logic [6
   word = die_peek(die, addr);
   probe_check(word === expected, $sformatf("%s: die %0d holds %h at %h, expected %h", what, die, word, addr,
                                            expected));
+endtask
+
+// Type, prot and size of the last command that the die took.
+task automatic probe_check_header(input int die, input logic [3:0] kind, input logic [6:0] prot,
+                                  input logic [2:0] size);
+  logic [63:0] header;
+  logic [63:0] address;
+  void'(die_last_cmd(die, header, address));
+  probe_check(header[HDR_TYPE_MSB:HDR_TYPE_LSB] == kind && header[HDR_PROT_MSB:HDR_PROT_LSB] == prot
+              && header[HDR_SIZE_MSB:HDR_SIZE_LSB] == size,
+              $sformatf("die %0d command header %h, expected type %0d prot %h size %0d", die, header, kind, prot,
+                        size));
 endtask
 
 // ACCESSES THAT MUST SUCCEED
@@ -188,6 +200,17 @@ task automatic test_probe_swd();
   probe_ap_write(12, PROBE_AP_CSW, 32'hFFFF_FFFF);
   probe_ap_expect(12, PROBE_AP_CSW, 32'h0, "CSW");
   probe_ap_expect(15, PROBE_AP_IDR, 32'h0, "IDR");
+
+  // A line reset counts the high bits of a write's data and parity: 31 data ones, the parity one and 18 more make
+  // 50, so the ones after the packet never form a request.
+  u_probe_host.swd_packet_ones(1'b0, 1'b0, PROBE_DP_ABORT, 32'hFFFF_FFFE, 18, ack);
+  probe_check(ack == PROBE_OK, $sformatf("ABORT write before a line reset: ACK %b", ack));
+  u_probe_host.swd_packet(1'b0, 1'b1, PROBE_DP_DPIDR, '0, 1'b0, 1'b0, ack, data);
+  probe_check(ack == PROBE_OK, $sformatf("DPIDR read after a line reset that began in write data: ACK %b", ack));
+  probe_check_value("DPIDR after a line reset that began in write data", data, PROBE_DPIDR_VALUE);
+  if (ack != PROBE_OK) begin
+    u_probe_host.swd_line_reset();
+  end
 
   // Write with bad data parity is dropped and sets STICKYERR
   probe_ap_write(0, PROBE_AP_TAR_LOW, 32'h0000_1230);
@@ -448,12 +471,18 @@ task automatic test_ap_model(input logic [8:0] dies);
       die_poke(d, 64'h7000, 64'h0);
     end
   end
+  // Each AP keeps its own Prot, and its commands carry it with the size.
   for (int d = 0; d < 9; d++) begin
     if (dies[d]) begin
-      probe_ap_write(d, PROBE_AP_CSW, probe_csw(1'b1, PROBE_PROT_DEFAULT, 2'b00, 3'd2));
+      csw = probe_csw(1'b1, 7'h40 | 7'(d), 2'b00, 3'd2);
+      probe_ap_write(d, PROBE_AP_CSW, csw);
+      probe_ap_expect(d, PROBE_AP_CSW, probe_csw_expected(csw, 1'b0), "CSW with its own Prot");
       probe_set_tar(d, (d & 1) != 0 ? 64'h7004 : 64'h7000);
       probe_ap_write(d, PROBE_AP_DRW, {24'hD1E000, 8'(d)});
+      probe_dp_read(PROBE_DP_RDBUFF, data);
+      probe_check_header(d, TYPE_AP_WRITE, 7'h40 | 7'(d), 3'd2);
       probe_ap_expect(d, PROBE_AP_DRW, {24'hD1E000, 8'(d)}, "word read back");
+      probe_check_header(d, TYPE_AP_READ, 7'h40 | 7'(d), 3'd2);
     end
   end
   for (int d = 0; d < 9; d++) begin
