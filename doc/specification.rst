@@ -44,7 +44,8 @@ Units
                                                           synchronizer
    ===============  ===============  ===================  =========================================================
 
-Each unit is one module in a file of the same name. SRAMs, clock gates and synchronizers sit behind the wrappers
+Each unit is one module in a file of the same name, except the switch, whose module is ``crossbar`` (instance
+``u_switch``) because its plain name is a C++ keyword that stops the simulator's build. SRAMs, clock gates and synchronizers sit behind the wrappers
 ``sram_sp_256x64``, ``sram_2p_128x64``, ``sram_2p_64x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``, and
 the macro inside each SRAM wrapper is named ``u_macro``.
 
