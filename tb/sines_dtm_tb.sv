@@ -1078,6 +1078,21 @@ module sines_dtm_tb;
     end
   endfunction
 
+  // Commands from a die toward a dead output are discarded at the switch and never answered.
+  function automatic int abandon_requests_to(input int src, input int dest);
+    logic [4:0] tags [$];
+    foreach (eps[src].requests[tag]) begin
+      if (eps[src].requests[tag].dest == 4'(dest)) begin
+        tags.push_back(tag);
+      end
+    end
+    foreach (tags[i]) begin
+      eps[src].requests.delete(tags[i]);
+    end
+    eps[src].lost_requests += tags.size();
+    return tags.size();
+  endfunction
+
   // Nothing in the run cut a packet, so no die may have discarded one.
   function automatic void check_no_aborted(input string what);
     for (int die = 0; die < 9; die++) begin
@@ -1673,17 +1688,18 @@ module sines_dtm_tb;
       bench_fail($sformatf("DL_ID read %h/%0d while die 5 is dead", data, resp));
     end
 
-    // The die comes back
+    // The die comes back. Die 1's commands that the switch discarded toward it are never answered, so die 1 gives
+    // them up before it sends again.
     ctls[5].dead = 0;
     core_cycles(2000);
     probe_read_checked(5, 64'h0000_0000_6300_0008, "after die 5 took flits again");
+    if (abandon_requests_to(1, 5) == 0) begin
+      bench_fail("no command from die 1 was discarded while die 5 was dead");
+    end
 
     // A die that stops taking flits as soon as its link is up: the first packet toward it, a download line, is cut
-    // when the output goes dead and is discarded whole, and the packets after it keep their framing. The case
-    // hangs today in the probe read after the cut line, so it runs only with +cut_line until that is resolved.
-    if ($test$plusargs("cut_line")) begin
-      cut_download_line();
-    end
+    // when the output goes dead and is discarded whole, and the packets after it keep their framing.
+    cut_download_line();
     cfg_write_reg(8'h10, 32'd8192);
   endtask
 
