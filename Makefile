@@ -5,7 +5,7 @@ BUILD := build
 PYTHON ?= python3
 
 
-.PHONY: all test ci lint sim sim-all model model-test bench signoff early check-floorplan clean
+.PHONY: all test ci lint unit sim sim-all model model-test bench signoff early check-floorplan clean
 
 all: place
 
@@ -25,6 +25,20 @@ sim-all:
 	  if grep -q '^BENCH PASS' $(BUILD)/sim/$$run.log; then echo "PASS $$run"; else echo "FAIL $$run"; status=1; fi; \
 	done; exit $$status
 
+UNIT_BENCHES := cmd_queue scoreboard download crossbar probe cfg_regs clock_ctrl
+LINK_CASES := random stale_init credit_reinit reinit_mid_packet
+
+unit:
+	mkdir -p $(BUILD)/unit
+	status=0; for bench in $(UNIT_BENCHES); do \
+	  if $(SIM) -f tests/unit/$$bench.f --top $${bench}_tb --seed 1 > $(BUILD)/unit/$$bench.log 2>&1; \
+	  then echo "PASS $$bench"; else echo "FAIL $$bench"; status=1; fi; \
+	done; \
+	for case in $(LINK_CASES); do \
+	  if $(SIM) -f tests/unit/link.f --top link_tb --seed 1 +case=$$case > $(BUILD)/unit/link_$$case.log 2>&1; \
+	  then echo "PASS link $$case"; else echo "FAIL link $$case"; status=1; fi; \
+	done; exit $$status
+
 model-test:
 	$(PYTHON) -m pytest -q model
 
@@ -38,7 +52,7 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-test: model-test bench
+test: model-test unit bench
 
 ci: test place check-floorplan equiv early
 
