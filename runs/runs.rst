@@ -16,6 +16,7 @@ P2     03-second-placement  detailed placement  -77.1         -1.38      -10.7  
 P3     03-second-placement  detailed placement  -114.4        -3.58      -11.1      n/a       n/a    about 111,000
 P4     03-second-placement  detailed placement  -43.6         -2.95      -10.3      n/a       n/a    110,999
 P5     04-placement-met     detailed placement  -11.2         -0.014     -11.0      n/a       n/a    109,473
+F1     05-function-checks   RTL checks          n/a           n/a        n/a        n/a       n/a    n/a
 =====  ===================  ==================  ============  =========  =========  ========  =====  ================
 
 Synthesis areas are in um2 and include the 14 SRAM macros. S3's figures are the synthesis estimates for
