@@ -31,8 +31,9 @@ Survivors of the second draw
     rtl/scoreboard.sv:98: tag_take stuck at 0 in 'tag_take & tag_take_die == die'
     rtl/crossbar.sv:514: bit 1 of a constant inverted in 'out_left <= 0'
 
-The JTAG mutant and a status-interval mutant of the first draw change no output, since the default arm of the
-state case gives the same next state and the inverted counter bit still visits all sixteen values. Two others
-(the queue space that an AP command waits for, and the AP number register) cannot be reached from the pins, since
-only one AP access is ever in flight and its number is held for three cycles before the access starts. The miss
+By reading the RTL, not by proof, the JTAG mutant and a status-interval mutant of the first draw appear to change
+no output, since the default arm of the state case gives the same next state and the inverted counter bit still
+visits all sixteen values. Two others (the queue space that an AP command waits for, and the AP number register)
+appear unreachable from the pins, since only one AP access is ever in flight and its number is held for three
+cycles before the access starts. The miss
 stands in ``signoff/pending`` while the others get tests.
