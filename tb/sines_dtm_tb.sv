@@ -1477,36 +1477,50 @@ module sines_dtm_tb;
     wait_downloads(20000);
     check_download_image();
 
-    // Peer reset in mid-packet: the forwarded part ends aborted, the next packet is whole
-    count_before = ctls[6].header_in_data.size();
-    ctls[1].tx_gap = 5;
-    begin
-      logic [63:0] body [$];
-      logic [63:0] header;
-      header = '0;
-      header[HDR_TYPE_MSB:HDR_TYPE_LSB] = TYPE_DL_WRITE;
-      header[HDR_DEST_MSB:HDR_DEST_LSB] = 4'd6;
-      header[HDR_SRC_MSB:HDR_SRC_LSB] = 4'd1;
-      header[HDR_LEN_MSB:HDR_LEN_LSB] = 4'd8;
-      for (int k = 0; k < 8; k++) begin
-        body.push_back(64'hABCD_0000_0000_0000 + 64'(k));
-      end
-      eps[1].queue_packet(CLASS_CMD, header, body);
+    // Peer reset in mid-packet on every link. The forwarded part must end aborted at its full length, because the
+    // destination frames packets by len alone and a short padding would break the next packet.
+    for (int src = 1; src < 9; src++) begin
+      cut_incoming_packet(src, (src + 4) % 8 + 1);
     end
-    while (ctls[6].header_in_data.size() == count_before) begin
+  endtask
+
+  task automatic cut_incoming_packet(input int src, input int dest);
+    int count_before;
+    int aborted_before;
+    int count;
+    logic [63:0] body [$];
+    logic [63:0] header;
+    count_before = ctls[dest].header_in_data.size();
+    aborted_before = eps[dest].aborted_packets;
+    ctls[src].tx_gap = 5;
+    header = '0;
+    header[HDR_TYPE_MSB:HDR_TYPE_LSB] = TYPE_DL_WRITE;
+    header[HDR_DEST_MSB:HDR_DEST_LSB] = 4'(dest);
+    header[HDR_SRC_MSB:HDR_SRC_LSB] = 4'(src);
+    header[HDR_LEN_MSB:HDR_LEN_LSB] = 4'd8;
+    for (int k = 0; k < 8; k++) begin
+      body.push_back(64'hABCD_0000_0000_0000 + 64'(k));
+    end
+    eps[src].queue_packet(CLASS_CMD, header, body);
+    count = 0;
+    while (ctls[dest].header_in_data.size() == count_before && count < 2000) begin
       core_cycles(1);
+      count++;
+    end
+    if (count == 2000) begin
+      bench_fail($sformatf("the packet from die %0d to die %0d was not forwarded", src, dest));
     end
     core_cycles(4);
-    die_reset(1, 10);
-    ctls[1].tx_gap = 0;
+    die_reset(src, 10);
+    ctls[src].tx_gap = 0;
     wait_links_up(2000);
     wait_quiet(2000, "truncated packet");
-    if (eps[6].aborted_packets != 1) begin
-      bench_fail($sformatf("die 6 discarded %0d aborted packets after the source reset mid-packet, expected 1",
-                           eps[6].aborted_packets));
+    if (eps[dest].aborted_packets - aborted_before != 1) begin
+      bench_fail($sformatf("die %0d discarded %0d aborted packets after die %0d reset mid-packet, expected 1", dest,
+                           eps[dest].aborted_packets - aborted_before, src));
     end
     die_writes.delete();
-    die_traffic(1, '{6}, 6, 2);
+    die_traffic(src, '{dest}, 6, 2);
     wait_quiet(2000, "traffic after a truncated packet");
     check_die_writes();
   endtask
@@ -1625,6 +1639,20 @@ module sines_dtm_tb;
       bench_fail("forwarding to or from the local access port exceeds 5 cycles between awake ports");
     end
 
+    // Three dies that keep their inputs full toward one output take it in turn, north and south at once
+    clear_header_logs();
+    for (int i = 0; i < 12; i++) begin
+      for (int src = 1; src < 4; src++) begin
+        void'(eps[src].request(4'd4, TYPE_AP_READ, 64'h0000_0040_8000_0000 + 64'(8 * i), '0,
+                               eps[4].peek(64'h0000_0040_8000_0000 + 64'(8 * i)), 1'b1));
+        void'(eps[src + 4].request(4'd8, TYPE_AP_READ, 64'h0000_0040_8000_0000 + 64'(8 * i), '0,
+                                   eps[8].peek(64'h0000_0040_8000_0000 + 64'(8 * i)), 1'b1));
+      end
+    end
+    wait_quiet(2000, "three sources toward one output");
+    check_turns(4, '{1, 2, 3}, 12);
+    check_turns(8, '{5, 6, 7}, 12);
+
     // Download into a sleeping block
     core_cycles(1500);
     download_full_bank(2, 64'h0000_0000_7000_0000);
@@ -1635,6 +1663,49 @@ module sines_dtm_tb;
     wait_downloads(20000);
     check_download_image();
   endtask
+
+  // Round robin toward one output. While a source still has packets left, each other source passes it at most
+  // twice.
+  function automatic void check_turns(input int dest, input int sources [$], input int count);
+    int left [9];
+    int passed [9];
+    int src;
+    bit listed;
+    string order;
+    order = "";
+    foreach (sources[k]) begin
+      left[sources[k]] = count;
+      passed[sources[k]] = 0;
+    end
+    foreach (ctls[dest].header_in_data[i]) begin
+      src = int'(ctls[dest].header_in_data[i][HDR_SRC_MSB:HDR_SRC_LSB]);
+      listed = 0;
+      foreach (sources[k]) begin
+        listed |= sources[k] == src;
+      end
+      if (ctls[dest].header_in_data[i][HDR_CLASS] == CLASS_CMD && listed) begin
+        order = {order, $sformatf(" %0d", src)};
+        left[src]--;
+        passed[src] = 0;
+        foreach (sources[k]) begin
+          if (sources[k] != src && left[sources[k]] > 0) begin
+            passed[sources[k]]++;
+            if (passed[sources[k]] == 2 * (sources.size() - 1) + 1) begin
+              bench_fail($sformatf("die %0d waited while %0d packets from other dies passed it toward die %0d",
+                                   sources[k], passed[sources[k]], dest));
+            end
+          end
+        end
+      end
+    end
+    $display("turns toward die %0d:%s", dest, order);
+    foreach (sources[k]) begin
+      if (left[sources[k]] != 0) begin
+        bench_fail($sformatf("die %0d received %0d of %0d packets from die %0d", dest, count - left[sources[k]],
+                             count, sources[k]));
+      end
+    end
+  endfunction
 
   // CREDITS AND DEAD DIES
   task automatic run_credits();
@@ -1670,11 +1741,33 @@ module sines_dtm_tb;
     cfg_write_reg(8'h10, 32'd300);
     ctls[5].dead = 1;
     die_writes.delete();
-    for (int i = 0; i < 12; i++) begin
-      void'(eps[1].request(4'd5, TYPE_AP_WRITE, 64'h0000_0040_9000_0000 + 64'(8 * i), 64'(i), '0, 1'b0));
+
+    // The first write fills the path behind the output register, so the read after it is granted and still
+    // waits at its header when the output dies, and its charge is given back.
+    void'(eps[1].request(4'd5, TYPE_AP_WRITE, 64'h0000_0040_9000_0000, 64'd1, '0, 1'b0));
+    for (int i = 1; i < 12; i++) begin
+      void'(eps[1].request(4'd5, TYPE_AP_READ, 64'h0000_0040_9000_0000 + 64'(8 * i), '0, '0, 1'b0));
     end
     core_cycles(100);
     probe_read_fails(5, 64'h0000_0000_6300_0000, "die 5 takes no flits");
+
+    // A debug command toward the dead die is discarded while the download queue holds a line that waits for a
+    // tag of die 6, whose answers come late. The discard retires the debug access, not the download.
+    u_probe_host.mem_setup(5, 64'h0000_0000_6300_0010, ok);
+    eps[6].late_cycles = 3000;
+    download(6, 64'h0000_0000_6500_0000, 24, 64, 8);
+    download_commit();
+    for (int i = 0; i < 20000 && eps[6].download_packets < download_lines[6] - 16; i++) begin
+      core_cycles(1);
+    end
+    probe_read_fails(5, 64'h0000_0000_6300_0010, "die 5 is dead and a download line waits for a tag");
+    if (eps[6].download_packets >= download_lines[6]) begin
+      bench_fail("the download to die 6 ended before the debug command was discarded");
+    end
+    wait_b_done(20000);
+    wait_downloads(20000);
+    eps[6].late_cycles = 0;
+    check_download_image();
     probe_read_checked(2, 64'h0000_0000_6300_0000, "while die 5 is dead");
     fork
       die_traffic(6, '{1, 7}, 10, 4);
@@ -1696,6 +1789,23 @@ module sines_dtm_tb;
     if (abandon_requests_to(1, 5) == 0) begin
       bench_fail("no command from die 1 was discarded while die 5 was dead");
     end
+
+    // Credits toward die 5 after its dead spell. Die 5 stops draining, so eleven writes of three flits need one
+    // credit more than its receive buffer holds, and the last one waits until it drains again.
+    ctls[5].stall = 1;
+    die_writes.delete();
+    for (int i = 0; i < 11; i++) begin
+      written_t entry;
+      entry.dest = 4'd5;
+      entry.address = 64'h0000_0040_9100_0000 + 64'(8 * i);
+      entry.data = {32'd0, $urandom()};
+      void'(eps[2].request(4'd5, TYPE_AP_WRITE, entry.address, entry.data, '0, 1'b0));
+      die_writes.push_back(entry);
+    end
+    core_cycles(150);
+    ctls[5].stall = 0;
+    wait_quiet(4000, "writes toward die 5 after it stalled");
+    check_die_writes();
 
     // A die that stops taking flits as soon as its link is up: the first packet toward it, a download line, is cut
     // when the output goes dead and is discarded whole, and the packets after it keep their framing.
