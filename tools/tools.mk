@@ -11,3 +11,6 @@ SYNTH_RUN_SCRIPT ?= tools/synth.tcl
 EQUIV_HOOK       ?= tools/equiv.sh
 SIM_NETLIST ?= poppy sim -nospecify --threads 4
 SIM_DUMP ?= -vcd
+
+# Options of the router's own that the layout steps take through their hooks.
+PNR_LAYOUT_HOOK ?= tools/layout_hook.tcl
