@@ -56,3 +56,35 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# Each clock port drives its gates and one root buffer, and every gate and root buffer gets a tree of its
+# own (flow/cts.tcl). The SRAMs then get leaf buffers of their own, the branches are padded to equal
+# latency, the constraints are read again with the tree, and setup and hold are repaired at both corners
+# (flow/post_cts.tcl).
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export CTS_CLOCK_PORTS = core_clk fab_clk cfg_clk probe_clk
+# SLVT buffers build the tree, because the long branches to the far link columns set the insertion delay;
+# they are about 1% of the instances. The padding between gate and tree uses LVT buffers.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_PAD_CELL = BUFx4_ASAP7_75t_L
+export CTS_BALANCE_TOLERANCE = 8
+# Clock nets route on M5 to M7, above the platform's M4, for lower resistance. The floorplan step stores the
+# platform's layers, so the tree step sets these again.
+export CTS_CLOCK_LAYERS = M5-M7
+export CTS_MAX_SKEW = 30
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+
+# GLOBAL AND DETAILED ROUTING
+# The stock global route repairs slew, setup and hold at both corners on its parasitics.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# FINISH
+# The fake SRAMs have no layout, so the GDS keeps them as empty cells.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+export GDS_ALLOW_EMPTY = fake.*

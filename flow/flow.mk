@@ -62,7 +62,8 @@ $(SYNTH_DIR)/sines_dtm.v: $(FLOW_RTL) constraints/func.sdc constraints/common.tc
 # FLOORPLAN AND PLACEMENT
 # The stock flow follows only its own results, so a change of the netlist, the constraints or the layout
 # scripts clears its floorplan and placement steps first.
-FLOW_SCRIPTS = flow/config.mk $(wildcard flow/*.tcl) constraints/func.sdc constraints/common.tcl
+FLOW_LATE_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/route.tcl flow/final.tcl flow/stage_report.tcl
+FLOW_SCRIPTS = flow/config.mk $(filter-out $(FLOW_LATE_SCRIPTS),$(wildcard flow/*.tcl)) constraints/func.sdc constraints/common.tcl
 
 floorplan: $(FLOW_BUILD)/floorplan/sines_dtm.def
 place: $(PLACED_DEF)
@@ -110,3 +111,57 @@ check-floorplan: $(PLACED_DEF)
 equiv: $(PLACED_DEF)
 	SYNTH='$(SYNTH)' EQUIV='$(EQUIV)' EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_THREADS=$(FLOW_THREADS) \
 	  $(EQUIV_HOOK) $(FLOW_BUILD)/equiv $(FLOW_BUILD)/place/sines_dtm.v '$(SYNTH_RTL_COPY)' '$(FLOW_LAYOUT_LIBS)' '$(FLOW_MACRO_LIBS)'
+
+# CLOCK TREE, ROUTING AND GDS
+# The stock steps run from the placed database on, which the placement target above keeps up to date.
+# Each stage leaves its DEF, netlist, timing at both corners and picture in its own folder.
+CTS_DEF = $(FLOW_BUILD)/cts/sines_dtm.def
+ROUTED_DEF = $(FLOW_BUILD)/route/sines_dtm.def
+FINAL_DEF = $(FLOW_BUILD)/final/sines_dtm.def
+FINAL_GDS = $(FLOW_BUILD)/final/sines_dtm.gds
+FLOW_FAST_LIBS = $(subst _SS_,_FF_,$(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS))
+FLOW_BACKEND = $(FLOW_LAYOUT) LAYOUT_TOOL_HOOK=$(abspath $(PNR_LAYOUT_HOOK)) \
+  -o $(FLOW_RESULTS)/3_place.odb -o $(FLOW_RESULTS)/3_place.sdc
+FLOW_STAGE_REPORT = FLOW_SLOW_LIBS='$(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS)' FLOW_FAST_LIBS='$(FLOW_FAST_LIBS)' \
+  FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SDC=constraints/func.sdc $(shell command -v $(PNR)) -exit -no_init \
+  -threads $(FLOW_THREADS) flow/stage_report.tcl
+flow_picture = FLOW_LEFS='$(FLOW_LEFS)' FLOW_DEF=$(1)/sines_dtm.def FLOW_IMAGE=$(1)/layout.png \
+  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(1)/picture.log 2>&1 \
+  || { tail $(1)/picture.log; exit 1; }
+
+.PHONY: cts route final gds
+
+cts: $(CTS_DEF)
+route: $(ROUTED_DEF)
+final gds: $(FINAL_GDS)
+
+$(CTS_DEF): $(PLACED_DEF) flow/cts.tcl flow/post_cts.tcl flow/stage_report.tcl $(PNR_LAYOUT_HOOK)
+	$(FLOW_BACKEND) clean_cts clean_route clean_finish
+	$(FLOW_BACKEND) cts
+	FLOW_DB=$(FLOW_RESULTS)/4_cts.odb FLOW_OUT=$(FLOW_BUILD)/cts.tmp $(FLOW_STAGE_REPORT) \
+	  > $(FLOW_BUILD)/cts_report.log 2>&1 || { tail -20 $(FLOW_BUILD)/cts_report.log; exit 1; }
+	rm -rf $(FLOW_BUILD)/cts
+	mv $(FLOW_BUILD)/cts.tmp $(FLOW_BUILD)/cts
+	cat $(FLOW_BUILD)/cts/timing_summary.txt
+	$(call flow_picture,$(FLOW_BUILD)/cts)
+
+$(ROUTED_DEF): $(CTS_DEF) flow/route.tcl $(PNR_LAYOUT_HOOK)
+	$(FLOW_BACKEND) clean_route clean_finish
+	$(FLOW_BACKEND) route
+	FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_OUT=$(FLOW_BUILD)/route.tmp $(FLOW_STAGE_REPORT) \
+	  > $(FLOW_BUILD)/route_report.log 2>&1 || { tail -20 $(FLOW_BUILD)/route_report.log; exit 1; }
+	rm -rf $(FLOW_BUILD)/route
+	mv $(FLOW_BUILD)/route.tmp $(FLOW_BUILD)/route
+	cat $(FLOW_BUILD)/route/timing_summary.txt
+	$(call flow_picture,$(FLOW_BUILD)/route)
+
+$(FINAL_GDS): $(ROUTED_DEF) flow/final.tcl
+	$(FLOW_BACKEND) clean_finish
+	$(FLOW_BACKEND) finish
+	FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_OUT=$(FLOW_BUILD)/final.tmp $(FLOW_STAGE_REPORT) \
+	  > $(FLOW_BUILD)/final_report.log 2>&1 || { tail -20 $(FLOW_BUILD)/final_report.log; exit 1; }
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.tmp/sines_dtm.gds
+	rm -rf $(FLOW_BUILD)/final
+	mv $(FLOW_BUILD)/final.tmp $(FLOW_BUILD)/final
+	cat $(FLOW_BUILD)/final/timing_summary.txt
+	$(call flow_picture,$(FLOW_BUILD)/final)

@@ -15,7 +15,62 @@ proc place_macro {name x y orientation} {
   set core_llx [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
   set site_width 0.054
   set x [expr {$core_llx + round(($x - $core_llx) / $site_width) * $site_width}]
-  place_inst -name $name -location [list $x $y] -orientation $orientation -status FIXED
+  place_inst -name $name -location [list $x $y] -orientation $orientation -status PLACED
+
+  # The pins are short M4 stubs, so the macro moves by less than one M4 track, inward, until they lie on
+  # the tracks.
+  set inst [$block findInst $name]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set tracks [$grid getGridY]
+  set first [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $first}]
+  set pin ""
+  foreach iterm [$inst getITerms] {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+          set pin $iterm
+        }
+      }
+    }
+    if {$pin ne ""} break
+  }
+  set box [$pin getBBox]
+  set center [expr {([$box yMin] + [$box yMax]) / 2}]
+  set shift [expr {(($first - $center) % $pitch + $pitch) % $pitch}]
+  set core [$block getCoreArea]
+  if {[[$inst getBBox] yMax] + $shift > [$core yMax]} {
+    set shift [expr {$shift - $pitch}]
+  }
+  # Along the stubs, the pin centers go midway between the lines of the M4 cross grid and off the M5 tracks.
+  # With a center on either, the router dropped its vias onto the pins beside the macro's own M4
+  # obstruction and left hundreds of spacing faults there.
+  set cross [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridX]
+  set cross_first [lindex $cross 0]
+  set cross_pitch [expr {[lindex $cross 1] - $cross_first}]
+  set columns [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+  set column_first [lindex $columns 0]
+  set column_pitch [expr {[lindex $columns 1] - $column_first}]
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set shift_x ""
+  set steps {0}
+  for {set distance 1} {$distance <= 40} {incr distance} {
+    lappend steps -$distance $distance
+  }
+  foreach step $steps {
+    set on_cross [expr {((($center_x + $step - $cross_first) % $cross_pitch) + $cross_pitch) % $cross_pitch}]
+    set on_column [expr {((($center_x + $step - $column_first) % $column_pitch) + $column_pitch) % $column_pitch}]
+    if {$on_cross == $cross_pitch / 2 && $on_column > 4 && $on_column < $column_pitch - 4} {
+      set shift_x $step
+      break
+    }
+  }
+  if {$shift_x eq ""} {
+    error "macros: no place on the track grid for $name"
+  }
+  set location [$inst getLocation]
+  $inst setLocation [expr {[lindex $location 0] + $shift_x}] [expr {[lindex $location 1] + $shift}]
+  $inst setPlacementStatus FIRM
 }
 
 # The one macro whose name fits the pattern; generate blocks may stand between a unit and its wrapper.

@@ -168,7 +168,9 @@ def check(args):
         if macro:
             master, _, x, y, _ = macro
             width, height = (round(size * dbu) for size in sizes[master])
-            flush = y + height == core[3] if link < 4 else y == core[1]
+            # The macro may stand back from the edge by less than one M4 track, so that its pins lie on the tracks.
+            gap = core[3] - (y + height) if link < 4 else y - core[1]
+            flush = 0 <= gap < round(0.048 * dbu)
             if not flush:
                 failures.append(f"retry buffer of link {link} is not flush with its core edge")
             if x + width < min(xs) or x > max(xs):
