@@ -310,7 +310,9 @@ Local access port
 
 The local access port connects the access port of the I/O die as die 0, on core_clk. It has no sequence number or
 CRC. A flit moves at a rising edge where valid and ready are both high at the pins, and the sender holds it until
-then. The class of a packet comes from its header.
+then. The class of a packet comes from its header. Once a packet's header is taken, ``lap_rx_ready`` stays high
+while the buffer of its class has room, so a packet that the block's credits cover is taken in consecutive cycles
+(a 9-flit packet into an empty buffer in 9 cycles).
 
 .. table:: Local access port pins
 

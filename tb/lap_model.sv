@@ -44,6 +44,7 @@ module lap_model
   bit stream_header [$];
   bit presenting;
   longint present_first;
+  bit packet_open;                     // a packet is partly taken
 
   // RECEIVE SIDE
   logic [65:0] buffer_cmd [$];
@@ -82,6 +83,7 @@ module lap_model
     stream_last.delete();
     stream_header.delete();
     presenting = 0;
+    packet_open = 0;
     buffer_cmd.delete();
     buffer_rsp.delete();
     rx_left = 0;
@@ -184,7 +186,13 @@ module lap_model
       cmd_credits <= 8'(DEPTH);
       rsp_credits <= 8'(DEPTH);
     end else begin
+      // Every packet is offered only with credits for all of it, so its flits must be taken back to back.
+      if (observe && packet_open && rx_valid && !rx_ready) begin
+        fail("lap_rx_ready fell inside a packet that the credits cover");
+      end
+      packet_open = 0;
       if (observe && rx_valid && rx_ready && presenting) begin
+        packet_open = !stream_last[0];
         if (stream_header[0]) begin
           ctl.header_out_cycle.push_back(present_first);
           ctl.header_out_data.push_back(stream_data[0]);

@@ -1640,18 +1640,8 @@ module sines_dtm_tb;
     end
 
     // Three dies that keep their inputs full toward one output take it in turn, north and south at once
-    clear_header_logs();
-    for (int i = 0; i < 12; i++) begin
-      for (int src = 1; src < 4; src++) begin
-        void'(eps[src].request(4'd4, TYPE_AP_READ, 64'h0000_0040_8000_0000 + 64'(8 * i), '0,
-                               eps[4].peek(64'h0000_0040_8000_0000 + 64'(8 * i)), 1'b1));
-        void'(eps[src + 4].request(4'd8, TYPE_AP_READ, 64'h0000_0040_8000_0000 + 64'(8 * i), '0,
-                                   eps[8].peek(64'h0000_0040_8000_0000 + 64'(8 * i)), 1'b1));
-      end
-    end
-    wait_quiet(2000, "three sources toward one output");
-    check_turns(4, '{1, 2, 3}, 12);
-    check_turns(8, '{5, 6, 7}, 12);
+    turns_train(TYPE_AP_READ);
+    turns_train(TYPE_AP_WRITE);
 
     // Download into a sleeping block
     core_cycles(1500);
@@ -1662,6 +1652,27 @@ module sines_dtm_tb;
     wait_quiet(10000, "download into a sleeping block");
     wait_downloads(20000);
     check_download_image();
+  endtask
+
+  // Reads and writes leave different idle cycles between grants, so the arbiter is seen at both spacings.
+  task automatic turns_train(input logic [3:0] kind);
+    logic [63:0] address;
+    clear_header_logs();
+    for (int i = 0; i < 12; i++) begin
+      address = 64'h0000_0040_8000_0000 + 64'(8 * i);
+      for (int src = 1; src < 4; src++) begin
+        if (kind == TYPE_AP_READ) begin
+          void'(eps[src].request(4'd4, kind, address, '0, eps[4].peek(address), 1'b1));
+          void'(eps[src + 4].request(4'd8, kind, address, '0, eps[8].peek(address), 1'b1));
+        end else begin
+          void'(eps[src].request(4'd4, kind, address + 64'h100, 64'(src), '0, 1'b0));
+          void'(eps[src + 4].request(4'd8, kind, address + 64'h100, 64'(src), '0, 1'b0));
+        end
+      end
+    end
+    wait_quiet(2000, "three sources toward one output");
+    check_turns(4, '{1, 2, 3}, 12);
+    check_turns(8, '{5, 6, 7}, 12);
   endtask
 
   // Round robin toward one output. While a source still has packets left, each other source passes it at most
