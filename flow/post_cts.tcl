@@ -66,7 +66,8 @@ dict for {inst_name pins} $macros {
     error "clock tree: no leaf buffer below [lindex $pins 0 1] for $inst_name"
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]] clock_macro_leaf_$index]
-  set net [odb::dbNet_create $block clock_macro_leaf_$index]
+  # The net takes a name of its own, because a netlist reader refuses a cell and a net of one name.
+  set net [odb::dbNet_create $block clock_macro_leaf_net_$index]
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
@@ -122,7 +123,7 @@ proc pad_branch {net} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set location [list [expr {$x / double($dbu * [llength $loads])}] [expr {$y / double($dbu * [llength $loads])}]]
   lappend ::clock_pads [insert_buffer -buffer_cell $::env(CTS_PAD_CELL) -load_pins $loads -location $location \
-    -buffer_name clock_pad -net_name clock_pad]
+    -buffer_name clock_pad -net_name clock_pad_net]
 }
 
 # The last pad buffer comes out again where it overshoots the latest branch by more than it was short.
