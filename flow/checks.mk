@@ -26,6 +26,7 @@ CHECK_LIBS_slow = $(foreach flavour,L R SL,\
   $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(flavour)VT_SS_nldm_211120.lib.gz) \
   $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lib/NLDM/$(macro).lib)
 CHECK_LIBS_fast = $(subst _SS_,_FF_,$(CHECK_LIBS_slow))
+CHECK_LIBS_typical = $(subst _SS_,_TT_,$(CHECK_LIBS_slow))
 
 # TOOLS
 CHECK_TIMER = $(PNR) -exit -no_init -threads $(CHECK_THREADS)
@@ -90,7 +91,7 @@ check-power: $(CHECK_CELL_MODELS)
 	  > $(CHECK_DIR)/power/full.window
 	$(CHECK_PYTHON) scripts/vcd_window.py $(CHECK_DIR)/power/workload.vcd idle_start_ns idle_end_ns \
 	  $(CHECK_DIR)/power/idle.vcd --log $(CHECK_DIR)/power/workload.log > $(CHECK_DIR)/power/idle.window
-	$(call check_design,slow) CHECK_REPORT=$(CHECK_DIR)/power.rpt CHECK_ACTIVITY="workload run on the layout netlist" \
+	$(call check_design,typical) CHECK_REPORT=$(CHECK_DIR)/power.rpt CHECK_ACTIVITY="workload run on the layout netlist" \
 	  CHECK_VCD_FULL=$(CHECK_DIR)/power/full.vcd CHECK_VCD_IDLE=$(CHECK_DIR)/power/idle.vcd \
 	  CHECK_VCD_SCOPE=sines_dtm_tb/dut CHECK_WINDOW_FULL="$$(cat $(CHECK_DIR)/power/full.window)" \
 	  CHECK_WINDOW_IDLE="$$(cat $(CHECK_DIR)/power/idle.window)" \

@@ -62,7 +62,7 @@ $(SYNTH_DIR)/sines_dtm.v: $(FLOW_RTL) constraints/func.sdc constraints/common.tc
 # FLOORPLAN AND PLACEMENT
 # The stock flow follows only its own results, so a change of the netlist, the constraints or the layout
 # scripts clears its floorplan and placement steps first.
-FLOW_LATE_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/route.tcl flow/final.tcl flow/stage_report.tcl
+FLOW_LATE_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/route.tcl flow/route_closure.tcl flow/final.tcl flow/stage_report.tcl
 FLOW_SCRIPTS = flow/config.mk $(filter-out $(FLOW_LATE_SCRIPTS),$(wildcard flow/*.tcl)) constraints/func.sdc constraints/common.tcl
 
 floorplan: $(FLOW_BUILD)/floorplan/sines_dtm.def
@@ -145,9 +145,13 @@ $(CTS_DEF): $(PLACED_DEF) flow/cts.tcl flow/post_cts.tcl flow/stage_report.tcl $
 	cat $(FLOW_BUILD)/cts/timing_summary.txt
 	$(call flow_picture,$(FLOW_BUILD)/cts)
 
-$(ROUTED_DEF): $(CTS_DEF) flow/route.tcl $(PNR_LAYOUT_HOOK)
+$(ROUTED_DEF): $(CTS_DEF) flow/route.tcl flow/route_closure.tcl $(PNR_LAYOUT_HOOK)
 	$(FLOW_BACKEND) clean_route clean_finish
 	$(FLOW_BACKEND) route
+	FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_DRC=$(FLOW_BUILD)/route_closure_drc.rpt FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	  $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) flow/route_closure.tcl \
+	  > $(FLOW_BUILD)/route_closure.log 2>&1 || { tail -20 $(FLOW_BUILD)/route_closure.log; exit 1; }
+	grep "route closure:" $(FLOW_BUILD)/route_closure.log
 	FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_OUT=$(FLOW_BUILD)/route.tmp $(FLOW_STAGE_REPORT) \
 	  > $(FLOW_BUILD)/route_report.log 2>&1 || { tail -20 $(FLOW_BUILD)/route_report.log; exit 1; }
 	rm -rf $(FLOW_BUILD)/route
