@@ -1142,6 +1142,8 @@ module sines_dtm_tb;
   endtask
 
   task automatic run_workload();
+    real sustained_start;
+    real sustained_end;
     real idle_start;
     real idle_end;
     real packet_cycles;
@@ -1154,6 +1156,7 @@ module sines_dtm_tb;
     probe_connect();
     downloads_done = 0;
     lap_targets = '{1, 3, 6};
+    sustained_start = $realtime;
     fork
       begin
         download_full_bank(2, 64'h0000_0000_1000_0000);
@@ -1181,6 +1184,7 @@ module sines_dtm_tb;
       die_traffic(7, '{0, 1, 4}, 40, 6);
       die_traffic(0, lap_targets, 40, 6);
     join
+    sustained_end = $realtime;
     wait_quiet(20000, "workload");
     wait_downloads(20000);
     check_download_image();
@@ -1205,6 +1209,8 @@ module sines_dtm_tb;
     if (idle_activity > 0) begin
       bench_fail($sformatf("%0d cycles of activity at the pins in the idle window", idle_activity));
     end
+    $display("FIGURE sustained_start_ns %0.1f", sustained_start);
+    $display("FIGURE sustained_end_ns %0.1f", sustained_end);
     $display("FIGURE idle_start_ns %0.1f", idle_start);
     $display("FIGURE idle_end_ns %0.1f", idle_end);
   endtask
