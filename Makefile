@@ -48,6 +48,14 @@ model:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
+# SIGN-OFF
+# The whole flow to GDS, our own checks and the sign-off command, from a clean checkout.
+signoff: final check-floorplan
+	status=0; \
+	$(MAKE) -k checks || status=1; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full -j 4 || status=1; \
+	exit $$status
+
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
