@@ -167,4 +167,7 @@ Liberty model carries the same caveat.
 Status
 ======
 
-The block is not signed off.
+The block is not signed off. The layout has been taken to GDS and through a whole sign-off run, and the run
+records in ``runs/`` give its figures and what it left open. The idle power target (15% of full load) is missed,
+the LEF and Liberty views are not built yet, and the outline is not frozen, so an integration can start from the
+port list, the pin sides and the budgets here but not yet from abstract views.
