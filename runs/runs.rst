@@ -2,8 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. Timing is core_clk at SS, 0.63 V, 100 C with 5% OCV and setup
-uncertainty, with ideal clocks before the tree. Overflow and DRC count need global and detailed routing, which no
-run has reached yet.
+uncertainty, with ideal clocks before the tree and extracted parasitics after routing. Hold is at SS (R1 also has
++6.3 ps at FF). Overflow counts tracks over the global router's adjusted capacity, and DRC counts the detailed
+router's violations after the route closure stage.
 
 =====  ===================  ==================  ============  =========  =========  ========  =====  ================
 Run    Record               Stage reached       WNS (ps)      TNS (ns)   Hold (ps)  Overflow  DRC    Cells / area
@@ -17,6 +18,8 @@ P3     03-second-placement  detailed placement  -114.4        -3.58      -11.1  
 P4     03-second-placement  detailed placement  -43.6         -2.95      -10.3      n/a       n/a    110,999
 P5     04-placement-met     detailed placement  -11.2         -0.014     -11.0      n/a       n/a    109,473
 F1     05-function-checks   RTL checks          n/a           n/a        n/a        n/a       n/a    n/a
+R1     06-first-route,      GDS, sign-off run   +10.2         0          +20.1      274       0      130,723 cells /
+       07-whole-signoff                                                             tracks           19,117
 =====  ===================  ==================  ============  =========  =========  ========  =====  ================
 
 Synthesis areas are in um2 and include the 14 SRAM macros. S3's figures are the synthesis estimates for
