@@ -48,6 +48,23 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(CHECK_RCX)
+
+    # The extraction reaches the timer only through a parasitics file, so it is written and read back.
+    set spef [file join [file dirname $::env(CHECK_REPORT)] [file rootname [file tail $::env(CHECK_REPORT)]].spef]
+    write_spef $spef
+    read_spef $spef
+
+    # Tie cells drive nets without wires, so a few drivers stay unannotated. More means the file was lost.
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+      error "no parasitic annotation count in: $annotation"
+    }
+    set net_count [llength [[ord::get_db_block] getNets]]
+    if {$unannotated > 0.01 * $net_count} {
+      error "$unannotated of $net_count nets have no parasitics"
+    }
     set parasitics "extracted from the routed layout with the kit's rules"
   } else {
     estimate_parasitics -placement
