@@ -347,6 +347,12 @@ local clock gates for this reason, and at least 90% of core_clk flops sit behind
 workload run prints the times of its sustained phase and of its idle window, so that one run gives both power
 figures.
 
+Full load is the sustained phase, in which five dies and the local access port each send commands with at most
+two idle cycles between them and six outstanding, while the download streams full banks and the probe reads and
+writes. It ends when the download has finished or the first source has sent its 400 commands, whichever comes
+first, so that no part of it runs with a source stopped. The idle window is 3,000 core cycles, taken 600 cycles
+after the last response, with no activity at any pin.
+
 
 Rules from the review
 =====================
@@ -394,8 +400,9 @@ written from the interface document, not from the RTL, and each run ends with ``
    Run              Covers
    ===============  ============================================================================================
    workload         sustained download of several full banks and a committed partial bank, probe accesses
-                    during the downloads, forwarded and local access port traffic, then an idle window. Prints
-                    ``FIGURE download_packet_cycles`` (at most 9) and the idle window's times.
+                    during the downloads, forwarded and local access port traffic from every source at once,
+                    then an idle window. Prints ``FIGURE download_packet_cycles`` (at most 9) and the times of
+                    the full-load phase and the idle window.
    link_errors      CRC errors, damaged headers, naks in mid-packet, damaged and lost status frames, replay timer,
                     credits returned after the link region sleeps
    init             core reset and peer reset in mid-traffic, initialization, LINK_DOWN retirement, no stale

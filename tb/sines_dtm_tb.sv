@@ -4,6 +4,8 @@ module sines_dtm_tb;
   import sines_pkg::*;
   import endpoint_pkg::*;
 
+  localparam int WORKLOAD_COMMANDS = 400; // commands from each source in the full-load window
+
   // CLOCKS
   real core_period;
   logic core_clk;
@@ -1043,7 +1045,8 @@ module sines_dtm_tb;
   int forwarded;
 
   // Commands from one die (or the local access port) to others, each answered and checked.
-  task automatic die_traffic(input int src, input int targets [$], input int count, input int window);
+  task automatic die_traffic(input int src, input int targets [$], input int count, input int window,
+                             input int min_gap = 4, input int max_gap = 20);
     int dest;
     logic [63:0] address;
     logic [63:0] data;
@@ -1066,7 +1069,7 @@ module sines_dtm_tb;
         void'(eps[src].request(4'(dest), TYPE_AP_READ, address, '0, eps[dest].peek(address), 1'b1));
       end
       forwarded++;
-      core_cycles($urandom_range(20, 4));
+      core_cycles($urandom_range(max_gap, min_gap));
     end
   endtask
 
@@ -1157,6 +1160,7 @@ module sines_dtm_tb;
     downloads_done = 0;
     lap_targets = '{1, 3, 6};
     sustained_start = $realtime;
+    sustained_end = 0;
     fork
       begin
         download_full_bank(2, 64'h0000_0000_1000_0000);
@@ -1168,6 +1172,9 @@ module sines_dtm_tb;
         download(5, 64'h0000_0000_3000_0000, 11, 32, 3);
         download_commit();
         wait_b_done(20000);
+        if (sustained_end == 0) begin
+          sustained_end = $realtime;
+        end
         downloads_done = 1;
       end
       begin
@@ -1177,14 +1184,24 @@ module sines_dtm_tb;
           step++;
         end
       end
-      die_traffic(1, '{3, 4, 0}, 40, 6);
-      die_traffic(3, '{1, 6, 7}, 40, 6);
-      die_traffic(4, '{6, 7, 0}, 40, 6);
-      die_traffic(6, '{1, 3, 4}, 40, 6);
-      die_traffic(7, '{0, 1, 4}, 40, 6);
-      die_traffic(0, lap_targets, 40, 6);
+
+      // Full load: every die and the local access port send back to back while the download and the probe
+      // run. The power window ends when the first source has sent its share or the download has ended.
+      begin
+        fork
+          die_traffic(1, '{3, 4, 0}, WORKLOAD_COMMANDS, 6, 0, 2);
+          die_traffic(3, '{1, 6, 7}, WORKLOAD_COMMANDS, 6, 0, 2);
+          die_traffic(4, '{6, 7, 0}, WORKLOAD_COMMANDS, 6, 0, 2);
+          die_traffic(6, '{1, 3, 4}, WORKLOAD_COMMANDS, 6, 0, 2);
+          die_traffic(7, '{0, 1, 4}, WORKLOAD_COMMANDS, 6, 0, 2);
+          die_traffic(0, lap_targets, WORKLOAD_COMMANDS, 6, 0, 2);
+        join_any
+        if (!downloads_done) begin
+          sustained_end = $realtime;
+        end
+        wait fork;
+      end
     join
-    sustained_end = $realtime;
     wait_quiet(20000, "workload");
     wait_downloads(20000);
     check_download_image();
