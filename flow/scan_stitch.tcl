@@ -55,13 +55,15 @@ dict for {chain flops} $chains {
 }
 
 # STITCHING
+set scan_out_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
 # Each flop's scan input takes the previous flop's QN, the first takes scan_in, and scan_out leaves the tie
 # that held it low and takes the last flop's QN. SDFH has QN only, so data invert along a chain.
 proc output_net {inst} {
-    set iterm [$inst findITerm QN]
+  set iterm [$inst findITerm QN]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [$inst getName].scan_qn]
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName].scan_qn]
     $iterm connect $net
   }
   return $net
@@ -78,10 +80,19 @@ dict for {chain flops} $chains {
     [$inst findITerm SI] connect $net
     set net [output_net $inst]
   }
+
+  # The last flop's output may also feed logic, so scan_out gets a buffer of its own beside the pin.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
+  set buffer [odb::dbInst_create $block $scan_out_master scan_out_buffer_$chain]
+  set out_net [odb::dbNet_create $block scan_out_$chain]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+  $scan_out connect $out_net
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     set loads 0
     set drivers {}
@@ -101,3 +112,6 @@ dict for {chain flops} $chains {
   }
   puts "scan stitch: chain $chain has [llength $flops] flops"
 }
+
+# The scan_out buffers take their supplies from the grid's connection rules.
+global_connect
