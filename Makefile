@@ -2,6 +2,7 @@ include tools/tools.mk
 
 CONFIG := signoff/sines_dtm.toml
 BUILD := build
+SIGNOFF_JOBS ?= 8
 PYTHON ?= python3
 
 
@@ -52,8 +53,9 @@ bench:
 # The whole flow to GDS, our own checks and the sign-off command, from a clean checkout.
 signoff: final check-floorplan
 	status=0; \
+	$(MAKE) views || status=1; \
 	$(MAKE) -k checks || status=1; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full -j 4 || status=1; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
 
 early: place

@@ -1,7 +1,11 @@
 # DRIVERS AND LOADS
 # Every input is driven as from a drive-4 buffer in the adapter or pad ring, and every output sees about
 # 4 fF of pin and wire there. The cell is named without its library, so the same line serves every corner.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views leave the driver out, because a timing model would count its delay into every
+# arc from the clock port.
+if {![info exists ::env(VIEW_UNDRIVEN_PORTS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # DERATES

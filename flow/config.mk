@@ -30,8 +30,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 
 # FLOORPLAN
-# The outline comes from the synthesized cell and macro area (flow/outline.tcl).
--include $(FLOW_BUILD)/outline.mk
+# The outline was frozen at RTL freeze: the synthesized cells and macros at 53% starting utilization, a core
+# twice as wide as it is tall, and a margin of eight rows (flow/outline.tcl reports the fill).
+export DIE_AREA = 0 0 279.396 141.750
+export CORE_AREA = 2.160 2.160 277.236 139.590
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 
 # Share of the core width that the west column takes at the least, and its local density of logic.
@@ -83,6 +85,7 @@ export HOLD_SLACK_MARGIN = 5
 # The stock global route repairs slew, setup and hold at both corners on its parasitics.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 
 # FINISH
 # The fake SRAMs have no layout, so the GDS keeps them as empty cells.

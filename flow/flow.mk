@@ -62,7 +62,8 @@ $(SYNTH_DIR)/sines_dtm.v: $(FLOW_RTL) constraints/func.sdc constraints/common.tc
 # FLOORPLAN AND PLACEMENT
 # The stock flow follows only its own results, so a change of the netlist, the constraints or the layout
 # scripts clears its floorplan and placement steps first.
-FLOW_LATE_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/route.tcl flow/route_closure.tcl flow/final.tcl flow/stage_report.tcl
+FLOW_LATE_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/route.tcl flow/detail_route.tcl flow/route_closure.tcl \
+  flow/final.tcl flow/stage_report.tcl flow/views.tcl
 FLOW_SCRIPTS = flow/config.mk $(filter-out $(FLOW_LATE_SCRIPTS),$(wildcard flow/*.tcl)) constraints/func.sdc constraints/common.tcl
 
 floorplan: $(FLOW_BUILD)/floorplan/sines_dtm.def
@@ -76,10 +77,10 @@ $(FLOW_BUILD)/floorplan/sines_dtm.def: $(SYNTH_DIR)/sines_dtm.v $(FLOW_SCRIPTS)
 	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	cp constraints/common.tcl $(FLOW_RESULTS)/common.tcl
 	$(FLOW_LAYOUT) $(FLOW_RESULTS)/1_synth.odb
-	FLOW_DB=$(FLOW_RESULTS)/1_synth.odb FLOW_OUTLINE=$(FLOW_BUILD)/outline.mk $(FLOW_STEP) flow/outline.tcl \
-	  > $(FLOW_BUILD)/outline.log 2>&1 || { tail $(FLOW_BUILD)/outline.log; exit 1; }
-	cat $(FLOW_BUILD)/outline.mk
 	$(FLOW_LAYOUT) floorplan
+	FLOW_DB=$(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_STEP) flow/outline.tcl > $(FLOW_BUILD)/outline.log 2>&1 \
+	  || { tail $(FLOW_BUILD)/outline.log; exit 1; }
+	grep "outline:" $(FLOW_BUILD)/outline.log
 	FLOW_DB=$(FLOW_RESULTS)/2_floorplan.odb FLOW_OUT=$(FLOW_BUILD)/floorplan $(FLOW_STEP) flow/save_stage.tcl \
 	  > $(FLOW_BUILD)/floorplan.log 2>&1 || { tail $(FLOW_BUILD)/floorplan.log; exit 1; }
 
@@ -145,13 +146,18 @@ $(CTS_DEF): $(PLACED_DEF) flow/cts.tcl flow/post_cts.tcl flow/stage_report.tcl $
 	cat $(FLOW_BUILD)/cts/timing_summary.txt
 	$(call flow_picture,$(FLOW_BUILD)/cts)
 
-$(ROUTED_DEF): $(CTS_DEF) flow/route.tcl flow/route_closure.tcl $(PNR_LAYOUT_HOOK)
+$(ROUTED_DEF): $(CTS_DEF) flow/route.tcl flow/detail_route.tcl flow/route_closure.tcl $(PNR_LAYOUT_HOOK)
 	$(FLOW_BACKEND) clean_route clean_finish
 	$(FLOW_BACKEND) route
-	FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_DRC=$(FLOW_BUILD)/route_closure_drc.rpt FLOW_PLATFORM=$(FLOW_PLATFORM) \
-	  $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) flow/route_closure.tcl \
-	  > $(FLOW_BUILD)/route_closure.log 2>&1 || { tail -20 $(FLOW_BUILD)/route_closure.log; exit 1; }
-	grep "route closure:" $(FLOW_BUILD)/route_closure.log
+	rm -f $(FLOW_BUILD)/route_closure*.log
+	for call in 1 2 3 4 5 6; do \
+	  FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_DRC=$(FLOW_BUILD)/route_closure_drc.rpt FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	    $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) flow/route_closure.tcl \
+	    > $(FLOW_BUILD)/route_closure_$$call.log 2>&1 || { tail -20 $(FLOW_BUILD)/route_closure_$$call.log; exit 1; }; \
+	  grep "route closure:" $(FLOW_BUILD)/route_closure_$$call.log; \
+	  if grep -q "route closure: 0 violations, 0 unrouted nets" $(FLOW_BUILD)/route_closure_$$call.log; then break; fi; \
+	done
+	grep -h "route closure:" $(FLOW_BUILD)/route_closure_*.log | tail -1 | grep -q "0 violations, 0 unrouted nets"
 	FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_OUT=$(FLOW_BUILD)/route.tmp $(FLOW_STAGE_REPORT) \
 	  > $(FLOW_BUILD)/route_report.log 2>&1 || { tail -20 $(FLOW_BUILD)/route_report.log; exit 1; }
 	rm -rf $(FLOW_BUILD)/route
@@ -169,3 +175,28 @@ $(FINAL_GDS): $(ROUTED_DEF) flow/final.tcl
 	mv $(FLOW_BUILD)/final.tmp $(FLOW_BUILD)/final
 	cat $(FLOW_BUILD)/final/timing_summary.txt
 	$(call flow_picture,$(FLOW_BUILD)/final)
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own, because with several corners loaded the fast view
+# takes the slow clock-to-output delays.
+VIEWS_DIR = $(CURDIR)/build/views
+VIEW_CORNERS = slow fast typical
+VIEW_LIBS_slow = $(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS)
+VIEW_LIBS_fast = $(FLOW_FAST_LIBS)
+VIEW_LIBS_typical = $(subst _SS_,_TT_,$(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS))
+view_session = VIEW_LEFS='$(FLOW_LEFS)' VIEW_LIBS='$(VIEW_LIBS_$(1))' VIEW_DEF=$(FINAL_DEF) \
+  VIEW_SPEF=$(FLOW_BUILD)/final/sines_dtm.spef VIEW_CORNER=$(2) VIEW_OUT=$(3) \
+  $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl > $(3).log 2>&1 \
+  || { tail -20 $(3).log; exit 1; }
+
+.PHONY: views
+
+views: $(FINAL_GDS)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	$(call view_session,slow,abstract,$(VIEWS_DIR)/sines_dtm.lef)
+	$(foreach corner,$(VIEW_CORNERS),$(call view_session,$(corner),$(corner),$(VIEWS_DIR)/sines_dtm_$(corner).lib)
+	)
+	cp $(FINAL_GDS) $(FINAL_DEF) $(FLOW_BUILD)/final/sines_dtm.v $(FLOW_BUILD)/final/sines_dtm.spef $(VIEWS_DIR)/
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)

@@ -148,11 +148,13 @@ foreach inst [$block getInsts] {
 
 # BLOCKAGES
 # The narrow gap between the macros of a pair takes no cells. Each macro's sides without pins get a soft
-# keep-out, where only buffers of later repair may go, so that the placer does not crowd cells there.
+# keep-out, where only buffers of later repair may go, so that the placer does not crowd cells there. The pin
+# side gets a narrow strip with no cells at all, so that the pin wires leave the macro over free rows.
 foreach gap $gaps {
   create_blockage -region $gap
 }
 set keep_out 2.0
+set pin_channel 1.0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -166,8 +168,10 @@ foreach inst [$block getInsts] {
     [list $llx $ury $urx [expr {min($core_ury, $ury + $keep_out)}]]]
   if {$pins_east} {
     lappend regions [list [expr {max($core_llx, $llx - $keep_out)}] $lly $llx $ury]
+    set channel [list $urx $lly [expr {min($core_urx, $urx + $pin_channel)}] $ury]
   } else {
     lappend regions [list $urx $lly [expr {min($core_urx, $urx + $keep_out)}] $ury]
+    set channel [list [expr {max($core_llx, $llx - $pin_channel)}] $lly $llx $ury]
   }
   foreach region $regions {
     lassign $region x1 y1 x2 y2
@@ -175,4 +179,5 @@ foreach inst [$block getInsts] {
       create_blockage -region $region -soft
     }
   }
+  create_blockage -region $channel
 }

@@ -2,13 +2,15 @@ read_db $::env(FLOW_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# OUTLINE
-# The core holds the synthesized cells and the macros at 53% and is twice as wide as it is tall. Its height is
-# a whole number of rows and its width a whole number of sites, and the margin to the die edge is the same.
+# AREAS
+# The outline in flow/config.mk was frozen at RTL freeze: the synthesized cells and the macros at 53%, a core
+# twice as wide as it is tall, and a margin of eight rows. This reports what the netlist fills once the scan
+# swap has replaced its flops, so the figure lies above the 53% of the synthesized netlist.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] ne "CORE" && ![$master isBlock]} continue
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -16,18 +18,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.53
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set row_height 0.27
-set site_width 0.054
-set core_width [expr {round(sqrt(2 * $core_area) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / 2 / $row_height) * $row_height}]
-set margin [expr {8 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-
-set outline [open $::env(FLOW_OUTLINE) w]
-puts $outline "export DIE_AREA = 0 0 [format %.3f $die_width] [format %.3f $die_height]"
-puts $outline "export CORE_AREA = [format %.3f $margin] [format %.3f $margin] [format %.3f [expr {$margin + $core_width}]] [format %.3f [expr {$margin + $core_height}]]"
-close $outline
-puts "outline: [format %.0f $cell_area] um2 of cells and [format %.0f $macro_area] um2 of macros in a core of [format %.3f $core_width] x [format %.3f $core_height] um"
+set core [$block getCoreArea]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: %.0f um2 of cells with scan and %.0f um2 of macros fill %.1f%% of the %.3f x %.3f um core" \
+  $cell_area $macro_area $utilization $core_width $core_height]
