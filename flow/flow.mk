@@ -42,12 +42,25 @@ FLOW_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_STEP = FLOW_SLOW_LIBS='$(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS)' FLOW_LEFS='$(FLOW_LEFS)' \
   FLOW_PLATFORM=$(FLOW_PLATFORM) $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place check-floorplan equiv
+.PHONY: synth floorplan place check-floorplan equiv FORCE
+
+# CONTENT STAMPS
+# A stage follows the content of its inputs, not their dates, so that a fresh checkout over a kept build
+# folder redoes only what changed. Each stamp lists its inputs' hashes and is rewritten only when they change.
+STAMPS = $(FLOW_BUILD)/stamps
+define content_stamp
+$(STAMPS)/$(1).sha256: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+FORCE:
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/sines_dtm.v
 
-$(SYNTH_DIR)/sines_dtm.v: $(FLOW_RTL) constraints/func.sdc constraints/common.tcl $(SYNTH_RUN_SCRIPT)
+$(eval $(call content_stamp,synth,$(FLOW_RTL) constraints/func.sdc constraints/common.tcl $(SYNTH_RUN_SCRIPT)))
+$(SYNTH_DIR)/sines_dtm.v: $(STAMPS)/synth.sha256
 	test -n "$(FLOW_RTL)" || { echo "synth: rtl/rtl.f lists no sources"; exit 1; }
 	rm -rf $(SYNTH_DIR)/rtl
 	mkdir -p $(SYNTH_DIR)/rtl
@@ -69,7 +82,8 @@ FLOW_SCRIPTS = flow/config.mk $(filter-out $(FLOW_LATE_SCRIPTS),$(wildcard flow/
 floorplan: $(FLOW_BUILD)/floorplan/sines_dtm.def
 place: $(PLACED_DEF)
 
-$(FLOW_BUILD)/floorplan/sines_dtm.def: $(SYNTH_DIR)/sines_dtm.v $(FLOW_SCRIPTS)
+$(eval $(call content_stamp,floorplan,$(SYNTH_DIR)/sines_dtm.v $(FLOW_SCRIPTS)))
+$(FLOW_BUILD)/floorplan/sines_dtm.def: $(SYNTH_DIR)/sines_dtm.v $(STAMPS)/floorplan.sha256
 	mkdir -p $(FLOW_RESULTS)
 	$(FLOW_LAYOUT) clean_floorplan clean_place
 	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
@@ -136,7 +150,8 @@ cts: $(CTS_DEF)
 route: $(ROUTED_DEF)
 final gds: $(FINAL_GDS)
 
-$(CTS_DEF): $(PLACED_DEF) flow/cts.tcl flow/post_cts.tcl flow/stage_report.tcl $(PNR_LAYOUT_HOOK)
+$(eval $(call content_stamp,cts,$(PLACED_DEF) flow/cts.tcl flow/post_cts.tcl flow/stage_report.tcl $(PNR_LAYOUT_HOOK)))
+$(CTS_DEF): $(PLACED_DEF) $(STAMPS)/cts.sha256
 	$(FLOW_BACKEND) clean_cts clean_route clean_finish
 	$(FLOW_BACKEND) cts
 	FLOW_DB=$(FLOW_RESULTS)/4_cts.odb FLOW_OUT=$(FLOW_BUILD)/cts.tmp $(FLOW_STAGE_REPORT) \
@@ -146,7 +161,8 @@ $(CTS_DEF): $(PLACED_DEF) flow/cts.tcl flow/post_cts.tcl flow/stage_report.tcl $
 	cat $(FLOW_BUILD)/cts/timing_summary.txt
 	$(call flow_picture,$(FLOW_BUILD)/cts)
 
-$(ROUTED_DEF): $(CTS_DEF) flow/route.tcl flow/detail_route.tcl flow/route_closure.tcl $(PNR_LAYOUT_HOOK)
+$(eval $(call content_stamp,route,$(CTS_DEF) flow/route.tcl flow/detail_route.tcl flow/route_closure.tcl $(PNR_LAYOUT_HOOK)))
+$(ROUTED_DEF): $(CTS_DEF) $(STAMPS)/route.sha256
 	$(FLOW_BACKEND) clean_route clean_finish
 	$(FLOW_BACKEND) route
 	rm -f $(FLOW_BUILD)/route_closure*.log
@@ -165,7 +181,8 @@ $(ROUTED_DEF): $(CTS_DEF) flow/route.tcl flow/detail_route.tcl flow/route_closur
 	cat $(FLOW_BUILD)/route/timing_summary.txt
 	$(call flow_picture,$(FLOW_BUILD)/route)
 
-$(FINAL_GDS): $(ROUTED_DEF) flow/final.tcl
+$(eval $(call content_stamp,final,$(ROUTED_DEF) flow/final.tcl))
+$(FINAL_GDS): $(ROUTED_DEF) $(STAMPS)/final.sha256
 	$(FLOW_BACKEND) clean_finish
 	$(FLOW_BACKEND) finish
 	FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_OUT=$(FLOW_BUILD)/final.tmp $(FLOW_STAGE_REPORT) \
@@ -180,7 +197,6 @@ $(FINAL_GDS): $(ROUTED_DEF) flow/final.tcl
 # Each timing view is written in a session of its own, because with several corners loaded the fast view
 # takes the slow clock-to-output delays.
 VIEWS_DIR = $(CURDIR)/build/views
-VIEW_CORNERS = slow fast typical
 VIEW_LIBS_slow = $(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS)
 VIEW_LIBS_fast = $(FLOW_FAST_LIBS)
 VIEW_LIBS_typical = $(subst _SS_,_TT_,$(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS))
@@ -195,8 +211,9 @@ views: $(FINAL_GDS)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	$(call view_session,slow,abstract,$(VIEWS_DIR)/sines_dtm.lef)
-	$(foreach corner,$(VIEW_CORNERS),$(call view_session,$(corner),$(corner),$(VIEWS_DIR)/sines_dtm_$(corner).lib)
-	)
+	$(call view_session,slow,slow,$(VIEWS_DIR)/sines_dtm_slow.lib)
+	$(call view_session,fast,fast,$(VIEWS_DIR)/sines_dtm_fast.lib)
+	$(call view_session,typical,typical,$(VIEWS_DIR)/sines_dtm_typical.lib)
 	cp $(FINAL_GDS) $(FINAL_DEF) $(FLOW_BUILD)/final/sines_dtm.v $(FLOW_BUILD)/final/sines_dtm.spef $(VIEWS_DIR)/
 	cp constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
