@@ -75,7 +75,7 @@ $(SYNTH_DIR)/sines_dtm.v: $(STAMPS)/synth.sha256
 # FLOORPLAN AND PLACEMENT
 # The stock flow follows only its own results, so a change of the netlist, the constraints or the layout
 # scripts clears its floorplan and placement steps first.
-FLOW_LATE_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/route.tcl flow/detail_route.tcl flow/route_closure.tcl \
+FLOW_LATE_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/route.tcl flow/detail_route.tcl flow/route_closure.tcl flow/eco.tcl \
   flow/final.tcl flow/stage_report.tcl flow/views.tcl
 FLOW_SCRIPTS = flow/config.mk $(filter-out $(FLOW_LATE_SCRIPTS),$(wildcard flow/*.tcl)) constraints/func.sdc constraints/common.tcl
 
@@ -161,19 +161,28 @@ $(CTS_DEF): $(PLACED_DEF) $(STAMPS)/cts.sha256
 	cat $(FLOW_BUILD)/cts/timing_summary.txt
 	$(call flow_picture,$(FLOW_BUILD)/cts)
 
-$(eval $(call content_stamp,route,$(CTS_DEF) flow/route.tcl flow/detail_route.tcl flow/route_closure.tcl $(PNR_LAYOUT_HOOK)))
+# Closure calls, one session each, until no violation and no unrouted net is left.
+route_closure = for call in 1 2 3 4 5 6; do \
+	  FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_DRC=$(FLOW_BUILD)/route_closure_drc.rpt FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	    $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) flow/route_closure.tcl \
+	    > $(FLOW_BUILD)/route_closure_$(1)_$$call.log 2>&1 || { tail -20 $(FLOW_BUILD)/route_closure_$(1)_$$call.log; exit 1; }; \
+	  grep "route closure:" $(FLOW_BUILD)/route_closure_$(1)_$$call.log; \
+	  if grep -q "route closure: 0 violations, 0 unrouted nets" $(FLOW_BUILD)/route_closure_$(1)_$$call.log; then exit 0; fi; \
+	done; exit 1
+
+$(eval $(call content_stamp,route,$(CTS_DEF) flow/route.tcl flow/detail_route.tcl flow/route_closure.tcl flow/eco.tcl \
+  $(PNR_LAYOUT_HOOK)))
 $(ROUTED_DEF): $(CTS_DEF) $(STAMPS)/route.sha256
 	$(FLOW_BACKEND) clean_route clean_finish
 	$(FLOW_BACKEND) route
-	rm -f $(FLOW_BUILD)/route_closure*.log
-	for call in 1 2 3 4 5 6; do \
-	  FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_DRC=$(FLOW_BUILD)/route_closure_drc.rpt FLOW_PLATFORM=$(FLOW_PLATFORM) \
-	    $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) flow/route_closure.tcl \
-	    > $(FLOW_BUILD)/route_closure_$$call.log 2>&1 || { tail -20 $(FLOW_BUILD)/route_closure_$$call.log; exit 1; }; \
-	  grep "route closure:" $(FLOW_BUILD)/route_closure_$$call.log; \
-	  if grep -q "route closure: 0 violations, 0 unrouted nets" $(FLOW_BUILD)/route_closure_$$call.log; then break; fi; \
-	done
-	grep -h "route closure:" $(FLOW_BUILD)/route_closure_*.log | tail -1 | grep -q "0 violations, 0 unrouted nets"
+	rm -f $(FLOW_BUILD)/route_closure*.log $(FLOW_BUILD)/eco.log
+	$(call route_closure,first)
+	FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_DRC=$(FLOW_BUILD)/eco_drc.rpt FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	  FLOW_SLOW_LIBS='$(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS)' \
+	  $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl \
+	  > $(FLOW_BUILD)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco.log; exit 1; }
+	grep "port buffer eco:" $(FLOW_BUILD)/eco.log
+	$(call route_closure,eco)
 	FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_OUT=$(FLOW_BUILD)/route.tmp $(FLOW_STAGE_REPORT) \
 	  > $(FLOW_BUILD)/route_report.log 2>&1 || { tail -20 $(FLOW_BUILD)/route_report.log; exit 1; }
 	rm -rf $(FLOW_BUILD)/route
