@@ -30,22 +30,25 @@ foreach bterm [$block getBTerms] {
   }
   if {!$bare} continue
 
-  # The port takes a new net through the buffer, and the logic keeps the old one.
-  set port_net [odb::dbNet_create $block port_buffer_net_$count]
+  # The port keeps its net, whose name the netlist gives the port, and the logic moves to a new net behind
+  # the buffer.
+  set logic_net [odb::dbNet_create $block port_buffer_net_$count]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $logic_net
+  }
   set buffer [odb::dbInst_create $block $master port_buffer_$count]
-  $bterm disconnect
-  $bterm connect $port_net
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $logic_net
+  } else {
+    [$buffer findITerm A] connect $logic_net
+    [$buffer findITerm Y] connect $net
   }
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
-  lappend touched $net $port_net
+  lappend touched $net $logic_net
   puts "port buffer eco: [$bterm getName] gets [$buffer getName]"
   incr count
 }
