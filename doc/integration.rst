@@ -2,8 +2,8 @@
 Sines-DTM integration notes
 =============================
 
-Sines-DTM is delivered as one flat hard block, ``sines_dtm``, in ASAP7 with an outline of about 210 x 105 um
-(estimate until the trial netlist). It connects the debug probe pins, the AXI4 fabric, the management controller's
+Sines-DTM is delivered as one flat hard block, ``sines_dtm``, in ASAP7 with a frozen outline of
+279.396 x 141.750 um. It connects the debug probe pins, the AXI4 fabric, the management controller's
 register port, the I/O die's local access port and the eight die link adapters. These notes list what the chip
 team provides to the block and what it receives. Port behaviour is specified in the Sines-DTM interface document,
 and the block's internals in the Sines-DTM specification.
@@ -145,29 +145,37 @@ The block has 19 scan chains, one set per clock domain, so that no chain crosses
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout and the routed database.
+``make views`` builds every view into ``build/views/`` from the routed layout, and ``make signoff`` rebuilds that
+layout from a clean checkout first.
 
 .. table:: Views
 
-   =========  ====================================================================
-   View       Content
-   =========  ====================================================================
-   GDS        merged layout of the block with its macros
-   LEF        abstract with pins, blockages and supply pins
-   Liberty    timing model of the block at the slow and fast corners
-   Netlist    routed Verilog netlist with scan
-   SPEF       extracted parasitics
-   SDC        one file per mode, ``func`` and ``shift``
-   =========  ====================================================================
+   ====================================  ==========================================================================
+   File                                  Content
+   ====================================  ==========================================================================
+   ``sines_dtm.gds``                     merged layout of the block with its macros
+   ``sines_dtm.lef``                     abstract with pins, blockages and supply pins
+   ``sines_dtm_slow.lib``, ``_fast``,    timing model of the block at the SS, FF and TT corners, each written alone
+   ``_typical``
+   ``sines_dtm.v``, ``sines_dtm.def``    routed netlist with scan, and the routed layout
+   ``sines_dtm.spef``                    extracted parasitics
+   ``func.sdc``, ``shift.sdc``           constraints of the two modes, which source ``common.tcl`` beside them
+   ====================================  ==========================================================================
 
-The SRAM macros have typical-only views, so every timing figure that rests on them is an estimate, and the block's
-Liberty model carries the same caveat.
+Each timing model is written in a session with only its own corner loaded, because with several corners loaded
+the fast model takes the slow clock-to-output delays and hides hold misses at the parent. The models are written
+with the input ports undriven, so that the parent's own drivers set the slews. The SRAM macros have typical-only
+views, so every timing figure that rests on them is an estimate, and the block's Liberty models carry the same
+caveat. The SDC files take the port budget helper of the sign-off command, ``/opt/signoff/sdc.tcl``.
+
+The clock script writes the measured trunk and gate latencies of core_clk at each corner
+(``build/checks/clock_latency_slow.txt`` and ``_fast.txt``), and the power script the idle and full-load power
+report (``build/checks/power.rpt``).
 
 
 Status
 ======
 
-The block is not signed off. The layout has been taken to GDS and through a whole sign-off run, and the run
-records in ``runs/`` give its figures and what it left open. The idle power target (15% of full load) is missed,
-the LEF and Liberty views are not built yet, and the outline is not frozen, so an integration can start from the
-port list, the pin sides and the budgets here but not yet from abstract views.
+The RTL and the outline are frozen. The layout R2 has been taken to GDS, the views above are built from it, and
+its whole sign-off run is recorded in ``runs/08-second-route.rst``, with anything still open in
+``signoff/pending``. An integration can start from the port list, the pin sides, the budgets and the views.

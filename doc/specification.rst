@@ -266,8 +266,8 @@ reaches it.
 Floorplan
 =========
 
-The sizes below are estimates until the trial netlist gives the cell area per region, and the outline is frozen
-at RTL freeze.
+The sizes below were estimated before the first synthesis. The outline that the layout uses is the frozen one
+further down.
 
 - Core area. With about 7,000 um2 of standard cells and 4,401 um2 of macros at 53% utilization, the core needs
   ``11,401 / 0.53`` = 21,500 um2. At 2:1 this is 207 x 104 um, which we round to about 210 x 105 um.
@@ -283,6 +283,23 @@ at RTL freeze.
 
 Pins follow the interface document. Die links 0 to 3 are on the north edge and 4 to 7 on the south edge, west to
 east, each in its adapter order. All other pins are on the west edge, with core_clk at its middle.
+
+Frozen outline
+--------------
+
+The outline was frozen at RTL freeze. The synthesized netlist holds 15,655 um2 of standard cells and 4,401 um2 of
+macros, which fill 53% of the core below. The core is twice as wide as it is tall, its height is a whole number of
+rows, and a margin of eight rows separates it from the die edge on every side.
+
+=====  ==========  ===========  ==========
+Area   Width (um)  Height (um)  Area (um2)
+=====  ==========  ===========  ==========
+Die    279.396     141.750      39,604.4
+Core   275.076     137.430      37,803.7
+=====  ==========  ===========  ==========
+
+The die is larger than the estimate above because the netlist is about twice the planned size. The sign-off
+configuration holds the die area as a goal of at most 39,605 um2.
 
 
 Power grid
@@ -423,3 +440,17 @@ address against the interface document. Unit benches cover the link (error injec
 credit exhaustion and the counterexamples of the models), the switch, the memory units and the control units.
 Our own scripts also run a scan shift simulation through every chain and a short four-state simulation in which no
 control output is unknown after reset.
+
+
+RTL freeze
+==========
+
+The RTL was frozen at commit ``7601388``, after the first routed layout and its whole sign-off run had called for
+no change to it. From then on an RTL change needs a reason from a report, a review finding or a failing test, and
+is listed below with that reason.
+
+========  ===========================================================================================
+Commit    Change and reason
+========  ===========================================================================================
+(none)
+========  ===========================================================================================

@@ -39,6 +39,9 @@ Flops behind gates     96.6%        96.6%        90%
 
 Skew at SS comes within 2 ps of its limit. The host branch (225.7 ps) and the ungated branch (147.7 ps) set it.
 
+The clock script read these figures with no wires, because the extraction did not reach its timer (record 08).
+With the wires, this layout gives 283.5 ps of insertion and 31.0 ps of skew at SS.
+
 Timing and routing
 ------------------
 

@@ -88,3 +88,9 @@ reason = "result and status words held stable while the acknowledge is high, and
 scheme = "qualified"
 from = ["u_axi_slave.u_crossing.storage"]
 reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows as written"
+
+# GOALS
+# The outline frozen at RTL freeze: 279.396 x 141.750 um.
+[[goal]]
+figure = "die_area_um2"
+max = 39605

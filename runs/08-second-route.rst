@@ -1,0 +1,121 @@
+Second routed layout and whole sign-off run
+===========================================
+
+R2 is the first layout with the frozen outline and RTL. It was built from synthesis to GDS with ``make final``
+on 8 threads, and the whole sign-off run was made on it with ``signoff run signoff/sines_dtm.toml -j 8
+--record``. Our own checks ran with ``make checks``.
+
+Changes since R1
+----------------
+
+- The stitch script puts a buffer between the last flop of every scan chain and its ``scan_out`` pin, which
+  R1's electrical check had missed on the fab_clk and cfg_clk chains.
+- The clock and power scripts read the extracted parasitics back into the timer. In R1 they had timed the
+  clock tree and priced the power with no wires, so R1's clock and power figures in records 06 and 07 are
+  without wires. With wires, R1's layout gives 283.5 ps of insertion and 31.0 ps of skew at SS, where the
+  record says 225.7 ps and 78.0 ps.
+- The workload's sustained phase is now a full load. In R1 it lasted until the last probe step, 39.6 us in
+  which the links stood idle after the first few hundred cycles, so the regions slept through most of it and
+  the full-load figure was 3.79 mW. Every source now sends back to back while the download streams, and the
+  phase ends when the download ends (2.1 us). The design is unchanged by this.
+- The outline is fixed in the settings (die 279.396 x 141.750 um, core 275.076 x 137.430 um).
+- Each macro keeps a 1 um strip of rows free of cells on its pin side.
+- The stock detailed route step stops on an unrouted net before saving, so a hook saves the wires and the route
+  closure stage runs one fresh session a call until no violation and no unrouted net is left.
+- A port-buffer ECO stage runs on the routed database, then one more closure call.
+
+Routing
+-------
+
+Global routing left 262 tracks of overflow on 250 gcell edges over the adjusted capacity, none short of real
+tracks. The stock detailed route ended with 344 violations, again all on M4 at the pins of
+``u_cmdq_dl.u_store.u_macro``, and with one open net (``Open`` on M1 at 151.0, 84.6 um). In an earlier run,
+further calls in the routing session gave 359, 354 and 356. One closure session took them from 133 to none,
+with no net unrouted.
+
+Before the pin-side strip was added, the same placement up to the tree gave the same 344 violations, but the
+closure sessions did not converge: the first ended at 651, after a burst of up to 19,739 violations on M2 in the
+switch band, and the second reached 99,321 before it was stopped. With the strip, the stock step still left 344,
+and one closure call closed the route in each of the three route runs made since. We keep the strip for that,
+without a proof that it is the cause.
+
+Hold repair after the tree had removed the input buffers of ``lap_rx_data[29]`` and ``lap_rx_data[30]``, which
+then met logic directly. A first sign-off run of ``slack,electrical,clocks`` found them::
+
+    OPEN  electrical   12 of 13 items passed, 994 s
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: lap_rx_data[29], lap_rx_data[30]
+    PASS  slack        48 of 48 items passed, 997 s
+
+The ECO stage puts a buffer beside each such pin. It also took ``scan_mode``, which meets logic directly too
+and which sign-off passes because both modes hold it constant. Its first version left the logic on the net named after the port, so the netlist joined the
+buffer's output to the port, and the whole run's structure check failed on undriven buffer inputs and fighting
+drivers. The port now keeps its net, and structure passes.
+
+Timing and clock
+----------------
+
+=================================  ===============================
+core_clk setup / hold at SS        +0.1 ps / +24.0 ps
+core_clk setup / hold at FF        +198.2 ps / +6.2 ps
+fab_clk, cfg_clk, probe_clk at SS  +222.3, +709.4, +716.6 ps setup
+Total negative slack               0 at both corners
+Standard cells                     131,499 (19,154 um2)
+=================================  ===============================
+
+The worst setup path runs from ``dl5_tx_ready`` to the read enable of link 5's retry buffer, with three hold
+buffers (132 ps) that the SRAM's 50 ps hold needs at the fast corner::
+
+    751.9   input external delay (470 ps after the mean clock arrival of 281.9 ps)
+   1097.9   hold22431/Y (BUFx2_ASAP7_75t_R)
+   1098.5   u_link5.u_rb.u_macro/ren_in (fakeregfile_64x64)
+   1098.4   data required time (SRAM clock at 235.4 ps, 50 ps setup)
+      0.0   slack
+
+=====================  ===========  ===========  ===========
+Clock script           SS           FF           Limit
+=====================  ===========  ===========  ===========
+Trunk to the gates     27.0 ps      13.9 ps      150 ps
+Spread of the trunk    0.4 ps       0.4 ps       20 ps
+Insertion              288.5 ps     183.5 ps     350 ps
+Skew                   33.4 ps      38.4 ps      80 ps
+Flops behind gates     96.6%        96.6%        90%
+=====================  ===========  ===========  ===========
+
+Power and other own checks
+--------------------------
+
+The power script read the workload run of the routed netlist at TT with the extracted wires. The full-load
+window is the sustained phase (2,360 to 4,466 ns) and the idle window 3,000 core cycles from 42,545 ns::
+
+    group                 full_mw      idle_mw
+    sequential            28.0091       1.0469
+    combinational          7.9956       0.0638
+    clock                 13.9149       0.9214
+    macro                 72.6483       1.8046
+    standard cells        49.9195       2.0321
+
+    PASS idle_power_pct 4.1 (max 15.0)
+
+=========================  ==============  ==============
+Power at TT                R1 (record 07)  R2
+=========================  ==============  ==============
+Full load, standard cells  3.79 mW         49.92 mW
+Idle, standard cells       1.88 mW         2.03 mW
+Idle share                 49.7%           4.1%
+=========================  ==============  ==============
+
+R1's figures had neither wires nor a full load. In idle every regional gate is off, and what remains is the
+ungated branch (731 flops, most of them the links' status sideband capture), the fab_clk, cfg_clk and
+probe_clk domains, the trunk and leakage.
+
+SLVT is 3.0% of the cells, all 19 scan chains shift, no control output is unknown after reset in the RTL or the
+routed netlist, and the floorplan check passes with 53.1% at the floorplan. The bad-input case of each check
+was seen to fail as it must.
+
+Whole sign-off run
+------------------
+
+The run had not finished when this record was written. It is updated below as its checks report.
+
+.. image:: images/final-r2.png
+   :width: 640
