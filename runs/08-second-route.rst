@@ -40,16 +40,16 @@ and one closure call closed the route in each of the three route runs made since
 without a proof that it is the cause.
 
 Hold repair after the tree had removed the input buffers of ``lap_rx_data[29]`` and ``lap_rx_data[30]``, which
-then met logic directly. A first sign-off run of ``slack,electrical,clocks`` found them::
+then met logic directly. A first sign-off run of the slack and electrical checks found them::
 
     OPEN  electrical   12 of 13 items passed, 994 s
             fail port_buffers: 2 ports meet logic with no buffer or pad between: lap_rx_data[29], lap_rx_data[30]
     PASS  slack        48 of 48 items passed, 997 s
 
 The ECO stage puts a buffer beside each such pin. It also took ``scan_mode``, which meets logic directly too
-and which sign-off passes because both modes hold it constant. Its first version left the logic on the net named after the port, so the netlist joined the
-buffer's output to the port, and the whole run's structure check failed on undriven buffer inputs and fighting
-drivers. The port now keeps its net, and structure passes.
+but which sign-off did not flag. The first version of the stage left the logic on the net named after the port,
+so the netlist joined the buffer's output to the port, and the whole run's structure check failed on undriven
+buffer inputs and fighting drivers. The port now keeps its net, and structure passes.
 
 Timing and clock
 ----------------
@@ -115,7 +115,56 @@ was seen to fail as it must.
 Whole sign-off run
 ------------------
 
-The run had not finished when this record was written. It is updated below as its checks report.
+=============  ========  ==========================================================================
+Check          Result    Note
+=============  ========  ==========================================================================
+lock           PASS
+size           PASS
+design         PASS
+structure      PASS      38 unread inputs listed with reasons
+bench          PASS      15 of 15 runs
+placement      PASS
+grid           PASS
+coverage       PASS      13 points in constant code not counted
+equiv          PASS      compared with scan_en and scan_mode at 0, scan_out not compared
+crossings      PASS      shift mode not searched
+lvs            PASS      SRAMs taken as their LEF pins; ASAP7 has no device-level deck
+macros         PASS
+electrical     FAIL      13 of 14: every electrical item passed, and the stale pending row for the
+                         scan_out buffers failed; a run of electrical alone without the row passed
+                         13 of 13
+parasitics     PASS
+slack          PASS      48 of 48 items, both modes, every corner
+corners        PASS
+gatesim        PASS      18 of 18, the bench on the synthesized and final netlists
+power          PASS
+drc            PASS      3 of 3
+mutants        PASS
+ir             PASS
+routing        PASS
+rtl            FAIL      4 of 6, see below
+=============  ========  ==========================================================================
+
+::
+
+    FAIL  rtl          4 of 6 items passed, 7837 s
+            fail registers: 73 of 22951 registers' next states differ from the RTL: u_scoreboard.slot_owner[0][0],
+              u_scoreboard.slot_owner[0][1], u_scoreboard.slot_owner[0][2], u_scoreboard.slot_owner[0][3],
+              u_scoreboard.slot_owner[0][4] and 68 more
+            error macros: 1 of 1886 macro inputs are undecided, with differences elsewhere: u_link7.u_rb.u_macro/ren_in
+
+The rtl check compares the final netlist with the RTL register by register. The 73 registers that differ are
+the 72 bits of ``u_scoreboard.slot_owner``, a one-bit array of 9 dies by 8 slots, and ``stage_owner``, whose
+next state reads that array. Against that, the flow's equivalence check proves the placed netlist equal to the
+RTL, sign-off's equiv proves the final netlist equal to the synthesized one, and the bench passes on both
+netlists from random starts. The two-bit array ``slot_status`` of the same shape, written in the same loop,
+is proved. We have not found the cause. Every bit of exactly one one-bit array differing points at how the
+check pairs that array's bits with the netlist's registers, but that is not shown, so both items stand in
+``signoff/pending`` without the 'tool:' mark. The proof left another 9,455 registers undecided, most of them in
+the eight links.
+
+When this record was written, after about 170 minutes, the timing audits of both modes at the slow corner were
+still running, so clocks, sdc, constrained, exceptions, goals, faults and record had not reported.
 
 .. image:: images/final-r2.png
    :width: 640
