@@ -125,7 +125,7 @@ structure      PASS      38 unread inputs listed with reasons
 bench          PASS      15 of 15 runs
 placement      PASS
 grid           PASS
-coverage       PASS      13 points in constant code not counted
+coverage       PASS      98.1% of lines, 93.4% of branches (figures from a coverage run alone)
 equiv          PASS      compared with scan_en and scan_mode at 0, scan_out not compared
 crossings      PASS      shift mode not searched
 lvs            PASS      SRAMs taken as their LEF pins; ASAP7 has no device-level deck
@@ -163,8 +163,22 @@ check pairs that array's bits with the netlist's registers, but that is not show
 ``signoff/pending`` without the 'tool:' mark. The proof left another 9,455 registers undecided, most of them in
 the eight links.
 
-When this record was written, after about 170 minutes, the timing audits of both modes at the slow corner were
-still running, so clocks, sdc, constrained, exceptions, goals, faults and record had not reported.
+The timing audits of both modes at the slow corner, which the clocks, sdc, constrained and exceptions checks
+read, had run for over two and a half hours on one core each when this record was written, and had gone
+through about two thirds of the ports' first pass. Those four checks, goals, faults and record had not
+reported, and the session ended before they could. The same audits took 14 minutes on the placed netlist
+without parasitics in CI's early run, where sdc (23 of 23), constrained (19 of 19) and exceptions (3 of 3)
+passed. A separate run of placement, goals and faults on R2 gave::
+
+    PASS  placement    4 of 4 items passed, 99 s
+    ERROR goals        1 of 2 items passed, 0 s
+            error bench_download_packet_cycles: this run measured no figure bench_download_packet_cycles
+            pass die_area_um2: 39604 (at most 39605)
+    N/A   faults       no [[fault]] is listed for this run
+
+The goal on the download figure needs the bench in the same run, so only the whole run can judge it. A run of
+electrical alone, after the stale pending row was removed, passed 13 of 13. ``runs/signoff.csv`` is not
+written, because only a finished whole run with ``--record`` writes it.
 
 .. image:: images/final-r2.png
    :width: 640
