@@ -430,9 +430,10 @@ written from the interface document, not from the RTL, and each run ends with ``
                     own accesses
    resets           each domain's reset alone in mid-traffic and an access in the first cycle after it, a short
                     core reset with probe_clk stopped, SLVERR for accepted bursts, no stale FIFO word
-   probe            SWD and JTAG framing, DP registers, the AP model (CSW rules, auto-increment wrap, BDn, posted
-                    reads, WAIT, sticky error, security rules)
-   registers        every register, reset values, ``cfg_err`` cases
+   probe            SWD framing, DP registers, the AP model (CSW rules, auto-increment wrap, BDn, posted reads,
+                    WAIT, sticky error, security rules)
+   registers        every register, reset values, ``cfg_err`` cases, then JTAG framing, DPACC and APACC scans
+                    and a posted APACC read that follows a write
    ===============  ============================================================================================
 
 Every die model and the local access port model check each packet's header fields, length and download line

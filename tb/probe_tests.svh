@@ -249,6 +249,7 @@ task automatic test_probe_jtag();
   logic [2:0] ack;
   logic sticky;
   int errors_before;
+  int tries;
   errors_before = probe_errors;
   probe_change_mode(1'b0);
 
@@ -295,6 +296,19 @@ task automatic test_probe_jtag();
   die_poke(0, 64'h6100, 64'h5A5A_0001_0000_0000);
   u_probe_host.ap_read(0, PROBE_AP_DRW, data, ack);
   probe_check_value("JTAG DRW read", data, 32'h5A5A_0001);
+
+  // A posted APACC read returns the result of the AP read before it, and a write between them leaves that result
+  u_probe_host.jtag_ir_scan(4'hB, captured);
+  u_probe_host.jtag_dr_scan(35, {29'h0, 32'h5A5A_0001, 2'b11, 1'b0}, scan_out);
+  tries = 0;
+  do begin
+    u_probe_host.jtag_dr_scan(35, {29'h0, 32'h0, 2'b01, 1'b1}, scan_out);
+    tries++;
+  end while (scan_out[2:0] == 3'b001 && tries < 100);
+  probe_check(scan_out[2:0] == 3'b010, $sformatf("APACC read after a DRW write: ACK %b", scan_out[2:0]));
+  probe_check_value("APACC read after a DRW write", scan_out[34:3], 32'h5A5A_0001);
+  u_probe_host.dp_read(PROBE_DP_RDBUFF, data, ack);
+  probe_check_value("RDBUFF after a posted TAR read over JTAG", data, 32'h0000_6104);
 
   // STICKYERR over JTAG: the access is not performed
   u_probe_host.ap_write(0, PROBE_AP_CSW, probe_csw(1'b0, PROBE_PROT_DEFAULT, 2'b00, 3'd2), ack);
