@@ -427,7 +427,8 @@ written from the interface document, not from the RTL, and each run ends with ``
    forwarding       5-cycle bound between awake ports (asserted), sleeping source and destination regions,
                     download into a sleeping block
    credits          command credits exhausted toward a die while responses flow to it, dead die costing only its
-                    own accesses
+                    own accesses, a download line waiting for a tag of a die whose slots are all held while a
+                    debug read of another die passes it
    resets           each domain's reset alone in mid-traffic and an access in the first cycle after it, a short
                     core reset with probe_clk stopped, SLVERR for accepted bursts, no stale FIFO word
    probe            SWD framing, DP registers, the AP model (CSW rules, auto-increment wrap, BDn, posted reads,

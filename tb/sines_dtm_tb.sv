@@ -1845,6 +1845,58 @@ module sines_dtm_tb;
     // when the output goes dead and is discarded whole, and the packets after it keep their framing.
     cut_download_line();
     cfg_write_reg(8'h10, 32'd8192);
+
+    // A download line that waits for a tag of a die whose slots are all held delays no debug access to another die
+    held_download_line();
+  endtask
+
+  // The local access port answers the first of twelve download lines late, and the lines after it and the debug
+  // read toward it so late that they time out. By the time the first answer frees a slot the bank has drained, and
+  // debug packets go between banks, so the debug read takes that slot before the ninth line. The ninth line then
+  // waits for a tag until the late answers free the quarantined slots.
+  task automatic held_download_line();
+    logic [63:0] first_byte;
+    int lines_before;
+    bit ok;
+    first_byte = 64'h0000_0000_6800_0000;
+    u_probe_host.mem_setup(2, 64'h0000_0000_6800_2000, ok);
+    u_probe_host.mem_setup(0, first_byte + 64'h1000, ok);
+    lines_before = eps[0].download_packets;
+    eps[0].late_cycles = 2000;
+    download(0, first_byte, 12, 96, 8);
+    download_commit();
+    for (int i = 0; i < 2000 && eps[0].download_packets == lines_before; i++) begin
+      core_cycles(1);
+    end
+    eps[0].late_cycles = 20000;
+    for (int i = 0; i < 2000 && eps[0].download_packets < lines_before + 8; i++) begin
+      core_cycles(1);
+    end
+
+    // The response timeout is shortened once the debug read has left, so the held slots time out soon.
+    fork
+      probe_read_fails(0, first_byte + 64'h1000, "its answer comes after the response timeout");
+      begin
+        int commands_before;
+        commands_before = eps[0].commands;
+        for (int i = 0; i < 20000 && eps[0].commands == commands_before; i++) begin
+          core_cycles(1);
+        end
+        cfg_write_reg(8'h0C, 32'd200);
+      end
+    join
+    probe_read_checked(2, 64'h0000_0000_6800_2000, "while a download line waits for a tag of die 0");
+    if (eps[0].download_packets != lines_before + 8) begin
+      bench_fail($sformatf("die 0 took %0d download lines by the end of the debug read of die 2, expected 8",
+                           eps[0].download_packets - lines_before));
+    end
+
+    cfg_write_reg(8'h0C, 32'd4096);
+    eps[0].late_cycles = 0;
+    wait_b_done(5000);
+    wait_downloads(40000);
+    check_download_image();
+    probe_read_checked(0, first_byte + 64'h1008, "after the late answers freed its slots");
   endtask
 
   task automatic cut_download_line();
