@@ -19,15 +19,16 @@ lib_args=()
 for library in $cells $macros; do
   lib_args+=(--lib "$library")
 done
-$SYNTH ref --top sines_dtm "${lib_args[@]}" --remove-port scan_out -o "$work/in/ref.v" $rtl > "$work/ref.log" 2>&1
-python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
+$SYNTH ref --top sines_dtm "${lib_args[@]}" --remove-port scan_out -o "$work/in/ref.v" $rtl > "$work/ref.log" 2>&1 \
+  || { tail -5 "$work/ref.log"; echo "equiv: no reference written"; exit 2; }
+python3 - "$netlist" "$work/in/net.v" <<'PYTHON' || { echo "equiv: the netlist was not prepared"; exit 2; }
 import re
 import sys
 text = open(sys.argv[1]).read()
 text, ports = re.subn(r"(module\s+sines_dtm\s*\()([^;]*?)\);", lambda m: m.group(1) + re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", m.group(2)) + ");", text, count=1)
 text, outputs = re.subn(r"\boutput\s+(\[18:0\]\s+)scan_out\s*;", r"wire \1scan_out;", text, count=1)
 if ports != 1 or outputs != 1:
-    sys.exit("equiv: scan_out not found in the placed netlist")
+    sys.exit("equiv: scan_out not found in the netlist")
 open(sys.argv[2], "w").write(text)
 PYTHON
 cp -r "$stages" "$work/in/stages"
@@ -64,8 +65,8 @@ cd "$work"
 status=0
 $EQUIV --config job.yaml > run.log 2>&1 || status=$?
 tail -5 run.log
-if [ "$status" -ne 0 ]; then
-  echo "equiv: the placed netlist is not proved equal to the RTL (exit $status)"
-  exit 1
-fi
-echo "equiv: the placed netlist is equal to the RTL"
+case $status in
+  0) echo "equiv: $netlist is equal to the RTL" ;;
+  1) echo "equiv: $netlist differs from the RTL"; exit 1 ;;
+  *) echo "equiv: no verdict on $netlist (exit $status)"; exit 2 ;;
+esac
