@@ -434,7 +434,9 @@ written from the interface document, not from the RTL, and each run ends with ``
    probe            SWD framing, DP registers, the AP model (CSW rules, auto-increment wrap, BDn, posted reads,
                     WAIT, sticky error, security rules)
    registers        every register, reset values, ``cfg_err`` cases, then JTAG framing, DPACC and APACC scans
-                    and a posted APACC read that follows a write
+                    and a posted APACC read that follows a write, then 256 back-to-back SWD writes of DRW that
+                    fill a 1 KB block of one die, each checked at the die. The probe clock runs from the core
+                    clock during the burst, so the writes start at every core cycle modulo 256.
    ===============  ============================================================================================
 
 Every die model and the local access port model check each packet's header fields, length and download line

@@ -331,6 +331,80 @@ task automatic test_probe_jtag();
   $display("PROBE test_probe_jtag: %0d errors", probe_errors - errors_before);
 endtask
 
+// AP WRITE BURST
+function automatic logic [31:0] burst_value(input int die, input int index);
+  return {8'(index), 8'(die), 16'(index) ^ 16'hA55A};
+endfunction
+
+task automatic burst_check_word(input int die, input logic [63:0] base, input int index);
+  logic [63:0] word;
+  logic [31:0] seen;
+  word = die_peek(die, base + 64'(4 * index));
+  seen = index % 2 == 1 ? word[63:32] : word[31:0];
+  probe_check(seen == burst_value(die, index),
+              $sformatf("burst write %0d to die %0d at %h: die holds %h, expected %h", index, die,
+                        base + 64'(4 * index), seen, burst_value(die, index)));
+endtask
+
+// DRW writes back to back over SWD, one to each word of a 1 KB block, each checked at the die once the next has been
+// accepted. The probe clock runs from the core clock meanwhile, an odd number of core periods, and each write takes
+// 51 probe cycles, so the writes start an odd number of core cycles apart and the 256 of them start at every core
+// cycle modulo 256.
+task automatic test_write_burst(input int die);
+  logic [63:0] base;
+  logic [31:0] data;
+  logic [2:0] ack;
+  logic sticky;
+  int waits_before;
+  int commands_before;
+  int errors_before;
+  int written;
+  errors_before = model_errors();
+  base = 64'h0000_0000_0000_C000;
+  for (int i = 0; i < 128; i++) begin
+    die_poke(die, base + 64'(8 * i), 64'h0);
+  end
+  probe_clk_locked = 1'b1;
+  probe_ap_write(die, PROBE_AP_CSW, probe_csw(1'b1, PROBE_PROT_DEFAULT, 2'b01, 3'd2));
+  probe_set_tar(die, base);
+  probe_dp_read(PROBE_DP_RDBUFF, data);
+  waits_before = u_probe_host.wait_count;
+  commands_before = eps[die].host_commands;
+
+  // Burst
+  // Three idle cycles after each write let it retire before the ACK of the next, so that no WAIT changes the
+  // spacing. The burst stops at the first error that any model reports.
+  written = 0;
+  for (int i = 0; i < 256 && model_errors() == errors_before; i++) begin
+    u_probe_host.ap_write(die, PROBE_AP_DRW, burst_value(die, i), ack);
+    u_probe_host.idle_cycles(3);
+    written++;
+    probe_check(ack == PROBE_OK, $sformatf("burst write %0d to die %0d: ACK %b", i, die, ack));
+    if (i > 0 && ack == PROBE_OK) begin
+      burst_check_word(die, base, i - 1);
+    end
+  end
+  probe_dp_read(PROBE_DP_RDBUFF, data);
+  probe_clk_locked = 1'b0;
+
+  // Block, commands and spacing
+  if (model_errors() == errors_before) begin
+    for (int i = 0; i < 256; i++) begin
+      burst_check_word(die, base, i);
+    end
+  end
+  probe_check(eps[die].host_commands - commands_before == written,
+              $sformatf("die %0d took %0d commands for %0d burst writes", die,
+                        eps[die].host_commands - commands_before, written));
+  probe_check(u_probe_host.wait_count == waits_before,
+              $sformatf("%0d WAIT answers in the burst, so its writes were not evenly spaced",
+                        u_probe_host.wait_count - waits_before));
+  probe_take_sticky(sticky);
+  probe_check(!sticky, "STICKYERR after the burst");
+  $display("PROBE test_write_burst: %0d errors, %0d of 256 writes to APSEL %0d", model_errors() - errors_before,
+           written, die);
+endtask
+
 // AP MODEL TEST
 // dies: the APSELs whose die answers (bit 0 = LAP).
 task automatic test_ap_model(input logic [8:0] dies);
@@ -740,6 +814,7 @@ endtask
 
 task automatic probe_test_jtag();
   test_probe_jtag();
+  test_write_burst(3);
 endtask
 
 task automatic cfg_test();

@@ -13,12 +13,15 @@ module sines_dtm_tb;
   logic cfg_clk;
   logic probe_clk;
   bit probe_clk_run;
+  bit probe_clk_locked;
+  int probe_half_cycles;
   longint core_cycle;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 0.941;
     end
+    probe_half_cycles = int'($ceil(10.0 / core_period));
     core_clk = 1'b0;
     forever begin
       #(core_period / 2.0);
@@ -42,12 +45,19 @@ module sines_dtm_tb;
     end
   end
 
-  // The probe clock can be stopped low, as a probe does between transfers.
+  // The probe clock can be stopped low, as a probe does between transfers. It can also run from the falling
+  // edges of the core clock, an odd number of core periods to its own with each phase at least 10 ns, so that
+  // its transfers fall on known core cycles.
   initial begin
     probe_clk = 1'b0;
     probe_clk_run = 1'b1;
+    probe_clk_locked = 1'b0;
     forever begin
-      #10.0;
+      if (probe_clk_locked) begin
+        repeat (probe_clk ? probe_half_cycles : probe_half_cycles + 1) @(negedge core_clk);
+      end else begin
+        #10.0;
+      end
       if (probe_clk_run || probe_clk) begin
         probe_clk = ~probe_clk;
       end
