@@ -814,6 +814,9 @@ endtask
 
 task automatic probe_test_jtag();
   test_probe_jtag();
+endtask
+
+task automatic probe_test_burst();
   test_write_burst(3);
 endtask
 

@@ -2228,6 +2228,7 @@ module sines_dtm_tb;
     core_cycles(100);
     cfg_test();
     probe_test_jtag();
+    probe_test_burst();
   endtask
 
   // MAIN
