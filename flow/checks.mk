@@ -44,9 +44,9 @@ expect_miss = status=0; $(1) > $(2).log 2>&1 || status=$$?; \
   echo "$(2): missed as expected"
 
 .PHONY: checks check-vt check-clock check-clock-slow check-clock-fast check-power check-scan check-xprop \
-  check-xprop-rtl check-xprop-netlist check-cases
+  check-xprop-rtl check-xprop-netlist check-equiv check-cases
 
-checks: check-vt check-clock check-power check-scan check-xprop check-cases
+checks: check-vt check-clock check-power check-scan check-xprop check-equiv check-cases
 
 # CELL MODELS
 # The kit ships RVT models only, so each file is copied for LVT and SLVT. The simulator wants a name on every
@@ -121,6 +121,14 @@ check-xprop-netlist: $(CHECK_CELL_MODELS)
 	$(CHECK_XPROP) --ports-from $(CHECK_SYNTH_NETLIST) --sim '$(CHECK_GATE_SIM)' --work $(CHECK_DIR)/xprop_netlist \
 	  --report $(CHECK_DIR)/xprop_netlist.rpt -- -f $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) $(CHECK_SYNTH_NETLIST)
 
+# EQUIVALENCE OF THE LAYOUT
+# The same proof as for the placed netlist, on the netlist that goes to sign-off.
+check_equiv = SYNTH='$(SYNTH)' EQUIV='$(EQUIV)' EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_THREADS=$(CHECK_THREADS) \
+  $(EQUIV_HOOK) $(1) $(2) '$(SYNTH_RTL_COPY)' '$(FLOW_LAYOUT_LIBS)' '$(FLOW_MACRO_LIBS)'
+
+check-equiv:
+	$(call check_equiv,$(CHECK_DIR)/equiv,$(CHECK_LAYOUT_NETLIST))
+
 # BAD INPUTS
 # Each script runs once on a case that must fail it.
 CHECK_CASES = $(CHECK_DIR)/cases
@@ -146,6 +154,10 @@ check-cases: $(CHECK_CELL_MODELS)
 	@$(call expect_miss,$(CHECK_PYTHON) scripts/scan_shift.py --top scan_case --netlist tests/cases/scan_stuck_enable.v \
 	  --sim '$(CHECK_GATE_SIM)' --clock core_clk --hold scan_en=1 --hold scan_mode=1 --work $(CHECK_CASES)/scan \
 	  --report $(CHECK_CASES)/scan_shift.rpt -- -f $(CHECK_CELL_MODELS),$(CHECK_CASES)/scan_shift)
+	mkdir -p $(CHECK_CASES)/equiv_input
+	$(CHECK_PYTHON) -c 'import re, sys; text, count = re.subn(r"BUFx2_ASAP7_75t_R(\s+\w+\s+\(\.A\(\w+\),\s*\.Y\(lap_tx_valid\)\);)", r"INVx2_ASAP7_75t_R\1", open(sys.argv[1]).read()); count == 1 or sys.exit("lap_tx_valid has no output buffer"); open(sys.argv[2], "w").write(text)' \
+	  $(CHECK_LAYOUT_NETLIST) $(CHECK_CASES)/equiv_input/inverted_output.v
+	@$(call expect_miss,$(call check_equiv,$(CHECK_CASES)/equiv,$(CHECK_CASES)/equiv_input/inverted_output.v),$(CHECK_CASES)/equiv)
 	@$(call expect_miss,$(CHECK_PYTHON) scripts/xprop.py --top xprop_unreset --ports-from tests/cases/xprop_unreset.sv \
 	  --sim '$(SIM)' --clock clk=10 --reset rst_n --work $(CHECK_CASES)/xprop --report $(CHECK_CASES)/xprop.rpt \
 	  -- tests/cases/xprop_unreset.sv,$(CHECK_CASES)/xprop)
