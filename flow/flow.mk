@@ -1,3 +1,4 @@
+FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(CURDIR)/build/flow
 SYNTH_DIR ?= $(CURDIR)/build/synth
 FLOW_THREADS ?= 8
