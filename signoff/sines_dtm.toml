@@ -1,6 +1,8 @@
 include = "signoff/sines_dtm.limits.toml"
 design = "design.json"
-patience = 3
+# The timing audits of the routed layout take over three hours a mode at SS on one core, where every
+# other tool ends within the default time-out.
+patience = 6
 
 [files]
 synth = "build/synth/sines_dtm.v"
