@@ -1,8 +1,9 @@
 include = "signoff/sines_dtm.limits.toml"
 design = "design.json"
-# The timing audits of the routed layout take over three hours a mode at SS on one core, where every
-# other tool ends within the default time-out.
-patience = 6
+# The SS timing audit of the routed layout runs on one core and needs far longer than the default
+# time-out: its first pass over the 2,561 timed ports took about 2.6 hours a mode, and its second pass ran
+# slower still. Twelve hours lets a whole run end on a machine that allows it.
+patience = 12
 
 [files]
 synth = "build/synth/sines_dtm.v"
