@@ -177,5 +177,5 @@ Status
 ======
 
 The RTL and the outline are frozen. The layout R2 has been taken to GDS, the views above are built from it, and
-its whole sign-off run is recorded in ``runs/08-second-route.rst``, with anything still open in
-``signoff/pending``. An integration can start from the port list, the pin sides, the budgets and the views.
+its whole sign-off runs are recorded in ``runs/08-second-route.rst`` and ``runs/09-second-whole-run.rst``, with
+anything still open in ``signoff/pending``. The block is not signed off. An integration can start from the port list, the pin sides, the budgets and the views.

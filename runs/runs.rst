@@ -20,8 +20,8 @@ P5     04-placement-met     detailed placement  -11.2         -0.014     -11.0  
 F1     05-function-checks   RTL checks          n/a           n/a        n/a        n/a       n/a    n/a
 R1     06-first-route,      GDS, sign-off run   +10.2         0          +20.1      274       0      130,723 cells /
        07-whole-signoff                                                             tracks           19,117
-R2     08-second-route      GDS, sign-off run   +0.1          0          +24.0      262       0      131,499 cells /
-                                                                                    tracks           19,154
+R2     08-second-route,     GDS, sign-off run   +0.1          0          +24.0      262       0      131,499 cells /
+       09-second-whole-run                                                          tracks           19,154
 =====  ===================  ==================  ============  =========  =========  ========  =====  ================
 
 Synthesis areas are in um2 and include the 14 SRAM macros. S3's figures are the synthesis estimates for
