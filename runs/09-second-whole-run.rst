@@ -129,3 +129,6 @@ Not run
 
 The checks that wait on the timing audit have no verdict on R2. No whole run was made after the changes above,
 so the passes of rtl, bench and mutants come from runs of those checks alone.
+
+.. image:: images/final-r2.png
+   :width: 640
