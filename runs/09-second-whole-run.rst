@@ -122,13 +122,17 @@ reading the RTL and not by proof:
 - The AP bank loads the access's AP number while idle, and the probe crossing holds that number from three
   cycles before the access starts, so loading it early gives the same value.
 
-The nine runs now take 25.3 s in the command's simulator, up from 15.5 s in the whole run.
+The nine runs now take 25.3 s in the command's simulator, up from 15.5 s in the whole run. A later run of
+bench, coverage, gatesim and goals passed bench (15 of 15), coverage (98.1% of lines, 93.4% of branches, as
+before) and gatesim (18 of 18, ended 2,956 s into that run with 4 jobs, against 3,109 s in the whole run with
+8). Its goals check passed the download figure and had no die area to
+judge, since that figure comes from the layout checks that the run left out.
 
 Not run
 -------
 
 The checks that wait on the timing audit have no verdict on R2. No whole run was made after the changes above,
-so the passes of rtl, bench and mutants come from runs of those checks alone.
+so the passes of rtl, bench, mutants, coverage and gatesim come from runs of those checks alone.
 
 .. image:: images/final-r2.png
    :width: 640
