@@ -103,3 +103,10 @@ output_pct = [0, 40]
 [[goal]]
 figure = "bench_download_packet_cycles"
 max = 9.0
+
+# OUTLINE
+
+# Frozen at RTL freeze: die 279.396 x 141.750 um, 2:1 and 53% utilization at the floorplan.
+[[goal]]
+figure = "die_area_um2"
+max = 39605
