@@ -27,7 +27,7 @@ sim-all:
 	done; exit $$status
 
 UNIT_BENCHES := cmd_queue scoreboard download crossbar probe cfg_regs clock_ctrl
-LINK_CASES := random stale_init credit_reinit reinit_mid_packet
+LINK_CASES := random stale_init credit_reinit reinit_mid_packet replay_toggle
 
 unit:
 	mkdir -p $(BUILD)/unit

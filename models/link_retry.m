@@ -44,6 +44,8 @@ var
   read_seq: seq_t;
   read_entry: entry_t;
   read_abort: boolean;
+  replay_count: 0..2;
+  replay_word: array [0..1] of record seq: seq_t; entry: entry_t; end;
 
   -- switch output
   offered: flit_id_t;
@@ -82,6 +84,8 @@ begin
   undefine read_seq;
   undefine read_entry;
   undefine read_abort;
+  replay_count := 0;
+  undefine replay_word;
   offered := 0;
   undefine sent_abort;
   expected_seq := 0;
@@ -118,6 +122,7 @@ ruleset sw_valid: boolean; sw_abort: boolean; tx_ready: boolean; timer_expired: 
     load_hold: boolean;
     load_switch: boolean;
     issue_read: boolean;
+    push: boolean;
     load_seq: seq_t;
     load_entry: entry_t;
     new_entry: entry_t;
@@ -138,17 +143,19 @@ ruleset sw_valid: boolean; sw_abort: boolean; tx_ready: boolean; timer_expired: 
     sw_tx_ready := !hold_valid & !replaying & unacked != WINDOW;
     accept := sw_valid & sw_tx_ready;
     advance := !tx_valid | tx_ready;
-    load_read := advance & read_valid & !replay_start;
+    load_read := advance & replay_count != 0 & !replay_start;
     load_hold := advance & hold_valid & !replaying & !replay_start;
     load_switch := advance & accept & !hold_valid;
-    issue_read := replaying & !replay_start & replay_seq != next_seq & (!read_valid | load_read);
-    finish := replaying & replay_seq = next_seq & (!read_valid | load_read) & !issue_read;
+    -- A read is issued from the replay buffer's occupancy, never from the adapter's ready.
+    issue_read := replaying & !replay_start & replay_seq != next_seq & (!read_valid | replay_count != 2);
+    push := read_valid & !replay_start & (replay_count != 2 | load_read);
+    finish := replaying & replay_seq = next_seq & !read_valid
+              & (replay_count = 0 | (replay_count = 1 & load_read));
     new_entry.id := offered;
     new_entry.abort := sw_abort;
     if load_read then
-      load_seq := read_seq;
-      load_entry.id := read_entry.id;
-      load_entry.abort := read_abort;
+      load_seq := replay_word[0].seq;
+      load_entry := replay_word[0].entry;
     elsif load_hold then
       load_seq := hold_seq;
       load_entry := hold_entry;
@@ -210,6 +217,28 @@ ruleset sw_valid: boolean; sw_abort: boolean; tx_ready: boolean; timer_expired: 
       end;
     end;
 
+    -- REPLAY BUFFER, taking the word at the retry buffer's output
+    if replay_start then
+      replay_count := 0;
+      undefine replay_word;
+    else
+      if load_read then
+        if replay_count = 2 then
+          replay_word[0] := replay_word[1];
+        else
+          undefine replay_word[0];
+        end;
+        undefine replay_word[1];
+        replay_count := replay_count - 1;
+      end;
+      if push then
+        replay_word[replay_count].seq := read_seq;
+        replay_word[replay_count].entry.id := read_entry.id;
+        replay_word[replay_count].entry.abort := read_abort;
+        replay_count := replay_count + 1;
+      end;
+    end;
+
     -- REPLAY, reading the memory before this edge's write
     if replay_start then
       replaying := true;
@@ -225,7 +254,7 @@ ruleset sw_valid: boolean; sw_abort: boolean; tx_ready: boolean; timer_expired: 
         read_entry := memory[replay_seq % SLOTS];
         read_abort := abort_mark[replay_seq % SLOTS];
         replay_seq := (replay_seq + 1) % SEQ_MOD;
-      elsif load_read then
+      elsif push then
         read_valid := false;
         undefine read_seq;
         undefine read_entry;
@@ -260,6 +289,9 @@ ruleset sw_valid: boolean; sw_abort: boolean; tx_ready: boolean; timer_expired: 
 end;
 
 -- PROPERTIES
+invariant "replay words only during a replay"
+  (replay_count != 0 | read_valid) -> replaying;
+
 invariant "window within the retry buffer"
   distance(oldest_seq, next_seq) <= WINDOW;
 

@@ -88,12 +88,22 @@ module link_tx
 
   logic replaying;
   logic [SEQ_W-1:0] replay_seq;
-  logic read_valid;
-  logic read_select;                 // copy of read_valid for the CRC input only
+  logic read_valid;                  // a word read last cycle stands at the retry buffer's output
   logic [SEQ_W-1:0] read_seq;
   logic read_abort;
-  logic read_free;
   logic read_more;
+  logic read_room;
+
+  // Replay buffer: two words read ahead from the retry buffer, the oldest in entry 0
+  logic [1:0] replay_count;
+  logic replay_valid;                // replay_count != 0
+  logic replay_select;               // copy of replay_valid for the CRC input only
+  logic [FLIT_W-1:0] replay_data [2];
+  logic [SEQ_W-1:0] replay_word_seq [2];
+  logic replay_abort [2];
+  logic replay_push;
+  logic replay_pop;
+  logic replay_end;
   logic [TIMER_W-1:0] timer;
   logic timer_expired;
   logic replay_start;
@@ -141,17 +151,17 @@ module link_tx
   // adapter and only chooses between load and hold at the transmit register.
   assign sw_tx_ready = region_en & up & ~clear & ~hold_valid & ~replaying & ~window_full;
   assign accept = sw_tx_valid & sw_tx_ready;
-  assign offer_read = read_valid & ~replay_start;
+  assign offer_read = replay_valid & ~replay_start;
   assign offer_hold = hold_valid & ~replaying & ~replay_start;
   assign offer_switch = accept & ~hold_valid;
   assign offer = offer_read | offer_hold | offer_switch;
 
   // The replay and the switch share one CRC tree, because a replay takes nothing from the switch. A held
   // flit keeps the CRC it got on entry, so the skid select stays off the tree, and the tree's own select
-  // comes from a copy of read_valid that has no other load.
-  assign crc_data = read_select ? rb_rdata : sw_tx_flit.data;
-  assign crc_seq = read_valid ? read_seq : next_seq;
-  assign crc_abort = read_valid ? read_abort : sw_tx_flit.aborted;
+  // comes from a copy of replay_valid that has no other load.
+  assign crc_data = replay_select ? replay_data[0] : sw_tx_flit.data;
+  assign crc_seq = replay_valid ? replay_word_seq[0] : next_seq;
+  assign crc_abort = replay_valid ? replay_abort[0] : sw_tx_flit.aborted;
 
   // The sequence part and the abort mark join the data tree last.
   always_comb begin
@@ -161,14 +171,14 @@ module link_tx
     end
   end
 
-  // A read in flight implies a replay, so the registers alone choose the source.
+  // A buffered replay word implies a replay, so the registers alone choose the source.
   always_comb begin
     offer_data = sw_tx_flit.data;
     offer_seq = next_seq;
     offer_crc = flit_crc_next;
-    if (read_valid) begin
-      offer_data = rb_rdata;
-      offer_seq = read_seq;
+    if (replay_valid) begin
+      offer_data = replay_data[0];
+      offer_seq = replay_word_seq[0];
     end else if (hold_valid) begin
       offer_data = hold_data;
       offer_seq = hold_seq;
@@ -202,14 +212,25 @@ module link_tx
   end
 
   // RETRY BUFFER PORTS
+  // A replay read is issued from the replay buffer's registered occupancy alone: the word that stands at the
+  // retry buffer's output moves into the replay buffer in the same cycle whenever the buffer has room, so a
+  // new read never waits on the adapter's ready, and no port reaches a retry buffer pin in the cycle.
   assign rb_wen = accept;
   assign rb_waddr = next_seq[5:0];
   assign rb_wdata = sw_tx_flit.data;
   assign read_more = replaying & ~replay_start & (replay_seq != next_seq);
-  assign read_free = ~read_valid | advance;
-  assign issue_read = read_more & read_free;
+  assign read_room = ~read_valid | (replay_count != 2'd2);
+  assign issue_read = read_more & read_room;
   assign rb_ren = issue_read;
   assign rb_raddr = replay_seq[5:0];
+
+  // The transmit register takes the oldest buffered word on an advance. The word at the retry buffer's output
+  // enters the buffer when there is room, or when the pop makes room; otherwise it waits there, since no new
+  // read is issued behind it.
+  assign replay_pop = advance & offer_read;
+  assign replay_push = read_valid & ~replay_start & ((replay_count != 2'd2) | replay_pop);
+  assign replay_end = replaying & ~read_more & ~read_valid
+                      & ((replay_count == 2'd0) | ((replay_count == 2'd1) & replay_pop));
 
   // SEQUENCE AND SKID
   // The skid register takes every accepted flit with its CRC, and holds it only when the transmit
@@ -261,26 +282,61 @@ module link_tx
       replaying <= 1'b0;
       replay_seq <= '0;
       read_valid <= 1'b0;
-      read_select <= 1'b0;
       read_seq <= '0;
       read_abort <= 1'b0;
     end else if (replay_start) begin
       replaying <= 1'b1;
       replay_seq <= oldest_next;
       read_valid <= 1'b0;
-      read_select <= 1'b0;
     end else begin
-      if (read_free) begin
-        read_valid <= read_more;
-        read_select <= read_more;
+      // The word at the retry buffer's output stays valid until it enters the replay buffer.
+      read_valid <= issue_read | (read_valid & ~replay_push);
+      if (issue_read) begin
         read_seq <= replay_seq;
         read_abort <= abort_mark[replay_seq[5:0]];
       end
       if (issue_read) begin
         replay_seq <= replay_seq + 1'b1;
       end
-      if (replaying & ~read_more & read_free) begin
+      if (replay_end) begin
         replaying <= 1'b0;
+      end
+    end
+  end
+
+  // REPLAY BUFFER
+  always_ff @(posedge clk) begin
+    if (rst | clear | replay_start) begin
+      replay_count <= 2'd0;
+      replay_valid <= 1'b0;
+      replay_select <= 1'b0;
+    end else if (replay_push & ~replay_pop) begin
+      replay_count <= replay_count + 1'b1;
+      replay_valid <= 1'b1;
+      replay_select <= 1'b1;
+    end else if (replay_pop & ~replay_push) begin
+      replay_count <= replay_count - 1'b1;
+      replay_valid <= replay_count == 2'd2;
+      replay_select <= replay_count == 2'd2;
+    end
+  end
+
+  // Entry 0 takes the incoming word when the buffer is or becomes empty, and entry 1 moves up on a pop.
+  always_ff @(posedge clk) begin
+    if (replay_pop) begin
+      replay_data[0] <= replay_data[1];
+      replay_word_seq[0] <= replay_word_seq[1];
+      replay_abort[0] <= replay_abort[1];
+    end
+    if (replay_push) begin
+      if (replay_count == 2'd0 || (replay_count == 2'd1 && replay_pop)) begin
+        replay_data[0] <= rb_rdata;
+        replay_word_seq[0] <= read_seq;
+        replay_abort[0] <= read_abort;
+      end else begin
+        replay_data[1] <= rb_rdata;
+        replay_word_seq[1] <= read_seq;
+        replay_abort[1] <= read_abort;
       end
     end
   end
@@ -316,7 +372,10 @@ module link_tx
   assert property (@(posedge clk) disable iff (rst) unacked <= WINDOW);
   assert property (@(posedge clk) disable iff (rst) window_full == (unacked == WINDOW));
   assert property (@(posedge clk) disable iff (rst) read_valid |-> replaying);
-  assert property (@(posedge clk) disable iff (rst) read_select == read_valid);
-  assert property (@(posedge clk) disable iff (rst) accept |-> ~read_valid);
+  assert property (@(posedge clk) disable iff (rst) replay_valid |-> replaying);
+  assert property (@(posedge clk) disable iff (rst) replay_count <= 2'd2);
+  assert property (@(posedge clk) disable iff (rst) replay_valid == (replay_count != 2'd0));
+  assert property (@(posedge clk) disable iff (rst) replay_select == replay_valid);
+  assert property (@(posedge clk) disable iff (rst) accept |-> ~read_valid & ~replay_valid);
 
 endmodule

@@ -71,6 +71,9 @@ module link_tb;
   logic [1:0] status_hold = '0;
   logic [1:0] keep_awake = '0;
   logic [1:0] adapter_block = '0;
+  logic ready_toggle = 1'b0;           // the adapter's ready toggles every cycle
+  logic replay_rate_check = 1'b0;      // replays with the ready high must send a word every cycle
+  int rate_checked_words = 0;
   int frame_release [2] = '{0, 0};
   int frame_drop [2] = '{0, 0};
   int force_length = -1;
@@ -202,7 +205,11 @@ module link_tb;
           flit_queue[s].push_back(flit);
         end
       end
-      tx_ready[s] <= (flit_queue[s].size() < ADAPTER_DEPTH) && !adapter_block[s] && !chance(adapter_stall_percent);
+      if (ready_toggle) begin
+        tx_ready[s] <= !tx_ready[s] && (flit_queue[s].size() < ADAPTER_DEPTH);
+      end else begin
+        tx_ready[s] <= (flit_queue[s].size() < ADAPTER_DEPTH) && !adapter_block[s] && !chance(adapter_stall_percent);
+      end
       if (flit_queue[s].size() != 0 && flit_queue[s][0].due <= cycle + 1) begin
         rx_valid[o] <= 1'b1;
         rx_data[o] <= flit_queue[s][0].data;
@@ -448,6 +455,35 @@ module link_tb;
     end
   end
 
+  // REPLAY RATE
+  // With the ready high, a replay that has sent its first word sends one every cycle until its last: no
+  // replayed word may wait for the retry buffer. A replay that starts again, or a stall of the adapter,
+  // ends the run of words that is judged.
+  for (genvar s = 0; s < 2; s++) begin : g_rate
+    bit rate_run = 1'b0;
+    int settle = 0;                    // cycles until the words on the pins belong to the latest replay
+    always @(posedge clk) begin
+      automatic logic replaying_now = g_side[s].u_link.u_tx.replaying;
+      automatic logic more = g_side[s].u_link.u_tx.replay_seq != g_side[s].u_link.u_tx.next_seq
+                             || g_side[s].u_link.u_tx.read_valid || g_side[s].u_link.u_tx.replay_valid;
+      if (g_side[s].u_link.u_tx.replay_start) begin
+        settle = 4;
+      end else if (settle != 0) begin
+        settle--;
+      end
+      if (!replay_rate_check || !replaying_now || settle != 0 || !tx_ready[s]) begin
+        rate_run = 1'b0;
+      end else if (tx_valid[s]) begin
+        rate_run = 1'b1;
+        rate_checked_words++;
+      end else if (rate_run && more) begin
+        $error("side %0d: replay paused at cycle %0d with the ready high", s, cycle);
+        errors++;
+        rate_run = 1'b0;
+      end
+    end
+  end
+
   // A link that holds work must move it.
   always @(posedge clk) begin
     if ((traffic_on != '0 || out_valid != '0) && cycle - last_progress > STALL_LIMIT) begin
@@ -518,6 +554,7 @@ module link_tb;
   `include "link_stale_init.sv"
   `include "link_credit_reinit.sv"
   `include "link_reinit_mid_packet.sv"
+  `include "link_replay_toggle.sv"
 
   // RANDOM RUN
   task automatic random_run();
@@ -590,6 +627,7 @@ module link_tb;
       "stale_init": case_stale_init();
       "credit_reinit": case_credit_reinit();
       "reinit_mid_packet": case_reinit_mid_packet();
+      "replay_toggle": case_replay_toggle();
       default: begin
         $error("unknown case %s", name);
         errors++;
