@@ -65,7 +65,9 @@ module scoreboard
   // SLOT STATE
   slot_state_t slot_state [NUM_DIES][OUTSTANDING];
   logic [1:0] slot_status [NUM_DIES][OUTSTANDING];
-  logic slot_owner [NUM_DIES][OUTSTANDING];
+  // The owner bits are packed per die, indexed by slot: as a two-level unpacked array of single bits, one
+  // reader numbered an ascending inner dimension from its left end, so its bit names ran opposite to the slots.
+  logic [OUTSTANDING-1:0] slot_owner [NUM_DIES];
   logic [SLOT_W-1:0] head [NUM_DIES];
   logic [SLOT_W-1:0] tail [NUM_DIES];
   logic [15:0] timer [NUM_DIES];

@@ -40,12 +40,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops and the chains are stitched after placement"
 
-# REGISTERS THE RTL CHECK CANNOT FOLLOW
-# The equivalence check of the final netlist against the RTL (make check-equiv) proves these registers.
-[[retimed]]
-registers = ["u_scoreboard.slot_owner*", "u_scoreboard.stage_owner"]
-reason = "synthesis keeps these registers by name, but the register-by-register comparison finds next-state differences on them that change from run to run on the same netlist (73, then 69), while the equivalence check of the final netlist against the RTL proves it equal"
-
 # PORT DRIVERS AND LOADS
 [[timing.port]]
 name = ["*"]
