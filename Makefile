@@ -64,7 +64,7 @@ early: place
 # CONTINUOUS INTEGRATION
 test: model-test unit bench
 
-ci: test place check-floorplan equiv early
+ci: test check-port-macro place check-floorplan equiv early
 
 include flow/flow.mk
 include flow/checks.mk

@@ -43,7 +43,7 @@ FLOW_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_STEP = FLOW_SLOW_LIBS='$(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS)' FLOW_LEFS='$(FLOW_LEFS)' \
   FLOW_PLATFORM=$(FLOW_PLATFORM) $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place check-floorplan equiv FORCE
+.PHONY: synth check-port-macro floorplan place check-floorplan equiv FORCE
 
 # CONTENT STAMPS
 # A stage follows the content of its inputs, not their dates, so that a fresh checkout over a kept build
@@ -72,6 +72,24 @@ $(SYNTH_DIR)/sines_dtm.v: $(STAMPS)/synth.sha256
 	  $(SYNTH) $(SYNTH_RUN_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 scripts/cell_counts.py $@ > $(SYNTH_DIR)/counts.txt
 	cat $(SYNTH_DIR)/counts.txt
+
+# PORTS TO MACROS
+# No input may reach a macro pin in the cycle: a port's delay from the adapter, the hold buffers in front of
+# the macro and the macro's setup would then share one period. The check also runs once on a case that it
+# must refuse.
+PORT_MACRO_DIR = $(FLOW_BUILD)/port_macro
+port_macro_check = CHECK_LEFS='$(FLOW_LEFS)' CHECK_LIBS='$(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS)' CHECK_NETLIST=$(1) \
+  CHECK_TOP=$(2) CHECK_SDC=$(3) CHECK_REPORT=$(PORT_MACRO_DIR)/$(4).rpt \
+  $(shell command -v $(PNR)) -exit -no_init -threads 1 scripts/port_macro_paths.tcl > $(PORT_MACRO_DIR)/$(4).log 2>&1
+
+check-port-macro: $(SYNTH_DIR)/sines_dtm.v
+	mkdir -p $(PORT_MACRO_DIR)
+	$(call port_macro_check,$(SYNTH_DIR)/sines_dtm.v,sines_dtm,constraints/func.sdc,design) \
+	  || { cat $(PORT_MACRO_DIR)/design.rpt; exit 1; }
+	cat $(PORT_MACRO_DIR)/design.rpt
+	status=0; $(call port_macro_check,tests/cases/port_macro.v,port_macro,tests/cases/port_macro.sdc,case) || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "check-port-macro: status $$status on the bad case, 1 expected"; exit 1; fi
+	@echo "check-port-macro: the case's ready into a read enable is refused, as it must be"
 
 # FLOORPLAN AND PLACEMENT
 # The stock flow follows only its own results, so a change of the netlist, the constraints or the layout
