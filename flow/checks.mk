@@ -10,6 +10,7 @@ CHECK_LAYOUT_NETLIST ?= build/flow/final/sines_dtm.v
 CHECK_SYNTH_NETLIST ?= build/synth/sines_dtm.v
 CHECK_SPEF_slow ?=
 CHECK_SPEF_fast ?=
+CHECK_SPEF_typical ?=
 CHECK_RTL ?= rtl/sines_pkg.sv $(filter-out rtl/sines_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CHECK_MACROS ?= fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 CHECK_MACRO_MODELS = $(foreach macro,$(CHECK_MACROS),macros/$(macro).v)
@@ -43,7 +44,7 @@ expect_miss = status=0; $(1) > $(2).log 2>&1 || status=$$?; \
   if [ $$status -ne 1 ]; then echo "$(2): status $$status on a bad input, 1 expected"; tail -5 $(2).log; exit 1; fi; \
   echo "$(2): missed as expected"
 
-.PHONY: checks check-vt check-clock check-clock-slow check-clock-fast check-power check-scan check-xprop \
+.PHONY: checks check-vt check-clock check-clock-slow check-clock-fast check-clock-typical check-power check-scan check-xprop \
   check-xprop-rtl check-xprop-netlist check-equiv check-cases
 
 checks: check-vt check-clock check-power check-scan check-xprop check-equiv check-cases
@@ -67,11 +68,16 @@ check-vt:
 	$(CHECK_PYTHON) scripts/vt_mix.py $(CHECK_LAYOUT) --report $(CHECK_DIR)/vt_mix.rpt
 
 # CLOCK TREE
-check-clock: check-clock-slow check-clock-fast
+# The port registers of every clock are held near its mean arrival at each corner, and the clock pins' slew is
+# judged at the typical corner.
+CHECK_CLOCKS = core_clk fab_clk cfg_clk probe_clk
 
-check-clock-slow check-clock-fast: check-clock-%:
-	$(call check_design,$*) CHECK_REPORT=$(CHECK_DIR)/clock_$*.rpt CHECK_HANDOFF=$(CHECK_DIR)/clock_latency_$*.txt \
-	  $(CHECK_TIMER) scripts/clock_report.tcl > $(CHECK_DIR)/clock_$*.log 2>&1 \
+check-clock: check-clock-slow check-clock-fast check-clock-typical
+
+check-clock-slow check-clock-fast check-clock-typical: check-clock-%:
+	mkdir -p $(CHECK_DIR)
+	$(call check_design,$*) CHECK_CLOCKS='$(CHECK_CLOCKS)' CHECK_REPORT=$(CHECK_DIR)/clock_$*.rpt \
+	  CHECK_HANDOFF=$(CHECK_DIR)/clock_latency_$*.txt $(CHECK_TIMER) scripts/clock_report.tcl > $(CHECK_DIR)/clock_$*.log 2>&1 \
 	  || { cat $(CHECK_DIR)/clock_$*.rpt; exit 1; }
 	cat $(CHECK_DIR)/clock_$*.rpt
 
@@ -136,10 +142,18 @@ CHECK_CASES = $(CHECK_DIR)/cases
 check-cases: $(CHECK_CELL_MODELS)
 	mkdir -p $(CHECK_CASES)
 	@$(call expect_miss,$(CHECK_PYTHON) scripts/vt_mix.py tests/cases/vt_mix_slvt.v --report $(CHECK_CASES)/vt_mix.rpt,$(CHECK_CASES)/vt_mix)
-	@$(call expect_miss,CHECK_LEFS='$(CHECK_LEFS)' CHECK_LIBS='$(CHECK_LIBS_slow)' CHECK_CORNER=slow \
-	  CHECK_SDC=tests/cases/clock_ungated.sdc CHECK_NETLIST=tests/cases/clock_ungated.v CHECK_TOP=clock_ungated \
-	  CHECK_REPORT=$(CHECK_CASES)/clock.rpt CHECK_HANDOFF=$(CHECK_CASES)/clock_latency.txt \
+	@$(call expect_miss,CHECK_LEFS='$(CHECK_LEFS)' CHECK_LIBS='$(CHECK_LIBS_slow)' CHECK_CORNER=slow CHECK_CLOCKS=core_clk \
+	  CHECK_SDC='tests/cases/clock_ungated.sdc tests/cases/clock_ports.sdc' CHECK_NETLIST=tests/cases/clock_ungated.v \
+	  CHECK_TOP=clock_ungated CHECK_REPORT=$(CHECK_CASES)/clock.rpt CHECK_HANDOFF=$(CHECK_CASES)/clock_latency.txt \
 	  $(CHECK_TIMER) scripts/clock_report.tcl,$(CHECK_CASES)/clock)
+	@$(call expect_miss,CHECK_LEFS='$(CHECK_LEFS)' CHECK_LIBS='$(CHECK_LIBS_slow)' CHECK_CORNER=slow CHECK_CLOCKS=core_clk \
+	  CHECK_SDC='tests/cases/clock_ungated.sdc tests/cases/clock_ports.sdc tests/cases/clock_late_port.sdc' \
+	  CHECK_NETLIST=tests/cases/clock_late_port.v CHECK_TOP=clock_late_port CHECK_REPORT=$(CHECK_CASES)/clock_port.rpt \
+	  CHECK_HANDOFF=$(CHECK_CASES)/clock_port_latency.txt $(CHECK_TIMER) scripts/clock_report.tcl,$(CHECK_CASES)/clock_port)
+	@$(call expect_miss,CHECK_LEFS='$(CHECK_LEFS)' CHECK_LIBS='$(CHECK_LIBS_typical)' CHECK_CORNER=typical CHECK_CLOCKS=core_clk \
+	  CHECK_SDC='tests/cases/clock_ungated.sdc tests/cases/clock_ports.sdc tests/cases/clock_heavy_load.sdc' \
+	  CHECK_NETLIST=tests/cases/clock_late_port.v CHECK_TOP=clock_late_port CHECK_REPORT=$(CHECK_CASES)/clock_slew.rpt \
+	  CHECK_HANDOFF=$(CHECK_CASES)/clock_slew_latency.txt $(CHECK_TIMER) scripts/clock_report.tcl,$(CHECK_CASES)/clock_slew)
 	$(CHECK_GATE_SIM) $(SIM_DUMP) $(CHECK_CASES)/power.vcd -f $(CHECK_CELL_MODELS) tests/cases/clock_ungated.v \
 	  tests/cases/power_busy_idle_tb.sv --top power_busy_idle_tb > $(CHECK_CASES)/power_sim.log 2>&1
 	$(CHECK_PYTHON) scripts/vcd_window.py $(CHECK_CASES)/power.vcd sustained_start_ns sustained_end_ns \

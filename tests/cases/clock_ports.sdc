@@ -1,0 +1,2 @@
+set_input_delay -clock core_clk 100 [get_ports {d[*]}]
+set_output_delay -clock core_clk 100 [get_ports {q[*]}]
