@@ -75,9 +75,9 @@ What it leaves out
 Retry model
 -----------
 
-``models/link_retry.m`` copies the registers of ``link_tx`` as first written: the sequence and oldest
-unacknowledged sequence, the skid register, the transmit register, the replay pointer, the read
-stage of the retry buffer and the abort marks. One rule is one clock edge, and its choices are the
+``models/link_retry.m`` copies the registers of ``link_tx``: the sequence and oldest unacknowledged
+sequence, the skid register, the transmit register, the replay pointer, the read stage of the retry
+buffer, the two-word replay buffer behind it and the abort marks. One rule is one clock edge, and its choices are the
 switch's valid and abort mark, the adapter's ready, the replay timer, a damaged flit, a lost status
 frame and whether the receiver sends a frame. The retry buffer reads the old word when it is
 written in the same cycle. The receiver at the wire keeps the expected sequence and the episode, and
@@ -87,20 +87,25 @@ It checks that every flit reaches the wire's receiver once and in order with its
 the window never exceeds the retry buffer, that no ack runs ahead of the receiver, and, as a
 liveness property, that every flit can still be delivered and acknowledged from every state.
 
-===========  ======  =====  ==========  ======  ===========  =========
+===========  ======  ======  ==========  ======  ===========  =========
 ``SEQ_MOD``  SLOTS   WINDOW  Flits       Faults  States       Time
-===========  ======  =====  ==========  ======  ===========  =========
-8            4       3       6           2       457,880      71 s
-===========  ======  =====  ==========  ======  ===========  =========
+===========  ======  ======  ==========  ======  ===========  =========
+8            4       3       6           2       652,240      131 s
+===========  ======  ======  ==========  ======  ===========  =========
 
-With ``WINDOW`` set to 5 the model reports a lost flit within 4 seconds, because the sequence
+The figures are those of the model with the replay buffer, on two threads. A read is issued from the
+replay buffer's occupancy and never from the adapter's ready. A copy of the model in which the word at
+the retry buffer's output stays valid after it has entered the replay buffer fails the liveness
+property, since that word is then sent twice.
+
+With ``WINDOW`` set to 5 the model reports a lost flit within half a minute, because the sequence
 space no longer tells a replay from new data.
 
 The transmit side was later reworked for timing. The window-full flag became a register computed ahead for
 every ack and accept, the skid register's data now loads on every accepted flit together with the CRC worked out
 at that time, and the transmit data, sequence and CRC registers load on every advance, so the pins may change
-while ``tx_valid`` is low. The valid-level behaviour is unchanged, but the model was not run again after these
-changes, and the unit testbench is the only check of the reworked registers.
+while ``tx_valid`` is low. The valid-level behaviour is unchanged. The model keeps these three at the valid
+level, so the unit testbench is the only check of their register forms.
 
 Findings
 --------

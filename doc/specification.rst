@@ -49,6 +49,37 @@ Each unit is one module in a file of the same name, except the switch, whose mod
 ``sram_sp_256x64``, ``sram_2p_128x64``, ``sram_2p_64x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``, and
 the macro inside each SRAM wrapper is named ``u_macro``.
 
+Size
+----
+
+The plan asked for about 50,000 standard-cell instances. Synthesis gives 113,851 cells, of which 24,123 are flops,
+and no setting of ``OUTSTANDING`` brings it near the plan (see Pipelines). The table counts the synthesized netlist
+by unit with ``scripts/unit_cells.py``: registers, macros and clock gates carry their unit's name, and every other
+cell is counted with the unit of the nearest named cell that it drives.
+
+.. table:: Cells by unit after synthesis at commit 9bfa789
+
+   ============================  =======  ==================================================
+   Unit                            Cells  Main contents
+   ============================  =======  ==================================================
+   ``u_link0`` to ``u_link7``     66,676  8,290 to 8,390 each: two receive buffers, CRC trees,
+                                          transmit, skid and replay registers, abort marks
+   ``u_switch``                   20,766  crossbar data paths, allocator, credit counters
+   ``u_scoreboard``                5,568  slot state, timers, retirement
+   ``u_lap_port``                  5,407  receive buffers and packet checks
+   ``u_ap_bank``                   3,330  AP register models
+   ``u_cfg_regs``                  3,119  registers and counters
+   ``u_axi_slave``                 2,797  AXI4 slave and FIFO crossing
+   ``u_download``                  1,784  bank control and packetizer
+   other units                     4,111  probe, queues, host port, clock control
+   ports only                        293  output drivers that reach no register
+   ============================  =======  ==================================================
+
+The links and the switch hold 77% of the cells. Every flit buffer outside the retry, command, response and
+download memories is built from flops, because each holds only a few flits per class and is read in the cycle, and
+each of the eight links carries its own 66-bit CRC trees and transmit registers. The block is therefore
+floorplanned and timed for about 114,000 cells, and the die area follows from that netlist (see Floorplan).
+
 
 Pipelines
 =========
@@ -170,6 +201,9 @@ estimate.
   tag``, so 5 x 24 = 120 entries fit in 128 at the top of the range.
 - Each retry buffer is written at ``seq mod 64``. Abort marks are kept in a 64-bit flop vector beside it, since
   the macro stores only the 64 data bits.
+- A replay reads the retry buffer ahead into a two-word replay buffer. A read is issued only when the word at the
+  macro's output is sure to find room there, from registers alone, and the adapter's ``tx_ready`` only pops the
+  buffer. No input reaches a macro pin in the cycle, which ``make check-port-macro`` holds for every macro.
 
 
 Clocks and resets
@@ -298,8 +332,8 @@ Die    279.396     141.750      39,604.4
 Core   275.076     137.430      37,803.7
 =====  ==========  ===========  ==========
 
-The die is larger than the estimate above because the netlist is about twice the planned size. The sign-off
-configuration holds the die area as a goal of at most 39,605 um2.
+The die is larger than the estimate above because the netlist is about twice the planned size. The locked sign-off
+limits hold the die area as a goal of at most 39,605 um2.
 
 
 Power grid
@@ -456,5 +490,12 @@ is listed below with that reason.
 ========  ===========================================================================================
 Commit    Change and reason
 ========  ===========================================================================================
-(none)
+3c04a04   ``link_tx`` issues replay reads into a two-word replay buffer from its occupancy, not from
+          ``tx_ready``. R2's worst setup path in the flow (+0.1 ps) ran from ``dl5_tx_ready`` through
+          three hold buffers to the read enable of link 5's retry buffer, so the adapter's delay, the
+          macro's hold buffers and its setup shared one cycle.
+9bfa789   ``scoreboard`` declares ``slot_owner`` as a packed vector per die. Sign-off's register-by-register
+          proof read the unpacked array of single bits with the slots in the opposite bit order and
+          paired the 72 owner bits and ``stage_owner`` with the wrong netlist registers. The function
+          is unchanged.
 ========  ===========================================================================================
