@@ -223,25 +223,102 @@ $(FINAL_GDS): $(ROUTED_DEF) $(STAMPS)/final.sha256
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own, because with several corners loaded the fast view
-# takes the slow clock-to-output delays.
-VIEWS_DIR = $(CURDIR)/build/views
+# takes the slow clock-to-output delays. The views are written from the final folder as it stands and never
+# start the layout flow, which the sign-off target runs first.
+VIEWS_DIR ?= $(CURDIR)/build/views
+VIEWS_WORK = $(VIEWS_DIR).tmp
+FINAL_DB = $(FLOW_RESULTS)/6_final.odb
+FINAL_NETLIST = $(FLOW_BUILD)/final/sines_dtm.v
+FINAL_SPEF = $(FLOW_BUILD)/final/sines_dtm.spef
+VIEW_SOURCES = $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS)
 VIEW_LIBS_slow = $(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS)
 VIEW_LIBS_fast = $(FLOW_FAST_LIBS)
 VIEW_LIBS_typical = $(subst _SS_,_TT_,$(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS))
+VIEW_SDC = func.sdc shift.sdc common.tcl
+VIEW_FILES = sines_dtm.gds sines_dtm.lef sines_dtm.v sines_dtm.def sines_dtm.spef \
+  sines_dtm_slow.lib sines_dtm_typical.lib sines_dtm_fast.lib $(VIEW_SDC)
 view_session = VIEW_LEFS='$(FLOW_LEFS)' VIEW_LIBS='$(VIEW_LIBS_$(1))' VIEW_DEF=$(FINAL_DEF) \
-  VIEW_SPEF=$(FLOW_BUILD)/final/sines_dtm.spef VIEW_CORNER=$(2) VIEW_OUT=$(3) \
-  $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl > $(3).log 2>&1 \
-  || { tail -20 $(3).log; exit 1; }
+  VIEW_SPEF=$(FINAL_SPEF) VIEW_CORNER=$(2) VIEW_OUT=$(VIEWS_WORK)/$(3) \
+  $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl > $(VIEWS_WORK)/logs/$(3).log 2>&1 \
+  || { tail -20 $(VIEWS_WORK)/logs/$(3).log; exit 1; }
 
-.PHONY: views
+.PHONY: views check-views check-views-slow check-views-fast check-views-typical check-views-cases
 
-views: $(FINAL_GDS)
+# Every file comes from the final database, which must be newer than each earlier stage's DEF, and every
+# file of the final folder is written after it.
+views:
+	@for stage in $(PLACED_DEF) $(CTS_DEF) $(ROUTED_DEF); do \
+	  test $(FINAL_DB) -nt $$stage || { echo "views: $(FINAL_DB) is missing or older than $$stage"; exit 1; }; \
+	done
+	@for source in $(VIEW_SOURCES); do \
+	  test $$source -nt $(FINAL_DB) || { echo "views: $$source is missing or older than $(FINAL_DB)"; exit 1; }; \
+	done
+	rm -rf $(VIEWS_WORK)
+	mkdir -p $(VIEWS_WORK)/logs
+	$(call view_session,slow,abstract,sines_dtm.lef)
+	python3 scripts/check_abstract_lef.py $(VIEWS_WORK)/sines_dtm.lef --cell sines_dtm --netlist $(FINAL_NETLIST) \
+	  --supply-layers M8 M9
+	$(call view_session,slow,slow,sines_dtm_slow.lib)
+	$(call view_session,typical,typical,sines_dtm_typical.lib)
+	$(call view_session,fast,fast,sines_dtm_fast.lib)
+	cp $(VIEW_SOURCES) $(VIEWS_WORK)/
+	cp $(addprefix constraints/,$(VIEW_SDC)) $(VIEWS_WORK)/
+	python3 scripts/view_manifest.py $(VIEWS_WORK) --layout $(FINAL_DEF) --database $(FINAL_DB) \
+	  --files $(VIEW_FILES) --external /opt/signoff/sdc.tcl \
+	  --note "one extraction corner: the kit has one set of rules (rcx_patterns.rules), so sines_dtm.spef serves SS, TT and FF" \
+	  --note "func.sdc and shift.sdc source /opt/signoff/sdc.tcl for their port budgets" \
+	  --out $(VIEWS_WORK)/manifest.txt
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	$(call view_session,slow,abstract,$(VIEWS_DIR)/sines_dtm.lef)
-	$(call view_session,slow,slow,$(VIEWS_DIR)/sines_dtm_slow.lib)
-	$(call view_session,fast,fast,$(VIEWS_DIR)/sines_dtm_fast.lib)
-	$(call view_session,typical,typical,$(VIEWS_DIR)/sines_dtm_typical.lib)
-	cp $(FINAL_GDS) $(FINAL_DEF) $(FLOW_BUILD)/final/sines_dtm.v $(FLOW_BUILD)/final/sines_dtm.spef $(VIEWS_DIR)/
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(VIEWS_DIR)/
-	ls -l $(VIEWS_DIR)
+	mv $(VIEWS_WORK) $(VIEWS_DIR)
+
+# READ-BACK
+# The boundary is timed twice at one corner, once on the timing model inside a netlist that holds the block
+# as a cell, once on the flat routed layout, both with the handed-off SDC and undriven ports. Every port must
+# be found and timed on both sides or on neither. Slacks that differ by more than VIEW_CHECK_LIMIT are listed,
+# and fail the check where the model is the optimistic side, because the top would then miss a violation.
+VIEW_CHECK_DIR = $(VIEWS_DIR)/readback
+VIEW_CHECK_LIMIT ?= 5
+VIEW_COMPARE = python3 scripts/compare_boundary.py
+VIEW_TECH_LEF = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef
+boundary_session = BOUNDARY_CORNER=$(1) BOUNDARY_SDC=$(VIEWS_DIR)/func.sdc BOUNDARY_REPORT=$(VIEW_CHECK_DIR)/$(2).txt \
+  $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) scripts/boundary_slack.tcl \
+  > $(VIEW_CHECK_DIR)/$(2).log 2>&1 || { tail -20 $(VIEW_CHECK_DIR)/$(2).log; exit 1; }
+
+check-views: check-views-slow check-views-fast check-views-cases
+
+check-views-slow check-views-fast check-views-typical: check-views-%:
+	@for view in sines_dtm.lef sines_dtm_$*.lib sines_dtm.v sines_dtm.def sines_dtm.spef func.sdc common.tcl; do \
+	  test -f $(VIEWS_DIR)/$$view || { echo "check-views: no $(VIEWS_DIR)/$$view, run make views first"; exit 1; }; \
+	done
+	mkdir -p $(VIEW_CHECK_DIR)
+	python3 scripts/view_wrapper.py $(VIEWS_DIR)/sines_dtm.v --cell sines_dtm --top sines_dtm_boundary \
+	  --out $(VIEW_CHECK_DIR)/boundary.v
+	BOUNDARY_LEFS='$(VIEW_TECH_LEF) $(VIEWS_DIR)/sines_dtm.lef' BOUNDARY_LIBS=$(VIEWS_DIR)/sines_dtm_$*.lib \
+	  BOUNDARY_NETLIST=$(VIEW_CHECK_DIR)/boundary.v BOUNDARY_TOP=sines_dtm_boundary \
+	  $(call boundary_session,$*,model_$*)
+	BOUNDARY_LEFS='$(FLOW_LEFS)' BOUNDARY_LIBS='$(VIEW_LIBS_$*)' BOUNDARY_DEF=$(VIEWS_DIR)/sines_dtm.def \
+	  BOUNDARY_SPEF=$(VIEWS_DIR)/sines_dtm.spef $(call boundary_session,$*,flat_$*)
+	$(VIEW_COMPARE) $(VIEW_CHECK_DIR)/model_$*.txt $(VIEW_CHECK_DIR)/flat_$*.txt \
+	  --limit $(VIEW_CHECK_LIMIT) --report $(VIEW_CHECK_DIR)/compare_$*.rpt
+
+# The comparison must refuse a table with a port left out, one with a line it can't read and a model that is
+# 10 ps optimistic at one port, and the LEF check a pin moved off the edge.
+VIEW_CASES = $(VIEW_CHECK_DIR)/cases
+
+check-views-cases: check-views-slow
+	mkdir -p $(VIEW_CASES)
+	grep -v "^cfg_wdata\[3\] " $(VIEW_CHECK_DIR)/model_slow.txt > $(VIEW_CASES)/missing_port.txt
+	@$(call expect_miss,$(VIEW_COMPARE) $(VIEW_CASES)/missing_port.txt $(VIEW_CHECK_DIR)/flat_slow.txt \
+	  --report $(VIEW_CASES)/missing_port.rpt,$(VIEW_CASES)/missing_port)
+	sed 's/^cfg_wdata\[3\] input \([^ ]*\) /cfg_wdata[3] input \1 VIOLATED /' $(VIEW_CHECK_DIR)/model_slow.txt \
+	  > $(VIEW_CASES)/unparsed_line.txt
+	@$(call expect_miss,$(VIEW_COMPARE) $(VIEW_CASES)/unparsed_line.txt $(VIEW_CHECK_DIR)/flat_slow.txt \
+	  --report $(VIEW_CASES)/unparsed_line.rpt,$(VIEW_CASES)/unparsed_line)
+	awk '$$1 == "cfg_wdata[3]" { $$3 -= 10 } 1' $(VIEW_CHECK_DIR)/flat_slow.txt > $(VIEW_CASES)/optimistic_model.txt
+	@$(call expect_miss,$(VIEW_COMPARE) $(VIEW_CHECK_DIR)/model_slow.txt $(VIEW_CASES)/optimistic_model.txt \
+	  --report $(VIEW_CASES)/optimistic_model.rpt,$(VIEW_CASES)/optimistic_model)
+	awk '/^  PIN cfg_wdata\[3\]$$/ { moved = 1 } \
+	  moved && /^ *RECT / { $$0 = "        RECT  100 50 100.4 50.032 ;"; moved = 0 } 1' \
+	  $(VIEWS_DIR)/sines_dtm.lef > $(VIEW_CASES)/pin_off_edge.lef
+	@$(call expect_miss,python3 scripts/check_abstract_lef.py $(VIEW_CASES)/pin_off_edge.lef --cell sines_dtm \
+	  --netlist $(VIEWS_DIR)/sines_dtm.v --supply-layers M8 M9,$(VIEW_CASES)/pin_off_edge)

@@ -1,21 +1,56 @@
 foreach lef $::env(VIEW_LEFS) {
   read_lef $lef
 }
-foreach library $::env(VIEW_LIBS) {
-  read_liberty $library
+if {$::env(VIEW_CORNER) ne "abstract"} {
+  foreach library $::env(VIEW_LIBS) {
+    read_liberty $library
+  }
 }
 read_def $::env(VIEW_DEF)
+
+# ABSTRACT
+if {$::env(VIEW_CORNER) eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)
+  exit
+}
 
 # CONSTRAINTS
 # The ports are left undriven, so that the top's own cells and wires set their slews.
 set ::env(VIEW_UNDRIVEN_PORTS) 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(VIEW_SPEF)
 
-# VIEWS
-if {$::env(VIEW_CORNER) eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)
-} else {
-  write_timing_model -library_name sines_dtm_$::env(VIEW_CORNER) $::env(VIEW_OUT)
+# PARASITICS
+# The kit has one set of extraction rules, so the one parasitics file serves every corner. A file from
+# another layout leaves most nets bare, which stops the view here.
+read_spef $::env(VIEW_SPEF)
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "no parasitic annotation count in: $annotation"
 }
+set net_count [llength [[ord::get_db_block] getNets]]
+if {$unannotated > 0.01 * $net_count} {
+  error "$unannotated of $net_count nets have no parasitics from $::env(VIEW_SPEF)"
+}
+
+# TIMING MODEL
+write_timing_model -library_name sines_dtm_$::env(VIEW_CORNER) $::env(VIEW_OUT)
+
+# The SRAMs have a typical view only, so every arc through them is an estimate at any corner. The library
+# says so in its comment, which the model writes empty. The comment also tells the top that the delay arcs
+# carry no derate, while setup and hold arcs already hold the block's own.
+set note "Estimate: every arc through the SRAM macros rests on their typical view, at this corner too.\
+  Delay arcs carry no derate, so the top must derate this cell as the block's SDC does (5% each way).\
+  Setup and hold arcs hold the block's derates already, and no clock uncertainty."
+set channel [open $::env(VIEW_OUT)]
+set model [read $channel]
+close $channel
+if {[regsub {(library \([^)]*\) \{\s*comment : )"";} $model "\\1\"$note\";" model] != 1} {
+  error "no empty library comment in $::env(VIEW_OUT)"
+}
+set channel [open $::env(VIEW_OUT) w]
+puts -nonewline $channel $model
+close $channel
+puts "view: $::env(VIEW_OUT) marked as an estimate"

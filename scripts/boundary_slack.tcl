@@ -1,0 +1,82 @@
+# LIBRARIES AND DESIGN
+# Either the flat routed layout (a DEF and its parasitics) or a netlist that holds the block's timing model.
+foreach lef $::env(BOUNDARY_LEFS) {
+  read_lef $lef
+}
+foreach library $::env(BOUNDARY_LIBS) {
+  read_liberty $library
+}
+if {[info exists ::env(BOUNDARY_DEF)] && $::env(BOUNDARY_DEF) ne ""} {
+  read_def $::env(BOUNDARY_DEF)
+  set source "flat layout $::env(BOUNDARY_DEF)"
+} else {
+  read_verilog $::env(BOUNDARY_NETLIST)
+  link_design $::env(BOUNDARY_TOP)
+  set source "model [join $::env(BOUNDARY_LIBS)] in $::env(BOUNDARY_NETLIST)"
+}
+
+# CONSTRAINTS
+# The ports stay undriven, as in the sessions that wrote the views. The model's delay arcs hold no derate,
+# so the SDC is read whole on both sides and its derates fall on the model's cell as on the flat cells.
+# The port budgets count from the clock's edge at the port on both sides, because the model has no register
+# to take a reference pin from, and the clock tree is not declared built.
+set ::env(VIEW_UNDRIVEN_PORTS) 1
+read_sdc $::env(BOUNDARY_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+if {[info exists ::env(BOUNDARY_SPEF)] && $::env(BOUNDARY_SPEF) ne ""} {
+  read_spef $::env(BOUNDARY_SPEF)
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "no parasitic annotation count in: $annotation"
+  }
+  set net_count [llength [[ord::get_db_block] getNets]]
+  if {$unannotated > 0.01 * $net_count} {
+    error "$unannotated of $net_count nets have no parasitics from $::env(BOUNDARY_SPEF)"
+  }
+  append source ", parasitics $::env(BOUNDARY_SPEF)"
+}
+
+# PORT SLACKS
+# A port's slack is the worst of every path that starts or ends there. Clock ports are listed without one,
+# because their slack also takes in the paths inside the block.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    lappend clock_ports [get_full_name $port]
+  }
+}
+
+set block [ord::get_db_block]
+set lines [list "# $source" "# corner $::env(BOUNDARY_CORNER), times in ps" "# port direction setup hold"]
+set rows {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set terminal [$block findBTerm $name]
+  if {$terminal ne "NULL" && [$terminal getSigType] in {POWER GROUND}} continue
+  if {$name in $clock_ports} {
+    lappend rows [list $name clock - -]
+    continue
+  }
+  set row [list $name [get_property $port direction]]
+  foreach side {slack_max slack_min} {
+    set value [get_property $port $side]
+    if {![string is double -strict $value] || abs($value) > 1e20} {
+      lappend row none
+    } else {
+      lappend row [format %.2f $value]
+    }
+  }
+  lappend rows $row
+}
+foreach row [lsort -dictionary -index 0 $rows] {
+  lappend lines [join $row]
+}
+
+set channel [open $::env(BOUNDARY_REPORT) w]
+puts $channel [join $lines "\n"]
+close $channel
+puts "boundary slack: [llength $rows] ports written to $::env(BOUNDARY_REPORT)"
