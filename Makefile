@@ -53,8 +53,9 @@ bench:
 # The whole flow to GDS, our own checks and the sign-off command, from a clean checkout.
 signoff: final check-floorplan
 	status=0; \
-	$(MAKE) views || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) reports check-views || status=1; \
 	signoff run $(CONFIG) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
 

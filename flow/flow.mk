@@ -242,7 +242,7 @@ view_session = VIEW_LEFS='$(FLOW_LEFS)' VIEW_LIBS='$(VIEW_LIBS_$(1))' VIEW_DEF=$
   $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl > $(VIEWS_WORK)/logs/$(3).log 2>&1 \
   || { tail -20 $(VIEWS_WORK)/logs/$(3).log; exit 1; }
 
-.PHONY: views check-views check-views-slow check-views-fast check-views-typical check-views-cases
+.PHONY: views reports check-views check-views-slow check-views-fast check-views-typical check-views-cases
 
 # Every file comes from the final database, which must be newer than each earlier stage's DEF, and every
 # file of the final folder is written after it.
@@ -270,6 +270,20 @@ views:
 	  --out $(VIEWS_WORK)/manifest.txt
 	rm -rf $(VIEWS_DIR)
 	mv $(VIEWS_WORK) $(VIEWS_DIR)
+
+# CLOCK AND POWER REPORTS
+# The clock tree's latencies at the slow and fast corners and the idle and full-load power at typical go with
+# the views. Our own checks write them, and each must be newer than the final layout.
+VIEW_REPORTS = clock_slow.rpt clock_fast.rpt clock_typical.rpt clock_latency_slow.txt clock_latency_fast.txt power.rpt
+
+reports:
+	mkdir -p $(VIEWS_DIR)/reports
+	@for report in $(VIEW_REPORTS); do \
+	  test $(CHECK_DIR)/$$report -nt $(FINAL_DEF) \
+	    || { echo "reports: $(CHECK_DIR)/$$report is missing or older than $(FINAL_DEF), run make checks"; exit 1; }; \
+	  cp $(CHECK_DIR)/$$report $(VIEWS_DIR)/reports/; \
+	done
+	ls $(VIEWS_DIR)/reports
 
 # READ-BACK
 # The boundary is timed twice at one corner, once on the timing model inside a netlist that holds the block

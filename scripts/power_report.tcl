@@ -78,6 +78,7 @@ if {[catch {
     set cells($window) [expr {1e3 * ([dict get $results $window total] - [dict get $results $window macro])}]
   }
   say [format "%-16s %12.4f %12.4f" "standard cells" $cells(full) $cells(idle)]
+  say "the macro row rests on the SRAMs' typical-only Liberty view and is an estimate"
   say ""
   if {$cells(full) <= 0} {
     error "no standard-cell power at full load"
