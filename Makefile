@@ -50,13 +50,19 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
 # SIGN-OFF
-# The whole flow to GDS, our own checks and the sign-off command, from a clean checkout.
+# The whole flow to GDS, our own checks and the sign-off command, from a clean checkout. The sign-off run
+# reads only the synthesized netlist and the final layout, so it starts as soon as the layout is final and
+# runs beside our checks, the views and their read-back; its output goes to $(BUILD)/signoff/full.log, and
+# the target fails if any part fails.
 signoff: final check-floorplan
+	mkdir -p $(BUILD)/signoff
 	status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/full.log 2>&1 & run=$$!; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) reports check-views || status=1; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
+	wait $$run || status=1; \
+	tail -40 $(BUILD)/signoff/full.log; \
 	exit $$status
 
 early: place

@@ -1,10 +1,11 @@
 include = "signoff/sines_dtm.limits.toml"
 design = "design.json"
 # The SS timing audit of the routed layout runs on one core and needs far longer than the default
-# time-out: its first pass over the 2,561 timed ports took about 2.6 hours a mode, and its second pass ran
-# slower still. Five times the default puts the audit's time-out (five hours) before a working session's
-# sixth hour, so that a whole run ends with a report even where the audit cannot end.
-patience = 5
+# time-out. Alone on an idle machine, its first pass in func took about 6.4 s for each input port, every
+# input alike, so one mode's two passes would need more than five hours: it cannot end inside a working
+# session. Three times the default (the audit's time-out is then three hours) lets a whole run end with a
+# report inside a session, with the audit stopped by its own time-out.
+patience = 3
 
 [files]
 synth = "build/synth/sines_dtm.v"
