@@ -145,32 +145,44 @@ The block has 19 scan chains, one set per clock domain, so that no chain crosses
 Hand-off views
 ==============
 
-``make views`` builds every view into ``build/views/`` from the routed layout, and ``make signoff`` rebuilds that
-layout from a clean checkout first.
+``make views`` builds every view into ``build/views/`` from the final routed database, and ``make signoff``
+rebuilds that layout from a clean checkout first. A view is never older than the final database, and the views
+are moved into place only once all are written.
 
 .. table:: Views
 
-   ====================================  ==========================================================================
-   File                                  Content
-   ====================================  ==========================================================================
-   ``sines_dtm.gds``                     merged layout of the block with its macros
-   ``sines_dtm.lef``                     abstract with pins, blockages and supply pins
-   ``sines_dtm_slow.lib``, ``_fast``,    timing model of the block at the SS, FF and TT corners, each written alone
-   ``_typical``
-   ``sines_dtm.v``, ``sines_dtm.def``    routed netlist with scan, and the routed layout
-   ``sines_dtm.spef``                    extracted parasitics
-   ``func.sdc``, ``shift.sdc``           constraints of the two modes, which source ``common.tcl`` beside them
-   ====================================  ==========================================================================
+   ======================================  ========================================================================
+   File                                    Content
+   ======================================  ========================================================================
+   ``sines_dtm.gds``                       merged layout of the block with its macros
+   ``sines_dtm.lef``                       abstract with every signal pin on the die edge and ``VDD``, ``VSS`` on
+                                           M8 and M9
+   ``sines_dtm_slow.lib``, ``_typical``,   timing model of the block at SS, TT and FF, each written alone
+   ``_fast``
+   ``sines_dtm.v``, ``sines_dtm.def``      routed netlist with scan, and the routed layout
+   ``sines_dtm.spef``                      extracted parasitics, one file for every corner
+   ``func.sdc``, ``shift.sdc``,            constraints of the two modes as the block was signed off
+   ``common.tcl``
+   ``reports/``                            clock latencies at SS, FF and TT and the idle and full-load power
+   ``manifest.txt``                        size and hash of each view, the commit and the final database
+   ======================================  ========================================================================
 
-Each timing model is written in a session with only its own corner loaded, because with several corners loaded
-the fast model takes the slow clock-to-output delays and hides hold misses at the parent. The models are written
-with the input ports undriven, so that the parent's own drivers set the slews. The SRAM macros have typical-only
-views, so every timing figure that rests on them is an estimate, and the block's Liberty models carry the same
-caveat. The SDC files take the port budget helper of the sign-off command, ``/opt/signoff/sdc.tcl``.
+- Each timing model is written in a session with only its own corner loaded, because with several corners loaded
+  the fast model takes the slow clock-to-output delays and hides hold misses at the parent.
+- The models are written with the input ports undriven, so that the parent's own drivers set the slews.
+- The models' delay arcs carry no derate, while their setup and hold arcs include the block's own. The parent
+  must derate the block's cell as its other cells (5% early and late).
+- The model writer leaves out exceptions that name an end point, among them the crossing bounds. The parent
+  applies them from ``common.tcl``.
+- The kit has one set of extraction rules, so one SPEF serves all three corners.
+- The SRAM macros have typical-only views, so every timing figure that rests on them is an estimate. Each Liberty
+  model says so in its comment, and the power report marks its macro row.
+- The SDC files take the port budget helper of the sign-off command, ``/opt/signoff/sdc.tcl``, which the manifest
+  lists with its hash.
 
-The clock script writes the measured trunk and gate latencies of core_clk at each corner
-(``build/checks/clock_latency_slow.txt`` and ``_fast.txt``), and the power script the idle and full-load power
-report (``build/checks/power.rpt``).
+``make check-views`` reads the abstract, each corner's model and a netlist that holds the block as one cell into
+a fresh timer session, times every port with the handed-off SDC, and compares with the flat routed layout. It
+fails where a port is missing on one side or the model is more than 5 ps optimistic.
 
 
 Status
