@@ -3,6 +3,7 @@ include tools/tools.mk
 CONFIG := signoff/sines_dtm.toml
 BUILD := build
 SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?=
 PYTHON ?= python3
 
 
@@ -53,11 +54,12 @@ bench:
 # The whole flow to GDS, our own checks and the sign-off command, from a clean checkout. The sign-off run
 # reads only the synthesized netlist and the final layout, so it starts as soon as the layout is final and
 # runs beside our checks, the views and their read-back; its output goes to $(BUILD)/signoff/full.log, and
-# the target fails if any part fails.
+# the target fails if any part fails. SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that
+# moves the main figures.
 signoff: final check-floorplan
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/full.log 2>&1 & run=$$!; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff/full.log 2>&1 & run=$$!; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) reports check-views || status=1; \
