@@ -6,7 +6,6 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
 PYTHON ?= python3
 
-
 .PHONY: all test ci lint unit sim sim-all model model-test bench signoff early check-floorplan clean
 
 all: place
@@ -51,11 +50,9 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
 # SIGN-OFF
-# The whole flow to GDS, our own checks and the sign-off command, from a clean checkout. The sign-off run
-# reads only the synthesized netlist and the final layout, so it starts as soon as the layout is final and
-# runs beside our checks, the views and their read-back; its output goes to $(BUILD)/signoff/full.log, and
-# the target fails if any part fails. SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that
-# moves the main figures.
+# The sign-off run reads only the synthesized netlist and the final layout, so it starts as soon as the
+# layout is final and runs beside our checks, the views and their read-back. The target fails if any part
+# fails. SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the main figures.
 signoff: final check-floorplan
 	mkdir -p $(BUILD)/signoff
 	status=0; \

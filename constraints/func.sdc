@@ -11,7 +11,7 @@ set_clock_uncertainty -setup 600 [get_clocks probe_clk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE
-# Functional mode: the scan controls are held low. The layout flow sets LAYOUT_SCAN_FREE to leave scan_en
+# The scan controls are held low in functional mode. The layout flow sets LAYOUT_SCAN_FREE to leave scan_en
 # free, so that the shift paths also get their hold repair.
 if {![info exists ::env(LAYOUT_SCAN_FREE)] || !$::env(LAYOUT_SCAN_FREE)} {
   set_case_analysis 0 [get_ports scan_en]
@@ -28,7 +28,7 @@ source [file join [file dirname [info script]] common.tcl]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 
-# Core clock: die links, local access port, core reset, scan controls and chains 0 to 15
+# Core clock ports (die links, local access port, core reset, scan controls and chains 0 to 15)
 set core_outside [at_mean_arrival core_clk]
 set_port_budget $core_outside 470 {dl*}
 set_port_budget $core_outside 330 {lap_*}
@@ -38,17 +38,18 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set_port_budget $core_outside 376.4 $core_control
 
-# Fabric clock: AXI slave, fab reset and chain 16
+# Fabric clock ports (AXI slave, fab reset and chain 16)
 set fab_outside [at_mean_arrival fab_clk]
 set_port_budget $fab_outside 500 {axi_*}
 set_port_budget $fab_outside 500 {fab_rst_n scan_in[16] scan_out[16]}
 
-# Register clock: register port, cfg reset and chain 17
+# Register clock ports (register port, cfg reset and chain 17)
 set cfg_outside [at_mean_arrival cfg_clk]
 set_port_budget $cfg_outside 1600 {cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata* cfg_err}
 set_port_budget $cfg_outside 1600 {cfg_rst_n scan_in[17] scan_out[17]}
 
-# Probe clock: the debug pins count from the probe clock pin, since the clock arrives with its data.
+# Probe clock ports
+# The debug pins count from the probe clock pin, because the probe clock arrives with its data.
 set_port_budget {-clock probe_clk} 9000 {probe_swd_sel probe_swdio_tms probe_tdi probe_swdio_out probe_swdio_oe probe_tdo probe_tdo_oe probe_sticky_err}
 set probe_outside [at_mean_arrival probe_clk]
 set_port_budget $probe_outside 8000 {probe_rst_n scan_in[18] scan_out[18]}

@@ -7,7 +7,7 @@ set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE
-# Shift mode: scan_en selects the scan inputs and opens every clock gate through its test enable.
+# In shift mode scan_en selects the scan inputs and opens every clock gate through its test enable.
 set_case_analysis 1 [get_ports scan_en]
 # Scan mode holds every reset synchronizer released, so that a reset pin can't disturb the shift.
 set_case_analysis 1 [get_ports scan_mode]
@@ -34,4 +34,3 @@ set_port_budget $cfg_outside 4000 {cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ac
 
 set probe_outside [at_mean_arrival probe_clk]
 set_port_budget $probe_outside 4000 {probe_swd_sel probe_swdio_tms probe_tdi probe_swdio_out probe_swdio_oe probe_tdo probe_tdo_oe probe_sticky_err probe_rst_n scan_in[18] scan_out[18]}
-

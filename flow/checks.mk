@@ -34,7 +34,7 @@ CHECK_TIMER = $(PNR) -exit -no_init -threads $(CHECK_THREADS)
 CHECK_GATE_SIM = $(SIM_NETLIST)
 CHECK_CELL_MODELS = $(CHECK_DIR)/models/cells.f
 
-# Reads the layout and constraints for one corner; the timing scripts take them from the environment.
+# Layout and constraints of one corner, which the timing scripts take from the environment
 check_design = CHECK_LEFS='$(CHECK_LEFS)' CHECK_LIBS='$(CHECK_LIBS_$(1))' CHECK_CORNER=$(1) \
   CHECK_SDC=constraints/func.sdc CHECK_DEF=$(CHECK_LAYOUT) CHECK_SPEF='$(CHECK_SPEF_$(1))' \
   CHECK_RC=$(CHECK_PLATFORM)/setRC.tcl CHECK_RCX=$(CHECK_PLATFORM)/rcx_patterns.rules

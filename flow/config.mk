@@ -14,7 +14,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export LAYOUT_SCAN_FREE = 1
 
 # LIBRARIES AND CORNERS
-# LVT and RVT cells, and SLVT for repair where slack needs it; the first named gives the flops and clock
+# LVT and RVT cells, and SLVT for repair where slack needs it. The first one named gives the flops and clock
 # buffers.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
@@ -30,8 +30,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 
 # FLOORPLAN
-# The outline was frozen at RTL freeze: the synthesized cells and macros at 53% starting utilization, a core
-# twice as wide as it is tall, and a margin of eight rows (flow/outline.tcl reports the fill).
+# The outline was frozen at RTL freeze, with the synthesized cells and macros at 53% starting utilization, a
+# core twice as wide as it is tall and a margin of eight rows. The floorplan stage reports the fill.
 export DIE_AREA = 0 0 279.396 141.750
 export CORE_AREA = 2.160 2.160 277.236 139.590
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -69,8 +69,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export CTS_CLOCK_PORTS = core_clk fab_clk cfg_clk probe_clk
-# SLVT buffers build the tree, because the long branches to the far link columns set the insertion delay;
-# they are about 1% of the instances. The padding between gate and tree uses LVT buffers.
+# SLVT buffers build the tree, because the long branches to the far link columns set the insertion delay.
+# They are about 1% of the instances. The padding between gate and tree uses LVT buffers.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_PAD_CELL = BUFx4_ASAP7_75t_L
 export CTS_BALANCE_TOLERANCE = 8

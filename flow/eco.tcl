@@ -1,7 +1,6 @@
 # PORT BUFFER ECO
 # Hold repair after the tree may move a port's loads off its buffer and then remove the buffer, which leaves a
-# port that meets logic directly. This stage puts a buffer back beside each such port on the routed database
-# and routes the touched nets again.
+# port that meets logic directly. Such ports get a buffer back on the routed database.
 read_db $::env(FLOW_DB)
 foreach library $::env(FLOW_SLOW_LIBS) {
   read_liberty $library
@@ -56,7 +55,7 @@ puts "port buffer eco: $count ports buffered"
 
 if {$count > 0} {
   # PLACEMENT
-  # Only the new buffers move: every other cell is locked while the rows are legalized, and the fill is
+  # Every other cell is locked while the rows are legalized, so that only the new buffers move. The fill is
   # taken out and put back around them.
   set fillers [lsort -unique [lmap inst [$block getInsts] {
     expr {[string match FILLER* [[$inst getMaster] getName]] ? [[$inst getMaster] getName] : ""}

@@ -6,8 +6,8 @@ set core_height [expr {[$core dy] / double($dbu)}]
 puts "floorplan: core $core_width x $core_height um"
 
 # WEST COLUMN
-# The column holds the host and download logic with its six macros at the stated local density, and at
-# least its minimum share of the core width. Synthesis names only registers by their unit, so the logic of
+# The column holds the host and download logic with its six macros at WEST_COLUMN_DENSITY, and takes at
+# least WEST_COLUMN_MIN_SHARE of the core width. Synthesis names only registers by their unit, so the logic of
 # the column is taken as the cell area in proportion to its registers.
 set west_units {u_probe_dp u_probe_sync u_ap_bank u_cmdq_dbg u_cmdq_dl u_host_port u_scoreboard u_cfg_regs
                 u_axi_slave u_download u_clock_ctrl u_fab_reset_sync u_cfg_reset_sync u_probe_reset_sync}

@@ -13,7 +13,7 @@ FLOW_RTL ?= $(filter-out macros/%,$(filter %.sv %.v,$(shell cat rtl/rtl.f 2>/dev
 SYNTH_RTL_COPY = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(FLOW_RTL)))
 
 # LIBRARIES
-# Slow corner. Synthesis maps to LVT and RVT cells; the layout also has SLVT (SL), which its repair takes
+# Slow corner. Synthesis maps to LVT and RVT cells. The layout also has SLVT (SL), which its repair takes
 # only where slack needs it. The macros have a typical view only.
 FLOW_SYNTH_VT ?= L R
 FLOW_LAYOUT_VT ?= L R SL
@@ -33,8 +33,8 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*
 
 # LAYOUT FLOW
-# The stock flow runs the router's steps with the project's hooks; synthesis is done here, so the flow is
-# told that its own synthesis results are up to date.
+# The stock flow runs the layout steps with the project's hooks. Synthesis is done here, so the flow is told
+# that its own synthesis results are up to date.
 FLOW_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) SYNTH_DIR=$(SYNTH_DIR) \
   NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(shell command -v $(PNR)) 'DONT_USE_CELLS=$(FLOW_DONT_USE) ICG*' \
@@ -74,9 +74,9 @@ $(SYNTH_DIR)/sines_dtm.v: $(STAMPS)/synth.sha256
 	cat $(SYNTH_DIR)/counts.txt
 
 # PORTS TO MACROS
-# No input may reach a macro pin in the cycle: a port's delay from the adapter, the hold buffers in front of
-# the macro and the macro's setup would then share one period. The check also runs once on a case that it
-# must refuse.
+# No input may reach a macro pin in the cycle, because a port's delay from the adapter, the hold buffers in
+# front of the macro and the macro's setup would then share one period. The check also runs once on a case
+# that it must refuse.
 PORT_MACRO_DIR = $(FLOW_BUILD)/port_macro
 port_macro_check = CHECK_LEFS='$(FLOW_LEFS)' CHECK_LIBS='$(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS)' CHECK_NETLIST=$(1) \
   CHECK_TOP=$(2) CHECK_SDC=$(3) CHECK_REPORT=$(PORT_MACRO_DIR)/$(4).rpt \

@@ -73,7 +73,7 @@ proc place_macro {name x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# The one macro whose name fits the pattern; generate blocks may stand between a unit and its wrapper.
+# The one macro whose name fits the pattern. Generate blocks may stand between a unit and its wrapper.
 proc find_macro {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -123,8 +123,8 @@ place_macro $bank0 [expr {$core_llx + 0.20 * $west_width}] $core_lly MY
 place_macro $bank1 [expr {$core_llx + $west_width - $bank_width - $column_margin}] $core_lly R0
 
 # QUEUES AND RESPONSE STORES
-# Two back-to-back pairs flush with the north core edge of the west column: the command queues beside the
-# probe and AP logic, the response stores toward the switch. Each pair faces outward into its logic.
+# Two back-to-back pairs sit flush with the north core edge of the west column, the command queues beside the
+# probe and AP logic and the response stores toward the switch. Each pair faces outward into its logic.
 set pair_gap 1.0
 set pairs [list \
   [list [find_macro u_cmdq_dbg.*u_macro] [find_macro u_cmdq_dl.*u_macro] 0.25] \

@@ -3,9 +3,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # AREAS
-# The outline in flow/config.mk was frozen at RTL freeze: the synthesized cells and the macros at 53%, a core
-# twice as wide as it is tall, and a margin of eight rows. This reports what the netlist fills once the scan
-# swap has replaced its flops, so the figure lies above the 53% of the synthesized netlist.
+# The outline was frozen at RTL freeze for the synthesized cells and macros at 53%. The fill is taken once the
+# scan swap has replaced the flops, so the figure lies above the 53% of the synthesized netlist.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

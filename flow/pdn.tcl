@@ -7,7 +7,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 follow the rows, straps on M5 and M6 carry them, and a mesh on M8 and M9 holds the
 # block's supply pins, where the parent grid lands. M6 and M8 both run east to west, so sparse M7 straps
-# under the M9 lines join them; they take about 5% of the M7 tracks from the signals.
+# under the M9 lines join them. They take about 5% of the M7 tracks from the signals.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

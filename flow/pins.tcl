@@ -128,7 +128,7 @@ place_pin_row [list core_clk] west {M4} [expr {$middle - 0.5}] [expr {$middle + 
 place_pin_row [lreverse $upper] west {M4 M6} [expr {$middle + $clock_gap}] [expr {$die_ury - $edge_margin}]
 place_pin_row [lreverse $lower] west {M4 M6} [expr {$die_lly + $edge_margin}] [expr {$middle - $clock_gap}]
 
-# Every port has its place now.
+# Unplaced ports
 foreach bterm [$block getBTerms] {
   set bpins [$bterm getBPins]
   if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] in {NONE UNPLACED}} {

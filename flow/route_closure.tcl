@@ -1,7 +1,7 @@
 # ROUTE CLOSURE
-# Each call runs in a session of its own and goes on from the saved wires: a fresh session closed the last
-# violations beside the SRAM pins where further calls in the routing session did not. The make rule repeats the
-# call until the layout is clean.
+# Each call runs in a session of its own and goes on from the saved wires, because a fresh session closed the
+# last violations beside the SRAM pins where further calls in the routing session did not. The make rule
+# repeats the call until the layout is clean.
 read_db $::env(FLOW_DB)
 source $::env(FLOW_PLATFORM)/setRC.tcl
 

@@ -34,7 +34,7 @@ foreach {clock count} {core_clk 16 fab_clk 1 cfg_clk 1 probe_clk 1} {
 }
 
 # A chain never ends on a synchronizer's first stage, whose output may still be settling when it is shifted
-# out: such a flop trades places with the nearest one before it that is no first stage.
+# out. Such a flop trades places with the nearest one before it that is no first stage.
 proc first_stage {inst} {
   string match *.meta* [$inst getName]
 }

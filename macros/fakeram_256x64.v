@@ -1,4 +1,3 @@
-// Behavioural model of the 256x64 single-port RAM macro.
 module fakeram_256x64 (
   input clk,
   input ce_in,

@@ -1,4 +1,3 @@
-// Behavioural model of the 128x64 two-port register file macro.
 module fakeregfile_128x64 (
   input wclk,
   input rclk,

@@ -1,4 +1,3 @@
-// Behavioural model of the 64x64 two-port register file macro.
 module fakeregfile_64x64 (
   input wclk,
   input rclk,

@@ -212,7 +212,7 @@ DPIDR_VALUE = 0x5D70_0477
 
 @dataclass
 class MemoryAccess:
-    """A DRW or BDn access as it leaves the access port: one command packet's worth."""
+    """A DRW or BDn access as it leaves the access port, worth one command packet."""
     die: int
     write: bool
     address: int
@@ -258,7 +258,7 @@ class AccessPort:
             raise AccessPortError("secure access while SDeviceEn is clear")
 
     def data_access(self, register, write, value, sdevice_en):
-        """The command of a DRW or BDn access; TAR moves only after a command is sent."""
+        """The command of a DRW or BDn access. TAR moves only after a command is sent."""
         self.check_allowed(sdevice_en)
         if register == DRW:
             address = self.tar
@@ -278,7 +278,7 @@ class AccessPort:
 
 
 def read_result(address, response_word):
-    """The 32-bit DRW or BDn value of a read: the half that address bit 2 selects."""
+    """The 32-bit DRW or BDn value of a read, which is the half that address bit 2 selects."""
     return (response_word >> (32 * ((address >> 2) & 1))) & MASK32
 
 
@@ -418,7 +418,7 @@ SLOT_QUARANTINED = "quarantined"
 
 
 def response_store_entry(die, tag, outstanding=16):
-    """(store, entry): store 0 holds dies 0 to 4, store 1 dies 5 to 8."""
+    """(store, entry), where store 0 holds dies 0 to 4 and store 1 dies 5 to 8."""
     if die <= 4:
         return 0, die * outstanding + tag
     return 1, (die - 5) * outstanding + tag
@@ -435,7 +435,7 @@ class Retirement:
 
 @dataclass
 class TagRing:
-    """One die's ring of slots: tags given in order, retired in order."""
+    """One die's ring of slots, whose tags are given and retired in order."""
     die: int
     outstanding: int = 16
     response_timeout: int = 4096
@@ -552,7 +552,7 @@ def download_address(die, byte_address):
 
 
 class Download:
-    """Beats into banks of 32 lines; a bank is sent when full, on a commit, or when a beat breaks its sequence."""
+    """Beats into banks of 32 lines. A bank is sent when full, on a commit, or when a beat breaks its sequence."""
 
     def __init__(self):
         self.bank = None

@@ -9,12 +9,12 @@ from sines_dtm_model import (
 
 # CRC
 def test_crc16_catalog_check_value():
-    # CRC-16 with polynomial 0x1021 and initial value 0xFFFF, unreflected: "123456789" gives 0x29B1.
+    # CRC-16 with polynomial 0x1021 and initial value 0xFFFF, unreflected, gives 0x29B1 for "123456789".
     assert model.crc_bytes(b"123456789", 0x1021, 16, 0xFFFF) == 0x29B1
 
 
 def test_crc8_catalog_check_value():
-    # CRC-8 with polynomial 0x07 and initial value 0: "123456789" gives 0xF4.
+    # CRC-8 with polynomial 0x07 and initial value 0 gives 0xF4 for "123456789".
     assert model.crc_bytes(b"123456789", 0x07, 8, 0x00) == 0xF4
 
 
@@ -198,7 +198,7 @@ def test_identification_registers():
 
 
 def test_cfg_register_fields_from_the_reference():
-    # MEM-AP register model, section 2.5: LA is bit 1 and LD is bit 2.
+    # LA is bit 1 and LD is bit 2 (MEM-AP register model, section 2.5).
     assert CFG_VALUE >> 1 & 1 == 1
     assert CFG_VALUE >> 2 & 1 == 0
 
@@ -257,8 +257,8 @@ def test_no_increment_without_addr_inc_or_on_bd():
 
 
 def test_reference_drw_sequence():
-    # MEM-AP register model, section 5.3: four incrementing word writes from 0x20000000 (with a CSW that
-    # enables debug access and is non-secure here), then TAR set back and BD0 to BD3 read the four words.
+    # Four incrementing word writes from 0x20000000, with a CSW that enables debug access and is non-secure
+    # here, then TAR is set back and BD0 to BD3 read the four words (MEM-AP register model, section 5.3).
     bank, dies = make_bank()
     ap_write(bank, 4, CSW, 0xC300_0052)
     ap_write(bank, 4, TAR_LOW, 0x2000_0000)
@@ -273,7 +273,7 @@ def test_reference_drw_sequence():
 
 
 def test_reference_csw_example_is_refused():
-    # MEM-AP register model, section 5.3, writes CSW = 0x23000052: DbgSwEnable clear and a secure access.
+    # CSW = 0x23000052 of the MEM-AP register model, section 5.3, clears DbgSwEnable and asks for a secure access.
     bank, dies = make_bank()
     ap_write(bank, 4, CSW, 0x2300_0052)
     assert ap_read(bank, 4, CSW) == 0x2300_0052
@@ -286,7 +286,7 @@ def test_reference_csw_example_is_refused():
 
 
 def test_bd_addresses_use_tar_63_to_4():
-    # MEM-AP register model, section 2.2: BDn is at (TAR[63:4] << 4) + 4n.
+    # BDn is at (TAR[63:4] << 4) + 4n (MEM-AP register model, section 2.2).
     port = model.AccessPort(0, tar=0x1234_5678_2000_0006, size=0)
     addresses = [port.data_access(BD0 + 4 * n, False, 0, 0).address for n in range(4)]
     assert addresses == [0x1234_5678_2000_0000, 0x1234_5678_2000_0004, 0x1234_5678_2000_0008,
@@ -336,7 +336,7 @@ def test_apsel_above_8_reads_zero_and_sends_nothing():
 
 
 def test_secure_access_needs_sdevice_en():
-    # AP CSW register for AHB5 and APB5, section 2.3: HNONSEC 0 with SDeviceEn 0 has no access.
+    # HNONSEC 0 with SDeviceEn 0 has no access (AP CSW register for AHB5 and APB5, section 2.3).
     bank, dies = make_bank()
     ap_write(bank, 3, CSW, 0x8300_0002)
     ap_write(bank, 3, TAR_LOW, 0x8000)

@@ -9,7 +9,7 @@ MODELS = link_messages link_messages_faults link_retry
 .PHONY: model
 model: $(MODELS:%=$(BUILD)/%.log)
 
-# The message model runs twice: resets without channel faults as written, and faults without resets.
+# The message model runs twice, once with resets and no channel faults as written, once with faults and no resets.
 $(BUILD)/link_messages_faults.m: link_messages.m
 	mkdir -p $(BUILD)
 	sed -e 's/^  MAX_RESETS: 1;/  MAX_RESETS: 0;/' -e 's/^  MAX_FAULTS: 0;/  MAX_FAULTS: 2;/' $< > $@

@@ -1,5 +1,3 @@
--- Message model of the die link: go-back-N replay, cumulative credits and link init.
-
 -- SIZES
 const
   SEQ_MOD: 8;
@@ -32,7 +30,7 @@ type
   channel_count_t: 0..CHANNEL_SLOTS;
   channel_slot_t: 0..CHANNEL_SLOTS-1;
   link_state_t: enum {INIT1, INIT2, UP};
-  -- TICK and TOCK are no signals: they mark the time that a reset's quiet period lasts.
+  -- TICK and TOCK are no signals. They mark the time that a reset's quiet period lasts.
   kind_t: enum {FLIT, FRAME, TICK, TOCK};
 
   -- Flit contents as the checks see them (epoch is a ghost field).
@@ -105,7 +103,7 @@ var
   resets: 0..MAX_RESETS;
   faults: 0..MAX_FAULTS;
 
--- HELPERS
+-- FUNCTIONS AND PROCEDURES
 function distance(first: seq_t; second: seq_t): seq_t;
 begin
   return (second + SEQ_MOD - first) % SEQ_MOD;
@@ -401,7 +399,7 @@ ruleset e: end_t do
     send_frame(e);
   end;
 
-  -- Only end 0 sends packets: the two directions share nothing but the frames and the init.
+  -- Only end 0 sends packets, because the two directions share nothing but the frames and the init.
   ruleset c: class_t; length: length_t; abort: boolean do
     rule "start packet"
       e = 0 & node[e].state = UP & !node[e].replaying & !node[e].in_packet

@@ -1,5 +1,3 @@
--- Cycle model of the link's transmit and retry pipeline, as built in link_tx, against a receiver at the wire.
-
 -- SIZES
 const
   SEQ_MOD: 8;

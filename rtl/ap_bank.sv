@@ -19,7 +19,7 @@ module ap_bank
   // SECURITY CONTROLS
   input  logic sdevice_en,
   input  logic dbg_en,
-  input  logic ctrl_load,            // CTRL was written: reload DbgSwEnable from dbg_en
+  input  logic ctrl_load,            // CTRL written, reloads DbgSwEnable from dbg_en
 
   // DEBUG COMMAND QUEUE
   output logic q_wr_valid,

@@ -1,4 +1,4 @@
-// Write FIFO from fab_clk to core_clk with its reset handshake, burst completion return and status snapshot.
+// Crossing of the AXI write FIFO from fab_clk to core_clk.
 module axi_crossing
   import sines_pkg::*;
 #(

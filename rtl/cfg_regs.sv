@@ -339,7 +339,7 @@ module cfg_regs
 
   assign clear_counts = access_now & access_write & (access_addr == REG_ERR_COUNT);
 
-  // Step
+  // Steps since the last sample
   always_ff @(posedge clk) begin
     if (core_rst) begin
       crc_seen <= '0;

@@ -127,7 +127,7 @@ module crossbar
 
   // OUTPUT STATE
   logic [NUM_PORTS-1:0] cur_valid;
-  logic [NUM_PORTS-1:0] cur_cont;    // tentative: the owner may go on with its next packet
+  logic [NUM_PORTS-1:0] cur_cont;    // owner may go on with its next packet, tentatively
   logic [NUM_PORTS-1:0][NUM_REQ-1:0] cur_grant;
   logic [NUM_PORTS-1:0][NUM_REQ-1:0] data_grant;    // copy of cur_grant for the flit select
   logic [NUM_PORTS-1:0] nxt_valid;
@@ -640,8 +640,9 @@ module crossbar
     end
   end
 
-  // Registered: the top wakes the region from the raw input valids, so busy only has to hold it awake. A dead
-  // output keeps the region awake until it comes back, so that it is never left dead while asleep.
+  // Busy is registered, because the top wakes the region from the raw input valids and busy only has to hold
+  // it awake. A dead output keeps the region awake until it comes back, so that it is never left dead while
+  // asleep.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;

@@ -1,4 +1,4 @@
-// Host input of the switch: merges the debug and download queues and tags each command header.
+// Switch input that merges the debug and download queues and tags each command.
 module host_port
   import sines_pkg::*;
 (
@@ -38,12 +38,12 @@ module host_port
   logic [1:0][FLIT_W-1:0] head_flit;
   logic [1:0][DIE_W-1:0] head_die;
   logic [1:0] head_known;            // dest is a die of this package
-  logic [1:0] head_gone;             // die dead or down: discard before a tag is taken
+  logic [1:0] head_gone;             // die dead or down, discarded before tagging
   logic [1:0] head_down;
   logic [1:0] head_sendable;         // tag ready and die seen live in the last cycle
   logic [1:0] head_doomed;           // head was toward a gone die in the last cycle
   logic [1:0] head_eligible;
-  logic [NUM_DIES-1:0] die_gone;     // registered: the link state reaches here late
+  logic [NUM_DIES-1:0] die_gone;     // registered, because the link state arrives late
 
   assign head_valid = {dl_valid, dbg_valid};
   assign head_flit = {dl_flit, dbg_flit};

@@ -1,4 +1,4 @@
-// Link layer of one die link: init, status sideband, and its transmit and receive sides.
+// Link layer of one die link around its transmit and receive sides.
 module link
   import sines_pkg::*;
 #(

@@ -1,4 +1,4 @@
-// Receive side of a die link: CRC and sequence check, receive buffers and credit counts.
+// Receive side of a die link with its CRC check, buffers and credit counts.
 module link_rx
   import sines_pkg::*;
 #(

@@ -1,4 +1,4 @@
-// Transmit side of a die link: sequence, CRC, retry buffer and go-back-N replay.
+// Transmit side of a die link with go-back-N replay from a retry buffer.
 module link_tx
   import sines_pkg::*;
 #(
@@ -94,7 +94,7 @@ module link_tx
   logic read_more;
   logic read_room;
 
-  // Replay buffer: two words read ahead from the retry buffer, the oldest in entry 0
+  // Replay buffer of two words read ahead, the oldest in entry 0
   logic [1:0] replay_count;
   logic replay_valid;                // replay_count != 0
   logic replay_select;               // copy of replay_valid for the CRC input only
@@ -212,7 +212,7 @@ module link_tx
   end
 
   // RETRY BUFFER PORTS
-  // A replay read is issued from the replay buffer's registered occupancy alone: the word that stands at the
+  // A replay read is issued from the replay buffer's registered occupancy alone. The word that stands at the
   // retry buffer's output moves into the replay buffer in the same cycle whenever the buffer has room, so a
   // new read never waits on the adapter's ready, and no port reaches a retry buffer pin in the cycle.
   assign rb_wen = accept;
@@ -225,8 +225,8 @@ module link_tx
   assign rb_raddr = replay_seq[5:0];
 
   // The transmit register takes the oldest buffered word on an advance. The word at the retry buffer's output
-  // enters the buffer when there is room, or when the pop makes room; otherwise it waits there, since no new
-  // read is issued behind it.
+  // enters the buffer when there is room, or when the pop makes room. Otherwise it waits there, since no
+  // new read is issued behind it.
   assign replay_pop = advance & offer_read;
   assign replay_push = read_valid & ~replay_start & ((replay_count != 2'd2) | replay_pop);
   assign replay_end = replaying & ~read_more & ~read_valid

@@ -65,7 +65,7 @@ module scoreboard
   // SLOT STATE
   slot_state_t slot_state [NUM_DIES][OUTSTANDING];
   logic [1:0] slot_status [NUM_DIES][OUTSTANDING];
-  // The owner bits are packed per die, indexed by slot: as a two-level unpacked array of single bits, one
+  // The owner bits are packed per die and indexed by slot. As a two-level unpacked array of single bits, one
   // reader numbered an ascending inner dimension from its left end, so its bit names ran opposite to the slots.
   logic [OUTSTANDING-1:0] slot_owner [NUM_DIES];
   logic [SLOT_W-1:0] head [NUM_DIES];
@@ -146,7 +146,7 @@ module scoreboard
   assign store_write_select[0] = store_write & header_die < DIE_W'(STORE_DIES);
   assign store_write_select[1] = store_write & header_die >= DIE_W'(STORE_DIES);
 
-  // Hit register: the slot update one cycle after the last flit.
+  // Hit register for the slot update one cycle after the last flit
   logic hit_valid;
   logic hit_usable;
   logic [DIE_W-1:0] hit_die;

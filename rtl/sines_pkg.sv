@@ -72,7 +72,7 @@ package sines_pkg;
 
   // Flit as it moves between the ports and the switch.
   typedef struct packed {
-    logic aborted;                 // CRC-covered abort mark: the packet is discarded
+    logic aborted;                 // CRC-covered abort mark, discards the packet
     logic last;                    // last flit of its packet
     logic [FLIT_W-1:0] data;
   } flit_t;

@@ -1,4 +1,3 @@
-"""Count the cells of a gate netlist by kind: flops, clock gates, buffers and inverters, other logic, macros."""
 import collections
 import re
 import sys

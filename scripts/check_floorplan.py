@@ -1,4 +1,4 @@
-"""Hold a placed layout and the flow's settings to the floorplan and scan targets of the plan."""
+"""Hold a placed layout and the flow's settings to the floorplan and scan targets."""
 import argparse
 import re
 import sys

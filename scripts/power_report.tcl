@@ -14,7 +14,7 @@ proc write_report {} {
   puts [join $::report_lines "\n"]
 }
 
-# Power by group in W: the timer lists total, sequential, combinational, clock, macro and pad, each as
+# Power by group in W. The timer lists total, sequential, combinational, clock, macro and pad, each as
 # internal, switching, leakage and total.
 proc group_power {} {
   set values [sta::design_power [sta::cmd_scene]]
@@ -67,7 +67,7 @@ if {[catch {
   say ""
 
   # TABLE
-  # Macros are left out: the SRAMs' power is counted separately in the drop budget.
+  # Macros are left out, because the SRAMs' power is counted separately in the drop budget.
   say [format "%-16s %12s %12s" group full_mw idle_mw]
   foreach group {sequential combinational clock macro} {
     set full [expr {1e3 * [dict get $results full $group]}]

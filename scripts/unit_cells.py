@@ -1,8 +1,3 @@
-"""Cells of a flat gate netlist by top-level unit.
-
-Registers, macros and clock gates keep their unit's name. Every other cell is counted with the unit of the
-nearest named cell that it drives, through unnamed logic; cells that reach only ports form their own row.
-"""
 import collections
 import re
 import sys
@@ -47,6 +42,9 @@ def unit_of(name):
 def main():
     cells, driver = read(sys.argv[1])
     unit = {name: unit_of(name) for name in cells if unit_of(name)}
+
+    # Unnamed logic takes the unit of the nearest named cell that it drives. Cells that reach only ports form
+    # a row of their own.
     queue = collections.deque(unit)
     while queue:
         name = queue.popleft()

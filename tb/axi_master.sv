@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// AXI4 master of the platform controller, on fab_clk.
 module axi_master (
   input  logic fab_clk,
   input  logic fab_rst_n,
@@ -111,7 +110,7 @@ module axi_master (
     beats.push_back({strb, data});
   endfunction
 
-  // Address and data of one write burst; ok = 0 when fab reset cut it short.
+  // Address and data of one write burst. ok is 0 when a fab reset cut it short.
   task automatic write_burst(input logic [3:0] id, input logic [63:0] address, input int length,
                              input logic [2:0] size, input logic [1:0] burst, output bit ok);
     bit address_done;
@@ -174,7 +173,7 @@ module axi_master (
     end
   endtask
 
-  // Oldest write response not yet taken; ok = 0 when none came within the limit.
+  // Oldest write response not yet taken. ok is 0 when none came within the limit.
   task automatic wait_response(output logic [3:0] id, output logic [1:0] resp, input int limit, output bit ok);
     int count;
     count = 0;
@@ -190,7 +189,7 @@ module axi_master (
     end
   endtask
 
-  // One read burst; every beat must carry the same data and response.
+  // One read burst. Every beat must carry the same data and response.
   task automatic read_burst(input logic [3:0] id, input logic [63:0] address, input int length,
                             output logic [63:0] data, output logic [1:0] resp, output bit ok);
     int count;

@@ -28,7 +28,7 @@ package endpoint_pkg;
     return {die_byte, 24'h5A5A5A ^ address[26:3], address[31:3], 3'b000};
   endfunction
 
-  // Byte strobes of an AP access: lanes of the address aligned down to the size.
+  // Byte strobes of an AP access, over the lanes of the address aligned down to the size.
   function automatic logic [7:0] access_strobes(input logic [2:0] size, input logic [63:0] address);
     case (size)
       3'd0: return 8'h01 << address[2:0];
@@ -45,7 +45,7 @@ package endpoint_pkg;
     return mask;
   endfunction
 
-  // Packet layer of a die: memory, command execution, answers, own requests and header checks.
+  // Packet layer of a die with its memory, command execution, answers, own requests and header checks
   class endpoint;
     int die;
     string name;
@@ -347,7 +347,7 @@ package endpoint_pkg;
       end
     endfunction
 
-    // Own command to another die; returns 0 when every tag is in use.
+    // Own command to another die. Returns 0 when every tag is in use.
     function bit request(input logic [3:0] dest, input logic [3:0] kind, input logic [63:0] address,
                          input logic [63:0] data, input logic [63:0] expected, input bit check_data);
       logic [63:0] header;
@@ -384,7 +384,7 @@ package endpoint_pkg;
       return 1;
     endfunction
 
-    // The link re-initialized: every packet, answer and request in flight is gone.
+    // The link re-initialized, so every packet, answer and request in flight is gone.
     function void reinit();
       command_flits.delete();
       command_aborted = 0;
@@ -407,7 +407,6 @@ package endpoint_pkg;
       return answers.size() + requests.num() + send_lengths.size() + command_flits.size() + response_flits.size();
     endfunction
   endclass
-
 
   // Knobs, counts and logs of one link end, reachable through a handle.
   class link_control;
@@ -627,7 +626,7 @@ module die_model
     ep.reinit();
   endfunction
 
-  // Own reset: silent for some cycles, then initialization.
+  // Own reset, silent for some cycles before the initialization
   task automatic reset_die(input int cycles);
     ctl.hold_reset = cycles > 0 ? cycles : 1;
   endtask

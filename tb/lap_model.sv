@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// Local access port of the I/O die, reset with the core.
 module lap_model
   import sines_pkg::*;
   import endpoint_pkg::*;

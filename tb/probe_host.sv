@@ -106,7 +106,7 @@ module probe_host #(
     tar_known = '0;
   endtask
 
-  // Change only while probe_rst_n is low: the pin is static otherwise.
+  // Change only while probe_rst_n is low, because the pin is static otherwise.
   task automatic set_mode(input bit swd);
     swd_sel = swd;
     swdio_tms = 1'b1;
@@ -291,7 +291,7 @@ module probe_host #(
   endtask
 
   // JTAG BIT LEVEL
-  // check_oe: the TDO_OE value expected in this cycle, or -1 for no check.
+  // check_oe is the TDO_OE value expected in this cycle, or -1 for no check.
   task automatic jtag_cycle(input logic tms, input logic tdi_value, input int check_oe, output logic tdo_value);
     @(negedge probe_clk);
     swdio_tms = tms;
@@ -397,7 +397,7 @@ module probe_host #(
     end
   endtask
 
-  // posted: in SWD the AP read returns the previous AP read's result and no RDBUFF read follows.
+  // With posted set, an SWD AP read returns the previous AP read's result and no RDBUFF read follows.
   task automatic ap_access(input logic posted, input logic read, input logic [3:0] apsel, input logic [7:0] reg_addr,
                            input logic [31:0] wdata, output logic [31:0] rdata, output logic [2:0] ack);
     logic [31:0] select;

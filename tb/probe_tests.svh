@@ -201,7 +201,7 @@ task automatic test_probe_swd();
   probe_ap_expect(12, PROBE_AP_CSW, 32'h0, "CSW");
   probe_ap_expect(15, PROBE_AP_IDR, 32'h0, "IDR");
 
-  // A line reset counts the high bits of a write's data and parity: 31 data ones, the parity one and 18 more make
+  // A line reset counts the high bits of a write's data and parity. Here 31 data ones, the parity one and 18 more make
   // 50, so the ones after the packet never form a request.
   u_probe_host.swd_packet_ones(1'b0, 1'b0, PROBE_DP_ABORT, 32'hFFFF_FFFE, 18, ack);
   probe_check(ack == PROBE_OK, $sformatf("ABORT write before a line reset: ACK %b", ack));
@@ -280,7 +280,7 @@ task automatic test_probe_jtag();
   u_probe_host.dp_read(PROBE_DP_SELECT, data, ack);
   probe_check_value("SELECT over JTAG", data, 32'h0800_00F0);
 
-  // APACC, posted: the scan after an AP read holds its data
+  // Posted APACC, where the scan after an AP read holds its data
   u_probe_host.ap_read(0, PROBE_AP_IDR, data, ack);
   probe_check_value("AP 0 IDR over JTAG", data, PROBE_IDR_VALUE);
   u_probe_host.ap_read(8, PROBE_AP_CFG, data, ack);
@@ -310,7 +310,7 @@ task automatic test_probe_jtag();
   u_probe_host.dp_read(PROBE_DP_RDBUFF, data, ack);
   probe_check_value("RDBUFF after a posted TAR read over JTAG", data, 32'h0000_6104);
 
-  // STICKYERR over JTAG: the access is not performed
+  // STICKYERR over JTAG, with the access not performed
   u_probe_host.ap_write(0, PROBE_AP_CSW, probe_csw(1'b0, PROBE_PROT_DEFAULT, 2'b00, 3'd2), ack);
   u_probe_host.ap_write(0, PROBE_AP_DRW, 32'hBAD0_0000, ack);
   u_probe_host.dp_read(PROBE_DP_CTRL_STAT, data, ack);
@@ -406,7 +406,7 @@ task automatic test_write_burst(input int die);
 endtask
 
 // AP MODEL TEST
-// dies: the APSELs whose die answers (bit 0 = LAP).
+// dies holds the APSELs whose die answers, with bit 0 for the LAP.
 task automatic test_ap_model(input logic [8:0] dies);
   logic [31:0] data;
   logic [31:0] previous;
@@ -518,7 +518,7 @@ task automatic test_ap_model(input logic [8:0] dies);
   probe_set_tar(die, base + 64'h2);
   probe_ap_expect(die, PROBE_AP_DRW, 32'hABAB_CDEF, "halfword read at offset 2");
 
-  // Banked data: 32-bit accesses at TAR[63:4], no increment
+  // Banked data as 32-bit accesses at TAR[63:4], no increment
   base = 64'h0000_0000_0000_5000;
   die_poke(die, base, 64'hB1B1_B1B1_B0B0_B0B0);
   die_poke(die, base + 64'h8, 64'hB3B3_B3B3_B2B2_B2B2);
@@ -531,7 +531,8 @@ task automatic test_ap_model(input logic [8:0] dies);
   probe_ap_expect(die, PROBE_AP_TAR_LOW, 32'h0000_5006, "TAR after BDn accesses");
   probe_check_word("BD2 write", die, base + 64'h8, 64'hB3B3_B3B3_D2D2_D2D2);
 
-  // Posted reads: each AP read returns the one before, RDBUFF makes no new access
+  // Posted reads
+  // Each AP read returns the one before, and RDBUFF makes no new access.
   base = 64'h0000_0000_0000_6000;
   die_poke(die, base, 64'h1111_2222_3333_4444);
   die_poke(die, base + 64'h8, 64'h5555_6666_7777_8888);
@@ -580,7 +581,7 @@ task automatic test_ap_model(input logic [8:0] dies);
     end
   end
 
-  // DbgSwEnable clear: error at once, no command, TAR kept
+  // Error at once with DbgSwEnable clear, no command, TAR kept
   base = 64'h0000_0000_0000_8000;
   die_poke(die, base, 64'h600D_600D_600D_600D);
   probe_ap_write(die, PROBE_AP_CSW, probe_csw(1'b0, PROBE_PROT_DEFAULT, 2'b01, 3'd2));
@@ -634,7 +635,7 @@ task automatic test_ap_model(input logic [8:0] dies);
 endtask
 
 // REGISTER PORT TEST
-// Reset values are checked, so it runs before any other register write. reachable: expected STATUS[8:0].
+// Reset values are checked, so it runs before any other register write. reachable is the expected STATUS[8:0].
 task automatic probe_cfg_expect(input logic [7:0] addr, input logic [31:0] expected, input string what);
   logic [31:0] data;
   logic error;
@@ -773,7 +774,7 @@ task automatic probe_after_reset(input string domain);
       probe_check_value("probe read from die 0 after a core reset", data, 32'hC0E0_0001);
     end
     "probe": begin
-      // SELECT and both sticky flags are cleared; no line reset is sent first.
+      // SELECT and both sticky flags are cleared, and no line reset is sent first.
       u_probe_host.forget_state();
       probe_dp_read(PROBE_DP_CTRL_STAT, data);
       probe_check_value("CTRL/STAT after a probe reset", data, 32'h0);

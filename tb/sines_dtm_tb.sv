@@ -809,7 +809,7 @@ module sines_dtm_tb;
     return eps[die].commands;
   endfunction
 
-  // Waits for a condition on the dies; fails with the message after the limit.
+  // Waits for a condition on the dies. Fails with the message after the limit.
   task automatic wait_links_up(input int limit);
     int count;
     bit all_up;
@@ -904,7 +904,7 @@ module sines_dtm_tb;
     end
   end
 
-  // Lines of one die, in bursts of burst_beats; the last line may be cut after line_beats words.
+  // Lines of one die, in bursts of burst_beats. The last line may be cut after line_beats words.
   task automatic download(input int die, input logic [63:0] first_byte, input int lines, input int burst_beats,
                           input int last_line_beats);
     int total;
@@ -1195,8 +1195,8 @@ module sines_dtm_tb;
         end
       end
 
-      // Full load: every die and the local access port send back to back while the download and the probe
-      // run. The power window ends when the first source has sent its share or the download has ended.
+      // Full load, with every die and the local access port sending back to back while the download and the
+      // probe run. The power window ends when the first source has sent its share or the download has ended.
       begin
         fork
           die_traffic(1, '{3, 4, 0}, WORKLOAD_COMMANDS, 6, 0, 2);
@@ -1286,7 +1286,7 @@ module sines_dtm_tb;
     end
   endtask
 
-  // Traffic between dies while the run does its own work; every request is checked.
+  // Traffic between dies while the run does its own work. Every request is checked.
   task automatic background_traffic(input int count);
     fork
       die_traffic(1, '{3, 6, 0}, count, 4);
@@ -1370,7 +1370,7 @@ module sines_dtm_tb;
       bench_fail("lost nak: the replay timer never resent the dropped flit");
     end
 
-    // Credits returned while the link region sleeps: 30 of 32 flits used, then freed while asleep
+    // Credits returned while the link region sleeps, with 30 of 32 flits used and then freed
     wait_quiet(2000, "before the sleeping-link credit case");
     ctls[8].stall = 1;
     for (int i = 0; i < 10; i++) begin
@@ -1384,8 +1384,9 @@ module sines_dtm_tb;
     end
     wait_quiet(3000, "credits returned to a sleeping link");
 
-    // Window: the status frames of dies 6 and 8 are lost while 64 flits wait for each of them, 32 commands and 32
-    // answers, all within the credits of the last frame delivered.
+    // Window
+    // The status frames of dies 6 and 8 are lost while 64 flits wait for each of them (32 commands and 32
+    // answers), all within the credits of the last frame delivered.
     fill_window(6, '{0, 1, 2, 3}, '{1, 2});
     fill_window(8, '{0, 4, 5, 7}, '{3, 4});
     core_cycles(600);
@@ -1488,7 +1489,8 @@ module sines_dtm_tb;
     wait_links_up(2000);
     probe_read_checked(3, 64'h0000_0000_6000_0008, "after die 3 re-initialized");
 
-    // Late answers: the timed-out slot must not take a newer answer
+    // Late answers
+    // The timed-out slot must not take a newer answer.
     cfg_write_reg(8'h0C, 32'd300);
     eps[4].late_cycles = 2500;
     probe_read_fails(4, 64'h0000_0000_6100_0000, "late answer past the response timeout");
@@ -1499,7 +1501,7 @@ module sines_dtm_tb;
     core_cycles(2600);
     probe_read_checked(4, 64'h0000_0000_6100_0100, "after the late answer arrived");
 
-    // A download whose answers come late: slots time out and stay quarantined
+    // A download whose answers come late, so its slots time out and stay quarantined
     eps[4].late_cycles = 400;
     cfg_write_reg(8'h0C, 32'd200);
     download_full_bank(4, 64'h0000_0000_6200_0000);
@@ -1648,7 +1650,7 @@ module sines_dtm_tb;
     lap_in_worst = worst_latency(5, 0, 2, lap_in_count);
     lap_out_worst = worst_latency(0, 6, 2, lap_out_count);
 
-    // Sleeping source: two cycles more
+    // Sleeping source, two cycles more
     core_cycles(800);
     clear_header_logs();
     packet_train(6, 2, 1, 1);
@@ -1851,7 +1853,7 @@ module sines_dtm_tb;
     wait_quiet(4000, "writes toward die 5 after it stalled");
     check_die_writes();
 
-    // A die that stops taking flits as soon as its link is up: the first packet toward it, a download line, is cut
+    // A die that stops taking flits as soon as its link is up. The first packet toward it (a download line) is cut
     // when the output goes dead and is discarded whole, and the packets after it keep their framing.
     cut_download_line();
     cfg_write_reg(8'h10, 32'd8192);
@@ -1951,7 +1953,7 @@ module sines_dtm_tb;
     probe_connect();
     cfg_write_reg(8'h0C, 32'd1234);
 
-    // Core reset alone in mid-download: bursts in flight get SLVERR or OKAY
+    // Core reset alone in mid-download, with SLVERR or OKAY for the bursts in flight
     fork
       begin
         for (int i = 0; i < 8; i++) begin
@@ -1967,7 +1969,7 @@ module sines_dtm_tb;
         @(negedge core_clk);
         core_rst_n = 1'b1;
 
-        // First cycle after the core reset: register and probe accesses (die 0 is reachable at once)
+        // Register and probe accesses in the first cycle after the core reset, with die 0 reachable at once
         u_probe_host.forget_state();
         fork
           begin
@@ -1994,7 +1996,7 @@ module sines_dtm_tb;
     probe_connect();
     probe_read_checked(1, 64'h0000_0000_4200_0000, "after the core reset");
 
-    // Fab reset alone in mid-download: no response for those bursts, no stale word later
+    // Fab reset alone in mid-download, with no response for those bursts and no stale word later
     fork
       begin
         expected_b.push_back({1'b0, 2'd0});
@@ -2019,7 +2021,7 @@ module sines_dtm_tb;
     check_download_image();
     check_no_stale(8, 64'h0000_0000_4300_0000, 128);
 
-    // Cfg reset alone during a request; the registers keep their values
+    // Cfg reset alone during a request, with the registers keeping their values
     cfg_write_reg(8'h0C, 32'd1234);
     fork
       u_cfg_host.read(8'h08, data, err);
@@ -2036,7 +2038,8 @@ module sines_dtm_tb;
     end
     probe_after_reset("cfg");
 
-    // Probe reset alone while an AP read is pending in the core: it completes there and its result is dropped
+    // Probe reset alone while an AP read is pending in the core
+    // The read completes there and its result is dropped.
     eps[2].late_cycles = 1500;
     count_before = eps[2].host_commands;
     begin
@@ -2057,7 +2060,7 @@ module sines_dtm_tb;
     probe_after_reset("probe");
     probe_read_checked(2, 64'h0000_0000_4500_0008, "right after the probe reset");
 
-    // Short core reset while probe_clk is stopped: the pending write is done at most once
+    // Short core reset while probe_clk is stopped, with the pending write done at most once
     eps[4].late_cycles = 200;
     count_before = eps[4].commands;
     fork

@@ -1,5 +1,3 @@
-// Clock tree case: ten flops sit two to a regional gate, and one more flop, behind two buffers after the
-// download gate, reads late_d and drives late_q.
 module clock_late_port (core_clk, enable, d, q, late_d, late_q);
   input core_clk;
   input enable;
@@ -134,6 +132,7 @@ module clock_late_port (core_clk, enable, d, q, late_d, late_q);
     .Y(q[9])
   );
 
+  // Late port flop behind two buffers
   BUFx2_ASAP7_75t_R \late_buffer[0]  (
     .A(region_clk[4]),
     .Y(late_clk[0])

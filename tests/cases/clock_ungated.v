@@ -1,5 +1,3 @@
-// Clock tree case: each regional gate drives one flop, and five more flops hang on the root, so only
-// half of the flops are gated.
 module clock_ungated (core_clk, enable, d, q);
   input core_clk;
   input enable;
@@ -84,6 +82,7 @@ module clock_ungated (core_clk, enable, d, q);
     .A(qn[4]),
     .Y(q[4])
   );
+  // Ungated flops on the root
   DFFHQNx1_ASAP7_75t_R \flop[5]  (
     .QN(qn[5]),
     .D(d[5]),

@@ -1,5 +1,3 @@
-// Side 1's receive buffers are full of flits from before a re-init. Its first counts after the init
-// must leave those flits out, or side 0 overflows the buffers.
 task automatic case_credit_reinit();
   wait_up(1000);
 
@@ -15,6 +13,8 @@ task automatic case_credit_reinit();
   end
 
   // RESET SIDE 0, SIDE 1 RE-INITIALIZES ON ITS I1
+  // The first counts of side 1 after the init must leave out the flits it still holds, or side 0 overflows
+  // its buffers.
   reset_side(0, 2);
   wait_up(1000);
   traffic_on = 2'b01;

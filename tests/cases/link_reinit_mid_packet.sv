@@ -1,5 +1,3 @@
-// Side 0 resets after part of a 9-flit packet has crossed. Side 1 completes the packet with abort
-// flits, so its receiver sees the full length and drops it, and the next packet is whole.
 task automatic case_reinit_mid_packet();
   int aborted_before;
   int waited = 0;
@@ -18,6 +16,7 @@ task automatic case_reinit_mid_packet();
   step(10);
 
   // RESET SIDE 0 IN MID-PACKET
+  // Side 1 completes the 9-flit packet with abort flits, so its receiver sees the full length and drops it.
   reset_side(0, 2);
   step(10);
   adapter_block[0] = 1'b0;

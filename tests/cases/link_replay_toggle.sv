@@ -1,5 +1,3 @@
-// Replays while the adapter's ready toggles every cycle, then replays with the ready held high, which must
-// send their words back to back once the first one is out.
 task automatic case_replay_toggle();
   int replays_before [2];
 
@@ -21,7 +19,8 @@ task automatic case_replay_toggle();
     end
   end
 
-  // READY HELD HIGH: REPLAYS AT FULL RATE
+  // READY HELD HIGH, REPLAYS AT FULL RATE
+  // Once its first word is out, each replay must send its words back to back.
   ready_toggle = 1'b0;
   replays_before[0] = replays[0];
   replays_before[1] = replays[1];

@@ -1,5 +1,3 @@
-// Side 1 resets just after sending I2, its first I1 is lost, and frames that side 0 sent before the
-// reset are still in flight. Side 0 must still see the reset and re-initialize.
 task automatic case_stale_init();
   int reinit_before;
 
@@ -16,6 +14,8 @@ task automatic case_stale_init();
   step(20);
 
   // RESET SIDE 1 AFTER ITS I2
+  // Its first I1 after the reset is lost, and the frames that side 0 sent before the reset are still in
+  // flight. Side 0 must still see the reset and re-initialize.
   reinit_before = reinit_count[0];
   frame_drop[1] = 1;
   reset_side(1, 2);

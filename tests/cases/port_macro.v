@@ -1,4 +1,3 @@
-// Port case: the adapter's ready reaches a register file's read enable through one gate, in the cycle.
 module port_macro (core_clk, tx_ready, rdata);
   input core_clk;
   input tx_ready;
@@ -16,6 +15,7 @@ module port_macro (core_clk, tx_ready, rdata);
     .A(pending_qn),
     .Y(pending_d)
   );
+  // Ready into the read enable in the cycle
   NOR2x1_ASAP7_75t_R \read_gate  (
     .A(pending_qn),
     .B(tx_ready),

@@ -1,4 +1,3 @@
-// Drives the ungated clock case with its gates held open and its data toggling through the idle window too.
 `timescale 1ns/1ps
 module power_busy_idle_tb;
 
@@ -28,6 +27,8 @@ module power_busy_idle_tb;
     end
     $display("FIGURE sustained_end_ns %0.1f", $realtime);
     $display("FIGURE idle_start_ns %0.1f", $realtime);
+
+    // Data keep toggling through the idle window
     repeat (500) begin
       @(negedge core_clk);
       d = ~d;

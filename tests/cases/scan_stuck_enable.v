@@ -1,4 +1,3 @@
-// Two scan chains. The second flop of chain 1 has its scan enable tied low, so that chain shifts functional data.
 module scan_case (core_clk, scan_en, scan_mode, scan_in, scan_out, d, q);
   input core_clk;
   input scan_en;
@@ -67,6 +66,7 @@ module scan_case (core_clk, scan_en, scan_mode, scan_in, scan_out, d, q);
     .A(qn[3]),
     .Y(q[3])
   );
+  // Scan enable tied low, so chain 1 shifts functional data
   SDFHx1_ASAP7_75t_R \flop[4]  (
     .QN(qn[4]),
     .D(d[4]),

@@ -1,10 +1,10 @@
-// Three of five cells are SLVT, above the specification's share.
 module vt_mix_slvt (a, b, y);
   input a;
   input b;
   output y;
   wire [3:0] n;
 
+  // Three of five cells SLVT
   NAND2xp5_ASAP7_75t_SL u_0 (
     .A(a),
     .B(b),

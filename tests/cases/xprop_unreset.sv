@@ -1,4 +1,3 @@
-// Request flag whose register was left without a reset, so valid stays unknown after reset.
 module xprop_unreset (
   input  logic clk,
   input  logic rst_n,
@@ -9,6 +8,7 @@ module xprop_unreset (
 
   logic [7:0] count;
 
+  // Request flag without a reset, so valid stays unknown after reset
   always_ff @(posedge clk) begin
     valid <= valid | request;
   end

@@ -1,4 +1,3 @@
-// Behavioural model of the ASAP7 integrated clock gate (x2) for RTL simulation.
 module ICGx2_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,

@@ -1,4 +1,3 @@
-// Unit testbench of the register port: register map, error counts, wake and the resets of both sides.
 module cfg_regs_tb;
   import sines_pkg::*;
 
@@ -12,7 +11,7 @@ module cfg_regs_tb;
   localparam logic [31:0] ID_VALUE = 32'h5344_0100;
 
   // CLOCKS AND RESETS
-  // One time unit is about 0.25 ns: core_clk has a period of 4, cfg_clk of 18.
+  // One time unit is about 0.25 ns, so core_clk has a period of 4 and cfg_clk of 18.
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
   bit cfg_clk_run = 1'b1;
@@ -345,7 +344,7 @@ module cfg_regs_tb;
     logic err;
     logic acked;
 
-    // Core reset while a request is pending: answered with an error
+    // Core reset while a request is pending, answered with an error
     write_ok(REG_RSP_TIMEOUT, 32'd1234, "RSP_TIMEOUT");
     request_begin(1'b0, REG_ID, '0);
     wait (u_dut.request === 1'b1);
@@ -372,7 +371,7 @@ module cfg_regs_tb;
     check(acked && err, "no error for a request across a short core reset with cfg_clk stopped");
     expect_read(REG_ID, ID_VALUE, "ID right after a short core reset");
 
-    // Cfg reset during an access: registers keep their values, the next access works at once
+    // Cfg reset during an access, with the registers kept and the next access working at once
     write_ok(REG_DEAD_TIMEOUT, 32'd777, "DEAD_TIMEOUT");
     request_begin(1'b1, REG_RSP_TIMEOUT, 32'd555);
     wait (u_dut.request_sync === 1'b1);
@@ -396,7 +395,8 @@ module cfg_regs_tb;
     drop_on_reset = 1'b1;
     expect_read(REG_ID, ID_VALUE, "ID after a held request was dropped");
 
-    // Core reset just before the cfg side takes a read result: the result or an error, never a cleared word
+    // Core reset just before the cfg side takes a read result
+    // The result or an error comes back, never a cleared word.
     fork
       begin
         request_begin(1'b0, REG_ID, '0);

@@ -1,4 +1,3 @@
-// Unit testbench of the regional clock gates, wake flops, reset synchronizer and two-stage synchronizer.
 module clock_ctrl_tb;
   import sines_pkg::*;
 

@@ -1,4 +1,3 @@
-// Unit testbench of the command queue: order, credit count, throughput and wake.
 module cmd_queue_tb;
   import sines_pkg::*;
 

@@ -817,7 +817,6 @@ module crossbar_tb;
     release_percent = 100;
   endtask
 
-
   // HOST PORT AND LOCAL ACCESS PORT IN FRONT OF A SECOND SWITCH
   logic dbg_valid;
   logic [FLIT_W-1:0] dbg_flit;
@@ -949,7 +948,6 @@ module crossbar_tb;
     .discards(chain_discards),
     .busy(chain_busy)
   );
-
 
   // CHAIN MODELS
   logic [FLIT_W-1:0] dbg_queue [$];

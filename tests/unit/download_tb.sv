@@ -1,4 +1,3 @@
-// Unit testbench of the download path: AXI slave, crossing, download engine and download queue.
 module download_tb;
   import sines_pkg::*;
 

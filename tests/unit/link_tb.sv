@@ -90,7 +90,7 @@ module link_tb;
     end
     assign gclk[s] = clk & enable_latched[s];
 
-    // Wake flop as in the clock control: awake in reset.
+    // Wake flop as in the clock control, awake in reset
     always_ff @(posedge clk) begin
       region_en[s] <= rst[s] | wake[s] | source_busy[s] | keep_awake[s];
     end
@@ -258,7 +258,8 @@ module link_tb;
   end
 
   // SOURCES
-  // A source stands for the switch: whole-packet credits, and the rest of a packet dropped when the link falls.
+  // A source stands for the switch. It sends with whole-packet credits and drops the rest of a packet when the
+  // link falls.
   logic [1:0] out_valid = '0;
   flit_t [1:0] out_flit;
   logic [1:0] in_packet = '0;
@@ -456,7 +457,7 @@ module link_tb;
   end
 
   // REPLAY RATE
-  // With the ready high, a replay that has sent its first word sends one every cycle until its last: no
+  // With the ready high, a replay that has sent its first word sends one every cycle until its last, and no
   // replayed word may wait for the retry buffer. A replay that starts again, or a stall of the adapter,
   // ends the run of words that is judged.
   for (genvar s = 0; s < 2; s++) begin : g_rate
@@ -590,7 +591,7 @@ module link_tb;
     step(3000);
     drain_and_check(3000);
 
-    // traffic from sleep: both regions asleep, then one side starts again
+    // traffic from sleep, with both regions asleep and then one side starting again
     if (region_en != '0) begin
       $error("regions still awake after the drain");
       errors++;

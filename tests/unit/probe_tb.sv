@@ -1,4 +1,3 @@
-// Unit testbench of the probe path: SWD and JTAG frames, the crossing with its resets, and the AP models.
 module probe_tb;
   import sines_pkg::*;
 
@@ -35,7 +34,7 @@ module probe_tb;
   localparam logic [31:0] CSW_RESET = 32'hC300_0042;
 
   // CLOCKS AND RESETS
-  // One time unit is about 0.5 ns: core_clk has a period of 2, probe_clk of 42 by default.
+  // One time unit is about 0.5 ns, so core_clk has a period of 2 and probe_clk of 42 by default.
   logic core_clk = 1'b0;
   logic probe_clk = 1'b0;
   bit probe_clk_run = 1'b1;
@@ -424,7 +423,7 @@ module probe_tb;
     check(ack == ACK_OK, $sformatf("AP %0d write %h: ACK %b", ap, offset, ack));
   endtask
 
-  // Posted read: returns the previous AP read's result.
+  // Posted read, returning the previous AP read's result
   task automatic ap_read_posted(input int ap, input logic [7:0] offset, output logic [31:0] data);
     logic [2:0] ack;
     select_ap(ap, offset);
@@ -730,7 +729,7 @@ module probe_tb;
     check(peek(5, 64'h5008) == 64'hB3B3_B3B3_D2D2_D2D2, "BD2 write");
     ap_expect(5, AP_TAR_LOW, 32'h0000_5006, "TAR after BDn accesses");
 
-    // Debug queue space: a write waits for three free entries
+    // A write waits for three free debug queue entries
     q_free = 8'd2;
     sent_before = commands;
     ap_write(5, AP_DRW, 32'h00C7_0000);
@@ -748,7 +747,7 @@ module probe_tb;
     check(wait_answers > waits_before, "no WAIT while a slow read was pending");
     response_delay = 4;
 
-    // DbgSwEnable clear: error at once, no command
+    // Error at once with DbgSwEnable clear, no command
     poke(6, 64'h8000, 64'h600D_600D_600D_600D);
     ap_write(6, AP_CSW, 32'h4300_0012);
     set_tar(6, 64'h8000);
@@ -846,7 +845,8 @@ module probe_tb;
     check(commands == sent_before + 1, "read command lost or repeated across a probe reset");
     response_delay = 4;
 
-    // Short core reset while probe_clk is stopped: the pending write is done once and reports an error
+    // Short core reset while probe_clk is stopped
+    // The pending write is done once and reports an error.
     ap_write(4, AP_CSW, 32'hC300_0012);
     set_tar(4, 64'h4600_0000);
     response_delay = 2000;
@@ -880,7 +880,8 @@ module probe_tb;
     check(!sticky, "STICKYERR after a core reset with no access pending");
     check(!probe_in_reset, "probe side reported in reset");
 
-    // Core reset just before the probe side takes a read result: the result or an error, never a cleared word
+    // Core reset just before the probe side takes a read result
+    // The result or an error comes back, never a cleared word.
     poke(2, 64'h4700_0000, 64'h0BAD_F00D_600D_CAFE);
     ap_write(2, AP_CSW, 32'hC300_0012);
     set_tar(2, 64'h4700_0000);
@@ -951,7 +952,7 @@ module probe_tb;
     check(wait_answers > waits_before, "no JTAG WAIT while a slow read was pending");
     response_delay = 4;
 
-    // STICKYERR: the access is not performed
+    // No access while STICKYERR is set
     sent_before = commands;
     jtag_ap_write(7, AP_CSW, 32'h4300_0002);
     jtag_ap_write(7, AP_DRW, 32'hBAD0_0000);

@@ -1,4 +1,3 @@
-// Unit testbench of the scoreboard: out-of-order responses, timeouts, quarantine, stray_responses and link loss.
 module scoreboard_tb;
   import sines_pkg::*;
 
