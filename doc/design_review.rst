@@ -4,8 +4,8 @@ Sines-DTM design review
 
 The plan of Sines-DTM was reviewed from the requirements and the plan alone, by working concrete cases through it.
 Findings DR-1 to DR-17 came from that review, and cases RC-1 to RC-6 from a second round of cases on the same plan.
-Each row gives the failing case, its severity, the fix that the plan and the specification now carry (or the
-reason for none), and the testbench run or flow run that covers it. Results are recorded in ``runs/``, not here.
+The plan and the specification now carry each fix, and a finding without a fix gives the reason. The testbench
+run or flow run that covers each finding is named in the table, and its results are kept in the run records.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -74,7 +74,9 @@ reason for none), and the testbench run or flow run that covers it. Results are 
      - The west column at 55 um holds its logic at 75% to 84% local density beside more than 1,100 macro pins.
      - serious
      - Column widths set from the trial netlist at about 60% local density, about 75 um for the west column.
-     - trial placement's density and congestion maps in ``runs/``
+     - the floorplan step, which sizes the west column from its logic at 60% local density, and the routed
+       layouts R1 to R3, whose routes close with no violation (run record "Third routed layout"). No density
+       or congestion map of the trial placement was kept.
    * - DR-11
      - A download that is not a whole number of banks leaves its last part in a bank that never fills.
      - minor
@@ -95,17 +97,17 @@ reason for none), and the testbench run or flow run that covers it. Results are 
        counted.
      - minor
      - 520 ps stated, every wake flop within 250 um of its gate.
-     - placed timing of the gate enable paths at SS in ``runs/``
+     - placed timing of the gate enable paths at SS (run record "Placement within the bar")
    * - DR-15
      - The locked cell ceiling of 100,000 passes a netlist of 150,000 cells.
      - minor
      - None. The ceiling is twice the estimate because synthesis settings alone move the count by half, and the
        planned 50,000 is held by ``OUTSTANDING``.
-     - trial synthesis cell count in ``runs/``
+     - trial synthesis cell count (run record "Trial synthesis and sizing")
    * - DR-16
      - Nothing locked bounds clock insertion or skew.
      - minor
-     - None. Sign-off's clock figures count registers only, so our own clock script measures insertion, skew,
+     - None. Sign-off's clock figures count registers only, so our clock script measures insertion, skew,
        trunk latency and gating, and fails on a miss.
      - clock script at ``make signoff``
    * - DR-17

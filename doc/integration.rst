@@ -5,8 +5,8 @@ Sines-DTM integration notes
 Sines-DTM is delivered as one flat hard block, ``sines_dtm``, in ASAP7 with a frozen outline of
 279.396 x 141.750 um. It connects the debug probe pins, the AXI4 fabric, the management controller's
 register port, the I/O die's local access port and the eight die link adapters. These notes list what the chip
-team provides to the block and what it receives. Port behaviour is specified in the Sines-DTM interface document,
-and the block's internals in the Sines-DTM specification.
+team provides to the block and what it receives. Port behaviour is specified in the Sines-DTM interface, and the
+block's internals in the Sines-DTM specification.
 
 
 Clocks
@@ -23,9 +23,9 @@ Clocks
    ``probe_clk``  20 ns or more   debug pins (SWCLK or TCK)        may stop at any time
    =============  ==============  ===============================  ======================================
 
-- The block contains the whole core_clk tree: a trunk to the five region gates, at most 150 ps from the pin and
-  within 20 ps of each other, and the trees behind them, with insertion at most 350 ps and skew at most 80 ps.
-  The measured trunk and gate latencies are handed over with the block.
+- The block contains the whole core_clk tree. Its trunk reaches the five region gates at most 150 ps from the
+  pin and within 20 ps of each other. The trees behind the gates have an insertion of at most 350 ps and a skew
+  of at most 80 ps. The measured trunk and gate latencies are handed over with the block.
 - Each die link adapter and the local access port must be clocked from core_clk with the block's mean register
   arrival as reference, since the port budgets count from it.
 - In shift mode all four clock pins run at 100 MHz.
@@ -36,7 +36,7 @@ Resets
 
 The four resets ``core_rst_n``, ``fab_rst_n``, ``cfg_rst_n`` and ``probe_rst_n`` are active low, asserted
 asynchronously and released inside the block through synchronizers. Each may be asserted alone at any
-time and in any order, and the interface document states what each does to traffic in flight.
+time and in any order. What each does to traffic in flight is stated in the Sines-DTM interface, section Resets.
 
 - Hold a reset low for at least one period of its clock, and keep that clock running while it is released.
 - Reset the I/O die's local access port with ``core_rst_n``, because both sides restart their credit counts
@@ -91,14 +91,15 @@ Pin sides
    clocks and resets     west         ``core_clk`` at the middle of the edge
    ====================  ===========  ===============================================================
 
-The adapter order of a link is the pin order in the interface document. Each link's retry buffer sits under its
-pins, so the adapter should sit directly across the edge from them.
+The adapter order of a link is the pin order in the Sines-DTM interface, section Die links. Each link's retry
+buffer sits under its pins, so the adapter should sit directly across the edge from them.
 
 
 Link peers
 ==========
 
-- Every die behind a link must implement the link protocol of the interface document, including initialization.
+- Every die behind a link must implement the link protocol in the Sines-DTM interface, section Die links,
+  including initialization.
 - Its command receive buffer must hold at least 32 flits, or download packets will not leave every 9 cycles.
 - The adapters must hold a flit while ready is low and must not add more than 15 cycles of delay in the flit and
   status directions together.
@@ -167,21 +168,21 @@ are moved into place only once all are written.
    ``manifest.txt``                        size and hash of each view, the commit and the final database
    ======================================  ========================================================================
 
-- Each timing model is written in a session with only its own corner loaded, because with several corners loaded
-  the fast model takes the slow clock-to-output delays and hides hold misses at the parent.
-- The models are written with the input ports undriven, so that the parent's own drivers set the slews.
-- The models' delay arcs carry no derate, while their setup and hold arcs include the block's own. The parent
+- Each timing model is written with only its corner loaded, because with several corners loaded the fast model
+  takes the slow clock-to-output delays and hides hold misses at the parent.
+- The models are written with the input ports undriven, so that the parent's drivers set the slews.
+- The models' delay arcs carry no derate, while their setup and hold arcs include the block's derate. The parent
   must derate the block's cell as its other cells (5% early and late).
 - The model writer leaves out exceptions that name an end point, among them the crossing bounds. The parent
   applies them from ``common.tcl``.
 - The kit has one set of extraction rules, so one SPEF serves all three corners.
 - The SRAM macros have typical-only views, so every timing figure that rests on them is an estimate. Each Liberty
   model says so in its comment, and the power report marks its macro row.
-- The SDC files take the port budget helper of the sign-off command, ``/opt/signoff/sdc.tcl``, which the manifest
+- The SDC files take the port budget script of the sign-off command, ``/opt/signoff/sdc.tcl``, which the manifest
   lists with its hash.
 
 ``make check-views`` reads the abstract, each corner's model and a netlist that holds the block as one cell into
-a fresh timer session, times every port with the handed-off SDC, and compares with the flat routed layout. It
+a fresh timer, times every port with the handed-off SDC, and compares with the flat routed layout. It
 fails where a port is missing on one side or the model is more than 5 ps optimistic.
 
 

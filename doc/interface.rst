@@ -72,7 +72,8 @@ Scan
    ===================  =====  =====  ==========================================================
 
 Chains 0 to 15 run on core_clk, chain 16 on fab_clk, chain 17 on cfg_clk and chain 18 on probe_clk. In functional
-mode ``scan_en`` and ``scan_mode`` must be held low. The integration notes give the shift mode.
+mode ``scan_en`` and ``scan_mode`` must be held low. The shift mode is given in the Sines-DTM integration notes,
+sections Clocks and Scan.
 
 
 Flits and packets
@@ -269,7 +270,7 @@ Each class has separate credits. Counts are cumulative and taken mod 256.
 - The block's limit toward the peer is the credit count of the last good status frame.
 
 The peer's command receive buffer must hold at least 32 flits, so that download packets can leave every 9 cycles.
-The specification derives this figure from the credit loop.
+This figure is derived from the credit loop in the Sines-DTM specification, section Peer receive buffer.
 
 Initialization
 --------------
@@ -440,11 +441,12 @@ packet to its die. A bank holds consecutive lines of one die from its first line
   if committed and then starts the other bank.
 - A beat with partial strobes, another size or another burst type is not stored, is counted in DL_STATUS [15:8],
   and makes its burst answer SLVERR.
-- A bank is full when word 7 of its 32nd line is written, counting lines from its first line. It is then sent at once, and filling goes on in the
-  other bank. While both banks are full or draining, ``axi_wready`` is low.
+- A bank is full when word 7 of its 32nd line is written, counting lines from its first line. It is then sent at
+  once, and filling goes on in the other bank. While both banks are full or draining, ``axi_wready`` is low.
 - A DL_COMMIT write closes the bank being filled and sends the lines begun so far. Words of the first line before
-  the first beat, and of the last line after the last beat, are sent as zero. A commit with an empty filling bank has no effect. A commit passes the write
-  data FIFO in order with the beats, so it applies to every beat accepted before it.
+  the first beat, and of the last line after the last beat, are sent as zero. A commit with an empty filling bank
+  has no effect. A commit passes the write data FIFO in order with the beats, so it applies to every beat accepted
+  before it.
 - Lines are sent in address order, one packet every 9 cycles while the download command queue has space. The
   header carries type 3, class 0, the bank's die, ``src`` = 15, ``len`` = 8 and ``line`` = first line + index.
 - Packets that the die answers with an error status are counted in DL_STATUS [7:0]. The burst's write response

@@ -16,8 +16,9 @@ channel carries flits (sequence, class, packet, index, length, abort mark) and s
 packets, and both ends run the init and send frames. The switch is a rule that pops the head of a
 receive buffer at any time.
 
-Faults are rules too: a reset of either end at any time, and a lost or damaged message at the head
-of a channel. A damaged flit starts an error episode at the receiver, and a damaged frame is dropped.
+Faults are rules as well. Either end can be reset at any time, and the message at the head of a channel
+can be lost or damaged. A damaged flit starts an error episode at the receiver, and a damaged frame is
+dropped.
 
 The checks are assertions in the rules and one invariant:
 
@@ -45,7 +46,7 @@ Size                     Value  Stands for
 =======================  =====  ============================================
 
 The model runs in two configurations, because both together did not finish within five minutes
-(more than 60 million states). Times are for four threads:
+(more than 60 million states). Times are for four threads.
 
 =======================  ======  ======  ===========  =========
 Configuration            Resets  Faults  States       Time
@@ -77,11 +78,11 @@ Retry model
 
 ``models/link_retry.m`` copies the registers of ``link_tx``: the sequence and oldest unacknowledged
 sequence, the skid register, the transmit register, the replay pointer, the read stage of the retry
-buffer, the two-word replay buffer behind it and the abort marks. One rule is one clock edge, and its choices are the
-switch's valid and abort mark, the adapter's ready, the replay timer, a damaged flit, a lost status
-frame and whether the receiver sends a frame. The retry buffer reads the old word when it is
-written in the same cycle. The receiver at the wire keeps the expected sequence and the episode, and
-its frames reach the sender after two cycles.
+buffer, the two-word replay buffer behind it and the abort marks. One rule is one clock edge, and its
+choices are the switch's valid and abort mark, the adapter's ready, the replay timer, a damaged flit, a
+lost status frame and whether the receiver sends a frame. The retry buffer reads the old word when it is
+written in the same cycle. The receiver at the wire keeps the expected sequence and the episode, and its
+frames reach the sender after two cycles.
 
 It checks that every flit reaches the wire's receiver once and in order with its abort mark, that
 the window never exceeds the retry buffer, that no ack runs ahead of the receiver, and, as a
@@ -102,7 +103,7 @@ With ``WINDOW`` set to 5 the model reports a lost flit within half a minute, bec
 space no longer tells a replay from new data.
 
 The transmit side was later reworked for timing. The window-full flag became a register computed ahead for
-every ack and accept, the skid register's data now loads on every accepted flit together with the CRC worked out
+each ack and accept. The skid register's data now loads on every accepted flit together with the CRC worked out
 at that time, and the transmit data, sequence and CRC registers load on every advance, so the pins may change
 while ``tx_valid`` is low. The valid-level behaviour is unchanged. The model keeps these three at the valid
 level, so the unit testbench is the only check of their register forms.
@@ -119,7 +120,7 @@ received. End 0 never learnt of the reset, and end 1 accepted flits paired with 
 ended. In the RTL without a fix, the same start made the two ends re-initialize each other without
 end.
 
-The fix: after a reset a link ignores received frames for ``QUIET_CYCLES`` = 64 cycles while it
+As a fix, a link ignores received frames for ``QUIET_CYCLES`` = 64 cycles after a reset while it
 sends I1. Every frame that the peer sent before it saw the reset has arrived by then, so the status
 round trip, adapters included, must stay below 64 cycles. The peer die's link must follow the same
 rule. A re-init that starts from a received I1 needs no quiet time, because the peer's frames after
@@ -134,7 +135,7 @@ flits. If the first count after the init is the buffer depth, the peer fills the
 size. With ``CREDIT_FIX`` set to false the model reports credits beyond the peer's buffer after
 4.5 million states.
 
-The fix: the count after an init is the depth less the flits still held, padding included, and it
+As a fix, the count after an init is the depth less the flits still held, padding included, and it
 grows by one as each of them leaves.
 
 Decisions

@@ -6,9 +6,10 @@ Sines-DTM is the packetized multi-drop debug transport on the I/O die of a nine-
 platform controller's firmware download over AXI4 and the management controller's register port end here. Every
 access leaves as a packet on one of eight die links or on the local access port of the I/O die, and packets
 between two dies are forwarded through the block. We build it as one flat block, ``sines_dtm``, in ASAP7 at
-1.0625 GHz (941 ps), with about 50,000 standard-cell instances and 14 SRAM macros.
+1.0625 GHz (941 ps), with 113,851 standard cells after synthesis and 14 SRAM macros. The plan's estimate of
+about 50,000 instances was too low, for the reasons given under Size.
 
-The ports, packet formats, link protocol and registers are specified in the Sines-DTM interface document. This
+The ports, packet formats, link protocol and registers are specified in the Sines-DTM interface. This
 document covers how the block is built to meet them. Figures marked as estimates rest on the typical-only SRAM
 views or on the plan's cell count, and are replaced by the trial netlist's figures.
 
@@ -45,16 +46,16 @@ Units
    ===============  ===============  ===================  =========================================================
 
 Each unit is one module in a file of the same name, except the switch, whose module is ``crossbar`` (instance
-``u_switch``) because its plain name is a C++ keyword that stops the simulator's build. SRAMs, clock gates and synchronizers sit behind the wrappers
-``sram_sp_256x64``, ``sram_2p_128x64``, ``sram_2p_64x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``, and
-the macro inside each SRAM wrapper is named ``u_macro``.
+``u_switch``) because its plain name is a C++ keyword that stops the simulator's build. SRAMs, clock gates and
+synchronizers sit behind the wrappers ``sram_sp_256x64``, ``sram_2p_128x64``, ``sram_2p_64x64``, ``clock_gate``,
+``sync_2ff`` and ``reset_sync``, and the macro inside each SRAM wrapper is named ``u_macro``.
 
 Size
 ----
 
 The plan asked for about 50,000 standard-cell instances. Synthesis gives 113,851 cells, of which 24,123 are flops,
 and no setting of ``OUTSTANDING`` brings it near the plan (see Pipelines). The table counts the synthesized netlist
-by unit with ``scripts/unit_cells.py``: registers, macros and clock gates carry their unit's name, and every other
+by unit with ``scripts/unit_cells.py``. Registers, macros and clock gates carry their unit's name, and any other
 cell is counted with the unit of the nearest named cell that it drives.
 
 .. table:: Cells by unit after synthesis at commit 9bfa789
@@ -77,7 +78,7 @@ cell is counted with the unit of the nearest named cell that it drives.
 
 The links and the switch hold 77% of the cells. Every flit buffer outside the retry, command, response and
 download memories is built from flops, because each holds only a few flits per class and is read in the cycle, and
-each of the eight links carries its own 66-bit CRC trees and transmit registers. The block is therefore
+each of the eight links carries separate 66-bit CRC trees and transmit registers. The block is therefore
 floorplanned and timed for about 114,000 cells, and the die area follows from that netlist (see Floorplan).
 
 
@@ -85,8 +86,8 @@ Pipelines
 =========
 
 Logic depth is set in the RTL for 941 ps at the slow corner, which leaves roughly 20 to 25 gate levels between
-flops. An SRAM read takes 240 ps from the clock to its output, so its data is registered before any wide logic.
-Allocation and crossbar traversal are in separate cycles, as are CRC checking and credit checks.
+flops. Because an SRAM read takes 240 ps from the clock to its output, its data is registered before any wide
+logic. Allocation and crossbar traversal are in separate cycles, as are CRC checking and credit checks.
 
 Forwarding
 ----------
@@ -141,15 +142,15 @@ retires. Inside the block this loop takes about 19 cycles.
 With a remote turnaround of X = 40 cycles (the die model's, from the last command flit received to the response
 sent), a die needs at least ``(19 + X) / 9`` = 6.6, so 7 slots, to keep one packet leaving every 9 cycles. The
 plan set ``OUTSTANDING`` at 16 and let the trial synthesis move it within 8 to 24 toward 50,000 instances. The
-block came out near 108,000 cells at every setting, so we use 8, the setting nearest the estimate. It covers a loop
+block came out between 107,827 and 115,473 cells over that range, so we use 8, the setting nearest the estimate. It covers a loop
 of 72 cycles and so a turnaround of up to 53 cycles, adapter delays included.
 
 Peer receive buffer
 -------------------
 
-A packet is granted only with credits for all its flits, so the peer's command buffer must cover one packet plus
-the credit loop. Let flit j leave our transmit pins in cycle j. Its credit is usable at our allocator after the
-credit return time ``R``.
+Because a packet is granted only with credits for all its flits, the peer's command buffer must cover one packet
+plus the credit loop. Let flit j leave our transmit pins in cycle j. Its credit is usable at our allocator after
+the credit return time ``R``.
 
 .. table:: Credit return time R
 
@@ -164,14 +165,14 @@ credit return time ``R``.
    our status capture and credit limit register                  2
    ============================================================  ===========
 
-The packet that starts in cycle 9p is granted 3 cycles earlier, and needs the credit of flit 9p + 8 - D, where D
-is the peer's depth. Sustained rate then needs ``9p + 8 - D + R <= 9p - 3``, so ``D >= 11 + R = 17 + A_f + A_s``.
+The packet that starts in cycle 9p is granted 3 cycles earlier, and needs the credit of flit 9p + 8 - D, where D is
+the peer's depth. Sustained rate then needs ``9p + 8 - D + R <= 9p - 3``, so ``D >= 11 + R = 17 + A_f + A_s``.
 Without adapter delay this is 17 flits, and a depth of 32 covers adapters that add up to 15 cycles in the two
 directions together. We therefore require at least 32 flits of command receive buffer in every peer, and the
 testbench's die model has exactly 32 per class, drains its buffer at one flit per cycle and has no adapter delay.
 The block's receive buffers hold 9 flits per class, one longest packet, which is the least that lets a packet be
-granted whole. Traffic from the dies has no specified rate, so a deeper buffer would only add area: the buffers of
-the eight links and the local access port are already the largest share of the cells.
+granted whole. Traffic from the dies has no specified rate, and the buffers of the eight links and the local access
+port are already the largest share of the cells, so a deeper buffer would only add area.
 
 
 Memories
@@ -189,7 +190,7 @@ Memories
    ``u_linkN/u_rb``, N = 0 to 7     fakeregfile_64x64   8.36x28      234       210        north, south
    ===============================  ==================  ===========  ========  =========  =========
 
-The 14 macros take 4,401 um2. Every macro is on core_clk, so none has two clocks. Reads are synchronous with one
+The 14 macros take 4,401 um2. Every macro is on core_clk, and none has two clocks. Reads are synchronous with one
 cycle of latency, and a read of the address written in the same cycle returns the old word. The kit gives these
 macros only a typical Liberty view, so their timing carries a 10% derate and every figure that rests on them is an
 estimate.
@@ -209,12 +210,13 @@ estimate.
 Clocks and resets
 =================
 
-The four clock domains and their resets are listed in the interface document. Inside each domain every flop uses a
-synchronous active-high reset from that domain's ``reset_sync``, because ASAP7 scan flops have no asynchronous
-reset. Only the synchronizer flops reset asynchronously. In scan mode the synchronizers are held released.
+The four clock domains and their resets are listed in the Sines-DTM interface, section Clocks and resets. Inside
+each domain every flop uses a synchronous active-high reset from that domain's ``reset_sync``, because ASAP7 scan
+flops have no asynchronous reset. Only the synchronizer flops reset asynchronously. In scan mode the synchronizers
+are held released.
 
-Every region gate is open while the core is in reset (the wake flops reset to awake), so the synchronous reset
-reaches the gated flops.
+Every region gate is open while the core is in reset (the wake flops reset to awake). The synchronous reset
+therefore reaches the gated flops.
 
 Crossings
 ---------
@@ -244,12 +246,12 @@ between samples. Constraints bound these paths with a maximum delay and no hold 
 
 The write data FIFO must hold the pointer round trip to pass one beat per fab cycle. A beat written at a fab edge
 is seen by the core after at most 3 core cycles (2.3 fab cycles), popped in the next core cycle, and its freed
-slot is seen by the fab side after 3 fab cycles and one registered compare, about 7 fab cycles in total, so the
-FIFO needs at least 8 entries.
+slot is seen by the fab side after 3 fab cycles and one registered compare. This is about 7 fab cycles in total,
+so the FIFO needs at least 8 entries.
 
-After a fab reset alone the FIFO is cleared in three steps so that no stale word is read: pushes and pops stop on
-both sides through the reset status handshake, both halves are then cleared, and only then released. The pointers
-take no part in the domain reset.
+After a fab reset alone the FIFO is cleared in three steps so that no stale word is read. Pushes and pops first
+stop on both sides through the reset status handshake, both halves are then cleared, and only then are they
+released. The pointers take no part in the domain reset.
 
 
 Regions and gating
@@ -291,9 +293,9 @@ enable with no logic between. A region therefore runs from the second edge after
 
 A flit that arrives on a sleeping link is held by the adapter, because ``rx_ready`` comes from ``region_en`` and is
 low. Counting as in the forwarding table, the raw ``rx_valid`` sets the wake flop at edge 1, where an awake link
-would have captured the flit. The registered ``rx_ready`` rises at edge 2, and the flit is captured at edge 3,
-two cycles late. It reaches the transmit pins after edge 7, so the 5-cycle bound holds between awake ports and a
-sleeping source adds two cycles. The switch's wake sees the same raw valid, so the switch runs before the flit
+would have captured the flit. The registered ``rx_ready`` rises at edge 2, and the flit is captured at edge 3, two
+cycles late. It reaches the transmit pins after edge 7, so the 5-cycle bound holds between awake ports and a
+sleeping source adds two cycles. Because the switch's wake sees the same raw valid, the switch runs before the flit
 reaches it.
 
 
@@ -315,8 +317,9 @@ further down.
 - Macros are only flipped, never rotated, because their pins are horizontal M4 stubs, and they face the logic that
   uses them. Channels between macros are kept free of cells with blockages.
 
-Pins follow the interface document. Die links 0 to 3 are on the north edge and 4 to 7 on the south edge, west to
-east, each in its adapter order. All other pins are on the west edge, with core_clk at its middle.
+Pins follow the Sines-DTM interface, section Die links. Die links 0 to 3 are on the north edge and 4 to 7 on the
+south edge, west to east, each in its adapter order. All other pins are on the west edge, with core_clk at its
+middle.
 
 Frozen outline
 --------------
@@ -391,12 +394,11 @@ We use RVT and LVT first and SLVT only where slack needs it, at most 35% of inst
 Idle power
 ==========
 
-Idle power is the standard-cell power with links idle and no probe or download traffic, and must stay within 15%
-of the full-load figure. In idle all five regions sleep once their links have settled, so only the trunk, the
-ungated branch, the fab_clk and cfg_clk domains and leakage remain. The fab_clk and cfg_clk registers sit behind
-local clock gates for this reason, and at least 90% of core_clk flops sit behind the region gates. The
-workload run prints the times of its sustained phase and of its idle window, so that one run gives both power
-figures.
+Idle power is the standard-cell power with links idle and no probe or download traffic, and must stay within 15% of
+the full-load figure. In idle all five regions sleep once their links have settled, and only the trunk, the ungated
+branch, the fab_clk and cfg_clk domains and leakage remain. The fab_clk and cfg_clk registers sit behind local
+clock gates for this reason, and at least 90% of core_clk flops sit behind the region gates. The workload run
+prints the times of its sustained phase and of its idle window, so that one run gives both power figures.
 
 Full load is the sustained phase, in which five dies and the local access port each send commands with at most
 two idle cycles between them and six outstanding, while the download streams full banks and the probe reads and
@@ -408,8 +410,8 @@ after the last response, with no activity at any pin.
 Rules from the review
 =====================
 
-The plan review and a second round of review cases settled the rules below. The design review document lists each
-finding and the run that covers it.
+The plan review and a second round of review cases settled the rules below. The Sines-DTM design review lists
+each finding and the run that covers it.
 
 - Dead output. An output for which something has waited DEAD_TIMEOUT cycles with no flit leaving its output
   register, or whose link is not UP, is dead, and packets toward it are discarded whole at every input in both
@@ -434,16 +436,17 @@ Protocol model checking
 =======================
 
 The link protocol (go-back-N with cumulative ack and nak, status frames with cumulative two-class credits and
-initialization after a reset on either side) and the transmit and retry pipeline are model-checked in Murphi
-before their RTL is written, with ``make model``. The models, their sizes, what they leave out and what they found
-are recorded in the model checking notes, and every counterexample has a directed test.
+initialization after a reset on either side) and the transmit and retry pipeline are model-checked in Murphi before
+their RTL is written, with ``make model``. The models, their sizes, what they leave out and what they found are
+recorded in the notes "Model checking of the die link", and each counterexample has a directed test.
 
 
 Verification
 ============
 
-A Python reference model is written from this specification and the interface document. The self-checking top-level testbench is
-written from the interface document, not from the RTL, and each run ends with ``BENCH PASS`` or fails.
+A Python reference model is written from this specification and the Sines-DTM interface. The self-checking
+top-level testbench is written from the interface, not from the RTL, and each run ends with ``BENCH PASS`` or
+fails.
 
 .. table:: Testbench runs
 
@@ -474,9 +477,9 @@ written from the interface document, not from the RTL, and each run ends with ``
    ===============  ============================================================================================
 
 Every die model and the local access port model check each packet's header fields, length and download line
-address against the interface document. Unit benches cover the link (error injection, resets on either end,
+address against the Sines-DTM interface. Unit benches cover the link (error injection, resets on either end,
 credit exhaustion and the counterexamples of the models), the switch, the memory units and the control units.
-Our own scripts also run a scan shift simulation through every chain and a short four-state simulation in which no
+Our scripts also run a scan shift simulation through every chain and a short four-state simulation in which no
 control output is unknown after reset.
 
 

@@ -45,4 +45,4 @@ the setting nearest the estimate, which still covers the download loop of 19 + 4
 The workload run then printed ``FIGURE download_packet_cycles 9.00``.
 
 The size stays within the locked cell limit's allowance (1.5 times 100,000 cells, buffers aside), but the outline
-grows with it (see the placement records).
+grows with it (see the run record "First placement at 941 ps").

@@ -33,4 +33,4 @@ Fix
 - Each receive buffer keeps its oldest entry in a head register, credit room is kept as registered flags per
   packet size, and pops come from registered grant state.
 
-The next placement (record 03) read -77 ps.
+The next placement read -77 ps (run record "Placements after the first RTL fixes").

@@ -1,7 +1,8 @@
 Placements after the first RTL fixes
 ====================================
 
-Three placements followed the fixes of record 02, on the RTL of the same afternoon, with the same flow settings.
+Three placements followed the fixes described in the run record "First placement at 941 ps", on the RTL of the
+same afternoon, with the same flow settings.
 
 =====  ============  ==========  ===================================================================
 Run    core_clk WNS  TNS         Worst path

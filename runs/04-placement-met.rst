@@ -1,9 +1,9 @@
 Placement within the bar
 ========================
 
-This run took the RTL after the second round of timing fixes (record 03) and ``OUTSTANDING`` = 8 through
-synthesis, floorplan, power grid, scan swap and stitch, and placement with ``make place check-floorplan``, in
-3 minutes 10 seconds on 8 threads.
+This run took the RTL after the second round of timing fixes (run record "Placements after the first RTL fixes")
+and ``OUTSTANDING`` = 8 through synthesis, floorplan, power grid, scan swap and stitch, and placement with ``make
+place check-floorplan``, in 3 minutes 10 seconds on 8 threads.
 
 Figures
 -------

@@ -1,8 +1,8 @@
 Function checks of the sign-off command
 =======================================
 
-The sign-off command's function checks ran on the RTL and the top-level testbench: lock, design, bench and
-mutants in a clean clone through the CI script, and coverage in the working copy of the same RTL.
+The sign-off command's function checks ran on the RTL and the top-level testbench. The lock, design, bench and
+mutants checks ran in a clean clone through the CI script, and coverage ran in the working copy of the same RTL.
 
 Figures
 -------
@@ -35,5 +35,4 @@ By reading the RTL, not by proof, the JTAG mutant and a status-interval mutant o
 no output, since the default arm of the state case gives the same next state and the inverted counter bit still
 visits all sixteen values. Two others (the queue space that an AP command waits for, and the AP number register)
 appear unreachable from the pins, since only one AP access is ever in flight and its number is held for three
-cycles before the access starts. The miss
-stands in ``signoff/pending`` while the others get tests.
+cycles before the access starts. The miss stands in ``signoff/pending`` while the others get tests.

@@ -1,19 +1,20 @@
 First clock tree, route and GDS
 ===============================
 
-The flow went on from the placement of record 04 (same scripts before the tree) through the clock tree, setup and
-hold repair at both corners, global and detailed routing on M1 to M7, fill and the GDS merge, in 9.5 minutes on 8
-threads from synthesis. Figures below are from the flow's own reports after extraction, and from our clock script.
+The flow went on from the placement in the run record "Placement within the bar" (same scripts before the tree)
+through the clock tree, setup and hold repair at both corners, global and detailed routing on M1 to M7, fill and
+the GDS merge, in 9.5 minutes on 8 threads from synthesis. Figures below are from the flow's reports after
+extraction, and from our clock script.
 
 Clock tree
 ----------
 
 Each clock port drives only its gates and one root buffer for its ungated registers, so the trunk to the five
-regional gates is one short net inside the fence at the core_clk pin. Each gate output and root buffer has a tree
-of its own, the earlier branches get buffers until they match the latest one, and each SRAM hangs on a leaf buffer
-of its own.
+regional gates is one short net inside the fence at the core_clk pin. Each gate output and root buffer has a
+separate tree, the earlier branches get buffers until they match the latest one, and each SRAM hangs on a leaf
+buffer of its own.
 
-A first tree from the stock builder put the host and download gates 180 ps from the port, and a first own trunk
+A first tree from the stock builder put the host and download gates 180 ps from the port, and our first trunk
 without a skew bound left 132 ps of skew inside one region. The tree builder's estimates read the long upper
 levels about twice as slow as extraction, so the tree step reads the kit's extraction rules for its estimates.
 
@@ -39,7 +40,8 @@ Flops behind gates     96.6%        96.6%        90%
 
 Skew at SS comes within 2 ps of its limit. The host branch (225.7 ps) and the ungated branch (147.7 ps) set it.
 
-The clock script read these figures with no wires, because the extraction did not reach its timer (record 08).
+The clock script read these figures with no wires, because the extraction did not reach its timer (run record
+"Second routed layout and whole sign-off run").
 With the wires, this layout gives 283.5 ps of insertion and 31.0 ps of skew at SS.
 
 Timing and routing
@@ -59,17 +61,17 @@ SLVT share                         5.1%
 =================================  ===============================
 
 All 343 violations sit on M4 at the right-hand pin column of ``u_cmdq_dl.u_store.u_macro`` (flipped FN, pins at
-x = 43.3 um), between signal wires leaving its pins and the macro's own M4 supply pins: 131 metal spacing, 105
-end-of-line, 53 end-of-line keep-out, 53 corner spacing, 1 cut spacing. An earlier run of the same scripts, with
-that macro 72 nm further west, closed with none. Four further calls of the router in the routing session changed
-nothing, while a fresh session that read the routed database and went on from its wires left 61 after one call
-and none after two, with every signal wire still on M1 to M7. That fresh session is now the route closure stage
-(``flow/route_closure.tcl``), and the layout below and the sign-off run of record 07 are from the flow with it.
-Setup and hold slack did not move.
+x = 43.3 um), between signal wires leaving its pins and the macro's M4 supply pins. They are 131 metal spacing,
+105 end-of-line, 53 end-of-line keep-out, 53 corner spacing and 1 cut spacing violations. An earlier run of the
+same scripts, with that macro 72 nm further west, closed with none. Four further calls of the router in the same
+routing process changed nothing, while a fresh router process that read the routed database and went on from its
+wires left 61 after one call and none after two, with every signal wire still on M1 to M7. That fresh process is
+now the route closure stage (``flow/route_closure.tcl``). The layout below and the sign-off run in the run record
+"First whole sign-off run" are from the flow with it. Setup and hold slack did not move.
 
 The stock final report read 4.26% and 4.09% of worst static drop on the two rails with its default activity,
-against the 2.5% limit.
-That figure does not use the workload's power, so the sign-off command's drop is the one to judge.
+against the 2.5% limit. That figure does not use the workload's power, so the sign-off command's drop is the one
+to judge.
 
 .. image:: images/final-r1.png
    :width: 640

@@ -1,10 +1,11 @@
 First whole sign-off run
 ========================
 
-The sign-off command ran whole, in both modes and at every corner, on the routed layout of record 06 (with the
-route closure stage), with ``signoff run signoff/sines_dtm.toml -j 4``. A first attempt on the layout before
-the closure stage stopped at reading the netlist, because an SRAM leaf buffer and its net had one name, and it
-named the 38 unread inputs and the crossings, which now have entries with their reasons.
+The sign-off command ran whole, in both modes and at every corner, on the routed layout of the run record "First
+clock tree, route and GDS" (with the route closure stage), with ``signoff run signoff/sines_dtm.toml -j 4``. A
+first attempt on the layout before the closure stage stopped at reading the netlist, because an SRAM leaf buffer
+and its net had one name, and it named the 38 unread inputs and the crossings, which now have entries with their
+reasons.
 
 Results
 -------
@@ -35,8 +36,8 @@ routing       PASS
 ir            PASS      worst static drop 1.50% on VDD and 1.35% on VSS, against 2.5%
 ============  ========  ======================================================================
 
-Still running when this was written: rtl, drc, gatesim, clocks, mutants, goals, faults and record. Their results
-are not known here.
+The checks rtl, drc, gatesim, clocks, mutants, goals, faults and record were still running when this was
+written, and their results are not known here.
 
 ::
 

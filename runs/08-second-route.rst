@@ -3,7 +3,7 @@ Second routed layout and whole sign-off run
 
 R2 is the first layout with the frozen outline and RTL. It was built from synthesis to GDS with ``make final``
 on 8 threads, and the whole sign-off run was made on it with ``signoff run signoff/sines_dtm.toml -j 8
---record``. Our own checks ran with ``make checks``.
+--record``. Our checks ran with ``make checks``.
 
 Changes since R1
 ----------------
@@ -11,17 +11,17 @@ Changes since R1
 - The stitch script puts a buffer between the last flop of every scan chain and its ``scan_out`` pin, which
   R1's electrical check had missed on the fab_clk and cfg_clk chains.
 - The clock and power scripts read the extracted parasitics back into the timer. In R1 they had timed the
-  clock tree and priced the power with no wires, so R1's clock and power figures in records 06 and 07 are
-  without wires. With wires, R1's layout gives 283.5 ps of insertion and 31.0 ps of skew at SS, where the
-  record says 225.7 ps and 78.0 ps.
+  clock tree and priced the power with no wires, so R1's clock and power figures in the run records "First clock
+  tree, route and GDS" and "First whole sign-off run" are without wires. With wires, R1's layout gives 283.5 ps
+  of insertion and 31.0 ps of skew at SS, where the first of those records gave 225.7 ps and 78.0 ps.
 - The workload's sustained phase is now a full load. In R1 it lasted until the last probe step, 39.6 us in
   which the links stood idle after the first few hundred cycles, so the regions slept through most of it and
   the full-load figure was 3.79 mW. Every source now sends back to back while the download streams, and the
   phase ends when the download ends (2.1 us). The design is unchanged by this.
 - The outline is fixed in the settings (die 279.396 x 141.750 um, core 275.076 x 137.430 um).
 - Each macro keeps a 1 um strip of rows free of cells on its pin side.
-- The stock detailed route step stops on an unrouted net before saving, so a hook saves the wires and the route
-  closure stage runs one fresh session a call until no violation and no unrouted net is left.
+- The stock detailed route step stops on an unrouted net before saving. A hook now saves the wires, and the
+  route closure stage runs each call in a fresh router process until no violation and no unrouted net is left.
 - A port-buffer ECO stage runs on the routed database, then one more closure call.
 
 Routing
@@ -30,11 +30,11 @@ Routing
 Global routing left 262 tracks of overflow on 250 gcell edges over the adjusted capacity, none short of real
 tracks. The stock detailed route ended with 344 violations, again all on M4 at the pins of
 ``u_cmdq_dl.u_store.u_macro``, and with one open net (``Open`` on M1 at 151.0, 84.6 um). In an earlier run,
-further calls in the routing session gave 359, 354 and 356. One closure session took them from 133 to none,
+further calls in the same routing process gave 359, 354 and 356. One closure call took them from 133 to none,
 with no net unrouted.
 
 Before the pin-side strip was added, the same placement up to the tree gave the same 344 violations, but the
-closure sessions did not converge: the first ended at 651, after a burst of up to 19,739 violations on M2 in the
+closure calls did not converge. The first ended at 651, after a burst of up to 19,739 violations on M2 in the
 switch band, and the second reached 99,321 before it was stopped. With the strip, the stock step still left 344,
 and one closure call closed the route in each of the three route runs made since. We keep the strip for that,
 without a proof that it is the cause.
@@ -81,7 +81,7 @@ Skew                   33.4 ps      38.4 ps      80 ps
 Flops behind gates     96.6%        96.6%        90%
 =====================  ===========  ===========  ===========
 
-Power and other own checks
+Power and our other checks
 --------------------------
 
 The power script read the workload run of the routed netlist at TT with the extracted wires. The full-load
@@ -97,16 +97,16 @@ window is the sustained phase (2,360 to 4,466 ns) and the idle window 3,000 core
     PASS idle_power_pct 4.1 (max 15.0)
 
 =========================  ==============  ==============
-Power at TT                R1 (record 07)  R2
+Power at TT                R1              R2
 =========================  ==============  ==============
 Full load, standard cells  3.79 mW         49.92 mW
 Idle, standard cells       1.88 mW         2.03 mW
 Idle share                 49.7%           4.1%
 =========================  ==============  ==============
 
-R1's figures had neither wires nor a full load. In idle every regional gate is off, and what remains is the
-ungated branch (731 flops, most of them the links' status sideband capture), the fab_clk, cfg_clk and
-probe_clk domains, the trunk and leakage.
+The R1 figures are those of the run record "First whole sign-off run", and had neither wires nor a full load. In
+idle every regional gate is off, and what remains is the ungated branch (731 flops, most of them the links'
+status sideband capture), the fab_clk, cfg_clk and probe_clk domains, the trunk and leakage.
 
 SLVT is 3.0% of the cells, all 19 scan chains shift, no control output is unknown after reset in the RTL or the
 routed netlist, and the floorplan check passes with 53.1% at the floorplan. The bad-input case of each check
@@ -158,15 +158,15 @@ the 72 bits of ``u_scoreboard.slot_owner``, a one-bit array of 9 dies by 8 slots
 next state reads that array. Against that, the flow's equivalence check proves the placed netlist equal to the
 RTL, sign-off's equiv proves the final netlist equal to the synthesized one, and the bench passes on both
 netlists from random starts. The two-bit array ``slot_status`` of the same shape, written in the same loop,
-is proved. We have not found the cause. Every bit of exactly one one-bit array differing points at how the
-check pairs that array's bits with the netlist's registers, but that is not shown, so both items stand in
+is proved. We have not found the cause. The differences cover every bit of a single one-bit array, which points
+at how the check pairs that array's bits with the netlist's registers. That is not shown, so both items stand in
 ``signoff/pending`` without the 'tool:' mark. The proof left another 9,455 registers undecided, most of them in
 the eight links.
 
 The timing audits of both modes at the slow corner, which the clocks, sdc, constrained and exceptions checks
 read, had run for over two and a half hours on one core each when this record was written, and had gone
 through about two thirds of the ports' first pass. Those four checks, goals, faults and record had not
-reported, and the session ended before they could. The same audits took 14 minutes on the placed netlist
+reported, and the run did not reach its end. The same audits took 14 minutes on the placed netlist
 without parasitics in CI's early run, where sdc (23 of 23), constrained (19 of 19) and exceptions (3 of 3)
 passed. A separate run of placement, goals and faults on R2 gave::
 

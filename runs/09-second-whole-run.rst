@@ -1,10 +1,10 @@
 Second whole sign-off run of R2
 ===============================
 
-The layout is R2 of ``runs/08-second-route.rst``, unchanged. The whole run was made at commit 4c37f2c with
-``signoff run signoff/sines_dtm.toml -j 8 --record`` and took 3 hours 51 minutes. It is the first whole run to
-reach its end, so it wrote ``runs/signoff.csv``. Separate runs with ``--only`` followed the changes that it
-called for, each in its own folder.
+The layout is R2 of the run record "Second routed layout and whole sign-off run", unchanged. The whole run was
+made at commit 4c37f2c with ``signoff run signoff/sines_dtm.toml -j 8 --record`` and took 3 hours 51 minutes. It
+is the first whole run to reach its end, so it wrote ``runs/signoff.csv``. Separate runs with ``--only`` followed
+the changes that it called for, each in a separate folder.
 
 Results
 -------
@@ -43,7 +43,7 @@ exceptions     ERROR     as clocks
 =============  ========  ==========================================================================
 
 Slack from the run is +13.4 ps setup at SS in func and +5.8 ps hold at FF, against +0.1 ps and +6.2 ps in the
-flow's own report after extraction.
+flow's report after extraction.
 
 rtl
 ---
@@ -80,16 +80,16 @@ Timing audits
     ERROR sdc          0 of 1 items passed, 13494 s
             error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out)
 
-The audit that clocks, sdc, constrained and exceptions read runs in one openroad session a mode at SS, on one
-core. Its record shows a first pass over the 2,561 timed ports, which took about 2.6 hours in each mode, and a
-second pass that had reached 26 ports in func and 90 in shift when the time-out stopped it about 25 minutes
-later. At that pace the second pass alone would outlast a working session, so raising the time-out cannot get
-a verdict within one. The four checks stand in ``signoff/pending`` as the command's limitation, and patience
-is now 12 so that a whole run can end on a machine that allows it. The same audit on the placed netlist,
-without parasitics, takes 14 minutes in CI's early run, where sdc (23 of 23), constrained (19 of 19) and
-exceptions (3 of 3) pass with the same SDC. Our clock check covers part of clocks: at SS every core_clk flop's
-clock arrives between 255.1 and 288.5 ps, so the port registers of core_clk lie within 33.4 ps of each other.
-The port registers of fab_clk, cfg_clk and probe_clk are not measured by our scripts.
+The audit that clocks, sdc, constrained and exceptions read runs in one OpenROAD process for each mode at SS, on
+one core. Its record shows a first pass over the 2,561 timed ports, which took about 2.6 hours in each mode, and
+a second pass that had reached 26 ports in func and 90 in shift when the time-out stopped it about 25 minutes
+later. At that pace the second pass alone would outlast a working session, so raising the time-out cannot get a
+verdict within one. The four checks stand in ``signoff/pending`` as the command's limitation, and patience is
+now 12 so that a whole run can end on a machine that allows it. The same audit on the placed netlist, without
+parasitics, takes 14 minutes in CI's early run, where sdc (23 of 23), constrained (19 of 19) and exceptions (3
+of 3) pass with the same SDC. Our clock check covers part of clocks. At SS every core_clk flop's clock arrives
+between 255.1 and 288.5 ps, so the port registers of core_clk lie within 33.4 ps of each other. The port
+registers of fab_clk, cfg_clk and probe_clk are not measured by our scripts.
 
 Mutants
 -------
@@ -125,8 +125,8 @@ reading the RTL and not by proof:
 The nine runs now take 25.3 s in the command's simulator, up from 15.5 s in the whole run. A later run of
 bench, coverage, gatesim and goals passed bench (15 of 15), coverage (98.1% of lines, 93.4% of branches, as
 before) and gatesim (18 of 18, ended 2,956 s into that run with 4 jobs, against 3,109 s in the whole run with
-8). Its goals check passed the download figure and had no die area to
-judge, since that figure comes from the layout checks that the run left out.
+8). Its goals check passed the download figure and had no die area to judge, since that figure comes from the
+layout checks that the run left out.
 
 Not run
 -------
