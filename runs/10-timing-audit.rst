@@ -39,9 +39,10 @@ Attempt B: where the time goes
 ------------------------------
 
 To find whether the design or the constraints make each search slow, we timed the same kind of search on R2's
-routed database and parasitics, with one thread and func's SDC. ``scripts/port_search_time.tcl`` runs in the
-router's timer from the project's root, with ``PLATFORM_DIR``, ``SEARCH_DB``, ``SEARCH_SPEF``,
-``SEARCH_FORM`` and ``SEARCH_PORTS`` in the environment.
+routed layout and parasitics in OpenROAD, the timer that the audit runs, with one thread and func's SDC.
+``scripts/port_search_time.tcl`` runs from the project's root, with ``PLATFORM_DIR``, ``SEARCH_DEF``,
+``SEARCH_SPEF``, ``SEARCH_FORM`` and ``SEARCH_PORTS`` in the environment. The R2 figures below come from an
+earlier form of the script, which loaded a database instead of the DEF and set the analysis type directly.
 ``SEARCH_FORM`` reads the SDC as written, with every ``set_max_delay`` and ``set_false_path`` dropped
 (``none``), or with the port budgets taken against the clock edge, without reference pins
 (``unreferenced``).
@@ -59,11 +60,32 @@ written, core_clk to fab_clk has 43 endpoints under a bound, core_clk to cfg_clk
 fab_clk to core_clk 386, cfg_clk to core_clk 27 and probe_clk to core_clk 48. With the exceptions dropped the
 same endpoints are timed as plain clocked paths.
 
+Attempt B repeated on R3, in two timers
+---------------------------------------
+
+The script now reads the layout from its DEF, so that any timer can load it, and it was run on R3's final
+layout (record "Third routed layout") with one thread, first in the router's timer and then in OpenROAD 26Q2,
+which runs the sign-off audit. The DEF, SPEF, libraries and SDC are the same in both.
+
+==============================  ====================  ====================
+Search (SDC as written)         Router's timer        OpenROAD
+==============================  ====================  ====================
+Full timing update              1.8 s                 163 s
+One clock pair                  0.09 to 0.5 s         5.8 to 10.3 s
+One input port, both delays     0 to 54 ms            6.6 to 7.8 s
+One output port, both delays    0 ms                  0 to 17 ms
+==============================  ====================  ====================
+
+Both timers find the same 43, 35, 35, 386, 27 and 48 bounded crossing endpoints as on R2. The inputs searched
+were ``dl0_rx_data[0]``, ``dl5_tx_ready``, ``lap_rsp_credits[5]``, ``axi_wdata[7]`` and ``cfg_addr[3]``, and the
+outputs ``dl3_tx_data[4]`` and ``cfg_rdata[25]``.
+
 Conclusion
 ----------
 
-Every input port costs a search over most of the timing graph, about 6 s at this size, whatever the
-exceptions. Dropping every crossing exception made a search slower, not faster, and so did removing the
+In OpenROAD every input port costs a search over most of the timing graph, about 6 to 8 s at this size,
+whatever the exceptions, while the router's timer answers the same search on the same layout and constraints
+in milliseconds. Dropping every crossing exception made a search slower, not faster, and so did removing the
 reference pins. Bounds written on the crossing registers instead of the clocks would therefore not shorten
 the audit, and nothing in the design or the constraints was changed. No bound was dropped or loosened.
 

@@ -1,5 +1,6 @@
 # LIBRARIES AND LAYOUT
-# The slow corner, with the routed database and its extracted parasitics.
+# The slow corner, with the routed layout's DEF and its extracted parasitics. The DEF serves every timer,
+# where a database may be readable by one only.
 set library_dir $::env(PLATFORM_DIR)/lib/NLDM
 foreach group {AO INVBUF OA SEQ SIMPLE} {
   foreach flavour {RVT LVT SLVT} {
@@ -9,7 +10,15 @@ foreach group {AO INVBUF OA SEQ SIMPLE} {
 foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
   read_liberty $library_dir/$macro.lib
 }
-read_db $::env(SEARCH_DB)
+set lef_dir $::env(PLATFORM_DIR)/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach library [glob $lef_dir/asap7sc7p5t_28_*_1x_220121a.lef] {
+  read_lef $library
+}
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+  read_lef $lef_dir/$macro.lef
+}
+read_def $::env(SEARCH_DEF)
 read_spef $::env(SEARCH_SPEF)
 
 # CONSTRAINTS
@@ -30,7 +39,7 @@ set ::clock_tree_built 1
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
-sta::set_analysis_type_cmd on_chip_variation
+set_operating_conditions -analysis_type on_chip_variation
 
 proc milliseconds {script} {
   set start [clock milliseconds]
