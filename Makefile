@@ -12,7 +12,7 @@ all: place
 
 # VERIFICATION
 lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module sines_dtm -f rtl/rtl.f
+	verilator --lint-only -Wall -Wno-fatal --top-module sines_dtm -f rtl/rtl.f macros/*.v tests/models/ICG*.sv
 
 BENCH_RUNS := workload link_errors init forwarding credits resets download probe registers
 
