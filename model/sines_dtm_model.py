@@ -477,7 +477,6 @@ class TagRing:
             return True
         if tag < self.outstanding and self.state[tag] == SLOT_QUARANTINED:
             self.state[tag] = SLOT_FREE
-            return False
         self.discarded += 1
         return False
 

@@ -422,8 +422,10 @@ def test_timeout_quarantines_until_the_late_response():
     ring.take("ap")
     ring.take("ap")
     assert ring.take("ap") is None
+    assert ring.discarded == 0
     assert not ring.respond(0, STATUS_OK)
     assert ring.state[0] == model.SLOT_FREE
+    assert ring.discarded == 1
     assert ring.take("ap") == 0
 
 

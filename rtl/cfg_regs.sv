@@ -36,6 +36,7 @@ module cfg_regs
   input  logic [NUM_LINKS-1:0][15:0] link_crc_errors,
   input  logic [NUM_LINKS-1:0][15:0] link_replays,
   input  logic [15:0] discards,
+  input  logic [15:0] stray_responses,
   input  logic [15:0] timeouts,
   input  logic [15:0] dl_errors,
   output logic wake
@@ -312,10 +313,12 @@ module cfg_regs
   logic [NUM_LINKS-1:0][15:0] crc_seen;
   logic [NUM_LINKS-1:0][15:0] replay_seen;
   logic [15:0] discard_seen;
+  logic [15:0] stray_seen;
   logic [15:0] timeout_seen;
   logic [NUM_LINKS-1:0][7:0] crc_step;
   logic [NUM_LINKS-1:0][7:0] replay_step;
   logic [7:0] discard_step;
+  logic [7:0] stray_step;
   logic [7:0] timeout_step;
   logic [9:0] crc_north;
   logic [9:0] crc_south;
@@ -327,7 +330,7 @@ module cfg_regs
   logic [7:0] timeout_count;
   logic [10:0] crc_total;
   logic [10:0] replay_total;
-  logic [8:0] discard_total;
+  logic [9:0] discard_total;
   logic [8:0] timeout_total;
   logic clear_counts;
 
@@ -345,10 +348,12 @@ module cfg_regs
       crc_seen <= '0;
       replay_seen <= '0;
       discard_seen <= '0;
+      stray_seen <= '0;
       timeout_seen <= '0;
       crc_step <= '0;
       replay_step <= '0;
       discard_step <= '0;
+      stray_step <= '0;
       timeout_step <= '0;
     end else begin
       for (int link = 0; link < NUM_LINKS; link++) begin
@@ -356,10 +361,12 @@ module cfg_regs
         replay_step[link] <= clear_counts ? '0 : saturate_step(link_replays[link], replay_seen[link]);
       end
       discard_step <= clear_counts ? '0 : saturate_step(discards, discard_seen);
+      stray_step <= clear_counts ? '0 : saturate_step(stray_responses, stray_seen);
       timeout_step <= clear_counts ? '0 : saturate_step(timeouts, timeout_seen);
       crc_seen <= link_crc_errors;
       replay_seen <= link_replays;
       discard_seen <= discards;
+      stray_seen <= stray_responses;
       timeout_seen <= timeouts;
     end
   end
@@ -382,7 +389,7 @@ module cfg_regs
   // Saturating counts
   assign crc_total = 11'(crc_count) + 11'(crc_north) + 11'(crc_south);
   assign replay_total = 11'(replay_count) + 11'(replay_north) + 11'(replay_south);
-  assign discard_total = 9'(discard_count) + 9'(discard_step);
+  assign discard_total = 10'(discard_count) + 10'(discard_step) + 10'(stray_step);
   assign timeout_total = 9'(timeout_count) + 9'(timeout_step);
 
   always_ff @(posedge clk) begin
@@ -394,7 +401,7 @@ module cfg_regs
     end else begin
       crc_count <= (crc_total[10:8] != '0) ? 8'hFF : crc_total[7:0];
       replay_count <= (replay_total[10:8] != '0) ? 8'hFF : replay_total[7:0];
-      discard_count <= discard_total[8] ? 8'hFF : discard_total[7:0];
+      discard_count <= (discard_total[9:8] != '0) ? 8'hFF : discard_total[7:0];
       timeout_count <= timeout_total[8] ? 8'hFF : timeout_total[7:0];
     end
   end

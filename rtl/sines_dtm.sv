@@ -698,6 +698,7 @@ module sines_dtm
     .link_crc_errors(link_crc_errors),
     .link_replays(link_replays),
     .discards(discards),
+    .stray_responses(stray_responses),
     .timeouts(timeouts),
     .dl_errors(dl_errors),
     .wake(cfg_wake)

@@ -1490,8 +1490,10 @@ module sines_dtm_tb;
     probe_read_checked(3, 64'h0000_0000_6000_0008, "after die 3 re-initialized");
 
     // Late answers
-    // The timed-out slot must not take a newer answer.
+    // The timed-out slot must not take a newer answer. No other traffic runs here, so the late answer is the
+    // only packet discarded between the clear and the read of ERR_COUNT.
     cfg_write_reg(8'h0C, 32'd300);
+    cfg_write_reg(8'h18, 32'd0);
     eps[4].late_cycles = 2500;
     probe_read_fails(4, 64'h0000_0000_6100_0000, "late answer past the response timeout");
     eps[4].late_cycles = 0;
@@ -1500,6 +1502,11 @@ module sines_dtm_tb;
     end
     core_cycles(2600);
     probe_read_checked(4, 64'h0000_0000_6100_0100, "after the late answer arrived");
+    cfg_read(8'h18, data);
+    if (data[23:16] != 8'd1) begin
+      bench_fail($sformatf("ERR_COUNT %h counts %0d discards after one late answer, expected 1", data,
+                           data[23:16]));
+    end
 
     // A download whose answers come late, so its slots time out and stay quarantined
     eps[4].late_cycles = 400;

@@ -54,6 +54,7 @@ module cfg_regs_tb;
   logic [NUM_LINKS-1:0][15:0] link_crc_errors = '0;
   logic [NUM_LINKS-1:0][15:0] link_replays = '0;
   logic [15:0] discards = '0;
+  logic [15:0] stray_responses = '0;
   logic [15:0] timeouts = '0;
   logic [15:0] dl_errors = '0;
   logic cfg_wake;
@@ -105,6 +106,7 @@ module cfg_regs_tb;
     .link_crc_errors(link_crc_errors),
     .link_replays(link_replays),
     .discards(discards),
+    .stray_responses(stray_responses),
     .timeouts(timeouts),
     .dl_errors(dl_errors),
     .wake(cfg_wake)
@@ -320,6 +322,51 @@ module cfg_regs_tb;
     expect_read(REG_ERR_COUNT, 32'h0100_000F, "ERR_COUNT after the clear");
   endtask
 
+  // Responses without an outstanding tag go into the discard field beside the switch discards.
+  task automatic test_stray_counts();
+    write_ok(REG_ERR_COUNT, 32'h0, "ERR_COUNT");
+    expect_read(REG_ERR_COUNT, 32'h0, "ERR_COUNT before stray responses");
+    @(negedge core_clk);
+    stray_responses = stray_responses + 16'd7;
+    discards = discards + 16'd5;
+    repeat (10) @(negedge core_clk);
+    expect_read(REG_ERR_COUNT, 32'h000C_0000, "ERR_COUNT after 5 discards and 7 stray responses");
+    @(negedge core_clk);
+    stray_responses = stray_responses + 16'd3;
+    repeat (10) @(negedge core_clk);
+    expect_read(REG_ERR_COUNT, 32'h000F_0000, "ERR_COUNT after 3 more stray responses");
+
+    // Saturation, also with both sources stepping at once on a full count
+    @(negedge core_clk);
+    stray_responses = stray_responses + 16'd250;
+    repeat (10) @(negedge core_clk);
+    expect_read(REG_ERR_COUNT, 32'h00FF_0000, "ERR_COUNT saturated by stray responses");
+    @(negedge core_clk);
+    stray_responses = stray_responses + 16'd200;
+    discards = discards + 16'd200;
+    repeat (10) @(negedge core_clk);
+    expect_read(REG_ERR_COUNT, 32'h00FF_0000, "saturated ERR_COUNT after both sources stepped");
+
+    // A write clears the field
+    write_ok(REG_ERR_COUNT, 32'h0, "ERR_COUNT");
+    expect_read(REG_ERR_COUNT, 32'h0, "ERR_COUNT after clearing stray responses");
+    @(negedge core_clk);
+    stray_responses = stray_responses + 16'd1;
+    repeat (10) @(negedge core_clk);
+    expect_read(REG_ERR_COUNT, 32'h0001_0000, "ERR_COUNT after one stray response");
+
+    // A stray response in the cycle of the clearing write is not counted
+    fork
+      write_ok(REG_ERR_COUNT, 32'h0, "ERR_COUNT");
+      begin
+        @(negedge core_clk iff u_dut.clear_counts === 1'b1);
+        stray_responses = stray_responses + 16'd1;
+      end
+    join
+    repeat (10) @(negedge core_clk);
+    expect_read(REG_ERR_COUNT, 32'h0, "ERR_COUNT after a stray response in the clearing cycle");
+  endtask
+
   task automatic test_gate();
     int edges;
     repeat (10) @(posedge cfg_clk);
@@ -420,6 +467,7 @@ module cfg_regs_tb;
     reset_all();
     test_map();
     test_counts();
+    test_stray_counts();
     test_gate();
     test_resets();
 
