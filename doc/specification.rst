@@ -501,4 +501,8 @@ Commit    Change and reason
           proof read the unpacked array of single bits with the slots in the opposite bit order and
           paired the 72 owner bits and ``stage_owner`` with the wrong netlist registers. The function
           is unchanged.
+444b4eb   ``cfg_regs`` adds the scoreboard's count of responses without an outstanding tag to
+          ERR_COUNT's discard field, as the interface requires. The count was kept but never read, which
+          lint showed, and the bench's late-answer case now checks it. R3 and its whole run predate this
+          change.
 ========  ===========================================================================================
