@@ -458,9 +458,10 @@ fails.
                     then an idle window. Prints ``FIGURE download_packet_cycles`` (at most 9) and the times of
                     the full-load phase and the idle window.
    link_errors      CRC errors, damaged headers, naks in mid-packet, damaged and lost status frames, replay timer,
-                    credits returned after the link region sleeps
+                    credits returned after the link region sleeps, then replays on every link while its adapter
+                    stalls half the time, with lost headers, lost body flits and lost naks
    init             core reset and peer reset in mid-traffic, initialization, LINK_DOWN retirement, no stale
-                    response accepted, truncated packets aborted
+                    response accepted, truncated packets aborted, a late answer counted in ERR_COUNT
    forwarding       5-cycle bound between awake ports (asserted), sleeping source and destination regions,
                     download into a sleeping block
    credits          command credits exhausted toward a die while responses flow to it, dead die costing only its
@@ -481,6 +482,19 @@ address against the Sines-DTM interface. Unit benches cover the link (error inje
 credit exhaustion and the counterexamples of the models), the switch, the memory units and the control units.
 Our scripts also run a scan shift simulation through every chain and a short four-state simulation in which no
 control output is unknown after reset.
+
+The mutation check of the sign-off command runs on the top-level testbench. Four mutants of its sample cannot be
+seen at the block's ports, and no test can catch them there:
+
+- ``probe_jtag``, the Update-DR arm of the next-state case stuck off. The default arm gives the same next state.
+- ``link``, the status frame interval counter with bit 2 inverted. The counter still reaches 15 after exactly
+  15 steps, so every status frame leaves in the same cycle.
+- ``ap_bank``, the queue space that a read packet needs taken as 9 or 10 entries instead of 2. The AP bank
+  starts an access only after the previous command has taken its tag, so at least 126 of the debug queue's 128
+  entries are free whenever the space is tested.
+- ``ap_bank``, the AP select register loaded when no access is valid. The probe crossing holds the AP select
+  stable for three core cycles before an access is valid, so the register holds the same value. A unit bench
+  that changes the select with the valid would show it.
 
 
 RTL freeze

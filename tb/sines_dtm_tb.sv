@@ -1399,9 +1399,69 @@ module sines_dtm_tb;
       end
     end
     wait_quiet(4000, "traffic after a full window");
+
+    // Replays on every link with a stalling adapter
+    stalled_replays(4);
+    check_die_writes();
     $display("link errors: CRC drops at dies %0d/%0d, naks %0d/%0d/%0d, timer replays %0d, ERR_COUNT %h",
              ctls[1].crc_drops, ctls[6].crc_drops, ctls[1].naks_received, ctls[3].naks_received,
              ctls[6].naks_sent, ctls[4].timer_replays, counts);
+  endtask
+
+  // Each round drops one flit at every die while its tx_ready is low half the time, so the replayed flits
+  // back up behind the transmit register. The naks are lost in every other round, so the replay timer resends.
+  task automatic stalled_replays(input int rounds);
+    logic [63:0] address;
+    logic [63:0] data;
+    written_t entry;
+    int drops_before [9];
+    int errors_before;
+    int rounds_done;
+    for (int die = 1; die < 9; die++) begin
+      drops_before[die] = ctls[die].crc_drops;
+    end
+    rounds_done = 0;
+    for (int round = 0; round < rounds; round++) begin
+      for (int die = 1; die < 9; die++) begin
+        ctls[die].ready_pct = 50;
+        ctls[die].force_drops = 1;
+        ctls[die].drop_body_only = round % 4 >= 2;
+        ctls[die].suppress_nak = round % 2;
+      end
+
+      // Packets toward each die back to back, so that the flits after the dropped one are in flight
+      for (int die = 1; die < 9; die++) begin
+        for (int i = 0; i < 4; i++) begin
+          address = 64'h0000_0040_7300_0000 + 64'(round) * 64'h1000 + 64'(8 * i);
+          data = {$urandom(), $urandom()};
+          if (!eps[0].request(4'(die), TYPE_AP_WRITE, address, data, '0, 1'b0)) begin
+            bench_fail($sformatf("no tag for a write to die %0d", die));
+          end
+          entry.dest = 4'(die);
+          entry.address = address;
+          entry.data = data & 64'h0000_0000_FFFF_FFFF;
+          die_writes.push_back(entry);
+        end
+      end
+
+      // Later rounds need the tags of this one.
+      errors_before = bench_errors;
+      wait_quiet(4000, "replays with a stalling adapter");
+      if (bench_errors != errors_before) begin
+        break;
+      end
+      rounds_done++;
+    end
+    for (int die = 1; die < 9; die++) begin
+      ctls[die].ready_pct = 100;
+      ctls[die].force_drops = 0;
+      ctls[die].drop_body_only = 0;
+      ctls[die].suppress_nak = 0;
+      if (ctls[die].crc_drops - drops_before[die] < rounds_done) begin
+        bench_fail($sformatf("die %0d dropped %0d flits in %0d rounds, so its link did not replay each round", die,
+                             ctls[die].crc_drops - drops_before[die], rounds_done));
+      end
+    end
   endtask
 
   // Sixteen reads toward the die from the sources and sixteen reads by the die from the targets, so 32 command
