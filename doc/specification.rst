@@ -459,7 +459,8 @@ fails.
                     the full-load phase and the idle window.
    link_errors      CRC errors, damaged headers, naks in mid-packet, damaged and lost status frames, replay timer,
                     credits returned after the link region sleeps, then replays on every link while its adapter
-                    stalls half the time, with lost headers, lost body flits and lost naks
+                    stalls half the time, with lost headers, lost body flits and lost naks, and replays on
+                    link 0 over a cut packet and a packet with an aborted header between good writes
    init             core reset and peer reset in mid-traffic, initialization, LINK_DOWN retirement, no stale
                     response accepted, truncated packets aborted, a late answer counted in ERR_COUNT
    forwarding       5-cycle bound between awake ports (asserted), sleeping source and destination regions,

@@ -428,6 +428,7 @@ package endpoint_pkg;
     int ready_pct;                     // tx_ready high in this percentage of cycles
     bit peer_corrupts;                 // damaged flits from the other side are expected
     int abort_host_answers;            // next answers to the host sent with only the header aborted
+    logic [63:0] abort_headers [$];    // packets with these headers sent with only the header aborted
     // COUNTS
     int crc_drops;
     int naks_sent;
@@ -887,6 +888,13 @@ module die_model
                      && ep.send_flits[pick_offset][HDR_DEST_MSB:HDR_DEST_LSB] == DIE_HOST;
       if (abort_header) begin
         ctl.abort_host_answers--;
+      end
+      for (int h = 0; h < ctl.abort_headers.size(); h++) begin
+        if (ctl.abort_headers[h] == ep.send_flits[pick_offset]) begin
+          abort_header = 1'b1;
+          ctl.abort_headers.delete(h);
+          break;
+        end
       end
       for (int i = 0; i < length; i++) begin
         stream_data.push_back(ep.send_flits[pick_offset]);

@@ -1403,6 +1403,10 @@ module sines_dtm_tb;
     // Replays on every link with a stalling adapter
     stalled_replays(4);
     check_die_writes();
+
+    // Replays toward die 1 over aborted packets
+    aborted_replays(4);
+    check_die_writes();
     $display("link errors: CRC drops at dies %0d/%0d, naks %0d/%0d/%0d, timer replays %0d, ERR_COUNT %h",
              ctls[1].crc_drops, ctls[6].crc_drops, ctls[1].naks_received, ctls[3].naks_received,
              ctls[6].naks_sent, ctls[4].timer_replays, counts);
@@ -1462,6 +1466,119 @@ module sines_dtm_tb;
                              ctls[die].crc_drops - drops_before[die], rounds_done));
       end
     end
+  endtask
+
+  // Each round replays toward die 1 a window that holds a packet sent with an aborted header and a packet cut by a
+  // peer reset, both between good writes. The first flit of the round is dropped at die 1 and its nak is lost, so
+  // the replay timer resends every flit of the round. Die 1's adapter takes a flit in only a quarter of the
+  // cycles, so that the replayed flits queue up behind the transmit register.
+  task automatic aborted_replays(input int rounds);
+    logic [63:0] header;
+    logic [63:0] body [$];
+    logic [63:0] base;
+    logic [63:0] cut_address;
+    logic [63:0] aborted_address;
+    int aborted_before;
+    int drops_before;
+    int duplicates_before;
+    int seen_before;
+    int errors_before;
+    int count;
+    for (int round = 0; round < rounds; round++) begin
+      wait_quiet(2000, "before a replay over aborted packets");
+      base = 64'h0000_0040_7400_0000 + 64'(round) * 64'h1000;
+      cut_address = base + 64'h800;
+      aborted_address = base + 64'h808;
+      aborted_before = eps[1].aborted_packets;
+      drops_before = ctls[1].crc_drops;
+      duplicates_before = ctls[1].duplicates;
+      errors_before = bench_errors;
+      ctls[1].ready_pct = 25;
+      ctls[1].force_drops = 1;
+      ctls[1].suppress_nak = 1;
+
+      // Die 3: good, aborted header, good
+      queue_die_write(3, 1, base);
+      header = '0;
+      header[HDR_TYPE_MSB:HDR_TYPE_LSB] = TYPE_AP_WRITE;
+      header[HDR_CLASS] = CLASS_CMD;
+      header[HDR_DEST_MSB:HDR_DEST_LSB] = 4'd1;
+      header[HDR_SRC_MSB:HDR_SRC_LSB] = 4'd3;
+      header[HDR_TAG_MSB:HDR_TAG_LSB] = 5'(31 - round);
+      header[HDR_LEN_MSB:HDR_LEN_LSB] = body_flits(TYPE_AP_WRITE);
+      header[HDR_SIZE_MSB:HDR_SIZE_LSB] = 3'd2;
+      header[HDR_PROT_MSB:HDR_PROT_LSB] = 7'h43;
+      header[HDR_STRB_MSB:HDR_STRB_LSB] = access_strobes(3'd2, aborted_address);
+      body = '{aborted_address, 64'h0000_0000_DEAD_0000 + 64'(round)};
+      ctls[3].abort_headers.push_back(header);
+      eps[3].queue_packet(CLASS_CMD, header, body);
+      queue_die_write(3, 1, base + 64'h8);
+
+      // Die 2: a write cut after its header, so the block pads the other two flits as aborted
+      core_cycles(8);
+      header[HDR_SRC_MSB:HDR_SRC_LSB] = 4'd2;
+      header[HDR_STRB_MSB:HDR_STRB_LSB] = access_strobes(3'd2, cut_address);
+      body = '{cut_address, 64'h0000_0000_BEEF_0000 + 64'(round)};
+      seen_before = ctls[2].header_out_data.size();
+      ctls[2].tx_gap = 5;
+      eps[2].queue_packet(CLASS_CMD, header, body);
+      count = 0;
+      while (ctls[2].header_out_data.size() == seen_before && count < 1000) begin
+        core_cycles(1);
+        count++;
+      end
+      if (count == 1000) begin
+        bench_fail("the block did not take the header of the write from die 2");
+      end
+      core_cycles(3);
+      die_reset(2, 10);
+      ctls[2].tx_gap = 0;
+
+      // Local access port: good writes behind the padding
+      queue_die_write(0, 1, base + 64'h10);
+      queue_die_write(0, 1, base + 64'h18);
+      wait_links_up(2000);
+      wait_quiet(4000, "replay over aborted packets");
+
+      // Checks
+      if (eps[1].aborted_packets - aborted_before != 2) begin
+        bench_fail($sformatf("die 1 discarded %0d aborted packets in a replayed round, expected 2",
+                             eps[1].aborted_packets - aborted_before));
+      end
+      if (eps[1].peek(cut_address) != pattern(1, cut_address)
+          || eps[1].peek(aborted_address) != pattern(1, aborted_address)) begin
+        bench_fail($sformatf("die 1 executed an aborted write in a replayed round (%h, %h)", eps[1].peek(cut_address),
+                             eps[1].peek(aborted_address)));
+      end
+      if (ctls[1].crc_drops - drops_before != 1) begin
+        bench_fail($sformatf("die 1 dropped %0d flits in a replayed round, expected 1",
+                             ctls[1].crc_drops - drops_before));
+      end
+      if (ctls[1].duplicates - duplicates_before < 17) begin
+        bench_fail($sformatf("only %0d flits followed the drop at die 1 before its replay, expected at least 17",
+                             ctls[1].duplicates - duplicates_before));
+      end
+      ctls[1].ready_pct = 100;
+      ctls[1].force_drops = 0;
+      ctls[1].suppress_nak = 0;
+      check_die_writes();
+      if (bench_errors != errors_before) begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic queue_die_write(input int src, input int dest, input logic [63:0] address);
+    logic [63:0] data;
+    written_t entry;
+    data = {$urandom(), $urandom()};
+    if (!eps[src].request(4'(dest), TYPE_AP_WRITE, address, data, '0, 1'b0)) begin
+      bench_fail($sformatf("no tag for a write from die %0d to die %0d", src, dest));
+    end
+    entry.dest = 4'(dest);
+    entry.address = address;
+    entry.data = data & 64'h0000_0000_FFFF_FFFF;
+    die_writes.push_back(entry);
   endtask
 
   // Sixteen reads toward the die from the sources and sixteen reads by the die from the targets, so 32 command
