@@ -54,18 +54,25 @@ module flit_fifo #(
   end
 
   // POINTERS
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
-    end else begin
-      if (push_ring) begin
-        write_ptr <= (write_ptr == PTR_W'(RING - 1)) ? '0 : write_ptr + 1'b1;
-      end
-      if (pop_ring) begin
-        read_ptr <= (read_ptr == PTR_W'(RING - 1)) ? '0 : read_ptr + 1'b1;
+  // A ring of one entry has constant pointers and no pointer registers. As registers that never leave 0, one
+  // netlist reader kept them and another removed them, so the two could not be compared register by register.
+  if (RING > 1) begin : g_pointers
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_ptr <= '0;
+        read_ptr <= '0;
+      end else begin
+        if (push_ring) begin
+          write_ptr <= (write_ptr == PTR_W'(RING - 1)) ? '0 : write_ptr + 1'b1;
+        end
+        if (pop_ring) begin
+          read_ptr <= (read_ptr == PTR_W'(RING - 1)) ? '0 : read_ptr + 1'b1;
+        end
       end
     end
+  end else begin : g_single
+    assign write_ptr = '0;
+    assign read_ptr = '0;
   end
 
   // LEVEL

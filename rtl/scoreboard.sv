@@ -63,8 +63,8 @@ module scoreboard
   } slot_state_t;
 
   // SLOT STATE
-  slot_state_t slot_state [NUM_DIES][OUTSTANDING];
-  logic [1:0] slot_status [NUM_DIES][OUTSTANDING];
+  slot_state_t [OUTSTANDING-1:0] slot_state [NUM_DIES];
+  logic [OUTSTANDING-1:0][1:0] slot_status [NUM_DIES];
   // The owner bits are packed per die and indexed by slot. As a two-level unpacked array of single bits, one
   // reader numbered an ascending inner dimension from its left end, so its bit names ran opposite to the slots.
   logic [OUTSTANDING-1:0] slot_owner [NUM_DIES];
