@@ -22,6 +22,11 @@ R1     06-first-route,      GDS, sign-off run   +10.2         0          +20.1  
        07-whole-signoff                                                             tracks           19,117
 R2     08-second-route,     GDS, sign-off run   +0.1          0          +24.0      262       0      131,499 cells /
        09-second-whole-run                                                          tracks           19,154
+A1     10-timing-audit      timing audit alone  n/a           n/a        n/a        n/a       n/a    R2's layout
+R3     11-third-route,      GDS, sign-off run   +19.3         0          +18.4      464       0      136,990 cells /
+       12-third-whole-run                                                           tracks           19,954
+R4     13-fourth-layout-    route closure,      -37.8 ideal   n/a        n/a        553       58     113,957
+       attempt              stopped                                                 tracks           synthesized
 =====  ===================  ==================  ============  =========  =========  ========  =====  ================
 
 Synthesis areas are in um2 and include the 14 SRAM macros. S3's figures are the synthesis estimates for
