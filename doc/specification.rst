@@ -520,4 +520,8 @@ Commit    Change and reason
           ERR_COUNT's discard field, as the interface requires. The count was kept but never read, which
           lint showed, and the bench's late-answer case now checks it. R3 and its whole run predate this
           change.
+c9c0217   ``scoreboard`` packs ``slot_state`` and ``slot_status`` per die, and ``flit_fifo`` gives a ring
+          of one entry constant pointers. Sign-off's RTL reader and our netlist named the two-level
+          unpacked arrays differently and disagreed on keeping a pointer register that never leaves 0,
+          so R3's rtl check found 512 registers differing. The function is unchanged.
 ========  ===========================================================================================
