@@ -43,9 +43,13 @@ odb::dbIntProperty_create $block west_column_width [expr {round($west_width * $d
 source [file join [file dirname [info script]] pins.tcl]
 
 # CLOCK ROOT
-# The five regional gates and their wake flops sit together in a fence at the core_clk pin, so that the
-# trunk to each gate is short and alike, and each wake flop is near the gate it drives.
+# The five regional gates sit together in a fence at the core_clk pin, so that the trunk to each gate is short
+# and alike. Their wake flops, with the inverters to the enables, are placed freely: a wake flop's request comes
+# from ports across the core, while the enable that it drives has about 500 ps to spare. Fenced beside the
+# gates, the south wake flop missed setup by 37.8 ps at placement, 45 ps of it in the wire from its logic. The
+# floorplan check holds each wake flop within the specification's 250 um of its gate.
 set root_cells {}
+set wake_cells {}
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match u_clock_ctrl.u_gate_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
@@ -65,6 +69,7 @@ foreach inst [$block getInsts] {
       error "floorplan: the enable of [$inst getName] comes from no wake flop"
     }
     lappend root_cells $driver
+    lappend wake_cells $driver
     if {[regexp {^(DFF|SDF)} [[$driver getMaster] getName]]} break
     set net [[$driver findITerm A] getNet]
   }
@@ -86,12 +91,15 @@ set root_height [expr {round(sqrt($root_area / 0.4 / 2) * $dbu)}]
 set root_width [expr {2 * $root_height}]
 set root_x [expr {[$core xMin] + round(1.0 * $dbu)}]
 set root_y [expr {$clock_y - $root_height / 2}]
+# The fence keeps the room of all root cells, since the clock tree step adds the root buffer to it.
 set region [odb::dbRegion_create $block clock_root]
 odb::dbBox_create $region $root_x $root_y [expr {$root_x + $root_width}] [expr {$root_y + $root_height}]
 foreach inst $root_cells {
-  $region addInst $inst
+  if {[lsearch -exact $wake_cells $inst] < 0} {
+    $region addInst $inst
+  }
 }
-puts "floorplan: [llength $root_cells] clock root cells fenced at the core_clk pin"
+puts "floorplan: [expr {[llength $root_cells] - [llength $wake_cells]}] regional gates fenced at the core_clk pin"
 
 # SCAN SWAP
 source [file join [file dirname [info script]] scan_swap.tcl]

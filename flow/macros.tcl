@@ -155,6 +155,8 @@ foreach gap $gaps {
 }
 set keep_out 2.0
 set pin_channel 1.0
+set corner_width 5.0
+set corner_depth 10.0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -172,6 +174,22 @@ foreach inst [$block getInsts] {
   } else {
     lappend regions [list $urx $lly [expr {min($core_urx, $urx + $keep_out)}] $ury]
     set channel [list [expr {max($core_llx, $llx - $pin_channel)}] $lly $llx $ury]
+  }
+  # Beyond the end of the pin edge that faces into the core, the pin wires turn toward the logic along the
+  # macro's side: there R4's route left its last 58 violations, all within 0.5 um of a command queue's pin
+  # edge and down to 10 um below its corner. A soft keep-out, as wide as the router's corridor and as deep,
+  # keeps the placer's cells from that corner.
+  if {$pins_east} {
+    set corner_x [list $urx [expr {min($core_urx, $urx + $corner_width)}]]
+  } else {
+    set corner_x [list [expr {max($core_llx, $llx - $corner_width)}] $llx]
+  }
+  lassign $corner_x corner_x1 corner_x2
+  if {$lly - $core_lly > 1.0} {
+    lappend regions [list $corner_x1 [expr {max($core_lly, $lly - $corner_depth)}] $corner_x2 $lly]
+  }
+  if {$core_ury - $ury > 1.0} {
+    lappend regions [list $corner_x1 $ury $corner_x2 [expr {min($core_ury, $ury + $corner_depth)}]]
   }
   foreach region $regions {
     lassign $region x1 y1 x2 y2
