@@ -97,7 +97,8 @@ run or flow run that covers each finding is named in the table, and its results 
        counted.
      - minor
      - 520 ps stated, every wake flop within 250 um of its gate.
-     - placed timing of the gate enable paths at SS (run record "Placement within the bar")
+     - placed timing of the gate enable paths at SS (run record "Placement within the bar"); the floorplan
+       check holds every wake flop within 250 um of its gate, and refuses a case with one beyond it
    * - DR-15
      - The locked cell ceiling of 100,000 passes a netlist of 150,000 cells.
      - minor

@@ -13,6 +13,8 @@ FLIPS = {"N", "FN", "S", "FS"}
 UTILIZATION = (0.50, 0.56)
 ASPECT = (1.95, 2.05)
 SCAN_CHAINS = 19
+REGIONAL_GATES = 5
+WAKE_FLOP_REACH = 250.0
 
 
 def read_lefs(paths):
@@ -233,6 +235,34 @@ def check(args):
             failures.append(f"scan_in[{chain}] reaches no scan input")
         if not driven_by_scan_flop(net_of.get(("PIN", f"scan_out[{chain}]"))):
             failures.append(f"scan_out[{chain}] is driven by no scan flop")
+
+    # WAKE FLOPS
+    # Each regional gate's enable comes from its wake flop's QN through inverters or buffers, and the flop sits
+    # within the specification's reach of the gate, measured between the cells' origins along the axes.
+    gates = sorted(name for name, value in placed.items()
+                   if name.startswith("u_clock_ctrl.u_gate_") and value[0].startswith("ICG"))
+    if len(gates) != REGIONAL_GATES:
+        failures.append(f"{len(gates)} regional gates placed, {REGIONAL_GATES} expected")
+    for gate in gates:
+        net = net_of.get((gate, "ENA"))
+        flop = None
+        for _ in range(5):
+            drivers = [(inst, pin) for inst, pin in members.get(net, []) if pin in ("Y", "QN", "Q")]
+            if len(drivers) != 1:
+                break
+            inst, pin = drivers[0]
+            if pin in ("QN", "Q") and placed.get(inst, ("",))[0].startswith(("SDF", "DFF")):
+                flop = inst
+                break
+            if not placed.get(inst, ("",))[0].startswith(("INV", "BUF")):
+                break
+            net = net_of.get((inst, "A"))
+        if flop is None:
+            failures.append(f"the enable of {gate} comes from no wake flop")
+            continue
+        distance = (abs(placed[flop][2] - placed[gate][2]) + abs(placed[flop][3] - placed[gate][3])) / dbu
+        if distance > WAKE_FLOP_REACH:
+            failures.append(f"wake flop {flop} is {distance:.1f} um from {gate}, more than {WAKE_FLOP_REACH:.0f} um")
 
     # ROUTING LAYERS
     settings = open(args.settings).read()
