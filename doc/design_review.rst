@@ -75,8 +75,9 @@ run or flow run that covers each finding is named in the table, and its results 
      - serious
      - Column widths set from the trial netlist at about 60% local density, about 75 um for the west column.
      - the floorplan step, which sizes the west column from its logic at 60% local density, and the routed
-       layouts R1 to R3, whose routes close with no violation (run record "Third routed layout"). No density
-       or congestion map of the trial placement was kept.
+       layouts R1 to R3 and R5, whose routes close with no violation (run records "Third routed layout" and
+       "Fifth routed layout"; R4's did not, run record "Fourth layout attempt"). No density or congestion map of
+       the trial placement was kept.
    * - DR-11
      - A download that is not a whole number of banks leaves its last part in a bank that never fills.
      - minor

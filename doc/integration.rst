@@ -29,23 +29,24 @@ Clocks
 - Each die link adapter and the local access port must be clocked from core_clk with the block's mean register
   arrival as reference, since the port budgets count from it.
 
-The clock arrivals inside the block, from each clock pin, were measured on the routed and extracted layout R3
-by our clock check (``make checks``), with the constraints' derates. The port registers are those that capture
-from an input or launch to an output.
+The clock arrivals inside the block, from each clock pin, were measured on the routed and extracted layout R5
+by our clock check in its whole run (``make checks``), with the constraints' derates. The port registers are
+those that capture from an input or launch to an output.
 
-.. table:: Clock arrival at the registers (R3), in ps
+.. table:: Clock arrival at the registers (R5), in ps
 
    =============  ==========  ==========  ====================  ====================  ===========
    Clock          Mean at SS  Mean at FF  Port registers at SS  Port registers at FF  Clock pins
    =============  ==========  ==========  ====================  ====================  ===========
-   ``core_clk``   242.5       151.2       237.0 to 256.3        135.5 to 166.2        22,857
-   ``fab_clk``    142.3       82.1        139.4 to 154.7        78.0 to 90.6          761
-   ``cfg_clk``    99.0        57.1        97.7 to 112.1         56.1 to 65.1          104
-   ``probe_clk``  81.9        48.9        80.3 to 83.4          46.9 to 51.8          401
+   ``core_clk``   241.4       150.3       229.8 to 266.9        133.6 to 169.1        22,893
+   ``fab_clk``    130.6       73.3        125.0 to 133.2        71.4 to 74.8          761
+   ``cfg_clk``    91.3        51.9        83.7 to 92.6          48.8 to 52.8          104
+   ``probe_clk``  80.9        48.5        79.5 to 82.1          47.0 to 51.0          401
    =============  ==========  ==========  ====================  ====================  ===========
 
-The core_clk trunk reaches the five region gates in 26.4 to 27.2 ps at SS (13.2 to 14.1 ps at FF), and the
-registers behind them lie between 248.9 and 286.7 ps at SS. The handed-over clock reports give each region.
+The core_clk trunk reaches the five region gates in 26.8 to 27.4 ps at SS (13.6 to 14.3 ps at FF), and the
+registers behind them lie between 249.8 and 288.6 ps at SS. The latest core_clk port register is the core reset
+synchronizer's first stage, at 266.9 ps. The handed-over clock reports give each region.
 - In shift mode all four clock pins run at 100 MHz.
 
 
@@ -84,8 +85,9 @@ arrival at its port registers, with no least delay. Every port goes straight to 
 
 The probe budget counts from the probe clock pin because that clock arrives from the debug pins with its data.
 Hold is timed with the inputs arriving at the mean clock arrival, through the drive-4 buffer. The thinnest hold
-margin of R3 is 5.4 ps at FF in sign-off, from ``lap_rsp_credits[5]`` into the local access port, so a parent
-whose flat timing reads a few picoseconds worse than the block's must add its own delay on such inputs.
+margin of R5 is 4.4 ps at FF in sign-off, from ``scan_in[18]`` into the first register of its scan chain (a hold
+check that both modes make), so a parent whose flat timing reads a few picoseconds worse than the block's must
+add its own delay on such inputs.
 Inputs are timed as driven by a drive-4 buffer (``BUFx4``) and outputs as loaded with 4 fF. A parent with stronger
 loads or weaker drivers must buffer at the boundary. In shift mode every port gets 40% of the 10 ns period.
 
@@ -211,18 +213,18 @@ Status
 ======
 
 The RTL and the outline are frozen, with the changes since listed in the Sines-DTM specification, section RTL
-freeze. The views above are built from the layout R3, which one whole ``make signoff`` from a clean checkout
-took through every check (run record "Whole run of R3 from a clean checkout"). The block is not signed off, and
+freeze. The views above are built from the layout R5 of the RTL at commit c9c0217, which one whole
+``make signoff`` from a clean checkout took through every check (run record "Whole run of R5 from a clean
+checkout"). It ended SIGNOFF OPEN: every check passed except the four below. The block is not signed off, and
 these items are open:
 
 - clocks, sdc, constrained and exceptions have no verdict, because the sign-off command's timing audit cannot
   end inside a working session at this size. They stand in ``signoff/pending`` as the command's limitation, and
   our clock check (the port register arrivals in the table above, and clock-pin slew at TT) stands in for clocks.
-- rtl failed on R3 on register names that the check's reader and our netlist give differently. The RTL since
-  removes the difference, and rtl passes on the next layout's placed netlist.
-- The RTL at the head counts responses without an outstanding tag in ERR_COUNT, as the Sines-DTM interface
-  requires. R3 and its views lack this. The next layout, R4, has not closed its route yet, so a parent must
-  expect new views with the same ports, pins and budgets.
+- Release 1.0 has not been made, because the release run has not yet been run on R5's build, and it fails while
+  those four items are pending.
+- The model of ``axi_rready`` is 14.5 ps pessimistic on hold at SS against the flat layout (7.2 ps at FF), with
+  the cause inside the model writer not found. A parent that meets hold on the model meets it on the layout.
 - Every timing and power figure through the SRAMs is an estimate, because the macros have typical views only.
 
-An integration can start from the port list, the pin sides, the budgets and R3's views.
+An integration can start from the port list, the pin sides, the budgets and R5's views.

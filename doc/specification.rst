@@ -6,7 +6,7 @@ Sines-DTM is the packetized multi-drop debug transport on the I/O die of a nine-
 platform controller's firmware download over AXI4 and the management controller's register port end here. Every
 access leaves as a packet on one of eight die links or on the local access port of the I/O die, and packets
 between two dies are forwarded through the block. We build it as one flat block, ``sines_dtm``, in ASAP7 at
-1.0625 GHz (941 ps), with 113,851 standard cells after synthesis and 14 SRAM macros. The plan's estimate of
+1.0625 GHz (941 ps), with 113,943 standard cells after synthesis and 14 SRAM macros. The plan's estimate of
 about 50,000 instances was too low, for the reasons given under Size.
 
 The ports, packet formats, link protocol and registers are specified in the Sines-DTM interface. This
@@ -53,8 +53,9 @@ synchronizers sit behind the wrappers ``sram_sp_256x64``, ``sram_2p_128x64``, ``
 Size
 ----
 
-The plan asked for about 50,000 standard-cell instances. Synthesis gives 113,851 cells, of which 24,123 are flops,
-and no setting of ``OUTSTANDING`` brings it near the plan (see Pipelines). The table counts the synthesized netlist
+The plan asked for about 50,000 standard-cell instances. Synthesis of commit c9c0217 gives 113,957 cells with
+the 14 macros, of which 24,159 are flops (113,851 and 24,123 at commit 9bfa789, which the table counts), and no
+setting of ``OUTSTANDING`` brings it near the plan (see Pipelines). The table counts the synthesized netlist
 by unit with ``scripts/unit_cells.py``. Registers, macros and clock gates carry their unit's name, and any other
 cell is counted with the unit of the nearest named cell that it drives.
 

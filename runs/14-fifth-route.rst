@@ -14,9 +14,10 @@ That flop sat in the fence beside its gate at the core_clk pin, at x = 6 um. The
 a repair buffer, two repair inverters and a 96 um wire of 17 fF, which gave the flop's D pin a 73 ps slew and a
 42 ps setup time. The flop ``region_en[1]``, with the same input and no fence, sat at x = 122 um and met by
 +7.6 ps on the same logic. R3 met the same path by +39 ps with two OR5 gates fewer on it, as synthesis happened
-to build the request's OR tree, so the fence left the path little margin whichever tree synthesis built. The enable that the wake flop drives has about 500 ps to spare (the specification's wake enable
-path), so the wake flops and their inverters now leave the fence, where only the five gates stay, and the
-floorplan check holds each within the specification's 250 um of its gate.
+to build the request's OR tree, so the fence left the path little margin whichever tree synthesis built. The
+enable that the wake flop drives has about 500 ps to spare (the specification's wake enable path), so the wake
+flops and their inverters now leave the fence, where only the five gates stay, and the floorplan check holds
+each within the specification's 250 um of its gate.
 
 **Route.** All 58 of R4's stuck violations lay within 0.5 um of ``u_cmdq_dl``'s pin edge (x = 43.3 um) and from
 its lower corner (y = 106 um) down to y = 95 um: shorts on M2 and M3 between the queue's ``rdata_out`` nets,
