@@ -14,3 +14,6 @@ SIM_DUMP ?= -vcd
 
 # Options of the router's own that the layout steps take through their hooks.
 PNR_LAYOUT_HOOK ?= tools/layout_hook.tcl
+
+# Times every gate input on its own in the router's timer, for the read-back of make check-views-separate.
+PNR_SEPARATE_INPUTS_HOOK ?= tools/separate_inputs.tcl
