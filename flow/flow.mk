@@ -241,11 +241,13 @@ VIEW_SDC = func.sdc shift.sdc common.tcl
 VIEW_FILES = sines_dtm.gds sines_dtm.lef sines_dtm.v sines_dtm.def sines_dtm.spef \
   sines_dtm_slow.lib sines_dtm_typical.lib sines_dtm_fast.lib $(VIEW_SDC)
 view_session = VIEW_LEFS='$(FLOW_LEFS)' VIEW_LIBS='$(VIEW_LIBS_$(1))' VIEW_DEF=$(FINAL_DEF) \
-  VIEW_SPEF=$(FINAL_SPEF) VIEW_CORNER=$(2) VIEW_OUT=$(VIEWS_WORK)/$(3) \
-  $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl > $(VIEWS_WORK)/logs/$(3).log 2>&1 \
-  || { tail -20 $(VIEWS_WORK)/logs/$(3).log; exit 1; }
+  VIEW_SPEF=$(FINAL_SPEF) VIEW_CORNER=$(2) VIEW_OUT=$(or $(4),$(VIEWS_WORK))/$(3) \
+  $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl \
+  > $(or $(4),$(VIEWS_WORK))/logs/$(3).log 2>&1 || { tail -20 $(or $(4),$(VIEWS_WORK))/logs/$(3).log; exit 1; }
 
-.PHONY: views reports check-views check-views-slow check-views-fast check-views-typical check-views-cases
+.PHONY: views reports check-views check-views-slow check-views-fast check-views-typical check-views-cases \
+  check-views-separate check-views-separate-slow check-views-separate-fast \
+  check-open-timer check-open-timer-slow check-open-timer-fast
 
 # Every file comes from the final database, which must be newer than each earlier stage's DEF, and every
 # file of the final folder is written after it.
@@ -297,9 +299,10 @@ VIEW_CHECK_DIR = $(VIEWS_DIR)/readback
 VIEW_CHECK_LIMIT ?= 5
 VIEW_COMPARE = python3 scripts/compare_boundary.py
 VIEW_TECH_LEF = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef
-boundary_session = BOUNDARY_CORNER=$(1) BOUNDARY_SDC=$(VIEWS_DIR)/func.sdc BOUNDARY_REPORT=$(VIEW_CHECK_DIR)/$(2).txt \
-  $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) scripts/boundary_slack.tcl \
-  > $(VIEW_CHECK_DIR)/$(2).log 2>&1 || { tail -20 $(VIEW_CHECK_DIR)/$(2).log; exit 1; }
+boundary_session = BOUNDARY_CORNER=$(1) BOUNDARY_SDC=$(VIEWS_DIR)/func.sdc \
+  BOUNDARY_REPORT=$(or $(3),$(VIEW_CHECK_DIR))/$(2).txt \
+  $(or $(4),$(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS)) scripts/boundary_slack.tcl \
+  > $(or $(3),$(VIEW_CHECK_DIR))/$(2).log 2>&1 || { tail -20 $(or $(3),$(VIEW_CHECK_DIR))/$(2).log; exit 1; }
 
 check-views: check-views-slow check-views-fast check-views-cases
 
@@ -339,3 +342,59 @@ check-views-cases: check-views-slow
 	  $(VIEWS_DIR)/sines_dtm.lef > $(VIEW_CASES)/pin_off_edge.lef
 	@$(call expect_miss,python3 scripts/check_abstract_lef.py $(VIEW_CASES)/pin_off_edge.lef --cell sines_dtm \
 	  --netlist $(VIEWS_DIR)/sines_dtm.v --supply-layers M8 M9,$(VIEW_CASES)/pin_off_edge)
+
+# TIMER CROSS-CHECKS
+# Neither target is part of make signoff: they explain the read-back's differences and are kept so that
+# their figures can be made again from the final layout and the views.
+#
+# check-views-separate writes the slow and fast models again, with the router's timer counting every gate
+# input on its own, and reads them back against the flat layout timed the same way, into their own folder.
+# The handed-off views are not touched. With the timer's default, the model writer shortens the least delay
+# of gate inputs that carry one signal on paths where the flat timing does not.
+SEPARATE_DIR = $(CURDIR)/build/separate_inputs
+
+check-views-separate: check-views-separate-slow check-views-separate-fast
+
+# The models are written again from the handed-off layout and parasitics, which are copies of the final ones.
+check-views-separate-slow check-views-separate-fast: FINAL_DEF = $(VIEWS_DIR)/sines_dtm.def
+check-views-separate-slow check-views-separate-fast: FINAL_SPEF = $(VIEWS_DIR)/sines_dtm.spef
+
+check-views-separate-slow check-views-separate-fast: check-views-separate-%:
+	@for view in sines_dtm.lef sines_dtm.v sines_dtm.def sines_dtm.spef func.sdc common.tcl; do \
+	  test -f $(VIEWS_DIR)/$$view || { echo "check-views-separate: no $(VIEWS_DIR)/$$view, run make views first"; exit 1; }; \
+	done
+	mkdir -p $(SEPARATE_DIR)/logs
+	TIMER_HOOK=$(PNR_SEPARATE_INPUTS_HOOK) $(call view_session,$*,$*,sines_dtm_$*.lib,$(SEPARATE_DIR))
+	python3 scripts/view_wrapper.py $(VIEWS_DIR)/sines_dtm.v --cell sines_dtm --top sines_dtm_boundary \
+	  --out $(SEPARATE_DIR)/boundary.v
+	TIMER_HOOK=$(PNR_SEPARATE_INPUTS_HOOK) BOUNDARY_LEFS='$(VIEW_TECH_LEF) $(VIEWS_DIR)/sines_dtm.lef' \
+	  BOUNDARY_LIBS=$(SEPARATE_DIR)/sines_dtm_$*.lib BOUNDARY_NETLIST=$(SEPARATE_DIR)/boundary.v \
+	  BOUNDARY_TOP=sines_dtm_boundary $(call boundary_session,$*,model_$*,$(SEPARATE_DIR))
+	TIMER_HOOK=$(PNR_SEPARATE_INPUTS_HOOK) BOUNDARY_LEFS='$(FLOW_LEFS)' BOUNDARY_LIBS='$(VIEW_LIBS_$*)' \
+	  BOUNDARY_DEF=$(VIEWS_DIR)/sines_dtm.def BOUNDARY_SPEF=$(VIEWS_DIR)/sines_dtm.spef \
+	  $(call boundary_session,$*,flat_$*,$(SEPARATE_DIR))
+	$(VIEW_COMPARE) $(SEPARATE_DIR)/model_$*.txt $(SEPARATE_DIR)/flat_$*.txt \
+	  --limit $(VIEW_CHECK_LIMIT) --report $(SEPARATE_DIR)/compare_$*.rpt
+
+# check-open-timer times the flat routed boundary in the router's timer and in the open timer OpenSTA, from
+# the same netlist, parasitics and SDC, both with the derates off, and fails where the router's timer is more
+# than VIEW_CHECK_LIMIT optimistic at a port. Differences the other way are listed.
+OPEN_TIMER ?= sta
+OPEN_TIMER_DIR = $(CURDIR)/build/open_timer
+
+check-open-timer: check-open-timer-slow check-open-timer-fast
+
+check-open-timer-slow check-open-timer-fast: check-open-timer-%:
+	@command -v $(OPEN_TIMER) > /dev/null || { echo "check-open-timer: no $(OPEN_TIMER) on the path"; exit 1; }
+	@for view in sines_dtm.v sines_dtm.def sines_dtm.spef func.sdc common.tcl; do \
+	  test -f $(VIEWS_DIR)/$$view || { echo "check-open-timer: no $(VIEWS_DIR)/$$view, run make views first"; exit 1; }; \
+	done
+	mkdir -p $(OPEN_TIMER_DIR)
+	BOUNDARY_NO_DERATE=1 BOUNDARY_LEFS='$(FLOW_LEFS)' BOUNDARY_LIBS='$(VIEW_LIBS_$*)' \
+	  BOUNDARY_DEF=$(VIEWS_DIR)/sines_dtm.def BOUNDARY_SPEF=$(VIEWS_DIR)/sines_dtm.spef \
+	  $(call boundary_session,$*,router_$*,$(OPEN_TIMER_DIR))
+	BOUNDARY_NO_DERATE=1 BOUNDARY_LEFS= BOUNDARY_LIBS='$(VIEW_LIBS_$*)' BOUNDARY_NETLIST=$(VIEWS_DIR)/sines_dtm.v \
+	  BOUNDARY_TOP=sines_dtm BOUNDARY_SPEF=$(VIEWS_DIR)/sines_dtm.spef \
+	  $(call boundary_session,$*,open_$*,$(OPEN_TIMER_DIR),$(shell command -v $(OPEN_TIMER)) -no_init -exit)
+	$(VIEW_COMPARE) $(OPEN_TIMER_DIR)/router_$*.txt $(OPEN_TIMER_DIR)/open_$*.txt --names router OpenSTA \
+	  --limit $(VIEW_CHECK_LIMIT) --report $(OPEN_TIMER_DIR)/compare_$*.rpt

@@ -8,6 +8,11 @@ if {$::env(VIEW_CORNER) ne "abstract"} {
 }
 read_def $::env(VIEW_DEF)
 
+# A hook may change the timer's settings before anything is timed, as make check-views-separate does.
+if {[info exists ::env(TIMER_HOOK)] && $::env(TIMER_HOOK) ne ""} {
+  source $::env(TIMER_HOOK)
+}
+
 # ABSTRACT
 if {$::env(VIEW_CORNER) eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)

@@ -54,7 +54,11 @@ def main():
     parser.add_argument("flat")
     parser.add_argument("--limit", type=float, default=5.0, help="ps")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--names", nargs=2, default=("model", "flat"), metavar=("FIRST", "SECOND"),
+                        help="what the two tables are, in the report (the first is the side that must not be "
+                             "optimistic)")
     args = parser.parse_args()
+    first, second = args.names
 
     try:
         model = read_table(args.model)
@@ -62,8 +66,8 @@ def main():
         missing = sorted(set(flat) - set(model))
         extra = sorted(set(model) - set(flat))
         if missing or extra:
-            raise CannotCompare(f"ports only in the flat layout: {' '.join(missing) or 'none'}; "
-                                f"only in the model: {' '.join(extra) or 'none'}")
+            raise CannotCompare(f"ports only in the {second}: {' '.join(missing) or 'none'}; "
+                                f"only in the {first}: {' '.join(extra) or 'none'}")
         differences = []
         one_sided = []
         clocks = []
@@ -71,7 +75,7 @@ def main():
             flat_direction, flat_slacks = flat[port]
             model_direction, model_slacks = model[port]
             if flat_direction != model_direction:
-                raise CannotCompare(f"{port} is {flat_direction} in the flat layout, {model_direction} in the model")
+                raise CannotCompare(f"{port} is {flat_direction} in the {second}, {model_direction} in the {first}")
             if flat_direction == "clock":
                 clocks.append(port)
                 continue
@@ -102,16 +106,16 @@ def main():
         f"ports {len(flat)}: {len(timed)} timed, {untimed} untimed on both sides, "
         f"{len(clocks)} clock ports not compared ({' '.join(clocks)})",
         f"slacks compared {len(differences)}, timed on one side only {len(one_sided)}",
-        f"largest difference {worst[0]:+.2f} ps at {worst[1]} {worst[2]} (model {worst[3]:.2f}, flat {worst[4]:.2f})",
+        f"largest difference {worst[0]:+.2f} ps at {worst[1]} {worst[2]} ({first} {worst[3]:.2f}, {second} {worst[4]:.2f})",
     ]
     for side in SIDES:
         values = [item[0] for item in differences if item[2] == side]
         if values:
-            lines.append(f"{side}: {len(values)} ports, model minus flat from {min(values):+.2f} to {max(values):+.2f} ps")
+            lines.append(f"{side}: {len(values)} ports, {first} minus {second} from {min(values):+.2f} to {max(values):+.2f} ps")
     optimistic = [item for item in over if item[0] > 0]
-    lines += [f"ports over {args.limit:g} ps: {len(over)}, {len(optimistic)} of them with the model optimistic", ""]
+    lines += [f"ports over {args.limit:g} ps: {len(over)}, {len(optimistic)} of them with the {first} optimistic", ""]
     if over or one_sided:
-        lines.append(f"{'port':32} {'side':6} {'model':>10} {'flat':>10} {'model-flat':>11}  model is")
+        lines.append(f"{'port':32} {'side':6} {first[:10]:>10} {second[:10]:>10} {'difference':>11}  {first} is")
     for difference, port, side, ours, theirs in over:
         sense = "optimistic" if difference > 0 else "pessimistic"
         lines.append(f"{port:32} {side:6} {ours:10.2f} {theirs:10.2f} {difference:+11.2f}  {sense}")
@@ -126,7 +130,7 @@ def main():
     if one_sided:
         print(f"compare_boundary: {len(one_sided)} slacks are timed on one side only", file=sys.stderr)
     if optimistic:
-        print(f"compare_boundary: the model is more than {args.limit:g} ps optimistic at {len(optimistic)} ports",
+        print(f"compare_boundary: the {first} is more than {args.limit:g} ps optimistic at {len(optimistic)} ports",
               file=sys.stderr)
     return 1 if one_sided or optimistic else 0
 
