@@ -51,5 +51,8 @@ set_port_budget $cfg_outside 1600 {cfg_rst_n scan_in[17] scan_out[17]}
 # Probe clock ports
 # The debug pins count from the probe clock pin, because the probe clock arrives with its data.
 set_port_budget {-clock probe_clk} 9000 {probe_swd_sel probe_swdio_tms probe_tdi probe_swdio_out probe_swdio_oe probe_tdo probe_tdo_oe probe_sticky_err}
+# The probe reset comes in with the debug pins, so it also counts from the probe clock pin, with 40% of the
+# period as a reset. Its least delay of 0 then lies ahead of the synchronizer's clock, and hold repair pads it.
+set_port_budget {-clock probe_clk} 8000 {probe_rst_n}
 set probe_outside [at_mean_arrival probe_clk]
-set_port_budget $probe_outside 8000 {probe_rst_n scan_in[18] scan_out[18]}
+set_port_budget $probe_outside 8000 {scan_in[18] scan_out[18]}
