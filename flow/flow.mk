@@ -183,8 +183,9 @@ $(CTS_DEF): $(PLACED_DEF) $(STAMPS)/cts.sha256
 	cat $(FLOW_BUILD)/cts/timing_summary.txt
 	$(call flow_picture,$(FLOW_BUILD)/cts)
 
-# Closure calls, one session each, until no violation and no unrouted net is left.
-route_closure = for call in 1 2 3 4 5 6; do \
+# Closure calls, one session each, until no violation and no unrouted net is left. R6 needed seven: its sixth
+# call turned 47 shorts into 16 opens, which the seventh routed.
+route_closure = for call in 1 2 3 4 5 6 7 8 9 10; do \
 	  FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_DRC=$(FLOW_BUILD)/route_closure_drc.rpt FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	    $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) flow/route_closure.tcl \
 	    > $(FLOW_BUILD)/route_closure_$(1)_$$call.log 2>&1 || { tail -20 $(FLOW_BUILD)/route_closure_$(1)_$$call.log; exit 1; }; \
