@@ -368,8 +368,9 @@ scan flops and clock gates in place.
    ===============  =========  ============  ===========  ==========================
 
 Port budgets count from the mean clock arrival at the registers. The probe pins count from the probe clock pin,
-because that clock arrives from the debug pins with its data. Every die link input therefore goes straight to a
-register near its pin.
+because that clock arrives from the debug pins with its data, and so does ``probe_rst_n``, which comes in with
+them and has 40% of the period as the other resets. Every die link input therefore goes straight to a register
+near its pin.
 
 Wake enable path
 ----------------
