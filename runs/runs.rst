@@ -27,8 +27,11 @@ R3     11-third-route,      GDS, sign-off run   +19.3         0          +18.4  
        12-third-whole-run                                                           tracks           19,954
 R4     13-fourth-layout-    route closure,      -37.8 ideal   n/a        n/a        553       58     113,957
        attempt              stopped                                                 tracks           synthesized
-R5     14-fifth-route,      GDS, sign-off run   +28.6         0          +23.0      536       0      136,544 cells /
-       15-fifth-whole-run                                                           tracks           19,995
+R5     14-fifth-route,      GDS, sign-off run,  +28.6         0          +23.0      536       0      136,544 cells /
+       15-fifth-whole-run,  release run                                             tracks           19,995
+       16-release-run
+R6     17-release-r6        GDS, sign-off       +9.9          0          +22.9      608       0      136,353 cells /
+                            PASS                                                    tracks           19,976
 =====  ===================  ==================  ============  =========  =========  ========  =====  ================
 
 Synthesis areas are in um2 and include the 14 SRAM macros. S3's figures are the synthesis estimates for
