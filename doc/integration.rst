@@ -29,24 +29,24 @@ Clocks
 - Each die link adapter and the local access port must be clocked from core_clk with the block's mean register
   arrival as reference, since the port budgets count from it.
 
-The clock arrivals inside the block, from each clock pin, were measured on the routed and extracted layout R5
-by our clock check in its whole run (``make checks``), with the constraints' derates. The port registers are
-those that capture from an input or launch to an output.
+The clock arrivals inside the block, from each clock pin, were measured on the routed and extracted layout R6
+by our clock check in its ``make signoff`` (``make checks``), with the constraints' derates. The port registers
+are those that capture from an input or launch to an output.
 
-.. table:: Clock arrival at the registers (R5), in ps
+.. table:: Clock arrival at the registers (R6), in ps
 
    =============  ==========  ==========  ====================  ====================  ===========
    Clock          Mean at SS  Mean at FF  Port registers at SS  Port registers at FF  Clock pins
    =============  ==========  ==========  ====================  ====================  ===========
-   ``core_clk``   241.4       150.3       229.8 to 266.9        133.6 to 169.1        22,893
-   ``fab_clk``    130.6       73.3        125.0 to 133.2        71.4 to 74.8          761
-   ``cfg_clk``    91.3        51.9        83.7 to 92.6          48.8 to 52.8          104
-   ``probe_clk``  80.9        48.5        79.5 to 82.1          47.0 to 51.0          401
+   ``core_clk``   242.0       150.7       230.0 to 263.3        133.8 to 167.8        22,893
+   ``fab_clk``    130.4       73.2        124.7 to 133.0        71.4 to 74.7          761
+   ``cfg_clk``    91.3        51.9        83.6 to 92.8          48.7 to 53.0          104
+   ``probe_clk``  81.6        48.8        80.2 to 82.9          47.4 to 51.3          401
    =============  ==========  ==========  ====================  ====================  ===========
 
 The core_clk trunk reaches the five region gates in 26.8 to 27.4 ps at SS (13.6 to 14.3 ps at FF), and the
-registers behind them lie between 249.8 and 288.6 ps at SS. The latest core_clk port register is the core reset
-synchronizer's first stage, at 266.9 ps. The handed-over clock reports give each region.
+registers behind them lie between 249.5 and 286.4 ps at SS. The latest core_clk port register is the core reset
+synchronizer's first stage, at 263.3 ps. The handed-over clock reports give each region.
 - In shift mode all four clock pins run at 100 MHz.
 
 
@@ -81,13 +81,15 @@ arrival at its port registers, with no least delay. Every port goes straight to 
    ``cfg_``                                        cfg_clk      1.6 ns
    ``probe_``                                      probe_clk    9 ns, counted from the clock pin
    resets, ``scan_en``, ``scan_mode``, chains      their clock  40% of the clock period
+   ``probe_rst_n``                                 probe_clk    8 ns, counted from the clock pin
    ==============================================  ===========  ==================================
 
-The probe budget counts from the probe clock pin because that clock arrives from the debug pins with its data.
-Hold is timed with the inputs arriving at the mean clock arrival, through the drive-4 buffer. The thinnest hold
-margin of R5 is 4.4 ps at FF in sign-off, from ``scan_in[18]`` into the first register of its scan chain (a hold
-check that both modes make), so a parent whose flat timing reads a few picoseconds worse than the block's must
-add its own delay on such inputs.
+The probe budgets count from the probe clock pin because that clock arrives from the debug pins with its data,
+and the probe reset comes in with them.
+Hold is timed with the inputs arriving at the mean clock arrival (the probe pins and reset at the clock pin),
+through the drive-4 buffer. The thinnest hold margin of R6 is 5.8 ps at FF in sign-off, from ``scan_in[18]`` into
+the first register of its scan chain (a hold check that both modes make), so a parent whose flat timing reads a few
+picoseconds worse than the block's must add its own delay on such inputs.
 Inputs are timed as driven by a drive-4 buffer (``BUFx4``) and outputs as loaded with 4 fF. A parent with stronger
 loads or weaker drivers must buffer at the boundary. In shift mode every port gets 40% of the 10 ns period.
 
@@ -201,6 +203,11 @@ are moved into place only once all are written.
 - The kit has one set of extraction rules, so one SPEF serves all three corners.
 - The SRAM macros have typical-only views, so every timing figure that rests on them is an estimate. Each Liberty
   model says so in its comment, and the power report marks its macro row.
+- The models keep the router's timing of gate inputs that switch together. A parent timer that does not
+  model it reads the same layout with more margin: on R6 the open timer OpenSTA gave up to 21.1 ps more hold
+  margin at the AXI write ports (``axi_wdata[8]``) and never more than 0.18 ps less at any port (``make
+  check-open-timer``, run record "Release run of R6"). Timed on the models, the parent stays on the pessimistic
+  side.
 - The SDC files take the port budget script of the sign-off command, ``/opt/signoff/sdc.tcl``, which the manifest
   lists with its hash.
 
@@ -213,18 +220,19 @@ Status
 ======
 
 The RTL and the outline are frozen, with the changes since listed in the Sines-DTM specification, section RTL
-freeze. The views above are built from the layout R5 of the RTL at commit c9c0217, which one whole
-``make signoff`` from a clean checkout took through every check (run record "Whole run of R5 from a clean
-checkout"). It ended SIGNOFF OPEN: every check passed except the four below. The block is not signed off, and
-these items are open:
+freeze. The views above are built from the layout R6 of the RTL at commit c9c0217, which ``make signoff`` built
+from a clean checkout of commit dee3e7e, with our checks, the views, the reports and the read-back all passing
+(run record "Release run of R6"). The whole sign-off run on that build gave SIGNOFF PASS, with nothing pending,
+so the block is signed off. These items remain:
 
-- clocks, sdc, constrained and exceptions have no verdict, because the sign-off command's timing audit cannot
-  end inside a working session at this size. They stand in ``signoff/pending`` as the command's limitation, and
-  our clock check (the port register arrivals in the table above, and clock-pin slew at TT) stands in for clocks.
-- Release 1.0 has not been made, because the release run has not yet been run on R5's build, and it fails while
-  those four items are pending.
-- The model of ``axi_rready`` is 14.5 ps pessimistic on hold at SS against the flat layout (7.2 ps at FF), with
-  the cause inside the model writer not found. A parent that meets hold on the model meets it on the layout.
+- Release 1.0 has not been made. The release run on R6's build had not ended when these notes were written.
+- The sign-off command's rtl check takes 9,452 of its 75,556 compare points from random simulation. Our
+  equivalence check proves the final netlist equal to the RTL.
+- The model of ``axi_rready`` is 14.5 ps pessimistic on hold at SS against the flat layout (7.2 ps at FF). The
+  router's timer counts a gate's inputs that carry one signal as switching together, which shortens their
+  least delay, and the model writer applies that reduction on this path where the flat timing does not. With it
+  off in the writer and in both read-back sessions, every port agrees within 0.9 ps. A parent that meets hold on
+  the model meets it on the layout (run records "Release run of R5" and "Release run of R6").
 - Every timing and power figure through the SRAMs is an estimate, because the macros have typical views only.
 
-An integration can start from the port list, the pin sides, the budgets and R5's views.
+An integration can start from the port list, the pin sides, the budgets and R6's views.
