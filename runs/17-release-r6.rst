@@ -42,16 +42,17 @@ Cells after routing                     136,544         136,353
 ======================================  ==============  ==============
 
 The slacks are the flow's report after extraction on the final database. The 47 violations left after the
-first to fifth calls were shorts and spacing faults on M2 and M3, the sixth call turned them into 16 opens, and
-the seventh routed those with no violation left. The stage stopped after six calls until then, so it now allows
-ten. The worst setup path at SS runs from ``u_switch.out_flit[367]`` through six hold buffers into
+first to fifth calls were mostly shorts and spacing faults on M2 and M3, the sixth call turned them into 16 opens,
+and the seventh routed those with no violation left. The first build of R6, from commit f64ac0b, stopped there,
+because the stage then allowed six calls. A seventh call on its saved wires closed the route, so the stage now
+allows ten, and the build from commit dee3e7e repeated the same calls exactly. The worst setup path at SS runs from ``u_switch.out_flit[367]`` through six hold buffers into
 ``u_link3.u_tx.tx_crc[2]`` (+9.9 ps in the flow's report).
 
 .. image:: images/final-r6.png
    :width: 640
 
-Release check
--------------
+Whole sign-off run
+------------------
 
 The whole run took 2 hours 17 minutes and ended with::
 
@@ -108,6 +109,9 @@ record         N/A       18 figures written to ``runs/signoff.csv`` (this run us
 The worst setup end point at SS is ``u_cmdq_dbg.free[7]``, from ``u_cmdq_dl.u_prefetch.head_data[56]``. The
 worst hold at FF runs from ``scan_in[18]`` into ``u_probe_sync.u_core_notice_sync.meta``, the first register of
 probe chain 18, as in R5.
+
+Release run
+-----------
 
 When this record was written, the release run had passed 23 checks, with none failed, and was in its timing
 audit: func since 03:06, shift not yet started. The audit needs about two hours a mode, so the run could not end
