@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
 PYTHON ?= python3
 
-.PHONY: all test ci lint unit sim sim-all model model-test bench signoff early check-floorplan clean
+.PHONY: all test ci lint unit unit-mutants sim sim-all model model-test bench signoff early check-floorplan clean
 
 all: place
 
@@ -26,7 +26,7 @@ sim-all:
 	  if grep -q '^BENCH PASS' $(BUILD)/sim/$$run.log; then echo "PASS $$run"; else echo "FAIL $$run"; status=1; fi; \
 	done; exit $$status
 
-UNIT_BENCHES := cmd_queue scoreboard download crossbar probe cfg_regs clock_ctrl
+UNIT_BENCHES := cmd_queue scoreboard download crossbar probe ap_bank cfg_regs clock_ctrl
 LINK_CASES := random stale_init credit_reinit reinit_mid_packet replay_toggle
 
 unit:
@@ -39,6 +39,10 @@ unit:
 	  if $(SIM) -f tests/unit/link.f --top link_tb --seed 1 +case=$$case > $(BUILD)/unit/link_$$case.log 2>&1; \
 	  then echo "PASS link $$case"; else echo "FAIL link $$case"; status=1; fi; \
 	done; exit $$status
+
+# Mutants that the top-level testbench cannot see at the ports, each of which a unit bench must catch.
+unit-mutants:
+	$(PYTHON) scripts/unit_mutants.py --sim "$(SIM)" --out $(BUILD)/unit_mutants
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -68,7 +72,7 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-test: model-test unit bench
+test: model-test unit unit-mutants bench
 
 ci: test check-port-macro place check-floorplan equiv early
 

@@ -482,7 +482,8 @@ fails.
 
 Every die model and the local access port model check each packet's header fields, length and download line
 address against the Sines-DTM interface. Unit benches cover the link (error injection, resets on either end,
-credit exhaustion and the counterexamples of the models), the switch, the memory units and the control units.
+credit exhaustion and the counterexamples of the models), the switch, the memory units, the AP bank and the
+control units.
 Our scripts also run a scan shift simulation through every chain and a short four-state simulation in which no
 control output is unknown after reset.
 
@@ -496,8 +497,13 @@ seen at the block's ports, and no test can catch them there:
   starts an access only after the previous command has taken its tag, so at least 126 of the debug queue's 128
   entries are free whenever the space is tested.
 - ``ap_bank``, the AP select register loaded when no access is valid. The probe crossing holds the AP select
-  stable for three core cycles before an access is valid, so the register holds the same value. A unit bench
-  that changes the select with the valid would show it.
+  stable for three core cycles before an access is valid, so the register holds the same value.
+
+The AP bank's unit bench catches the last two. It drives noise on the access fields in every cycle but that of
+the valid, offers the debug queue exactly the packet's length, one entry less or plenty, and checks every flit
+of 400 random packets. ``make unit-mutants`` (part of ``make test``) runs both mutants in their RTL form
+against it and fails unless the bench fails on each. By the reasons above, the first two give the same outputs
+as the design, so no bench can catch them.
 
 
 RTL freeze
