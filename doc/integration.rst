@@ -222,10 +222,10 @@ Status
 The RTL and the outline are frozen, with the changes since listed in the Sines-DTM specification, section RTL
 freeze. The views above are built from the layout R6 of the RTL at commit c9c0217, which ``make signoff`` built
 from a clean checkout of commit dee3e7e, with our checks, the views, the reports and the read-back all passing
-(run record "Release run of R6"). The whole sign-off run on that build gave SIGNOFF PASS, with nothing pending,
-so the block is signed off. These items remain:
+(run record "Release run of R6"). The whole sign-off run and the release run on that build both gave SIGNOFF
+PASS, with nothing pending, so the block is signed off and released as 1.0, the commit tagged ``v1.0``. These
+items remain:
 
-- Release 1.0 has not been made. The release run on R6's build had not ended when these notes were written.
 - The sign-off command's rtl check takes 9,452 of its 75,556 compare points from random simulation. Our
   equivalence check proves the final netlist equal to the RTL.
 - The model of ``axi_rready`` is 14.5 ps pessimistic on hold at SS against the flat layout (7.2 ps at FF). The

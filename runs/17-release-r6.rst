@@ -17,7 +17,8 @@ release run were then started by hand on the same build, 7 minutes apart::
 
 The release run was stopped 10 minutes in by the machine running out of memory (the kernel took its main
 process, 8.5 GB). It was started again with ``-j 3``, marked to be the first taken should memory run out again,
-so that the whole run kept its memory.
+so that the whole run kept its memory. That attempt was still in its timing audit when the working session
+ended, which stopped it. The release run below was then run alone on the same build.
 
 Layout
 ------
@@ -45,8 +46,9 @@ The slacks are the flow's report after extraction on the final database. The 47 
 first to fifth calls were mostly shorts and spacing faults on M2 and M3, the sixth call turned them into 16 opens,
 and the seventh routed those with no violation left. The first build of R6, from commit f64ac0b, stopped there,
 because the stage then allowed six calls. A seventh call on its saved wires closed the route, so the stage now
-allows ten, and the build from commit dee3e7e repeated the same calls exactly. The worst setup path at SS runs from ``u_switch.out_flit[367]`` through six hold buffers into
-``u_link3.u_tx.tx_crc[2]`` (+9.9 ps in the flow's report).
+allows ten, and the build from commit dee3e7e repeated the same calls exactly. The worst setup path at SS runs
+from ``u_switch.out_flit[367]`` through six hold buffers into ``u_link3.u_tx.tx_crc[2]`` (+9.9 ps in the flow's
+report).
 
 .. image:: images/final-r6.png
    :width: 640
@@ -113,10 +115,28 @@ probe chain 18, as in R5.
 Release run
 -----------
 
-When this record was written, the release run had passed 23 checks, with none failed, and was in its timing
-audit: func since 03:06, shift not yet started. The audit needs about two hours a mode, so the run could not end
-inside the working session. There is no release verdict for R6, release 1.0 has not been made, and no ``v1.0``
-tag exists.
+``signoff run signoff/sines_dtm.toml --release -j 6`` ran alone on the same build, with the checkout at commit
+``4059f6c`` (design, constraint and flow files equal to those of ``dee3e7e``, and ``runs/signoff.csv`` as
+committed by the whole run). Its last check ended after 7,721 s (2 hours 9 minutes). The other checks had ended
+after 55 minutes, and the timing audit's four checks (exceptions, constrained, clocks, sdc) set the length.
+
+::
+
+   PASS  mutants      2 of 2 items passed, 3302 s
+   PASS  exceptions   3 of 3 items passed, 7719 s
+   PASS  constrained  19 of 19 items passed, 7720 s
+   PASS  clocks       28 of 28 items passed, 7720 s
+   PASS  sdc          23 of 23 items passed, 7721 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sines_dtm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars passed: nothing is pending and nothing was left unrun. The record check compared all 20 figures
+with ``runs/signoff.csv`` and found each within its tolerance; every figure of the release run equals the whole
+run's (setup +25.1 ps and hold +22.5 ps at SS, hold +5.8 ps at FF, IR 1.58%, coverage 98.1% and 93.5%, mutants
+93.3% and 90%, power 55.72 mW, die area 39,604 um2). This run is the release 1.0 sign-off.
 
 Our checks
 ----------

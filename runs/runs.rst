@@ -30,8 +30,8 @@ R4     13-fourth-layout-    route closure,      -37.8 ideal   n/a        n/a    
 R5     14-fifth-route,      GDS, sign-off run,  +28.6         0          +23.0      536       0      136,544 cells /
        15-fifth-whole-run,  release run                                             tracks           19,995
        16-release-run
-R6     17-release-r6        GDS, sign-off       +9.9          0          +22.9      608       0      136,353 cells /
-                            PASS                                                    tracks           19,976
+R6     17-release-r6        GDS, sign-off and   +9.9          0          +22.9      608       0      136,353 cells /
+                            release PASS                                            tracks           19,976
 =====  ===================  ==================  ============  =========  =========  ========  =====  ================
 
 Synthesis areas are in um2 and include the 14 SRAM macros. S3's figures are the synthesis estimates for
