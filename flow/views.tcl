@@ -29,16 +29,8 @@ set_propagated_clock [all_clocks]
 # The kit has one set of extraction rules, so the one parasitics file serves every corner. A file from
 # another layout leaves most nets bare, which stops the view here.
 read_spef $::env(VIEW_SPEF)
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  error "no parasitic annotation count in: $annotation"
-}
-set net_count [llength [[ord::get_db_block] getNets]]
-if {$unannotated > 0.01 * $net_count} {
-  error "$unannotated of $net_count nets have no parasitics from $::env(VIEW_SPEF)"
-}
+source [file join [file dirname [info script]] .. scripts parasitic_annotation.tcl]
+check_annotation "from $::env(VIEW_SPEF)"
 
 # TIMING MODEL
 write_timing_model -library_name sines_dtm_$::env(VIEW_CORNER) $::env(VIEW_OUT)

@@ -41,20 +41,8 @@ if {[info exists ::env(BOUNDARY_NO_DERATE)] && $::env(BOUNDARY_NO_DERATE)} {
 # PARASITICS
 if {[info exists ::env(BOUNDARY_SPEF)] && $::env(BOUNDARY_SPEF) ne ""} {
   read_spef $::env(BOUNDARY_SPEF)
-  sta::redirect_string_begin
-  report_parasitic_annotation
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    error "no parasitic annotation count in: $annotation"
-  }
-  if {$layout_db} {
-    set net_count [llength [[ord::get_db_block] getNets]]
-  } else {
-    set net_count [llength [get_nets *]]
-  }
-  if {$net_count == 0 || $unannotated > 0.01 * $net_count} {
-    error "$unannotated of $net_count nets have no parasitics from $::env(BOUNDARY_SPEF)"
-  }
+  source [file join [file dirname [info script]] parasitic_annotation.tcl]
+  check_annotation "from $::env(BOUNDARY_SPEF)"
   append source ", parasitics $::env(BOUNDARY_SPEF)"
 }
 

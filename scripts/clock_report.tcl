@@ -136,16 +136,8 @@ if {[catch {
 
   # A given parasitics file is read as it is, so a file of another layout would leave most nets unannotated.
   if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-    sta::redirect_string_begin
-    report_parasitic_annotation
-    set annotation [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-      error "no parasitic annotation count in: $annotation"
-    }
-    set net_count [llength [[ord::get_db_block] getNets]]
-    if {$unannotated > 0.01 * $net_count} {
-      error "$unannotated of $net_count nets have no parasitics in $::env(CHECK_SPEF)"
-    }
+    source [file join [file dirname [info script]] parasitic_annotation.tcl]
+    check_annotation "in $::env(CHECK_SPEF)"
   }
 
   say "design $design_source"

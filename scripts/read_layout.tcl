@@ -54,17 +54,8 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     write_spef $spef
     read_spef $spef
 
-    # Tie cells drive nets without wires, so a few drivers stay unannotated. More means the file was lost.
-    sta::redirect_string_begin
-    report_parasitic_annotation
-    set annotation [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-      error "no parasitic annotation count in: $annotation"
-    }
-    set net_count [llength [[ord::get_db_block] getNets]]
-    if {$unannotated > 0.01 * $net_count} {
-      error "$unannotated of $net_count nets have no parasitics"
-    }
+    source [file join [file dirname [info script]] parasitic_annotation.tcl]
+    check_annotation "from the extraction"
     set parasitics "extracted from the routed layout with the kit's rules"
   } else {
     estimate_parasitics -placement
