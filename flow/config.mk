@@ -74,17 +74,27 @@ export CTS_CLOCK_PORTS = core_clk fab_clk cfg_clk probe_clk
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_PAD_CELL = BUFx4_ASAP7_75t_L
 export CTS_BALANCE_TOLERANCE = 8
+# Each SRAM is clocked this much before its branch's registers at SS, for its 50 ps of hold (flow/post_cts.tcl).
+export CTS_MACRO_CLOCK_LEAD = 40
 # Clock nets route on M5 to M7, above the platform's M4, for lower resistance. The floorplan step stores the
 # platform's layers, so the tree step sets these again.
 export CTS_CLOCK_LAYERS = M5-M7
 export CTS_MAX_SKEW = 30
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
+# The routed layout's hold ECO (flow/eco.tcl) holds every end point to the same margin after extraction, and
+# needs this much setup slack at SS to add a buffer.
+export HOLD_ECO_MARGIN = 5
+export HOLD_ECO_SETUP_MARGIN = 30
 
 # GLOBAL AND DETAILED ROUTING
 # The stock global route repairs slew, setup and hold at both corners on its parasitics.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+# The global route's own share held back on each layer (flow/route.tcl); placement keeps the one above.
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.2 M3 0.25 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+# The global router's own passes to clear overflow; the stock flow gives it 30.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 
 # FINISH

@@ -94,7 +94,7 @@ check-port-macro: $(SYNTH_DIR)/sines_dtm.v
 # FLOORPLAN AND PLACEMENT
 # The stock flow follows only its own results, so a change of the netlist, the constraints or the layout
 # scripts clears its floorplan and placement steps first.
-FLOW_LATE_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/route.tcl flow/detail_route.tcl flow/route_closure.tcl flow/eco.tcl \
+FLOW_LATE_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/route.tcl flow/detail_route.tcl flow/route_closure.tcl flow/eco.tcl \
   flow/final.tcl flow/stage_report.tcl flow/views.tcl
 FLOW_SCRIPTS = flow/config.mk $(filter-out $(FLOW_LATE_SCRIPTS),$(wildcard flow/*.tcl)) constraints/func.sdc constraints/common.tcl
 
@@ -172,7 +172,8 @@ cts: $(CTS_DEF)
 route: $(ROUTED_DEF)
 final gds: $(FINAL_GDS)
 
-$(eval $(call content_stamp,cts,$(PLACED_DEF) flow/cts.tcl flow/post_cts.tcl flow/stage_report.tcl $(PNR_LAYOUT_HOOK)))
+$(eval $(call content_stamp,cts,$(PLACED_DEF) flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/scan_chains.tcl \
+  flow/stage_report.tcl $(PNR_LAYOUT_HOOK)))
 $(CTS_DEF): $(PLACED_DEF) $(STAMPS)/cts.sha256
 	$(FLOW_BACKEND) clean_cts clean_route clean_finish
 	$(FLOW_BACKEND) cts
@@ -183,9 +184,11 @@ $(CTS_DEF): $(PLACED_DEF) $(STAMPS)/cts.sha256
 	cat $(FLOW_BUILD)/cts/timing_summary.txt
 	$(call flow_picture,$(FLOW_BUILD)/cts)
 
-# Closure calls, one session each, until no violation and no unrouted net is left. R6 needed seven: its sixth
-# call turned 47 shorts into 16 opens, which the seventh routed.
-route_closure = for call in 1 2 3 4 5 6 7 8 9 10; do \
+# Closure calls, one session each, until no violation and no unrouted net is left. R6 needed seven, all for the
+# violations that its detailed route left beside one command queue's pins. With M5 blocked beside the macro
+# pins (flow/route.tcl) the detailed route closes by itself, and the one call only confirms it, so two are
+# allowed.
+route_closure = for call in 1 2; do \
 	  FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_DRC=$(FLOW_BUILD)/route_closure_drc.rpt FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	    $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) flow/route_closure.tcl \
 	    > $(FLOW_BUILD)/route_closure_$(1)_$$call.log 2>&1 || { tail -20 $(FLOW_BUILD)/route_closure_$(1)_$$call.log; exit 1; }; \
@@ -201,10 +204,11 @@ $(ROUTED_DEF): $(CTS_DEF) $(STAMPS)/route.sha256
 	rm -f $(FLOW_BUILD)/route_closure*.log $(FLOW_BUILD)/eco.log
 	$(call route_closure,first)
 	FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_DRC=$(FLOW_BUILD)/eco_drc.rpt FLOW_PLATFORM=$(FLOW_PLATFORM) \
-	  FLOW_SLOW_LIBS='$(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS)' \
+	  FLOW_SLOW_LIBS='$(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS)' FLOW_FAST_LIBS='$(FLOW_FAST_LIBS)' \
+	  FLOW_SDC=constraints/func.sdc \
 	  $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl \
 	  > $(FLOW_BUILD)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco.log; exit 1; }
-	grep "port buffer eco:" $(FLOW_BUILD)/eco.log
+	grep "port buffer eco:\|hold eco:" $(FLOW_BUILD)/eco.log
 	$(call route_closure,eco)
 	FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_OUT=$(FLOW_BUILD)/route.tmp $(FLOW_STAGE_REPORT) \
 	  > $(FLOW_BUILD)/route_report.log 2>&1 || { tail -20 $(FLOW_BUILD)/route_report.log; exit 1; }
@@ -399,3 +403,36 @@ check-open-timer-slow check-open-timer-fast: check-open-timer-%:
 	  $(call boundary_session,$*,open_$*,$(OPEN_TIMER_DIR),$(shell command -v $(OPEN_TIMER)) -no_init -exit)
 	$(VIEW_COMPARE) $(OPEN_TIMER_DIR)/router_$*.txt $(OPEN_TIMER_DIR)/open_$*.txt --names router OpenSTA \
 	  --limit $(VIEW_CHECK_LIMIT) --report $(OPEN_TIMER_DIR)/compare_$*.rpt
+
+# HOLD BUFFER CLASSES
+# Classes the hold buffers of a stage's database by the path that each chain of them delays (scan shift, SRAM
+# pins, ports, functional by launching and capturing region), with count, area and the capture clock's arrival
+# less the launch clock's. The final stage by default; HOLD_STAGE=route or cts reads an earlier one, whose
+# parasitics are then the stage folder's or, before routing, estimated.
+HOLD_STAGE ?= final
+hold_db_final = $(FINAL_DB)
+hold_db_route = $(FLOW_RESULTS)/5_route.odb
+HOLD_DIR = $(FLOW_BUILD)/$(HOLD_STAGE)/hold_buffers
+.PHONY: hold-buffers
+hold-buffers:
+	test -f $(hold_db_$(HOLD_STAGE)) || { echo "hold-buffers: no database for stage $(HOLD_STAGE)"; exit 1; }
+	mkdir -p $(HOLD_DIR)
+	HOLD_DB=$(hold_db_$(HOLD_STAGE)) HOLD_SPEF=$(FLOW_BUILD)/$(HOLD_STAGE)/sines_dtm.spef HOLD_SDC=constraints/func.sdc \
+	  HOLD_SLOW_LIBS='$(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS)' HOLD_FAST_LIBS='$(FLOW_FAST_LIBS)' \
+	  HOLD_PLATFORM=$(FLOW_PLATFORM) HOLD_OUT=$(HOLD_DIR) $(shell command -v $(PNR)) -exit -no_init \
+	  -threads $(FLOW_THREADS) scripts/hold_buffers.tcl > $(HOLD_DIR)/hold_buffers.log 2>&1 \
+	  || { tail -20 $(HOLD_DIR)/hold_buffers.log; exit 1; }
+	cat $(HOLD_DIR)/hold_buffers.txt
+
+# PICTURES
+# The placement coloured by unit, and the global router's congestion report over the cells, from the routed
+# DEF. KLayout's Python module draws both.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CONGESTION_REPORT = $(FLOW_BUILD)/reports/asap7/sines_dtm/base/congestion.rpt
+.PHONY: pictures
+pictures:
+	test -f $(ROUTED_DEF) -a -f $(CONGESTION_REPORT) || { echo "pictures: no routed DEF or congestion report"; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py --def $(ROUTED_DEF) --lef $(filter-out %tech_1x_201209.lef,$(FLOW_LEFS)) \
+	  --out $(FLOW_BUILD)/route/units.png
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py --def $(ROUTED_DEF) --lef $(filter-out %tech_1x_201209.lef,$(FLOW_LEFS)) \
+	  --congestion $(CONGESTION_REPORT) --out $(FLOW_BUILD)/route/congestion.png --width 900

@@ -38,6 +38,7 @@ foreach pin $::macro_clock_pins {
   lassign $pin inst_name pin_name net_name
   dict lappend macros $inst_name [list $pin_name $net_name]
 }
+set ::macro_leaves {}
 set index 0
 dict for {inst_name pins} $macros {
   set inst [$block findInst $inst_name]
@@ -75,9 +76,89 @@ dict for {inst_name pins} $macros {
   }
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
+  lappend ::macro_leaves [list $buffer $iterms]
   puts [format "clock tree: %s has its own leaf buffer beside %s (%.1f um away)" $inst_name [$best getName] \
     [expr {$best_distance / double($dbu)}]]
   incr index
+}
+estimate_parasitics -placement
+
+# CLOCK ARRIVALS
+# A clock pin's latest arrival, and the mean over a branch's registers, macros aside, at the slow corner.
+proc pin_arrival {iterm} {
+  set value [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "clock tree: no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $value
+}
+
+proc mean_latency {driver_net} {
+  set total 0.0
+  set count 0
+  foreach leaf [clock_leaves $driver_net] {
+    foreach iterm [lindex $leaf 1] {
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      set total [expr {$total + [pin_arrival $iterm]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "clock tree: branch [$driver_net getName] has no registers"
+  }
+  expr {$total / $count}
+}
+
+# MACRO CLOCK LEAD
+# The SRAMs need 50 ps of hold on every input at every corner, and their registers launch with about 30 ps
+# of clock to output at the fast corner, so on a leaf of their own beside the registers' leaves each SRAM
+# input needed about 60 ps of hold buffers: R6 carried 2,834 of them. Their input paths had at least 123 ps
+# of setup slack at SS, and their reads 500 ps. Each SRAM's leaf buffer therefore moves up its branch, to the
+# tree net that brings its clock pins nearest CTS_MACRO_CLOCK_LEAD before the mean arrival of the branch's
+# registers at the slow corner, and never above the branch's own net. This comes before the branches are
+# balanced, so that the padding at each branch's root delays its SRAMs with its registers and counts the load
+# that an SRAM's leaf adds higher up the tree. The whole tree's skew, macros counted, must stay within the
+# specification's 80 ps, which the clock check holds.
+set branch_nets [concat {*}[dict values $::clock_branches]]
+foreach leaf $::macro_leaves {
+  lassign $leaf buffer iterms
+  set input [$buffer findITerm A]
+  # The nets from the leaf buffer's input up to its branch's net.
+  set ladder [list [$input getNet]]
+  while {[lsearch -exact $branch_nets [[lindex $ladder end] getName]] < 0} {
+    set driver ""
+    foreach iterm [[lindex $ladder end] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      error "clock tree: the tree above [$buffer getName] is no buffer chain"
+    }
+    lappend ladder [[$driver findITerm A] getNet]
+  }
+  set branch [lindex $ladder end]
+  set target [expr {[mean_latency $branch] - $::env(CTS_MACRO_CLOCK_LEAD)}]
+  set best ""
+  set best_gap 0
+  set start [pin_arrival [lindex $iterms 0]]
+  foreach net $ladder {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [pin_arrival [lindex $iterms 0]]
+    set gap [expr {abs($arrival - $target)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+      set best_arrival $arrival
+    }
+    if {$arrival < $target} break
+  }
+  $input disconnect
+  $input connect $best
+  puts [format "clock tree: %s on %s, %.1f ps to %.1f ps (target %.1f ps)" [$buffer getName] [$best getName] \
+    $start $best_arrival $target]
 }
 estimate_parasitics -placement
 
@@ -87,25 +168,6 @@ estimate_parasitics -placement
 # CTS_BALANCE_TOLERANCE of the latest branch. Note that the estimate still reads the long branches about 40%
 # slower than extraction does, so the routed branches come out within about 60 ps at SS, not within the
 # tolerance.
-proc mean_latency {driver_net} {
-  set total 0.0
-  set count 0
-  foreach leaf [clock_leaves $driver_net] {
-    foreach iterm [lindex $leaf 1] {
-      set value [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
-      if {![string is double -strict $value]} {
-        error "clock tree: no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-      set total [expr {$total + $value}]
-      incr count
-    }
-  }
-  if {!$count} {
-    error "clock tree: branch [$driver_net getName] has no sinks"
-  }
-  expr {$total / $count}
-}
-
 # The padding goes next to the branch's first tree buffers, so that each pad buffer drives a short net.
 set ::clock_pads {}
 proc pad_branch {net} {
@@ -184,6 +246,9 @@ foreach port [dict keys $::clock_branches] {
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the registers' mean clock arrival once the tree is built, so the constraints are
