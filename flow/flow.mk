@@ -196,6 +196,9 @@ route_closure = for call in 1 2; do \
 	  if grep -q "route closure: 0 violations, 0 unrouted nets" $(FLOW_BUILD)/route_closure_$(1)_$$call.log; then exit 0; fi; \
 	done; exit 1
 
+# A setting of flow/config.mk for a step that runs outside the stock flow; an empty one stops the step.
+flow_setting = $(or $(shell sed -n 's/^export $(1) = //p' flow/config.mk),$(error flow/config.mk sets no $(1)))
+
 $(eval $(call content_stamp,route,$(CTS_DEF) flow/route.tcl flow/detail_route.tcl flow/route_closure.tcl flow/eco.tcl \
   $(PNR_LAYOUT_HOOK)))
 $(ROUTED_DEF): $(CTS_DEF) $(STAMPS)/route.sha256
@@ -205,7 +208,8 @@ $(ROUTED_DEF): $(CTS_DEF) $(STAMPS)/route.sha256
 	$(call route_closure,first)
 	FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_DRC=$(FLOW_BUILD)/eco_drc.rpt FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	  FLOW_SLOW_LIBS='$(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS)' FLOW_FAST_LIBS='$(FLOW_FAST_LIBS)' \
-	  FLOW_SDC=constraints/func.sdc \
+	  FLOW_SDC=constraints/func.sdc HOLD_ECO_MARGIN=$(call flow_setting,HOLD_ECO_MARGIN) \
+	  HOLD_ECO_SETUP_MARGIN=$(call flow_setting,HOLD_ECO_SETUP_MARGIN) \
 	  $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl \
 	  > $(FLOW_BUILD)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco.log; exit 1; }
 	grep "port buffer eco:\|hold eco:" $(FLOW_BUILD)/eco.log
@@ -425,10 +429,10 @@ hold-buffers:
 	cat $(HOLD_DIR)/hold_buffers.txt
 
 # PICTURES
-# The placement coloured by unit, and the global router's congestion report over the cells, from the routed
-# DEF. KLayout's Python module draws both.
+# The placement coloured by unit, and the global router's last congestion report (after the repairs, before
+# detailed routing) over the cells, from the routed DEF. KLayout's Python module draws both.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-CONGESTION_REPORT = $(FLOW_BUILD)/reports/asap7/sines_dtm/base/congestion.rpt
+CONGESTION_REPORT = $(FLOW_BUILD)/reports/asap7/sines_dtm/base/congestion_post_recover_power.rpt
 .PHONY: pictures
 pictures:
 	test -f $(ROUTED_DEF) -a -f $(CONGESTION_REPORT) || { echo "pictures: no routed DEF or congestion report"; exit 1; }
