@@ -115,7 +115,10 @@ proc scan_entry_net {chain} {
   error "scan order: no scan input below scan_in\[$chain\]"
 }
 
-# The buffer input that takes a chain's last QN, up from the scan_out port.
+# The buffer input that takes a chain's last QN, up from the scan_out port through the buffers that serve the
+# port alone. Repair may have put a buffer on the last flop's output that also drives logic; the chain leaves
+# that buffer's net where a buffer of the port's own takes it, so that the logic keeps its driver. R7's first
+# build took the shared buffer's input instead and moved its logic to another flop.
 proc scan_exit_pin {chain} {
   set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
   for {set depth 0} {$depth < 8} {incr depth} {
@@ -127,14 +130,23 @@ proc scan_exit_pin {chain} {
     }
     if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
     set input [$driver findITerm A]
-    set net [$input getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        return $input
+    set above [$input getNet]
+    set loads 0
+    set source ""
+    foreach iterm [$above getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set source [[$iterm getInst] getMaster]
       }
     }
+    if {$source eq ""} break
+    if {[string match SDFH* [$source getName]] || $loads > 1 || ![regexp {^BUF} [$source getName]]} {
+      return $input
+    }
+    set net $above
   }
-  error "scan order: no scan flop above scan_out\[$chain\]"
+  error "scan order: no buffer of its own between scan_out\[$chain\] and its chain"
 }
 
 # ORDER AND STITCH
