@@ -5,8 +5,8 @@ edge over its adjusted capacity as a box, yellow for one track over, red for mor
 
 Synthesis keeps a unit's name only on its registers, so every other cell takes the unit of the nearest named
 cell over the nets, where nets with more than FANOUT_LIMIT pins (clocks, resets, scan enable) are not crossed.
-Cells that no unit reaches, such as the clock tree's buffers, are drawn in grey. Macros are drawn as outlines
-with their unit's name, and the power grid is left out. The picture is a PNG, drawn by KLayout.
+Cells that no unit reaches, such as the clock tree's buffers, are drawn in grey. Macros are drawn as white
+outlines, and the power grid is left out. The picture is a PNG, drawn by KLayout.
 
 usage: unit_picture.py --def LAYOUT.def --lef LEF... --out PICTURE.png [--width PIXELS] [--congestion REPORT]
 """
@@ -174,8 +174,6 @@ def main():
             top.shapes(layers["macros"]).insert(db.Path([db.Point(box.left, box.bottom), db.Point(box.right, box.bottom),
                 db.Point(box.right, box.top), db.Point(box.left, box.top), db.Point(box.left, box.bottom)],
                 round(0.4 * dbu)))
-            top.shapes(layers["macros"]).insert(db.Text((unit or name).replace("u_", ""),
-                db.Trans(db.Point(box.center().x, box.center().y))))
             continue
         layer = unit if unit in colours and not arguments.congestion else "other"
         top.shapes(layers[layer]).insert(box)
@@ -197,8 +195,6 @@ def main():
 
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
-    view.set_config("text-font", "1")
-    view.set_config("default-text-size", "3")
     index = view.show_layout(layout, False)
     view.active_cellview_index = index
     view.clear_layers()
