@@ -29,24 +29,25 @@ Clocks
 - Each die link adapter and the local access port must be clocked from core_clk with the block's mean register
   arrival as reference, since the port budgets count from it.
 
-The clock arrivals inside the block, from each clock pin, were measured on the routed and extracted layout R6
+The clock arrivals inside the block, from each clock pin, were measured on the routed and extracted layout R7
 by our clock check in its ``make signoff`` (``make checks``), with the constraints' derates. The port registers
 are those that capture from an input or launch to an output.
 
-.. table:: Clock arrival at the registers (R6), in ps
+.. table:: Clock arrival at the registers (R7), in ps
 
    =============  ==========  ==========  ====================  ====================  ===========
    Clock          Mean at SS  Mean at FF  Port registers at SS  Port registers at FF  Clock pins
    =============  ==========  ==========  ====================  ====================  ===========
-   ``core_clk``   242.0       150.7       230.0 to 263.3        133.8 to 167.8        22,893
-   ``fab_clk``    130.4       73.2        124.7 to 133.0        71.4 to 74.7          761
-   ``cfg_clk``    91.3        51.9        83.6 to 92.8          48.7 to 53.0          104
-   ``probe_clk``  81.6        48.8        80.2 to 82.9          47.4 to 51.3          401
+   ``core_clk``   256.0       159.4       245.9 to 269.0        139.4 to 167.1        22,893
+   ``fab_clk``    130.8       73.3        124.1 to 133.1        71.7 to 75.1          761
+   ``cfg_clk``    91.5        52.0        83.8 to 92.6          48.9 to 52.7          104
+   ``probe_clk``  81.5        48.8        80.2 to 82.7          47.4 to 51.5          401
    =============  ==========  ==========  ====================  ====================  ===========
 
-The core_clk trunk reaches the five region gates in 26.8 to 27.4 ps at SS (13.6 to 14.3 ps at FF), and the
-registers behind them lie between 249.5 and 286.4 ps at SS. The latest core_clk port register is the core reset
-synchronizer's first stage, at 263.3 ps. The handed-over clock reports give each region.
+The core_clk trunk reaches the five region gates in 27.0 to 27.5 ps at SS (13.7 to 14.3 ps at FF), and the
+registers and SRAMs behind them lie between 218.2 and 294.2 ps at SS, the SRAMs being the earliest, since each is
+clocked about 40 ps ahead of its branch's registers for its hold. The latest core_clk port register is a local
+access port skid register, at 269.0 ps. The handed-over clock reports give each region.
 - In shift mode all four clock pins run at 100 MHz.
 
 
@@ -87,9 +88,9 @@ arrival at its port registers, with no least delay. Every port goes straight to 
 The probe budgets count from the probe clock pin because that clock arrives from the debug pins with its data,
 and the probe reset comes in with them.
 Hold is timed with the inputs arriving at the mean clock arrival (the probe pins and reset at the clock pin),
-through the drive-4 buffer. The thinnest hold margin of R6 is 5.8 ps at FF in sign-off, from ``scan_in[18]`` into
-the first register of its scan chain (a hold check that both modes make), so a parent whose flat timing reads a few
-picoseconds worse than the block's must add its own delay on such inputs.
+through the drive-4 buffer. The thinnest hold margin of R7 is 7.0 ps at FF in sign-off, on a shift path inside link 1's
+receive buffer, and the routed layout's hold ECO holds every end point to 5 ps in the flow's own extraction, so a
+parent whose flat timing reads a few picoseconds worse than the block's must add its own delay on its inputs.
 Inputs are timed as driven by a drive-4 buffer (``BUFx4``) and outputs as loaded with 4 fF. A parent with stronger
 loads or weaker drivers must buffer at the boundary. In shift mode every port gets 40% of the 10 ns period.
 
@@ -159,8 +160,10 @@ The block has 19 scan chains, one set per clock domain, so that no chain crosses
    18          probe_clk     ``scan_in[18]``, ``scan_out[18]``
    ==========  ============  ==========================================
 
-- Chains are stitched by location in the layout, so their lengths are known only from the routed database and are
-  handed over with it.
+- Chains are stitched by location after global placement and ordered again along the clock tree once it is
+  built: the flops of one clock leaf follow each other, sibling subtrees follow each other with the later-clocked
+  first, and each domain's order is cut into its chains of equal length. The order is known only from the routed
+  database and is handed over with it.
 - ``scan_en`` selects the scan inputs and opens every clock gate through its test enable. It has a buffer
   tree inside the block.
 - ``scan_mode`` holds every reset synchronizer released, so a reset pin cannot disturb a shift.
@@ -220,13 +223,13 @@ Status
 ======
 
 The RTL and the outline are frozen, with the changes since listed in the Sines-DTM specification, section RTL
-freeze. The views above are built from the layout R6 of the RTL at commit c9c0217, which ``make signoff`` built
-from a clean checkout of commit dee3e7e, with our checks, the views, the reports and the read-back all passing
-(run record "Release run of R6"). The whole sign-off run and the release run on that build both gave SIGNOFF
-PASS, with nothing pending, so the block is signed off and released as 1.0, the commit tagged ``v1.0``. These
-items remain:
+freeze. Release 1.0 is commit b4c3bcb, built as layout R6 (run record "Release run of R6"). The views above are
+now built from the layout R7 of the same RTL, which ``make signoff`` built from a clean checkout of commit 6dc4fd3
+with our checks, the views, the reports and the read-back all passing (run record "Hold buffers and
+routability: R7"). R7 has 41% of R6's hold buffers, and its detailed route closes with no violation in its own
+iterations. Its whole sign-off run was still in its timing audit when this was written, and the release run of 1.1 is still to be made. These items remain:
 
-- The sign-off command's rtl check takes 9,452 of its 75,556 compare points from random simulation. Our
+- The sign-off command's rtl check takes 9,459 of its 75,556 compare points from random simulation. Our
   equivalence check proves the final netlist equal to the RTL.
 - The model of ``axi_rready`` is 14.5 ps pessimistic on hold at SS against the flat layout (7.2 ps at FF). The
   router's timer counts a gate's inputs that carry one signal as switching together, which shortens their
@@ -235,4 +238,4 @@ items remain:
   the model meets it on the layout (run records "Release run of R5" and "Release run of R6").
 - Every timing and power figure through the SRAMs is an estimate, because the macros have typical views only.
 
-An integration can start from the port list, the pin sides, the budgets and R6's views.
+An integration can start from the port list, the pin sides, the budgets and R7's views.

@@ -385,7 +385,20 @@ Hold
 ----
 
 Hold is checked at SS and FF with 10 ps of uncertainty. The macros need about 50 ps of hold on their inputs
-(estimate, typical view), which the flow fixes with delay cells on the macro input nets.
+(estimate, typical view). Their registers launch with about 30 ps of clock to output at FF, so each SRAM is
+clocked ahead of its branch's registers: the tree step moves its own leaf buffer up the branch, to the tree net
+that brings it nearest 40 ps before the mean of the branch's registers at SS (``CTS_MACRO_CLOCK_LEAD``), before
+the branches are balanced. The SRAMs' input paths had at least 123 ps of setup slack at SS and their reads 500 ps,
+and the tree's skew, macros counted, stays within 80 ps (75.9 ps at SS in R7). R7 keeps 557 hold buffers on macro
+inputs, against 2,834 in R6.
+
+A shift path from one scan flop to the next has no logic, so any clock arrival by which the capturing flop trails
+the launching one, and the 5% OCV on the clock paths that the two do not share, must be padded with hold
+buffers. The chains are therefore ordered again once the tree is built (see Scan in the integration notes).
+The die link inputs count from the mean clock arrival with no least delay, and their registers lie on the link
+branches, so each input still needs a hold buffer or two at FF: 2,895 of R7's 3,645 hold buffers. After routing,
+the layout is extracted and every end point below the flow's 5 ps hold margin at either corner gets one more
+buffer (flow/eco.tcl).
 
 Cells
 -----

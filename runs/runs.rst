@@ -3,8 +3,9 @@ Runs
 
 One row for each run that decided something. Timing is core_clk at SS, 0.63 V, 100 C with 5% OCV and setup
 uncertainty, with ideal clocks before the tree and extracted parasitics after routing. Hold is at SS (R1 also has
-+6.3 ps at FF). Overflow counts tracks over the global router's adjusted capacity, and DRC counts the detailed
-router's violations after the route closure stage.
++6.3 ps at FF). Overflow counts tracks over the global router's adjusted capacity after its repairs, and DRC
+counts the detailed router's violations after the route closure stage. R7's global route keeps back less of M4
+to M7 than the runs before it (record "Hold buffers and routability: R7").
 
 =====  ===================  ==================  ============  =========  =========  ========  =====  ================
 Run    Record               Stage reached       WNS (ps)      TNS (ns)   Hold (ps)  Overflow  DRC    Cells / area
@@ -32,6 +33,8 @@ R5     14-fifth-route,      GDS, sign-off run,  +28.6         0          +23.0  
        16-release-run
 R6     17-release-r6        GDS, sign-off and   +9.9          0          +22.9      608       0      136,353 cells /
                             release PASS                                            tracks           19,976
+R7     18-release-r7        GDS, sign-off run   +14.6         0          +24.8      2         0      130,629 cells /
+                            (see record)                                            tracks           19,501
 =====  ===================  ==================  ============  =========  =========  ========  =====  ================
 
 Synthesis areas are in um2 and include the 14 SRAM macros. S3's figures are the synthesis estimates for
