@@ -223,11 +223,14 @@ Status
 ======
 
 The RTL and the outline are frozen, with the changes since listed in the Sines-DTM specification, section RTL
-freeze. Release 1.0 is commit b4c3bcb, built as layout R6 (run record "Release run of R6"). The views above are
-now built from the layout R7 of the same RTL, which ``make signoff`` built from a clean checkout of commit 6dc4fd3
-with our checks, the views, the reports and the read-back all passing (run record "Hold buffers and
-routability: R7"). R7 has 41% of R6's hold buffers, and its detailed route closes with no violation in its own
-iterations. Its whole sign-off run was still in its timing audit when this was written, and the release run of 1.1 is still to be made. These items remain:
+freeze. Release 1.0 is commit b4c3bcb, built as layout R6 (run record "Release run of R6"). The views above are now
+built from the layout R7 of the same RTL, which ``make signoff`` built from a clean checkout of commit 6dc4fd3 with
+our checks, the views, the reports and the read-back all passing (run record "Hold buffers and routability: R7").
+R7 has 41% of R6's hold buffers, and its detailed route closes with no violation in its own iterations. Its whole
+sign-off run passed 24 checks; the timing audit in func did not end inside its three-hour time-out, so clocks, sdc,
+constrained and exceptions failed without a verdict. The audit's time-out is now five hours. R7 is not signed off
+yet: a run of the audit's checks with ``--record`` and the release run of 1.1 are still to be made. Until then
+release 1.0 is the signed-off release. These items remain:
 
 - The sign-off command's rtl check takes 9,459 of its 75,556 compare points from random simulation. Our
   equivalence check proves the final netlist equal to the RTL.

@@ -176,12 +176,71 @@ left 3,916 drivers unannotated, and the clock check stopped with status 2.
 Whole sign-off run
 ------------------
 
-``make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=6`` ran in a fresh clone of commit 6dc4fd3 with an empty
-``build/``. Every check but the timing audit's four had passed when this was written, among them equiv (6 of 6),
-rtl (7 of 7, 9,459 of 75,556 compare points from random cycles), slack (48 of 48), gatesim (18 of 18), power,
-IR drop (1.58%, 11.1 mV), routing, DRC, LVS and mutants (the same survivors as before).
+The first whole run, ``make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=6`` in a fresh clone of commit 6dc4fd3
+with an empty ``build/``, had passed every check but the timing audit's four when the working session ended,
+which stopped it; its build was lost with the machine. The run was made again in a fresh clone of commit faaadc6,
+whose design, constraint, flow and sign-off files equal those of 6dc4fd3 (only documents, run records and the
+tools README changed), with an empty ``build/`` and 8 threads. The flow repeated R7 exactly (111 hold buffers
+from the ECO, +14.6 ps setup at SS in the flow's report, the same figures in every one of our checks), and our
+checks, the views, the reports and the read-back all passed again. The sign-off run took 4 hours 21 minutes and
+ended with::
 
-.. table:: Slack from the sign-off command's timing runs, in ps
+    SIGNOFF FAIL sines_dtm (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The four failures are the timing audit's, and none of them judged the design: the audit in func did not end
+inside its time-out (``openroad had not finished after 180 minutes (patience = 3 triples every time-out)``),
+so the four checks, which read both modes, failed without a verdict. The shift audit ended after 2 hours
+58 minutes, 2 minutes inside the same time-out. The func audit had finished its first pass over the 2,561 timed
+ports and 1,864 ports of its second when it was stopped, so at its mean pace it needed about 3 hours 28 minutes.
+R6's audits had ended in 1 hour 46 minutes (shift) and about 2 hours (func) in its whole run. For the first hour
+the audits shared the machine with the other checks, our checks and the views, as they had in R6's run, and the
+pace of the func audit's second pass varied between about 17 and 57 ports a minute from one port group to the
+next; why R7's audit is slower than R6's was not found. The configuration now gives the audit five times the
+default time-out (five hours), which covers the pace measured here with about 40% to spare.
+
+``--record`` wrote the 14 figures of the finished checks to ``runs/signoff.csv``, and dropped the audit's four
+(timed end points, exceptions, excepted end points and the largest max delay), since no check measured them.
+The release run compares all 18, so the audit's four must be recorded again, in a run of the audit's checks with
+``--record``, before the release run. The early run in CI measures them on R7's placed netlist as 101,193 timed
+end points, 16 exceptions over 2,294 end points and 0.941 ns, which R6's record also holds; that is not a
+record.
+
+=============  ========  ==========================================================================
+Check          Result    Note
+=============  ========  ==========================================================================
+lock           PASS      the copy of the locked limits equals the lock
+design         PASS      14 of 14
+size           PASS
+structure      PASS      38 unread inputs listed with reasons
+placement      PASS
+bench          PASS      15 of 15
+coverage       PASS      98.1% of lines, 93.5% of branches
+crossings      PASS      shift mode not searched
+equiv          PASS      6 of 6, scan_en and scan_mode held at 0, scan_out not compared
+lvs            PASS      SRAMs taken as their LEF pins (ASAP7 has no device-level deck)
+grid           PASS
+electrical     PASS      13 of 13
+parasitics     PASS
+slack          PASS      48 of 48, see below
+corners        PASS      11 of 11
+power          PASS      55.69 mW over the workload at TT
+rtl            PASS      7 of 7, 9,459 of 75,556 compare points from 20,000 random cycles
+ir             PASS      1.58% (11.1 mV) static drop
+macros         PASS      15 of 15
+gatesim        PASS      18 of 18
+drc            PASS      3 of 3
+routing        PASS      5 of 5
+mutants        PASS      93.3% of all, 90% of control, the same four survivors as before
+sdc            ERROR     func audit stopped by its 180-minute time-out
+exceptions     ERROR     the same
+clocks         ERROR     the same
+constrained    ERROR     the same
+goals          PASS      die area 39,604 um2 (at most 39,605), download 9 cycles a packet
+record         N/A       14 figures written to ``runs/signoff.csv`` (this run used ``--record``)
+=============  ========  ==========================================================================
+
+.. table:: Slack from the slack check, in ps
 
    ======  ==============  ==============  ==============  ==============  ==============
    Mode    Setup at SS     Hold at SS      Setup at FF     Hold at FF      Hold at TT
@@ -193,3 +252,10 @@ IR drop (1.58%, 11.1 mV), routing, DRC, LVS and mutants (the same survivors as b
 The worst setup end point at SS is ``u_link3.u_tx.tx_data[38]``, from ``dl3_tx_ready``, whose net shares the die
 link inputs' hold buffers; R6 had +25.1 ps there. The worst hold at FF is a shift path inside link 1's receive
 buffer.
+
+Still to run
+------------
+
+R7 is not signed off, and release 1.1 is not stated. Two sign-off runs on this layout remain, each alone on the
+machine: the audit's four checks with ``--record`` (``signoff run signoff/sines_dtm.toml --only
+exceptions,constrained,clocks,sdc --record``), which completes ``runs/signoff.csv``, and then the release run.

@@ -34,7 +34,7 @@ R5     14-fifth-route,      GDS, sign-off run,  +28.6         0          +23.0  
 R6     17-release-r6        GDS, sign-off and   +9.9          0          +22.9      608       0      136,353 cells /
                             release PASS                                            tracks           19,976
 R7     18-release-r7        GDS, sign-off run   +14.6         0          +24.8      2         0      130,629 cells /
-                            (see record)                                            tracks           19,501
+                            (audit timed out)                                       tracks           19,501
 =====  ===================  ==================  ============  =========  =========  ========  =====  ================
 
 Synthesis areas are in um2 and include the 14 SRAM macros. S3's figures are the synthesis estimates for
