@@ -1,11 +1,11 @@
 include = "signoff/sines_dtm.limits.toml"
 design = "design.json"
-# The SS timing audit of the routed layout runs on one core and needs far longer than the default
-# time-out. Alone on an idle machine, its first pass in func took about 6.4 s for each input port, every
-# input alike, so one mode's two passes would need more than five hours: it cannot end inside a working
-# session. Three times the default (the audit's time-out is then three hours) lets a whole run end with a
-# report inside a session, with the audit stopped by its own time-out.
-patience = 3
+# The SS timing audit of the routed layout runs on one core a mode and needs far longer than the default
+# time-out. On R6 it ended in about two hours a mode. On R7, in a whole run, the shift audit ended 2 minutes
+# inside three hours and the func audit was stopped at three hours with 1,864 of the 2,561 ports of its second
+# pass done, so at its mean pace it needs about 3 hours 28 minutes (run record "Hold buffers and
+# routability: R7"). Five times the default gives the audit five hours, about 40% over that pace.
+patience = 5
 
 [files]
 synth = "build/synth/sines_dtm.v"
