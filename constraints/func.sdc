@@ -49,8 +49,11 @@ set_port_budget $cfg_outside 1600 {cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ac
 set_port_budget $cfg_outside 1600 {cfg_rst_n scan_in[17] scan_out[17]}
 
 # Probe clock ports
-# The debug pins count from the probe clock pin, because the probe clock arrives with its data.
-set_port_budget {-clock probe_clk} 9000 {probe_swd_sel probe_swdio_tms probe_tdi probe_swdio_out probe_swdio_oe probe_tdo probe_tdo_oe probe_sticky_err}
+# The debug pins count from the probe clock pin, because the probe clock arrives with its data. The host drives
+# SWDIO, TMS and TDI from the falling edge and samples SWDIO on it, so those pins count from the falling edge and
+# keep half a period less 9 ns inside. TDO is sampled on the rising edge.
+set_port_budget {-clock probe_clk -clock_fall} 9000 {probe_swd_sel probe_swdio_tms probe_tdi probe_swdio_out probe_swdio_oe}
+set_port_budget {-clock probe_clk} 9000 {probe_tdo probe_tdo_oe probe_sticky_err}
 # The probe reset comes in with the debug pins, so it also counts from the probe clock pin, with 40% of the
 # period as a reset. Its least delay of 0 then lies ahead of the synchronizer's clock, and hold repair pads it.
 set_port_budget {-clock probe_clk} 8000 {probe_rst_n}

@@ -73,20 +73,22 @@ arrival at its port registers, with no least delay. Every port goes straight to 
 
 .. table:: Port budgets, functional mode
 
-   ==============================================  ===========  ==================================
-   Ports                                           Clock        Budget outside the block
-   ==============================================  ===========  ==================================
-   ``dl0_`` to ``dl7_``                            core_clk     470 ps
-   ``lap_``                                        core_clk     330 ps
-   ``axi_``                                        fab_clk      500 ps
-   ``cfg_``                                        cfg_clk      1.6 ns
-   ``probe_``                                      probe_clk    9 ns, counted from the clock pin
-   resets, ``scan_en``, ``scan_mode``, chains      their clock  40% of the clock period
-   ``probe_rst_n``                                 probe_clk    8 ns, counted from the clock pin
-   ==============================================  ===========  ==================================
+   =====================================================  ===========  ===============================================
+   Ports                                                  Clock        Budget outside the block
+   =====================================================  ===========  ===============================================
+   ``dl0_`` to ``dl7_``                                   core_clk     470 ps
+   ``lap_``                                               core_clk     330 ps
+   ``axi_``                                               fab_clk      500 ps
+   ``cfg_``                                               cfg_clk      1.6 ns
+   ``probe_swdio_``, ``probe_tdi``, ``probe_swd_sel``     probe_clk    9 ns after the falling edge, from the clock pin
+   ``probe_tdo``, ``probe_tdo_oe``, ``probe_sticky_err``  probe_clk    9 ns, counted from the clock pin
+   resets, ``scan_en``, ``scan_mode``, chains             their clock  40% of the clock period
+   ``probe_rst_n``                                        probe_clk    8 ns, counted from the clock pin
+   =====================================================  ===========  ===============================================
 
 The probe budgets count from the probe clock pin because that clock arrives from the debug pins with its data,
-and the probe reset comes in with them.
+and the probe reset comes in with them. The SWD and TMS/TDI pins are timed against the falling edge, at which
+the host drives them and samples SWDIO, so 400 ps of the 20 ns period remain inside the block at 50 MHz.
 Hold is timed with the inputs arriving at the mean clock arrival (the probe pins and reset at the clock pin),
 through the drive-4 buffer. The thinnest hold margin of R7 is 7.0 ps at FF in sign-off, on a shift path inside link 1's
 receive buffer, and the routed layout's hold ECO holds every end point to 5 ps in the flow's own extraction, so a

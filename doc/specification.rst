@@ -357,20 +357,22 @@ scan flops and clock gates in place.
 
 .. table:: Port budgets (setup, at the boundary register)
 
-   ===============  =========  ============  ===========  ==========================
-   Interface        Period     External      Uncertainty  Left inside, less setup
-   ===============  =========  ============  ===========  ==========================
-   Die links        941 ps     470 ps        28 ps        443 ps
-   Local access     941 ps     330 ps        28 ps        583 ps
-   AXI4             1250 ps    500 ps        37.5 ps      712 ps
-   Register port    4 ns       1.6 ns        120 ps       2.28 ns
-   Probe            20 ns      9 ns          600 ps       10.4 ns, from the clock pin
-   ===============  =========  ============  ===========  ==========================
+   ======================  =========  ============  ===========  ==========================
+   Interface               Period     External      Uncertainty  Left inside, less setup
+   ======================  =========  ============  ===========  ==========================
+   Die links               941 ps     470 ps        28 ps        443 ps
+   Local access            941 ps     330 ps        28 ps        583 ps
+   AXI4                    1250 ps    500 ps        37.5 ps      712 ps
+   Register port           4 ns       1.6 ns        120 ps       2.28 ns
+   Probe, SWDIO, TMS, TDI  20 ns      9 ns          600 ps       400 ps, from the clock pin
+   Probe, TDO              20 ns      9 ns          600 ps       10.4 ns, from the clock pin
+   ======================  =========  ============  ===========  ==========================
 
 Port budgets count from the mean clock arrival at the registers. The probe pins count from the probe clock pin,
 because that clock arrives from the debug pins with its data, and so does ``probe_rst_n``, which comes in with
-them and has 40% of the period as the other resets. Every die link input therefore goes straight to a register
-near its pin.
+them and has 40% of the period as the other resets. The host drives SWDIO, TMS and TDI from the falling edge and
+samples SWDIO on it, so these pins and ``probe_swd_sel`` have half a period less their 9 ns. TDO, its enable and
+``probe_sticky_err`` count from the rising edge. Every die link input goes straight to a register near its pin.
 
 Wake enable path
 ----------------
