@@ -51,7 +51,7 @@ model:
 	$(MAKE) -C models model
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 # SIGN-OFF
 # The sign-off run reads only the synthesized netlist and the final layout, so it starts as soon as the
