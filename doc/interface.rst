@@ -229,8 +229,9 @@ is dropped.
 - The sender writes every new flit into its retry buffer and keeps at most 63 flits unacknowledged. On a nak it
   resends every flit from ``ack_seq`` on, in order, with the original sequence number and data (aborted flits
   again as aborted). New flits follow after the replayed ones.
-- When flits are unacknowledged and ``ack_seq`` has not moved for 256 cycles, the sender replays from the oldest
-  unacknowledged flit.
+- When flits are unacknowledged and ``ack_seq`` has not moved for 256 cycles since it last moved, since the
+  last replay ended or since the first of them was sent, the sender replays from the oldest unacknowledged flit. The timer runs while ``tx_ready`` is
+  low as well, so a stall of 256 cycles with flits unacknowledged ends in a replay, which ERR_COUNT counts.
 - Replayed flits take no credit.
 
 Status frames
@@ -276,8 +277,8 @@ Initialization
 --------------
 
 A link has three states, INIT1, INIT2 and UP, and moves flits only in UP. In INIT1 and INIT2 the sequence number,
-``ack_seq`` and both credit counts are zero, the retry buffer is empty, ``tx_valid`` and ``rx_ready`` are low, and
-no tag is given for the die.
+``ack_seq`` and both credit counts are zero, the retry buffer is empty, ``tx_valid`` is low, ``rx_ready`` is high and
+every flit received is dropped, and no tag is given for the die.
 
 .. table:: Status frames during initialization
 
@@ -298,7 +299,8 @@ no tag is given for the die.
 When a link leaves UP, three things happen:
 
 - A packet that the block was sending on the link is cut off there. Its remainder is dropped, and since the part
-  already sent has no last flit, the peer discards it during initialization.
+  already sent has no last flit, the peer discards it during initialization. A flit on the transmit pins is
+  withdrawn: ``tx_valid`` falls whether or not the flit has moved.
 - A packet that the block was receiving from the link and has partly forwarded is completed with aborted padding
   flits.
 - Every host command outstanding at that die ends with LINK_DOWN (see Tags and responses).
@@ -413,19 +415,20 @@ with data 0. Every other write is answered SLVERR, and its beats are taken and d
    ======  ================================================================
    Bits    Field
    ======  ================================================================
-   7:0     download write responses with an error status (saturating)
-   15:8    beats not stored (saturating)
+   7:0     download lines that retired with an error status, from the die or from the block (saturating)
+   15:8    beats of download bursts that were not stored, every beat of a burst with a bad address
+           included (saturating)
    16      bank 0 full or draining
    17      bank 1 full or draining
    31:24   lines begun in the bank being filled
-   32      core side in reset
+   32      a core reset met this read after it was accepted, and the other bits read 0
    others  zero
    ======  ================================================================
 
 A read burst returns ``arlen + 1`` beats. Every beat carries the register addressed by ``araddr`` (the address is
 not advanced) and the same response. ``axi_rid`` equals ``axi_arid`` and ``axi_rlast`` marks the final beat. Reads
 never wait for writes. DL_STATUS is a snapshot that the core side takes after the read is accepted, so its beats
-follow after the crossing delay.
+follow after the crossing delay. A DL_STATUS read waits while the core is in reset.
 
 Download
 --------
@@ -442,11 +445,11 @@ packet to its die. A bank holds consecutive lines of one die from its first line
 - A beat with partial strobes, another size or another burst type is not stored, is counted in DL_STATUS [15:8],
   and makes its burst answer SLVERR.
 - A bank is full when word 7 of its 32nd line is written, counting lines from its first line. It is then sent at
-  once, and filling goes on in the other bank. While both banks are full or draining, ``axi_wready`` is low.
+  once, and filling goes on in the other bank. While both banks are full or draining, ``axi_wready`` falls once the write data FIFO (8 beats) is full.
 - A DL_COMMIT write closes the bank being filled and sends the lines begun so far. Words of the first line before
   the first beat, and of the last line after the last beat, are sent as zero. A commit with an empty filling bank
   has no effect. A commit passes the write data FIFO in order with the beats, so it applies to every beat accepted
-  before it.
+  before it. A write burst that starts at DL_COMMIT commits once, whatever its length.
 - Lines are sent in address order, one packet every 9 cycles while the download command queue has space. The
   header carries type 3, class 0, the bank's die, ``src`` = 15, ``len`` = 8 and ``line`` = first line + index.
 - Packets that the die answers with an error status are counted in DL_STATUS [7:0]. The burst's write response
@@ -496,14 +499,20 @@ request may start once ``cfg_ack`` is low. A write returns ``cfg_rdata`` = 0.
    0x10    DEAD_TIMEOUT  RW      8192         [15:0] cycles an output may make no progress before its packets
                                               are discarded
    0x14    OUTSTANDING   RO      8            tag slots per die (build parameter, 8 to 24)
-   0x18    ERR_COUNT     RC                   [7:0] link CRC errors, [15:8] link replays, [23:16] packets
-                                              discarded (at the switch inputs, and responses without an
-                                              outstanding tag), [31:24] response timeouts
+   0x18    ERR_COUNT     WC                   [7:0] link CRC errors, [15:8] link replays, [23:16] packets
+                                              discarded (below), [31:24] commands retired with TIMEOUT (below)
    ======  ============  ======  ===========  ==================================================================
 
 - Unused bits read 0 and ignore writes. Writes to read-only registers are ignored without an error.
-- ERR_COUNT sums all links, and each field saturates at 255. Any write clears all four fields. An event in the
-  cycle of the clearing write is not counted.
+- ERR_COUNT sums all links, and each field saturates at 255. It is read-only, except that any write clears all
+  four fields (WC). Reads do not clear it, and an event in the cycle of the clearing write is not counted.
+- ERR_COUNT [23:16] counts packets discarded at the switch inputs, and responses to the host port that complete
+  no command (aborted, or without an outstanding tag). A response to the host that a re-initialization cut and
+  padded is aborted, so it is counted. Host commands that the host port discards before they take a tag, and
+  other packets that a re-initialization cut and padded, are not counted.
+- ERR_COUNT [31:24] counts every command retired with TIMEOUT. A host command that the switch discards toward a
+  dead output retires with TIMEOUT, so it counts in both fields.
+- An RSP_TIMEOUT or DEAD_TIMEOUT of 0 gives no time. It does not disable the timeout.
 - Any other offset, including one that is not a multiple of 4, reads 0 and ignores writes, with ``cfg_err`` = 1.
 - A new RSP_TIMEOUT or DEAD_TIMEOUT applies from the next core cycle to counts already running.
 
@@ -556,9 +565,10 @@ DP registers
 - With ORUNDETECT set, an access answered WAIT sets STICKYORUN.
 - STICKYERR is set by an AP access that ends with an error. WDATAERR is set by an SWD write with a data parity
   error, which is not performed.
-- While STICKYERR, STICKYORUN or WDATAERR is set, AP accesses are not performed, and in SWD they are answered
-  FAULT. DP accesses are always answered.
-- ABORT [0] (DAPABORT) is not implemented. A pending AP access always completes, bounded by the response timeout.
+- While STICKYERR, STICKYORUN or WDATAERR is set, AP accesses are not performed. Sections SWD and JTAG give the
+  answer to each access.
+- ABORT [0] (DAPABORT) is not implemented. A pending AP access always completes. Its command can first wait
+  behind one download drain, and the response timeout bounds it from the moment the command takes a tag.
 - The probe reset clears SELECT and every CTRL/STAT bit.
 
 SWD
@@ -581,7 +591,8 @@ ACK, least significant bit first.
 - After OK, a read returns 32 data bits and their parity, then a turnaround. A write has a turnaround after the
   ACK, then the host sends 32 data bits and their parity.
 - After WAIT or FAULT there is no data phase.
-- An AP access, or an RDBUFF read, made while an AP access is pending is answered WAIT and not performed.
+- While an AP access is pending, every access except DPIDR and CTRL/STAT reads and ABORT writes is answered WAIT
+  and not performed. While a sticky flag is set, the same accesses are answered FAULT.
 - A request with a parity, start, stop or park error is not answered. The block does not drive SWDIO, and the host
   must send a line reset.
 - A line reset (at least 50 cycles with SWDIO high) returns the port to idle. A DPIDR read is not required after
@@ -607,7 +618,8 @@ selects IDCODE. Any instruction not listed selects BYPASS.
 - The DPACC and APACC register is ``{data[31:0], A[3:2], RnW}``, shifted in least significant bit first.
   Update-DR starts the access.
 - Capture-DR loads the 3-bit ACK into bits [2:0] and the read data of the previous access into bits [34:3]. The
-  ACK is 0b010 for OK or FAULT and 0b001 for WAIT. After WAIT the access shifted in by that scan is not performed.
+  ACK is 0b010 for OK or FAULT and 0b001 for WAIT. While an AP access is pending every DPACC and APACC scan
+  captures WAIT, and the access shifted in by that scan is not performed.
 - There is no ABORT instruction. A DPACC write to address 0x0 writes ABORT.
 - Errors are seen in CTRL/STAT. While a sticky flag is set, APACC accesses are not performed.
 
@@ -704,7 +716,8 @@ order. Responses from different dies may arrive in any order. The block sinks ev
   then discarded) or the link re-initializes. A late response therefore never completes a newer command.
 - A response whose tag is not outstanding is discarded and counted in ERR_COUNT.
 - When a link leaves UP, every outstanding command of that die retires with LINK_DOWN, in order, and its
-  quarantined slots are freed. A response in the same cycle as the link leaving UP is discarded.
+  quarantined slots are freed. A response that has not reached the host port when its link leaves UP is
+  discarded and counted, and its command retires with LINK_DOWN.
 - An output is dead while its link is not UP, or once something has waited for it for DEAD_TIMEOUT cycles in
   which no flit left its output register, whether for lack of credits or because the port took nothing. Packets
   toward a dead output are discarded whole at every input, in both classes, with or without credits. A packet
@@ -732,7 +745,8 @@ Where requests meet
                                                         whole line and the whole write in one order or the other.
    Debug and download commands to one die               Each queue keeps its order. While a bank drains, download
                                                         packets go first and debug packets wait at most one drain
-                                                        (32 packets, 288 cycles).
+                                                        (32 packets, 288 cycles when the die takes a flit every
+                                                        cycle).
    A command and a response toward the same die         Independent. They have separate queues and credits, and a
                                                         response never waits behind a command.
    DL_COMMIT while the other bank drains                The filling bank is closed and sent right after the draining
@@ -749,7 +763,9 @@ Where requests meet
    CTRL write and a probe CSW write in the same cycle   The CSW write sets DbgSwEnable of its own AP. The CTRL value
                                                         applies to the other eight.
    ERR_COUNT clear and a counted event                  The clear wins, and the event is not counted.
-   Response and link re-initialization together         The re-initialization wins and the response is discarded.
+   Response and link re-initialization together         A response that has not reached the host port when the
+                                                        link leaves UP is discarded and counted, and its command
+                                                        retires with LINK_DOWN.
    ===================================================  ==============================================================
 
 
@@ -794,7 +810,8 @@ Register port reset alone
 Probe reset alone
 -----------------
 
-- The debug port clears, including SELECT and both sticky flags.
+- The debug port clears, including SELECT and the sticky flags. The SWD port leaves the reset idle and takes a
+  request without a line reset.
 - An AP access already taken by the core completes there, and its result is dropped. The AP registers are in the
   core and keep their values. The last read result is cleared to 0.
 - The core takes a new request only after it has seen the request low.

@@ -126,25 +126,32 @@ and debug packets go between banks.
 Tag loop
 --------
 
-A download packet holds a tag slot from the cycle the host port pops its header until the die's write response
-retires. Inside the block this loop takes about 19 cycles.
+A download packet holds a tag slot from the cycle the switch takes its header from the host port until the die's
+write response has retired and the freed slot is seen by the host port. Inside the block this loop takes 21
+cycles, as traced in the top-level testbench with the die model's turnaround stepped from 40 to 60 cycles.
 
-.. table:: Tag slot loop inside the block (estimate)
+.. table:: Tag slot loop inside the block
 
-   ================================================================  ======
-   Step                                                              Cycles
-   ================================================================  ======
-   header from the host port through allocation, crossbar and tx     4
-   eight data flits behind the header                                8
-   response through rx, check, allocation and crossbar to port 0     5
-   scoreboard write, retirement and slot release                     2
-   ================================================================  ======
+   ==============================================================================  ======
+   Step                                                                            Cycles
+   ==============================================================================  ======
+   header from the host port through the crossbar and transmit register            3
+   eight data flits behind the header                                              8
+   last flit from our pins into the die's receive register                         1
+   response through our receive register and check into the receive buffer         2
+   allocation of port 0 and crossbar into the scoreboard                           2
+   scoreboard hit register and slot update                                         2
+   retirement and slot release                                                     2
+   free slot seen by the host port                                                 1
+   ==============================================================================  ======
 
-With a remote turnaround of X = 40 cycles (the die model's, from the last command flit received to the response
-sent), a die needs at least ``(19 + X) / 9`` = 6.6, so 7 slots, to keep one packet leaving every 9 cycles. The
-plan set ``OUTSTANDING`` at 16 and let the trial synthesis move it within 8 to 24 toward 50,000 instances. The
-block came out between 107,827 and 115,473 cells over that range, so we use 8, the setting nearest the estimate. It covers a loop
-of 72 cycles and so a turnaround of up to 53 cycles, adapter delays included.
+With a remote turnaround of X = 40 cycles (the die model's, from the cycle it captures the last command flit to
+the cycle it sends the response), a die needs at least ``(21 + X) / 9`` = 6.8, so 7 slots, to keep one packet
+leaving every 9 cycles. The plan set ``OUTSTANDING`` at 16 and let the trial synthesis move it within 8 to 24
+toward 50,000 instances. The block came out between 107,827 and 115,473 cells over that range, so we use 8, the
+setting nearest the estimate. It covers a loop of 72 cycles and so a turnaround of up to 51 cycles, adapter
+delays included. A slot freed later than that misses the crossbar's continuation window and costs two cycles
+(at X = 52 every eighth header leaves 11 cycles after the one before).
 
 Peer receive buffer
 -------------------
