@@ -90,21 +90,28 @@ module scoreboard
   // The ready flag is registered for the ring's next tail. Only a take leaves a slot free state, and it takes
   // the tail, so the flag looks at the slot after the tail when the tail moves. A slot freed in this cycle is
   // seen one cycle late, which matters only while the ring is full.
+  // The tail passes a quarantined slot, one per cycle, so a die keeps working with the slots it has left. The
+  // passed slot lies between head and tail without a command, and the head passes it in turn. With head equal
+  // to tail the ring is full when the head slot holds a command, and empty otherwise.
   logic [NUM_DIES-1:0] tail_free;
+  logic [NUM_DIES-1:0] tail_held;
   logic [NUM_DIES-1:0] after_tail_free;
   logic [NUM_DIES-1:0] taking;
+  logic [NUM_DIES-1:0] tail_moves;
 
   for (genvar die = 0; die < NUM_DIES; die++) begin : g_tag
     assign tail_free[die] = slot_state[die][tail[die]] == SLOT_FREE;
+    assign tail_held[die] = slot_state[die][tail[die]] == SLOT_QUARANTINE;
     assign after_tail_free[die] = slot_state[die][next_slot(tail[die])] == SLOT_FREE;
     assign taking[die] = tag_take & tag_take_die == DIE_W'(die);
+    assign tail_moves[die] = taking[die] | tail_held[die];
     assign tag_next[die] = TAG_W'(tail[die]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         tag_ready[die] <= 1'b0;
       end else begin
-        tag_ready[die] <= taking[die] ? after_tail_free[die] : tail_free[die];
+        tag_ready[die] <= tail_moves[die] ? after_tail_free[die] : tail_free[die];
       end
     end
 
@@ -291,6 +298,15 @@ module scoreboard
   end
 
   // SLOT UPDATE
+  // A slot between head and tail without a command was passed by the tail, or freed there by its late response.
+  logic [NUM_DIES-1:0] head_passing;
+
+  for (genvar die = 0; die < NUM_DIES; die++) begin : g_head
+    assign head_passing[die] = head[die] != tail[die]
+                             & (slot_state[die][head[die]] == SLOT_FREE
+                                | slot_state[die][head[die]] == SLOT_QUARANTINE);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int die = 0; die < NUM_DIES; die++) begin
@@ -351,10 +367,10 @@ module scoreboard
             end
           endcase
         end
-        if (tag_take & tag_take_die == DIE_W'(die)) begin
+        if (tail_moves[die]) begin
           tail[die] <= next_slot(tail[die]);
         end
-        if (grant[die]) begin
+        if (grant[die] | head_passing[die]) begin
           head[die] <= next_slot(head[die]);
           timer[die] <= '0;
         end else if (slot_state[die][head[die]] == SLOT_OUTSTANDING && timer[die] != '1) begin

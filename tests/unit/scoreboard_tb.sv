@@ -131,10 +131,12 @@ module scoreboard_tb;
     end
   endtask
 
-  int tags [16];
+  int tags [OUTSTANDING];
   int order [$];
   int late_tag;
   int held_tag;
+  int seen_late;
+  int ready_cycles;
 
   initial begin
     rst = 1'b1;
@@ -203,26 +205,49 @@ module scoreboard_tb;
       $error("timeouts counter %0d", timeouts);
       errors++;
     end
-    // The ring comes round to the quarantined tag and stops there.
-    for (int index = 0; index < OUTSTANDING - 1; index++) begin
-      take(1, 1'b0, held_tag);
-      respond(1, held_tag, 1'b0, STATUS_OK, '0, 1'b0);
-    end
-    repeat (60) @(negedge clk);
-    expect_ap(OUTSTANDING - 1, STATUS_OK, '0, 1'b0, "ring after timeout");
-    if (tag_ready[1] || int'(tag_next[1]) != late_tag) begin
-      $error("quarantined tag %0d given again (ready %0d, next %0d)", late_tag, tag_ready[1], tag_next[1]);
-      errors++;
+    rsp_timeout = 16'd4096;
+    // The ring passes the quarantined tag round after round, and the die retires in issue order with the slots
+    // it has left, each round filling them all.
+    for (int round = 0; round < 3; round++) begin
+      order.delete();
+      for (int index = 0; index < OUTSTANDING - 1; index++) begin
+        take(1, 1'b0, tags[index]);
+        if (tags[index] == late_tag) begin
+          $error("quarantined tag %0d given again in round %0d", late_tag, round);
+          errors++;
+        end
+        order.push_back(index);
+      end
+      order.shuffle();
+      for (int index = 0; index < OUTSTANDING - 1; index++) begin
+        respond(1, tags[order[index]], 1'b1, STATUS_OK, {32'(round), 32'(order[index])}, 1'b0);
+      end
+      repeat (60) @(negedge clk);
+      expect_ap(OUTSTANDING - 1, STATUS_OK, {32'(round), 32'd0}, 1'b1, "ring past a quarantined slot");
     end
     respond(1, late_tag, 1'b1, STATUS_OK, 64'hDEAD, 1'b0);
     repeat (5) @(negedge clk);
     expect_quiet("late response");
-    if (!tag_ready[1] || stray_responses != 16'd1) begin
-      $error("late response did not free its tag (ready %0d, stray_responses %0d)", tag_ready[1], stray_responses);
+    if (stray_responses != 16'd1) begin
+      $error("late response not counted as stray (stray_responses %0d)", stray_responses);
+      errors++;
+    end
+    // The freed slot is given again when the tail comes round.
+    seen_late = 0;
+    for (int index = 0; index < OUTSTANDING; index++) begin
+      take(1, 1'b0, held_tag);
+      seen_late += int'(held_tag == late_tag);
+      respond(1, held_tag, 1'b0, STATUS_OK, '0, 1'b0);
+    end
+    repeat (30) @(negedge clk);
+    expect_ap(OUTSTANDING, STATUS_OK, '0, 1'b0, "ring after the late response");
+    if (seen_late != 1) begin
+      $error("tag %0d given %0d times in one lap after its late response", late_tag, seen_late);
       errors++;
     end
 
     // ABORTED RESPONSE IS DISCARDED
+    rsp_timeout = 16'd40;
     take(1, 1'b0, tags[0]);
     respond(1, tags[0], 1'b1, STATUS_OK, 64'h1234, 1'b1);
     repeat (20) @(negedge clk);
@@ -295,6 +320,58 @@ module scoreboard_tb;
     die_reinit[4] = 1'b1;
     @(negedge clk);
     die_reinit[4] = 1'b0;
+
+    // EVERY SLOT QUARANTINED
+    // No tag is given while every slot waits for its late response. One late response gives the die one slot,
+    // which it then uses again and again.
+    rsp_timeout = 16'd20;
+    for (int index = 0; index < OUTSTANDING; index++) begin
+      take(2, 1'b0, tags[index]);
+    end
+    repeat (OUTSTANDING * 40) @(negedge clk);
+    expect_ap(OUTSTANDING, STATUS_TIMEOUT, '0, 1'b0, "every slot timed out");
+    ready_cycles = 0;
+    repeat (4 * OUTSTANDING) begin
+      @(negedge clk);
+      ready_cycles += int'(tag_ready[2]);
+    end
+    if (ready_cycles != 0) begin
+      $error("tag ready for %0d cycles with every slot quarantined (next %0d)", ready_cycles, tag_next[2]);
+      errors++;
+    end
+    respond(2, tags[5], 1'b0, STATUS_OK, '0, 1'b0);
+    rsp_timeout = 16'd4096;
+    for (int round = 0; round < 3; round++) begin
+      ready_cycles = 0;
+      while (!tag_ready[2] && ready_cycles < 4 * OUTSTANDING) begin
+        @(negedge clk);
+        ready_cycles++;
+      end
+      if (!tag_ready[2] || int'(tag_next[2]) != tags[5]) begin
+        $error("slot %0d freed by its late response not given in round %0d (ready %0d, next %0d)", tags[5], round,
+               tag_ready[2], tag_next[2]);
+        errors++;
+        break;
+      end
+      take(2, 1'b0, held_tag);
+      respond(2, held_tag, 1'b1, STATUS_OK, 64'(round), 1'b0);
+      repeat (2 * OUTSTANDING + 10) @(negedge clk);
+      expect_ap(1, STATUS_OK, 64'(round), 1'b1, "one slot left");
+    end
+    expect_quiet("one slot left");
+    @(negedge clk);
+    die_reinit[2] = 1'b1;
+    @(negedge clk);
+    die_reinit[2] = 1'b0;
+    repeat (4 * OUTSTANDING) @(negedge clk);
+    for (int index = 0; index < OUTSTANDING; index++) begin
+      take(2, 1'b0, tags[index]);
+    end
+    for (int index = OUTSTANDING - 1; index >= 0; index--) begin
+      respond(2, tags[index], 1'b1, STATUS_OK, 64'(index), 1'b0);
+    end
+    repeat (60) @(negedge clk);
+    expect_ap(OUTSTANDING, STATUS_OK, '0, 1'b1, "after re-initialization");
 
     // IDLE
     repeat (10) @(negedge clk);
