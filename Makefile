@@ -26,7 +26,7 @@ sim-all:
 	  if grep -q '^BENCH PASS' $(BUILD)/sim/$$run.log; then echo "PASS $$run"; else echo "FAIL $$run"; status=1; fi; \
 	done; exit $$status
 
-UNIT_BENCHES := cmd_queue scoreboard download crossbar probe ap_bank cfg_regs clock_ctrl
+UNIT_BENCHES := cmd_queue scoreboard host_port download crossbar probe ap_bank cfg_regs clock_ctrl
 LINK_CASES := random stale_init credit_reinit reinit_mid_packet replay_toggle
 
 unit:

@@ -18,10 +18,12 @@ module host_port
   output logic tag_take_owner,
   input  logic [NUM_DIES-1:0] die_dead,
   input  logic [NUM_DIES-1:0] die_up,
+  input  logic [15:0] rsp_timeout,
   output logic discard_valid,
   output logic [DIE_W-1:0] discard_die,
   output logic discard_owner,
   output logic [1:0] discard_status,
+  output logic discard_starved,
   output logic sw_valid,
   output flit_t sw_flit,
   input  logic sw_pop,
@@ -40,10 +42,14 @@ module host_port
   logic [1:0] head_known;            // dest is a die of this package
   logic [1:0] head_gone;             // die dead or down, discarded before tagging
   logic [1:0] head_down;
+  logic [1:0] head_tagged;           // a tag of the head's die is free
+  logic [1:0] head_starved;          // its die has had no free tag for the response timeout
   logic [1:0] head_sendable;         // tag ready and die seen live in the last cycle
   logic [1:0] head_doomed;           // head was toward a gone die in the last cycle
   logic [1:0] head_eligible;
   logic [NUM_DIES-1:0] die_gone;     // registered, because the link state arrives late
+  logic [NUM_DIES-1:0] die_starved;
+  logic [1:0] doomed_starved;        // head doomed for want of a tag alone
 
   assign head_valid = {dl_valid, dbg_valid};
   assign head_flit = {dl_flit, dbg_flit};
@@ -55,11 +61,15 @@ module host_port
       head_down[q] = 1'b0;
       head_gone[q] = ~head_known[q];
       head_sendable[q] = 1'b0;
+      head_tagged[q] = 1'b0;
+      head_starved[q] = 1'b0;
       for (int die = 0; die < NUM_DIES; die++) begin
         if (head_die[q] == DIE_W'(die)) begin
           head_down[q] = ~die_up[die];
           head_gone[q] = die_dead[die] | ~die_up[die];
           head_sendable[q] = tag_ready[die] & ~die_gone[die];
+          head_tagged[q] = tag_ready[die];
+          head_starved[q] = die_starved[die] & ~tag_ready[die];
         end
       end
       head_eligible[q] = head_valid[q] & (head_sendable[q] | head_doomed[q]);
@@ -73,9 +83,11 @@ module host_port
     if (rst) begin
       die_gone <= '0;
       head_doomed <= '0;
+      doomed_starved <= '0;
     end else begin
       die_gone <= die_dead | ~die_up;
-      head_doomed <= head_valid & head_gone & ~{dl_pop, dbg_pop};
+      head_doomed <= head_valid & (head_gone | head_starved) & ~{dl_pop, dbg_pop};
+      doomed_starved <= head_valid & head_starved & ~head_gone & ~{dl_pop, dbg_pop};
     end
   end
 
@@ -131,6 +143,44 @@ module host_port
     end
   end
 
+  // TAG WAIT
+  // A header that has waited the response timeout for a tag marks its die starved. Commands toward a starved die
+  // are then discarded like those toward a dead die, until a tag of that die is free again, so a die that keeps
+  // its slots holds neither queue.
+  logic [1:0][15:0] wait_count;
+  logic [1:0] head_waiting;
+  logic [1:0] wait_over;
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      head_waiting[q] = head_valid[q] & head_known[q] & ~head_tagged[q] & ~(sending & send_queue == 1'(q));
+      wait_over[q] = head_waiting[q] & wait_count[q] >= rsp_timeout;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_count <= '0;
+      die_starved <= '0;
+    end else begin
+      for (int q = 0; q < 2; q++) begin
+        if (!head_waiting[q] || (1'(q) == QUEUE_DL ? dl_pop : dbg_pop)) begin
+          wait_count[q] <= '0;
+        end else if (wait_count[q] != '1) begin
+          wait_count[q] <= wait_count[q] + 1'b1;
+        end
+      end
+      for (int die = 0; die < NUM_DIES; die++) begin
+        if (tag_ready[die]) begin
+          die_starved[die] <= 1'b0;
+        end else if ((wait_over[0] && head_die[0] == DIE_W'(die))
+                     || (wait_over[1] && head_die[1] == DIE_W'(die))) begin
+          die_starved[die] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // DISCARD REPORT
   // A dest outside the package has no tag ring, so it is dropped without a report.
   always_ff @(posedge clk) begin
@@ -139,11 +189,13 @@ module host_port
       discard_die <= '0;
       discard_owner <= 1'b0;
       discard_status <= STATUS_OK;
+      discard_starved <= 1'b0;
     end else begin
       discard_valid <= take & ~sending & head_doomed[pick_queue] & head_known[pick_queue];
       discard_die <= head_die[pick_queue];
       discard_owner <= head_flit[pick_queue][HDR_TYPE_MSB:HDR_TYPE_LSB] == TYPE_DL_WRITE;
       discard_status <= head_down[pick_queue] ? STATUS_LINK_DOWN : STATUS_TIMEOUT;
+      discard_starved <= take & ~sending & doomed_starved[pick_queue] & ~head_down[pick_queue];
     end
   end
 

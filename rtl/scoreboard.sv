@@ -30,6 +30,7 @@ module scoreboard
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic hp_discard_owner,
   input  logic [1:0] hp_discard_status,
+  input  logic hp_discard_starved,            // discarded for want of a tag, counted as a timeout
 
   // LINK STATE
   input  logic [NUM_DIES-1:0] die_up,
@@ -396,12 +397,17 @@ module scoreboard
   end
 
   // RETIREMENT OUTPUT
+  // Timeouts are counted from the stage, which keeps the count off the retirement selection.
+  logic [16:0] timeout_sum;
   logic stage_valid;
   logic stage_owner;
   logic stage_select;
   logic [1:0] stage_status;
   logic ap_discard_pending;
   logic [1:0] ap_discard_status;
+
+  assign timeout_sum = {1'b0, timeouts} + 17'(stage_valid && stage_status == STATUS_TIMEOUT)
+                     + 17'(hp_discard_valid && hp_discard_starved);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -415,9 +421,7 @@ module scoreboard
       stage_owner <= retire_owner;
       stage_select <= retire_die >= DIE_W'(STORE_DIES);
       stage_status <= retire_status;
-      if (retire_valid && retire_status == STATUS_TIMEOUT && timeouts != '1) begin
-        timeouts <= timeouts + 1'b1;
-      end
+      timeouts <= timeout_sum[16] ? '1 : timeout_sum[15:0];
     end
   end
 

@@ -428,6 +428,7 @@ module sines_dtm
   logic [DIE_W-1:0] hp_discard_die;
   logic hp_discard_owner;
   logic [1:0] hp_discard_status;
+  logic hp_discard_starved;
   logic [NUM_DIES-1:0] die_up;
   logic [NUM_DIES-1:0] die_reinit;
   logic [NUM_DIES-1:0] die_dead;
@@ -628,10 +629,12 @@ module sines_dtm
     .tag_take_owner(tag_take_owner),
     .die_dead(die_dead),
     .die_up(die_up),
+    .rsp_timeout(rsp_timeout),
     .discard_valid(hp_discard_valid),
     .discard_die(hp_discard_die),
     .discard_owner(hp_discard_owner),
     .discard_status(hp_discard_status),
+    .discard_starved(hp_discard_starved),
     .sw_valid(in_valid[PORT_HOST][CLASS_CMD]),
     .sw_flit(in_flit[PORT_HOST][CLASS_CMD]),
     .sw_pop(port_in_pop[PORT_HOST][CLASS_CMD]),
@@ -657,6 +660,7 @@ module sines_dtm
     .hp_discard_die(hp_discard_die),
     .hp_discard_owner(hp_discard_owner),
     .hp_discard_status(hp_discard_status),
+    .hp_discard_starved(hp_discard_starved),
     .die_up(die_up),
     .die_reinit(die_reinit),
     .rsp_timeout(rsp_timeout),

@@ -21,6 +21,7 @@ module scoreboard_tb;
   logic [DIE_W-1:0] hp_discard_die = '0;
   logic hp_discard_owner = 1'b0;
   logic [1:0] hp_discard_status = '0;
+  logic hp_discard_starved = 1'b0;
   logic [NUM_DIES-1:0] die_up = '1;
   logic [NUM_DIES-1:0] die_reinit = '0;
   logic [15:0] rsp_timeout = 16'd4096;
@@ -137,6 +138,7 @@ module scoreboard_tb;
   int held_tag;
   int seen_late;
   int ready_cycles;
+  logic [15:0] timeouts_before;
 
   initial begin
     rst = 1'b1;
@@ -372,6 +374,24 @@ module scoreboard_tb;
     end
     repeat (60) @(negedge clk);
     expect_ap(OUTSTANDING, STATUS_OK, '0, 1'b1, "after re-initialization");
+
+    // COMMAND DISCARDED FOR WANT OF A TAG
+    timeouts_before = timeouts;
+    @(negedge clk);
+    hp_discard_valid = 1'b1;
+    hp_discard_die = 4'd6;
+    hp_discard_owner = 1'b0;
+    hp_discard_status = STATUS_TIMEOUT;
+    hp_discard_starved = 1'b1;
+    @(negedge clk);
+    hp_discard_valid = 1'b0;
+    hp_discard_starved = 1'b0;
+    repeat (5) @(negedge clk);
+    expect_ap(1, STATUS_TIMEOUT, '0, 1'b0, "discard for want of a tag");
+    if (timeouts != timeouts_before + 16'd1) begin
+      $error("discard for want of a tag counted %0d timeouts", timeouts - timeouts_before);
+      errors++;
+    end
 
     // IDLE
     repeat (10) @(negedge clk);
