@@ -498,7 +498,8 @@ request may start once ``cfg_ack`` is low. A write returns ``cfg_rdata`` = 0.
    0x14    OUTSTANDING   RO      8            tag slots per die (build parameter, 8 to 24)
    0x18    ERR_COUNT     RC                   [7:0] link CRC errors, [15:8] link replays, [23:16] packets
                                               discarded (at the switch inputs, and responses without an
-                                              outstanding tag), [31:24] response timeouts
+                                              outstanding tag), [31:24] response timeouts (commands
+                                              discarded for want of a tag included)
    ======  ============  ======  ===========  ==================================================================
 
 - Unused bits read 0 and ignore writes. Writes to read-only registers are ignored without an error.
@@ -696,12 +697,18 @@ Access errors
 Tags and responses
 ==================
 
-Host commands take tags per die in order from a ring of 8 slots (the OUTSTANDING register), and retire per die in
-order. Responses from different dies may arrive in any order. The block sinks every response to the host.
+Host commands take tags per die in ring order from 8 slots (the OUTSTANDING register), passing over quarantined
+slots, and retire per die in the order in which they took their tags. Responses from different dies may arrive in
+any order. The block sinks every response to the host.
 
 - The response timeout (RSP_TIMEOUT) counts from the cycle in which a slot becomes its die's oldest. On expiry the
   command retires with TIMEOUT, and its slot stays quarantined until its late response arrives (the response is
-  then discarded) or the link re-initializes. A late response therefore never completes a newer command.
+  then discarded) or the link re-initializes. A late response therefore never completes a newer command, and the
+  die goes on with the slots it has left. Die 0 (the local access port) has no link, so only a core reset frees
+  its quarantined slots.
+- A command waits for a tag at the head of its queue. When its die has had no free slot for RSP_TIMEOUT cycles of
+  that wait in a row, the host port discards the command, and every later command toward that die until a slot
+  is free again. Such a command retires with TIMEOUT and counts as a response timeout.
 - A response whose tag is not outstanding is discarded and counted in ERR_COUNT.
 - When a link leaves UP, every outstanding command of that die retires with LINK_DOWN, in order, and its
   quarantined slots are freed. A response in the same cycle as the link leaving UP is discarded.
@@ -733,6 +740,9 @@ Where requests meet
    Debug and download commands to one die               Each queue keeps its order. While a bank drains, download
                                                         packets go first and debug packets wait at most one drain
                                                         (32 packets, 288 cycles).
+   A command toward a die without a free tag            It waits at the head of its queue for at most RSP_TIMEOUT
+                                                        cycles, and the other queue goes on (see Tags and
+                                                        responses).
    A command and a response toward the same die         Independent. They have separate queues and credits, and a
                                                         response never waits behind a command.
    DL_COMMIT while the other bank drains                The filling bank is closed and sent right after the draining

@@ -146,6 +146,9 @@ plan set ``OUTSTANDING`` at 16 and let the trial synthesis move it within 8 to 2
 block came out between 107,827 and 115,473 cells over that range, so we use 8, the setting nearest the estimate. It covers a loop
 of 72 cycles and so a turnaround of up to 53 cycles, adapter delays included.
 
+A quarantined slot is passed over in one cycle at the tail of the ring and in one at its head, and the loop then
+runs on the slots that are left.
+
 Peer receive buffer
 -------------------
 
