@@ -93,26 +93,29 @@ module scoreboard
   // seen one cycle late, which matters only while the ring is full.
   // The tail passes a quarantined slot, one per cycle, so a die keeps working with the slots it has left. The
   // passed slot lies between head and tail without a command, and the head passes it in turn. With head equal
-  // to tail the ring is full when the head slot holds a command, and empty otherwise.
+  // to tail the ring is full when the head slot holds a command, and empty otherwise. A take arrives late from
+  // the switch, so it selects last, between values made from the slot states alone.
   logic [NUM_DIES-1:0] tail_free;
   logic [NUM_DIES-1:0] tail_held;
   logic [NUM_DIES-1:0] after_tail_free;
   logic [NUM_DIES-1:0] taking;
-  logic [NUM_DIES-1:0] tail_moves;
+  logic [NUM_DIES-1:0] ready_untaken;
+  logic [SLOT_W-1:0] tail_untaken [NUM_DIES];
 
   for (genvar die = 0; die < NUM_DIES; die++) begin : g_tag
     assign tail_free[die] = slot_state[die][tail[die]] == SLOT_FREE;
     assign tail_held[die] = slot_state[die][tail[die]] == SLOT_QUARANTINE;
     assign after_tail_free[die] = slot_state[die][next_slot(tail[die])] == SLOT_FREE;
     assign taking[die] = tag_take & tag_take_die == DIE_W'(die);
-    assign tail_moves[die] = taking[die] | tail_held[die];
+    assign ready_untaken[die] = tail_held[die] ? after_tail_free[die] : tail_free[die];
+    assign tail_untaken[die] = tail_held[die] ? next_slot(tail[die]) : tail[die];
     assign tag_next[die] = TAG_W'(tail[die]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         tag_ready[die] <= 1'b0;
       end else begin
-        tag_ready[die] <= tail_moves[die] ? after_tail_free[die] : tail_free[die];
+        tag_ready[die] <= taking[die] ? after_tail_free[die] : ready_untaken[die];
       end
     end
 
@@ -368,9 +371,7 @@ module scoreboard
             end
           endcase
         end
-        if (tail_moves[die]) begin
-          tail[die] <= next_slot(tail[die]);
-        end
+        tail[die] <= taking[die] ? next_slot(tail[die]) : tail_untaken[die];
         if (grant[die] | head_passing[die]) begin
           head[die] <= next_slot(head[die]);
           timer[die] <= '0;
