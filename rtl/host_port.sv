@@ -146,25 +146,29 @@ module host_port
   // TAG WAIT
   // A header that has waited the response timeout for a tag marks its die starved. Commands toward a starved die
   // are then discarded like those toward a dead die, until a tag of that die is free again, so a die that keeps
-  // its slots holds neither queue.
+  // its slots holds neither queue. The wait is counted from a registered flag, which keeps the queue head and
+  // the tag flags off the counters.
   logic [1:0][15:0] wait_count;
   logic [1:0] head_waiting;
+  logic [1:0] waited;                // head waited in the last cycle and is still there
   logic [1:0] wait_over;
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin
       head_waiting[q] = head_valid[q] & head_known[q] & ~head_tagged[q] & ~(sending & send_queue == 1'(q));
-      wait_over[q] = head_waiting[q] & wait_count[q] >= rsp_timeout;
+      wait_over[q] = waited[q] & wait_count[q] >= rsp_timeout;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      waited <= '0;
       wait_count <= '0;
       die_starved <= '0;
     end else begin
+      waited <= head_waiting & ~{dl_pop, dbg_pop};
       for (int q = 0; q < 2; q++) begin
-        if (!head_waiting[q] || (1'(q) == QUEUE_DL ? dl_pop : dbg_pop)) begin
+        if (!waited[q]) begin
           wait_count[q] <= '0;
         end else if (wait_count[q] != '1) begin
           wait_count[q] <= wait_count[q] + 1'b1;
