@@ -740,9 +740,9 @@ Where requests meet
    Debug and download commands to one die               Each queue keeps its order. While a bank drains, download
                                                         packets go first and debug packets wait at most one drain
                                                         (32 packets, 288 cycles).
-   A command toward a die without a free tag            It waits at the head of its queue for at most RSP_TIMEOUT
-                                                        cycles, and the other queue goes on (see Tags and
-                                                        responses).
+   A command toward a die without a free tag            It waits at the head of its queue, and the other queue goes
+                                                        on. After RSP_TIMEOUT cycles without a free tag it is
+                                                        discarded (see Tags and responses).
    A command and a response toward the same die         Independent. They have separate queues and credits, and a
                                                         response never waits behind a command.
    DL_COMMIT while the other bank drains                The filling bank is closed and sent right after the draining
