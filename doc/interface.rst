@@ -508,10 +508,10 @@ request may start once ``cfg_ack`` is low. A write returns ``cfg_rdata`` = 0.
   four fields (WC). Reads do not clear it, and an event in the cycle of the clearing write is not counted.
 - ERR_COUNT [23:16] counts packets discarded at the switch inputs, and responses to the host port that complete
   no command (aborted, or without an outstanding tag). A response to the host that a re-initialization cut and
-  padded is aborted, so it is counted. Host commands that the host port discards before they take a tag, and
-  other packets that a re-initialization cut and padded, are not counted.
-- ERR_COUNT [31:24] counts every command retired with TIMEOUT. A host command that the switch discards toward a
-  dead output retires with TIMEOUT, so it counts in both fields.
+  padded is aborted, so it is counted. Other packets that a re-initialization cut and padded are not counted.
+- ERR_COUNT [31:24] counts commands retired with TIMEOUT by the response timeout, by the die's status, by a
+  discard at the switch toward a dead output (counted in [23:16] as well) and by the host port for want of a tag.
+  A host command that the host port discards toward a dead die is counted in neither field.
 - An RSP_TIMEOUT or DEAD_TIMEOUT of 0 gives no time. It does not disable the timeout.
 - Any other offset, including one that is not a multiple of 4, reads 0 and ignores writes, with ``cfg_err`` = 1.
 - A new RSP_TIMEOUT or DEAD_TIMEOUT applies from the next core cycle to counts already running.
@@ -568,7 +568,8 @@ DP registers
 - While STICKYERR, STICKYORUN or WDATAERR is set, AP accesses are not performed. Sections SWD and JTAG give the
   answer to each access.
 - ABORT [0] (DAPABORT) is not implemented. A pending AP access always completes. Its command can first wait
-  behind one download drain, and the response timeout bounds it from the moment the command takes a tag.
+  behind one download drain and then at most RSP_TIMEOUT cycles for a tag, and once it has a tag the response
+  timeout bounds it from the cycle in which it becomes its die's oldest (see Tags and responses).
 - The probe reset clears SELECT and every CTRL/STAT bit.
 
 SWD
@@ -708,12 +709,18 @@ Access errors
 Tags and responses
 ==================
 
-Host commands take tags per die in order from a ring of 8 slots (the OUTSTANDING register), and retire per die in
-order. Responses from different dies may arrive in any order. The block sinks every response to the host.
+Host commands take tags per die in ring order from 8 slots (the OUTSTANDING register), passing over quarantined
+slots, and retire per die in the order in which they took their tags. Responses from different dies may arrive in
+any order. The block sinks every response to the host.
 
 - The response timeout (RSP_TIMEOUT) counts from the cycle in which a slot becomes its die's oldest. On expiry the
   command retires with TIMEOUT, and its slot stays quarantined until its late response arrives (the response is
-  then discarded) or the link re-initializes. A late response therefore never completes a newer command.
+  then discarded) or the link re-initializes. A late response therefore never completes a newer command, and the
+  die goes on with the slots it has left. Die 0 (the local access port) has no link to re-initialize, so apart
+  from a late response only a core reset frees its quarantined slots.
+- A command waits for a tag at the head of its queue. When its die has had no free slot for RSP_TIMEOUT cycles of
+  that wait in a row, the host port discards the command, and every later command toward that die until a slot
+  is free again. Such a command retires with TIMEOUT and counts as a response timeout.
 - A response whose tag is not outstanding is discarded and counted in ERR_COUNT.
 - When a link leaves UP, every outstanding command of that die retires with LINK_DOWN, in order, and its
   quarantined slots are freed. A response that has not reached the host port when its link leaves UP is
@@ -747,6 +754,9 @@ Where requests meet
                                                         packets go first and debug packets wait at most one drain
                                                         (32 packets, 288 cycles when the die takes a flit every
                                                         cycle).
+   A command toward a die without a free tag            It waits at the head of its queue, and the other queue goes
+                                                        on. After RSP_TIMEOUT cycles without a free tag it is
+                                                        discarded (see Tags and responses).
    A command and a response toward the same die         Independent. They have separate queues and credits, and a
                                                         response never waits behind a command.
    DL_COMMIT while the other bank drains                The filling bank is closed and sent right after the draining

@@ -153,6 +153,9 @@ setting nearest the estimate. It covers a loop of 72 cycles and so a turnaround 
 delays included. A slot freed later than that misses the crossbar's continuation window and costs two cycles
 (at X = 52 every eighth header leaves 11 cycles after the one before).
 
+A quarantined slot is passed over in one cycle at the tail of the ring and in one at its head, and the loop then
+runs on the slots that are left.
+
 Peer receive buffer
 -------------------
 

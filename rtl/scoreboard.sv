@@ -30,6 +30,7 @@ module scoreboard
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic hp_discard_owner,
   input  logic [1:0] hp_discard_status,
+  input  logic hp_discard_starved,            // discarded for want of a tag, counted as a timeout
 
   // LINK STATE
   input  logic [NUM_DIES-1:0] die_up,
@@ -90,21 +91,31 @@ module scoreboard
   // The ready flag is registered for the ring's next tail. Only a take leaves a slot free state, and it takes
   // the tail, so the flag looks at the slot after the tail when the tail moves. A slot freed in this cycle is
   // seen one cycle late, which matters only while the ring is full.
+  // The tail passes a quarantined slot, one per cycle, so a die keeps working with the slots it has left. The
+  // passed slot lies between head and tail without a command, and the head passes it in turn. With head equal
+  // to tail the ring is full when the head slot holds a command, and empty otherwise. A take arrives late from
+  // the switch, so it selects last, between values made from the slot states alone.
   logic [NUM_DIES-1:0] tail_free;
+  logic [NUM_DIES-1:0] tail_held;
   logic [NUM_DIES-1:0] after_tail_free;
   logic [NUM_DIES-1:0] taking;
+  logic [NUM_DIES-1:0] ready_untaken;
+  logic [SLOT_W-1:0] tail_untaken [NUM_DIES];
 
   for (genvar die = 0; die < NUM_DIES; die++) begin : g_tag
     assign tail_free[die] = slot_state[die][tail[die]] == SLOT_FREE;
+    assign tail_held[die] = slot_state[die][tail[die]] == SLOT_QUARANTINE;
     assign after_tail_free[die] = slot_state[die][next_slot(tail[die])] == SLOT_FREE;
     assign taking[die] = tag_take & tag_take_die == DIE_W'(die);
+    assign ready_untaken[die] = tail_held[die] ? after_tail_free[die] : tail_free[die];
+    assign tail_untaken[die] = tail_held[die] ? next_slot(tail[die]) : tail[die];
     assign tag_next[die] = TAG_W'(tail[die]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         tag_ready[die] <= 1'b0;
       end else begin
-        tag_ready[die] <= taking[die] ? after_tail_free[die] : tail_free[die];
+        tag_ready[die] <= taking[die] ? after_tail_free[die] : ready_untaken[die];
       end
     end
 
@@ -291,6 +302,15 @@ module scoreboard
   end
 
   // SLOT UPDATE
+  // A slot between head and tail without a command was passed by the tail, or freed there by its late response.
+  logic [NUM_DIES-1:0] head_passing;
+
+  for (genvar die = 0; die < NUM_DIES; die++) begin : g_head
+    assign head_passing[die] = head[die] != tail[die]
+                             & (slot_state[die][head[die]] == SLOT_FREE
+                                | slot_state[die][head[die]] == SLOT_QUARANTINE);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int die = 0; die < NUM_DIES; die++) begin
@@ -351,10 +371,8 @@ module scoreboard
             end
           endcase
         end
-        if (tag_take & tag_take_die == DIE_W'(die)) begin
-          tail[die] <= next_slot(tail[die]);
-        end
-        if (grant[die]) begin
+        tail[die] <= taking[die] ? next_slot(tail[die]) : tail_untaken[die];
+        if (grant[die] | head_passing[die]) begin
           head[die] <= next_slot(head[die]);
           timer[die] <= '0;
         end else if (slot_state[die][head[die]] == SLOT_OUTSTANDING && timer[die] != '1) begin
@@ -380,12 +398,17 @@ module scoreboard
   end
 
   // RETIREMENT OUTPUT
+  // Timeouts are counted from the stage, which keeps the count off the retirement selection.
+  logic [16:0] timeout_sum;
   logic stage_valid;
   logic stage_owner;
   logic stage_select;
   logic [1:0] stage_status;
   logic ap_discard_pending;
   logic [1:0] ap_discard_status;
+
+  assign timeout_sum = {1'b0, timeouts} + 17'(stage_valid && stage_status == STATUS_TIMEOUT)
+                     + 17'(hp_discard_valid && hp_discard_starved);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -399,9 +422,7 @@ module scoreboard
       stage_owner <= retire_owner;
       stage_select <= retire_die >= DIE_W'(STORE_DIES);
       stage_status <= retire_status;
-      if (retire_valid && retire_status == STATUS_TIMEOUT && timeouts != '1) begin
-        timeouts <= timeouts + 1'b1;
-      end
+      timeouts <= timeout_sum[16] ? '1 : timeout_sum[15:0];
     end
   end
 
