@@ -45,7 +45,8 @@ module probe_host #(
   localparam logic [7:0] AP_TAR_HIGH = 8'h08;
   localparam logic [7:0] AP_DRW = 8'h0C;
   localparam logic [31:0] DPIDR_VALUE = 32'h5D70_0477;
-  localparam logic [31:0] STKERRCLR = 32'h0000_0004;
+  localparam logic [31:0] STICKY_FLAGS = 32'h0000_00A2;  // WDATAERR, STICKYERR, STICKYORUN
+  localparam logic [31:0] STICKY_CLEAR = 32'h0000_001C;  // WDERRCLR, STKERRCLR, ORUNERRCLR
   localparam logic [31:0] CSW_WORD = 32'hC300_0002;
 
   localparam int DR_WIDTH = 35;
@@ -551,12 +552,13 @@ module probe_host #(
     end
   endtask
 
-  // STICKY ERROR
+  // STICKY FLAGS
+  // Any of the three refuses AP accesses, so each is taken as an error and cleared.
   task automatic sticky_read(output logic sticky);
     logic [31:0] ctrl_stat;
     logic [2:0] ack;
     dp_read(DP_CTRL_STAT, ctrl_stat, ack);
-    sticky = ctrl_stat[5];
+    sticky = (ctrl_stat & STICKY_FLAGS) != '0;
     if (ack != ACK_OK && ack != ACK_RESET) begin
       fail($sformatf("CTRL/STAT read: ACK %b", ack));
     end
@@ -564,7 +566,7 @@ module probe_host #(
 
   task automatic sticky_clear();
     logic [2:0] ack;
-    dp_write(DP_ABORT, STKERRCLR, ack);
+    dp_write(DP_ABORT, STICKY_CLEAR, ack);
     if (ack != ACK_OK && ack != ACK_RESET) begin
       fail($sformatf("ABORT write: ACK %b", ack));
     end

@@ -168,7 +168,10 @@ task automatic test_probe_swd();
   probe_check_value("SELECT with reserved bits written", data, 32'hFF00_00F0);
   probe_dp_write(PROBE_DP_CTRL_STAT, 32'hFFFF_FFFF);
   probe_dp_read(PROBE_DP_CTRL_STAT, data);
-  probe_check_value("CTRL/STAT after a write", data, 32'h0);
+  probe_check_value("CTRL/STAT after a write of all ones", data, 32'hF000_0001);
+  probe_dp_write(PROBE_DP_CTRL_STAT, 32'h0);
+  probe_dp_read(PROBE_DP_CTRL_STAT, data);
+  probe_check_value("CTRL/STAT after a write of 0", data, 32'h0);
   u_probe_host.forget_state();
 
   // A damaged request is not answered
@@ -212,12 +215,15 @@ task automatic test_probe_swd();
     u_probe_host.swd_line_reset();
   end
 
-  // Write with bad data parity is dropped and sets STICKYERR
+  // Write with bad data parity is dropped and sets WDATAERR, which WDERRCLR clears
   probe_ap_write(0, PROBE_AP_TAR_LOW, 32'h0000_1230);
   u_probe_host.swd_packet(1'b1, 1'b0, PROBE_AP_TAR_LOW[3:0], 32'h0000_4560, 1'b0, 1'b1, ack, data);
   probe_check(ack == PROBE_OK, $sformatf("write with bad data parity: ACK %b", ack));
-  probe_take_sticky(sticky);
-  probe_check(sticky, "no STICKYERR after a write with bad data parity");
+  probe_dp_read(PROBE_DP_CTRL_STAT, data);
+  probe_check_value("CTRL/STAT after a write with bad data parity", data, 32'h80);
+  probe_dp_write(PROBE_DP_ABORT, 32'h8);
+  probe_dp_read(PROBE_DP_CTRL_STAT, data);
+  probe_check_value("CTRL/STAT after ABORT.WDERRCLR", data, 32'h0);
   probe_ap_expect(0, PROBE_AP_TAR_LOW, 32'h0000_1230, "TAR low after a write with bad data parity");
 
   // ABORT with nothing to clear
