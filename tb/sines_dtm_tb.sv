@@ -1143,6 +1143,7 @@ module sines_dtm_tb;
 
   // RUNS
   `include "probe_tests.svh"
+  `include "reset_edge_tests.svh"
 
   // PROBE TRAFFIC
   task automatic probe_connect();
@@ -2273,6 +2274,11 @@ module sines_dtm_tb;
     end
     probe_after_reset("core");
     probe_read_checked(4, 64'h0000_0000_4600_0008, "after a short core reset with probe_clk stopped");
+
+    // Register and probe accesses cut by a core reset, and ready outputs in reset
+    test_cfg_write_across_reset();
+    test_probe_write_across_reset();
+    test_ready_in_reset();
   endtask
 
   // Download beats whose landing is not checked (bursts cut by a reset).
@@ -2407,6 +2413,7 @@ module sines_dtm_tb;
     reset_all();
     wait_links_up(2000);
     probe_test_swd();
+    test_ctrl_stat_swd(2);
   endtask
 
   task automatic run_registers();
@@ -2415,6 +2422,7 @@ module sines_dtm_tb;
     core_cycles(100);
     cfg_test();
     probe_test_jtag();
+    test_ctrl_stat_jtag(3);
     probe_test_burst();
   endtask
 
