@@ -417,7 +417,7 @@ task automatic test_ready_in_reset();
 endtask
 
 // REGISTER WRITE ACROSS A CORE RESET
-// A DEAD_TIMEOUT write, with core_rst_n low for three core cycles from -4 to +21 core cycles around the rise of
+// A DEAD_TIMEOUT write, with core_rst_n low for three core cycles from -4 to +45 core cycles around the rise of
 // cfg_req, in half-cycle steps. An error answer means the write was not performed. A plain answer means it was
 // performed once, before the reset (which then restores 8192) or after it.
 realtime cfg_request_time;
@@ -432,12 +432,13 @@ task automatic test_cfg_write_across_reset();
   logic error;
   logic read_error;
   realtime fall_time;
+  realtime request_time;
   real offset;
   int counts [3];
   int errors_before;
   errors_before = probe_errors - ready_faults;
   counts = '{0, 0, 0};
-  for (int step = 0; step < 52; step++) begin
+  for (int step = 0; step < 100; step++) begin
     value = 32'h1000 + 32'(step);
     @(negedge cfg_clk);
     fork
@@ -453,7 +454,8 @@ task automatic test_cfg_write_across_reset();
         core_rst_n = 1'b1;
       end
     join
-    offset = (fall_time - cfg_request_time) / core_period;
+    request_time = cfg_request_time;
+    offset = (fall_time - request_time) / core_period;
     core_cycles(6);
     u_cfg_host.read(PROBE_REG_DEAD_TIMEOUT, data, read_error);
     probe_check(!read_error, $sformatf("DEAD_TIMEOUT read after a core reset at %.1f core cycles: cfg_err", offset));
@@ -465,7 +467,7 @@ task automatic test_cfg_write_across_reset();
       counts[1]++;
     end else begin
       counts[2]++;
-      probe_check(data == 32'd8192 && fall_time > cfg_request_time,
+      probe_check(data == 32'd8192 && fall_time > request_time,
                   $sformatf({"DEAD_TIMEOUT write answered without error, core reset at %.1f core cycles from cfg_req: ",
                              "reads %0d, written %0d"}, offset, data, value));
     end
