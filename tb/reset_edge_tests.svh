@@ -360,8 +360,8 @@ always @(posedge fab_clk) begin
   end
 end
 
-// Core resets at three phases of core_clk with the block idle and asleep, one with AXI reads offered, and a fab
-// reset in mid-cycle with the AXI side idle.
+// Core resets at three phases of core_clk with the block idle and asleep, one in die traffic, one with AXI reads
+// offered, and a fab reset in mid-cycle with the AXI side idle.
 task automatic test_ready_in_reset();
   logic [63:0] data;
   logic [1:0] resp;
@@ -383,6 +383,23 @@ task automatic test_ready_in_reset();
     core_rst_n = 1'b1;
     wait_links_up(2000);
   end
+
+  // Die traffic across a core reset, so that busy links have rx_ready high as it falls
+  fork
+    background_traffic(20);
+    begin
+      core_cycles(150);
+      #(core_period / 2.0);
+      core_rst_n = 1'b0;
+      core_cycles(4);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      wait_links_up(2000);
+      core_cycles(200);
+      abandon_requests();
+    end
+  join
+  wait_quiet(10000, "traffic after a core reset");
 
   // AXI reads offered across a core reset
   reading = 1;
