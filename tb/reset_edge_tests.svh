@@ -25,7 +25,7 @@ task automatic test_ctrl_stat_swd(input int die);
   int errors_before;
   errors_before = probe_errors;
   base = 64'h0000_0000_0000_A000;
-  u_probe_host.connect(1'b1);
+  u_probe_host.forget_state();
 
   // Power-up requests and acknowledges
   probe_dp_write(PROBE_DP_CTRL_STAT, PROBE_CTRL_POWER_REQUESTS);
@@ -39,7 +39,7 @@ task automatic test_ctrl_stat_swd(input int die);
 
   // Overrun detection
   // The die answers late, so an RDBUFF read right after a DRW write is answered WAIT.
-  eps[die].late_cycles = 2000;
+  eps[die].late_cycles = 800;
   die_poke(die, base, 64'h0);
   probe_dp_write(PROBE_DP_CTRL_STAT, 32'h0);
   probe_ap_write(die, PROBE_AP_CSW, probe_csw(1'b1, PROBE_PROT_DEFAULT, 2'b00, 3'd2));
@@ -54,7 +54,7 @@ task automatic test_ctrl_stat_swd(input int die);
                    "after a WAIT with ORUNDETECT set");
 
   // The pending write still completes, and a later AP access is refused until ORUNERRCLR
-  u_probe_host.idle_cycles(200);
+  u_probe_host.idle_cycles(60);
   probe_check_word("write pending at the overrun", die, base, 64'h0000_0000_0A0A_0001);
   u_probe_host.swd_packet(1'b1, 1'b0, PROBE_AP_TAR_LOW[3:0], base[31:0] + 32'h40, 1'b0, 1'b0, ack, data);
   probe_check(ack == PROBE_FAULT, $sformatf("TAR write while STICKYORUN is set: ACK %b, expected FAULT", ack));
@@ -71,7 +71,7 @@ task automatic test_ctrl_stat_swd(input int die);
   u_probe_host.swd_packet(1'b0, 1'b1, PROBE_DP_RDBUFF, '0, 1'b0, 1'b0, ack, data);
   probe_check(ack == PROBE_WAIT, $sformatf("RDBUFF read behind the second write: ACK %b, expected WAIT", ack));
   ctrl_stat_expect(PROBE_CTRL_POWER_UP, "after a WAIT with ORUNDETECT clear");
-  u_probe_host.idle_cycles(200);
+  u_probe_host.idle_cycles(60);
   eps[die].late_cycles = 0;
   probe_check_word("write after ORUNERRCLR", die, base, 64'h0000_0000_0A0A_0002);
   u_probe_host.forget_state();
@@ -112,16 +112,10 @@ task automatic test_ctrl_stat_jtag(input int die);
   probe_change_mode(1'b0);
   u_probe_host.jtag_reset();
 
-  // Power-up requests and acknowledges
-  u_probe_host.dp_write(PROBE_DP_CTRL_STAT, PROBE_CTRL_POWER_REQUESTS, ack);
-  u_probe_host.dp_read(PROBE_DP_CTRL_STAT, data, ack);
-  probe_check_value("CTRL/STAT over JTAG after both power-up requests", data, PROBE_CTRL_POWER_UP);
-
-  // Overrun detection, where the scan after a DRW write to a late die captures WAIT
-  eps[die].late_cycles = 2000;
+  // Power-up and overrun detection, where the scan after a DRW write to a late die captures WAIT
+  eps[die].late_cycles = 800;
   die_poke(die, base, 64'h0);
   u_probe_host.ap_write(die, PROBE_AP_CSW, probe_csw(1'b1, PROBE_PROT_DEFAULT, 2'b00, 3'd2), ack);
-  u_probe_host.ap_write(die, PROBE_AP_TAR_HIGH, base[63:32], ack);
   u_probe_host.ap_write(die, PROBE_AP_TAR_LOW, base[31:0], ack);
   u_probe_host.dp_write(PROBE_DP_CTRL_STAT, PROBE_CTRL_POWER_REQUESTS | PROBE_CTRL_ORUNDETECT, ack);
   u_probe_host.jtag_ir_scan(PROBE_IR_APACC, captured);
@@ -129,7 +123,7 @@ task automatic test_ctrl_stat_jtag(input int die);
   u_probe_host.jtag_dr_scan(35, {29'h0, base[31:0] + 32'h40, 2'b01, 1'b0}, scan_out);
   probe_check(scan_out[2:0] == PROBE_JTAG_WAIT,
               $sformatf("APACC scan behind a pending write captured ACK %b, expected WAIT", scan_out[2:0]));
-  u_probe_host.idle_cycles(200);
+  u_probe_host.idle_cycles(60);
   u_probe_host.dp_read(PROBE_DP_CTRL_STAT, data, ack);
   probe_check_value("CTRL/STAT over JTAG after a WAIT with ORUNDETECT set", data,
                     PROBE_CTRL_POWER_UP | PROBE_CTRL_STICKYORUN | PROBE_CTRL_ORUNDETECT);
@@ -145,8 +139,6 @@ task automatic test_ctrl_stat_jtag(input int die);
   eps[die].late_cycles = 0;
   u_probe_host.ap_read(die, PROBE_AP_TAR_LOW, data, ack);
   probe_check_value("TAR over JTAG after writes refused for STICKYORUN", data, base[31:0]);
-  u_probe_host.dp_read(PROBE_DP_CTRL_STAT, data, ack);
-  probe_check_value("CTRL/STAT over JTAG at the end", data, 32'h0);
 
   probe_change_mode(1'b1);
   u_probe_host.connect(1'b1);

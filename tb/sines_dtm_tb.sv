@@ -2275,10 +2275,11 @@ module sines_dtm_tb;
     probe_after_reset("core");
     probe_read_checked(4, 64'h0000_0000_4600_0008, "after a short core reset with probe_clk stopped");
 
-    // Register and probe accesses cut by a core reset, and ready outputs in reset
+    // Register and probe accesses cut by a core reset, ready outputs in reset, and CTRL/STAT over JTAG
     test_cfg_write_across_reset();
     test_probe_write_across_reset();
     test_ready_in_reset();
+    test_ctrl_stat_jtag(3);
   endtask
 
   // Download beats whose landing is not checked (bursts cut by a reset).
@@ -2422,7 +2423,6 @@ module sines_dtm_tb;
     core_cycles(100);
     cfg_test();
     probe_test_jtag();
-    test_ctrl_stat_jtag(3);
     probe_test_burst();
   endtask
 
