@@ -159,6 +159,8 @@ logic [2:0] fab_ready_seen;
 int fab_ready_first_edge;
 int fab_reset_edges;
 logic [2:0] axi_taken_in_core_reset;
+realtime core_fall_time;
+realtime axi_last_taken;             // last transfer while core_rst_n was low
 int axi_open_writes;
 bit axi_open_beats;
 int ready_faults;
@@ -174,6 +176,7 @@ initial begin
   axi_open_beats = 0;
   ready_faults = 0;
   ready_resets = 0;
+  ready_reports = '{0, 0, 0};
 end
 
 function automatic logic [8:0] core_readies();
@@ -214,10 +217,14 @@ function automatic string fab_ready_names(input logic [2:0] mask);
   return names;
 endfunction
 
-function automatic void ready_fault(input string message);
+// Each kind (core readies, AXI transfers in a core reset, fab readies) is reported at most READY_REPORTS times.
+int ready_reports [3];
+
+function automatic void ready_fault(input int kind, input string message);
   ready_faults++;
   probe_errors++;
-  if (ready_faults <= READY_REPORTS) begin
+  ready_reports[kind]++;
+  if (ready_reports[kind] <= READY_REPORTS) begin
     $error("reset edge: %s", message);
   end
 endfunction
@@ -261,6 +268,7 @@ always @(negedge core_rst_n) begin
     core_ready_at_fall |= core_ready_before;
     core_ready_seen = '0;
     axi_taken_in_core_reset = '0;
+    core_fall_time = $realtime;
     core_reset_edges = 0;
     #0.01;
     core_ready_sample(0);
@@ -279,14 +287,15 @@ end
 
 always @(posedge core_rst_n) begin
   if (observe && core_ready_seen != '0) begin
-    ready_fault($sformatf("core reset ending at %.1f ns:%s high in core reset, first %0d core edges after the fall",
-                          $realtime, core_ready_names(core_ready_seen), core_ready_first_edge));
+    ready_fault(0, $sformatf("core reset ending at %.1f ns:%s high in core reset, first %0d core edges after the fall",
+                             $realtime, core_ready_names(core_ready_seen), core_ready_first_edge));
   end
   if (observe && axi_taken_in_core_reset != '0) begin
-    ready_fault($sformatf("core reset ending at %.1f ns: the AXI side took%s%s%s while core_rst_n was low",
-                          $realtime, axi_taken_in_core_reset[0] ? " a write address" : "",
-                          axi_taken_in_core_reset[1] ? " a beat outside an accepted burst" : "",
-                          axi_taken_in_core_reset[2] ? " a read address" : ""));
+    ready_fault(1, $sformatf("core reset ending at %.1f ns: the AXI side took%s%s%s while core_rst_n was low, %s",
+                             $realtime, axi_taken_in_core_reset[0] ? " a write address" : "",
+                             axi_taken_in_core_reset[1] ? " a beat outside an accepted burst" : "",
+                             axi_taken_in_core_reset[2] ? " a read address" : "",
+                             $sformatf("the last %.2f ns after it fell", axi_last_taken - core_fall_time)));
   end
   core_ready_seen = '0;
   axi_taken_in_core_reset = '0;
@@ -317,8 +326,8 @@ end
 
 always @(posedge fab_rst_n) begin
   if (observe && fab_ready_seen != '0) begin
-    ready_fault($sformatf("fab reset ending at %.1f ns:%s high in fab reset, first %0d fab edges after the fall",
-                          $realtime, fab_ready_names(fab_ready_seen), fab_ready_first_edge));
+    ready_fault(2, $sformatf("fab reset ending at %.1f ns:%s high in fab reset, first %0d fab edges after the fall",
+                             $realtime, fab_ready_names(fab_ready_seen), fab_ready_first_edge));
   end
   fab_ready_seen = '0;
 end
@@ -332,12 +341,15 @@ always @(posedge fab_clk) begin
     if (observe && !core_rst_n) begin
       if (axi_awvalid && axi_awready) begin
         axi_taken_in_core_reset[0] = 1'b1;
+        axi_last_taken = $realtime;
       end
       if (axi_wvalid && axi_wready && axi_open_writes == 0 && !axi_open_beats) begin
         axi_taken_in_core_reset[1] = 1'b1;
+        axi_last_taken = $realtime;
       end
       if (axi_arvalid && axi_arready) begin
         axi_taken_in_core_reset[2] = 1'b1;
+        axi_last_taken = $realtime;
       end
     end
     if (axi_awvalid && axi_awready) begin
