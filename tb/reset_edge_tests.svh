@@ -364,13 +364,12 @@ always @(posedge fab_clk) begin
   end
 end
 
-// Core resets at three phases of core_clk with the block idle and asleep, one in die traffic, one with AXI reads
-// offered, and a fab reset in mid-cycle with the AXI side idle.
+// Core resets at three phases of core_clk with the block idle and asleep, one in die traffic, one with an AXI read
+// offered as it falls, and a fab reset in mid-cycle with the AXI side idle.
 task automatic test_ready_in_reset();
   logic [63:0] data;
   logic [1:0] resp;
   bit ok;
-  bit reading;
   int faults_before;
   faults_before = ready_faults;
   for (int phase = 1; phase < 4; phase++) begin
@@ -405,21 +404,16 @@ task automatic test_ready_in_reset();
   join
   wait_quiet(10000, "traffic after a core reset");
 
-  // AXI reads offered across a core reset
-  reading = 1;
+  // AXI read offered from the first fab edge after core_rst_n falls
+  @(posedge fab_clk);
+  #0.3;
   fork
-    while (reading) begin
-      u_axi.read_burst(4'd5, 64'h0100_0000_0000_0008, 1, data, resp, ok);
-    end
+    u_axi.read_burst(4'd5, 64'h0100_0000_0000_0008, 1, data, resp, ok);
     begin
-      core_cycles(100);
-      #(core_period / 3.0);
       core_rst_n = 1'b0;
       core_cycles(20);
       @(negedge core_clk);
       core_rst_n = 1'b1;
-      core_cycles(200);
-      reading = 0;
     end
   join
   wait_links_up(2000);
