@@ -286,15 +286,24 @@ always @(posedge core_clk) begin
 end
 
 always @(posedge core_rst_n) begin
+  string taken;
   if (observe && core_ready_seen != '0) begin
     ready_fault(0, $sformatf("core reset ending at %.1f ns:%s high in core reset, first %0d core edges after the fall",
                              $realtime, core_ready_names(core_ready_seen), core_ready_first_edge));
   end
   if (observe && axi_taken_in_core_reset != '0) begin
-    ready_fault(1, $sformatf("core reset ending at %.1f ns: the AXI side took%s%s%s while core_rst_n was low, %s",
-                             $realtime, axi_taken_in_core_reset[0] ? " a write address" : "",
-                             axi_taken_in_core_reset[1] ? " a beat outside an accepted burst" : "",
-                             axi_taken_in_core_reset[2] ? " a read address" : "",
+    taken = "";
+    if (axi_taken_in_core_reset[0]) begin
+      taken = {taken, " a write address"};
+    end
+    if (axi_taken_in_core_reset[1]) begin
+      taken = {taken, " a beat outside an accepted burst"};
+    end
+    if (axi_taken_in_core_reset[2]) begin
+      taken = {taken, " a read address"};
+    end
+    ready_fault(1, $sformatf("core reset ending at %.1f ns: the AXI side took%s while core_rst_n was low, %s",
+                             $realtime, taken,
                              $sformatf("the last %.2f ns after it fell", axi_last_taken - core_fall_time)));
   end
   core_ready_seen = '0;
