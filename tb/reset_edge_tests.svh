@@ -165,6 +165,7 @@ int axi_open_writes;
 bit axi_open_beats;
 int ready_faults;
 int ready_resets;
+int ready_reports [3];
 
 initial begin
   core_ready_seen = '0;
@@ -218,8 +219,6 @@ function automatic string fab_ready_names(input logic [2:0] mask);
 endfunction
 
 // Each kind (core readies, AXI transfers in a core reset, fab readies) is reported at most READY_REPORTS times.
-int ready_reports [3];
-
 function automatic void ready_fault(input int kind, input string message);
   ready_faults++;
   probe_errors++;
