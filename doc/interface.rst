@@ -556,8 +556,9 @@ DP registers
 - With ORUNDETECT set, an access answered WAIT sets STICKYORUN.
 - STICKYERR is set by an AP access that ends with an error. WDATAERR is set by an SWD write with a data parity
   error, which is not performed.
-- While STICKYERR, STICKYORUN or WDATAERR is set, AP accesses are not performed, and in SWD they are answered
-  FAULT. DP accesses are always answered.
+- While STICKYERR, STICKYORUN or WDATAERR is set, AP accesses are not performed. In SWD every access other than a
+  DPIDR or CTRL/STAT read and an ABORT write is then answered FAULT (WAIT while an AP access is pending) and is not
+  performed.
 - ABORT [0] (DAPABORT) is not implemented. A pending AP access always completes, bounded by the response timeout.
 - The probe reset clears SELECT and every CTRL/STAT bit.
 
@@ -794,7 +795,7 @@ Register port reset alone
 Probe reset alone
 -----------------
 
-- The debug port clears, including SELECT and both sticky flags.
+- The debug port clears, including SELECT and every CTRL/STAT bit.
 - An AP access already taken by the core completes there, and its result is dropped. The AP registers are in the
   core and keep their values. The last read result is cleared to 0.
 - The core takes a new request only after it has seen the request low.

@@ -41,11 +41,13 @@ module probe_dp
   logic [1:0] swd_cmd_addr;
   logic [31:0] swd_cmd_wdata;
   logic swd_wdata_error;
+  logic swd_wait_answer;
   logic jtag_cmd_valid;
   logic jtag_cmd_ap;
   logic jtag_cmd_read;
   logic [1:0] jtag_cmd_addr;
   logic [31:0] jtag_cmd_wdata;
+  logic jtag_wait_answer;
 
   // SELECTED COMMAND
   logic cmd_valid;
@@ -55,6 +57,12 @@ module probe_dp
   logic [31:0] cmd_wdata;
 
   // DP REGISTERS
+  logic overrun_detect;
+  logic sticky_overrun;
+  logic wdata_err;                   // STICKYERR is the sticky_err output
+  logic sticky_any;
+  logic debug_powerup;
+  logic system_powerup;
   logic [7:0] ap_select;
   logic [3:0] ap_bank_select;
   logic [31:0] rdbuff;               // result of the last AP read
@@ -71,14 +79,15 @@ module probe_dp
     .swdio_out(swdio_out),
     .swdio_oe(swdio_oe),
     .pending(pending),
-    .fault(sticky_err),
+    .fault(sticky_any),
     .read_data(read_data),
     .cmd_valid(swd_cmd_valid),
     .cmd_ap(swd_cmd_ap),
     .cmd_read(swd_cmd_read),
     .cmd_addr(swd_cmd_addr),
     .cmd_wdata(swd_cmd_wdata),
-    .wdata_error(swd_wdata_error)
+    .wdata_error(swd_wdata_error),
+    .wait_answer(swd_wait_answer)
   );
 
   probe_jtag #(.IDCODE(DPIDR_VALUE)) u_jtag (
@@ -95,7 +104,8 @@ module probe_dp
     .cmd_ap(jtag_cmd_ap),
     .cmd_read(jtag_cmd_read),
     .cmd_addr(jtag_cmd_addr),
-    .cmd_wdata(jtag_cmd_wdata)
+    .cmd_wdata(jtag_cmd_wdata),
+    .wait_answer(jtag_wait_answer)
   );
 
   assign cmd_valid = swd_sel ? swd_cmd_valid : jtag_cmd_valid;
@@ -112,7 +122,8 @@ module probe_dp
     end else begin
       case (cmd_addr)
         DP_DPIDR: read_data = DPIDR_VALUE;
-        DP_CTRL_STAT: read_data = {26'd0, sticky_err, 5'd0};
+        DP_CTRL_STAT: read_data = {system_powerup, system_powerup, debug_powerup, debug_powerup, 20'd0,
+                                   wdata_err, 1'b0, sticky_err, 3'd0, sticky_overrun, overrun_detect};
         DP_SELECT: read_data = {ap_select, 16'd0, ap_bank_select, 4'd0};
         DP_RDBUFF: read_data = rdbuff;
       endcase
@@ -121,10 +132,16 @@ module probe_dp
 
   // DP REGISTER UPDATE
   assign ap_present = ap_select < 8'(NUM_DIES);
+  assign sticky_any = sticky_err | sticky_overrun | wdata_err;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      overrun_detect <= 1'b0;
+      sticky_overrun <= 1'b0;
       sticky_err <= 1'b0;
+      wdata_err <= 1'b0;
+      debug_powerup <= 1'b0;
+      system_powerup <= 1'b0;
       ap_select <= '0;
       ap_bank_select <= '0;
       rdbuff <= '0;
@@ -138,27 +155,43 @@ module probe_dp
     end else begin
       acc_valid <= 1'b0;
 
-      // A write whose data parity failed is dropped.
-      if (swd_sel && swd_wdata_error) begin
-        sticky_err <= 1'b1;
-      end
-
       // DP accesses
       if (cmd_valid && !cmd_ap) begin
         if (cmd_read) begin
           result <= read_data;
-        end else if (cmd_addr == DP_ABORT && cmd_wdata[2]) begin
-          sticky_err <= 1'b0;
+        end else if (cmd_addr == DP_ABORT) begin
+          if (cmd_wdata[2]) begin
+            sticky_err <= 1'b0;
+          end
+          if (cmd_wdata[3]) begin
+            wdata_err <= 1'b0;
+          end
+          if (cmd_wdata[4]) begin
+            sticky_overrun <= 1'b0;
+          end
+        end else if (cmd_addr == DP_CTRL_STAT) begin
+          overrun_detect <= cmd_wdata[0];
+          debug_powerup <= cmd_wdata[28];
+          system_powerup <= cmd_wdata[30];
         end else if (cmd_addr == DP_SELECT) begin
           ap_select <= cmd_wdata[31:24];
           ap_bank_select <= cmd_wdata[7:4];
         end
       end
 
+      // Line errors
+      // A write whose data parity failed is dropped.
+      if (swd_sel && swd_wdata_error) begin
+        wdata_err <= 1'b1;
+      end
+      if (overrun_detect && (swd_sel ? swd_wait_answer : jtag_wait_answer)) begin
+        sticky_overrun <= 1'b1;
+      end
+
       // AP accesses
       // An AP that does not exist reads as zero and ignores writes. A set sticky flag discards
       // AP accesses, which matters for JTAG because its scans cannot answer FAULT.
-      if (cmd_valid && cmd_ap && !sticky_err) begin
+      if (cmd_valid && cmd_ap && !sticky_any) begin
         if (ap_present) begin
           acc_valid <= 1'b1;
           acc_ap <= ap_select[3:0];

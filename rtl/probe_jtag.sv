@@ -15,7 +15,8 @@ module probe_jtag #(
   output logic cmd_ap,
   output logic cmd_read,
   output logic [1:0] cmd_addr,
-  output logic [31:0] cmd_wdata
+  output logic [31:0] cmd_wdata,
+  output logic wait_answer
 );
 
   // INSTRUCTIONS
@@ -129,6 +130,7 @@ module probe_jtag #(
       cmd_read <= 1'b0;
       cmd_addr <= '0;
       cmd_wdata <= '0;
+      wait_answer <= 1'b0;
     end else begin
       state <= state_next;
       ir_shift <= ir_shift_next;
@@ -145,6 +147,7 @@ module probe_jtag #(
       if (state == CAPTURE_DR && access_scan) begin
         waited <= pending;
       end
+      wait_answer <= (state == CAPTURE_DR) & access_scan & pending;
 
       if (state == UPDATE_DR && access_scan && !waited) begin
         cmd_valid <= 1'b1;

@@ -14,7 +14,8 @@ module probe_swd (
   output logic cmd_read,
   output logic [1:0] cmd_addr,
   output logic [31:0] cmd_wdata,
-  output logic wdata_error
+  output logic wdata_error,
+  output logic wait_answer
 );
 
   localparam logic [2:0] ACK_OK = 3'b001;
@@ -110,9 +111,11 @@ module probe_swd (
       cmd_read <= 1'b0;
       cmd_addr <= '0;
       wdata_error <= 1'b0;
+      wait_answer <= 1'b0;
     end else begin
       cmd_valid <= 1'b0;
       wdata_error <= 1'b0;
+      wait_answer <= 1'b0;
 
       if (line_reset) begin
         state <= S_RESET;
@@ -152,6 +155,7 @@ module probe_swd (
             swdio_oe <= 1'b1;
             ack_rest <= ack[2:1];
             ack_ok <= (ack == ACK_OK);
+            wait_answer <= (ack == ACK_WAIT);
             if (ack == ACK_OK && cmd_read) begin
               shift <= read_data;
               data_parity <= ^read_data;

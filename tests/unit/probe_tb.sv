@@ -219,6 +219,15 @@ module probe_tb;
     check(seen === expected, $sformatf("%s read %h, expected %h", what, seen, expected));
   endtask
 
+  // ACCESS COUNT
+  int probe_accesses = 0;
+
+  always @(posedge probe_clk) begin
+    if (probe_valid === 1'b1) begin
+      probe_accesses++;
+    end
+  end
+
   // DIE MEMORY AND RESPONDER
   // Commands are applied to a word memory per die and answered after response_delay host cycles.
   logic [63:0] memory [logic [67:0]];
@@ -609,7 +618,20 @@ module probe_tb;
     check_value("SELECT", data, 32'hFF00_00F0);
     dp_write(DP_CTRL_STAT, 32'hFFFF_FFFF);
     dp_read(DP_CTRL_STAT, data);
-    check_value("CTRL/STAT after a write", data, 32'h0);
+    check_value("CTRL/STAT after a write of all ones", data, 32'hF000_0001);
+    check(sticky_err === 1'b0, "probe_sticky_err after a CTRL/STAT write");
+    dp_write(DP_CTRL_STAT, 32'h5000_0000);
+    dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT with both power-up requests", data, 32'hF000_0000);
+    dp_write(DP_CTRL_STAT, 32'h1000_0001);
+    dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT with ORUNDETECT and CDBGPWRUPREQ", data, 32'h3000_0001);
+    dp_write(DP_CTRL_STAT, 32'h4000_0000);
+    dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT with CSYSPWRUPREQ", data, 32'hC000_0000);
+    dp_write(DP_CTRL_STAT, 32'h0);
+    dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT after a write of zero", data, 32'h0);
 
     // A damaged request is not answered until the line is reset
     swd_packet(1'b0, 1'b1, DP_DPIDR, '0, 1'b1, 1'b0, ack, data);
@@ -800,13 +822,20 @@ module probe_tb;
     take_sticky(sticky);
     check(sticky, "no STICKYERR after SLVERR");
 
-    // Write data with bad parity is dropped
+    // Write data with bad parity is dropped and sets WDATAERR
     ap_write(6, AP_TAR_LOW, 32'h0000_1230);
     select_ap(6, AP_TAR_LOW);
     swd_packet(1'b1, 1'b0, AP_TAR_LOW[3:2], 32'h0000_4560, 1'b0, 1'b1, ack, data);
     check(ack == ACK_OK, $sformatf("write with bad data parity: ACK %b", ack));
-    take_sticky(sticky);
-    check(sticky, "no STICKYERR after bad data parity");
+    dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT after bad data parity", data, 32'h80);
+    check(sticky_err === 1'b0, "probe_sticky_err high for WDATAERR");
+    dp_write(DP_ABORT, 32'h4);
+    dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT after STKERRCLR with WDATAERR set", data, 32'h80);
+    dp_write(DP_ABORT, 32'h8);
+    dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT after WDERRCLR", data, 32'h0);
     ap_expect(6, AP_TAR_LOW, 32'h0000_1230, "TAR after bad data parity");
 
     // APSEL above 8
@@ -818,6 +847,116 @@ module probe_tb;
     check(commands == sent_before, "command sent for a missing AP");
     take_sticky(sticky);
     check(!sticky, "STICKYERR after accesses to missing APs");
+  endtask
+
+  // STICKY FLAGS
+  // Ends when the pending access has ended and returns the answer to the RDBUFF read that saw it end.
+  task automatic wait_access_end(output logic [2:0] ack);
+    logic [31:0] unused;
+    int tries;
+    tries = 0;
+    do begin
+      swd_packet(1'b0, 1'b1, DP_RDBUFF, '0, 1'b0, 1'b0, ack, unused);
+      tries++;
+    end while (ack == ACK_WAIT && tries < 500);
+    check(ack != ACK_WAIT, "WAIT did not end");
+  endtask
+
+  task automatic test_swd_sticky_flags();
+    logic [31:0] data;
+    logic [2:0] ack;
+    int accesses_before;
+    int sent_before;
+
+    // A DP write with bad data parity sets WDATAERR alone and is not performed
+    dp_write(DP_SELECT, 32'h0600_0000);
+    swd_packet(1'b0, 1'b0, DP_SELECT, 32'h0300_00F0, 1'b0, 1'b1, ack, data);
+    check(ack == ACK_OK, $sformatf("SELECT write with bad data parity: ACK %b", ack));
+    dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT after a SELECT write with bad data parity", data, 32'h80);
+    check(sticky_err === 1'b0, "probe_sticky_err high for WDATAERR");
+
+    // AP accesses answer FAULT and are not performed while WDATAERR is set
+    accesses_before = probe_accesses;
+    swd(1'b1, 1'b1, AP_CSW[3:2], '0, ack, data);
+    check(ack == ACK_FAULT, $sformatf("AP read with WDATAERR set: ACK %b", ack));
+    swd(1'b1, 1'b0, AP_CSW[3:2], 32'h0, ack, data);
+    check(ack == ACK_FAULT, $sformatf("AP write with WDATAERR set: ACK %b", ack));
+    repeat (4) @(negedge probe_clk);
+    check(probe_accesses == accesses_before, "AP access performed while WDATAERR was set");
+
+    // Only WDERRCLR clears WDATAERR
+    dp_write(DP_ABORT, 32'h14);
+    dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT after STKERRCLR and ORUNERRCLR", data, 32'h80);
+    dp_write(DP_ABORT, 32'h8);
+    dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT after WDERRCLR", data, 32'h0);
+    dp_read(DP_SELECT, data);
+    check_value("SELECT after a write with bad data parity", data, 32'h0600_0000);
+
+    // A WAIT leaves STICKYORUN clear without ORUNDETECT
+    response_delay = 3000;
+    select_ap(2, AP_DRW);
+    swd(1'b1, 1'b1, AP_DRW[3:2], '0, ack, data);
+    check(ack == ACK_OK, $sformatf("slow AP read: ACK %b", ack));
+    swd_packet(1'b0, 1'b1, DP_RDBUFF, '0, 1'b0, 1'b0, ack, data);
+    check(ack == ACK_WAIT, $sformatf("RDBUFF while a read is pending: ACK %b", ack));
+    dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT after a WAIT without ORUNDETECT", data, 32'h0);
+    wait_access_end(ack);
+    check(ack == ACK_OK, $sformatf("RDBUFF after a slow read: ACK %b", ack));
+
+    // With ORUNDETECT a WAIT sets STICKYORUN, and AP accesses then answer FAULT
+    poke(2, 64'h0, 64'h0000_0000_0DD0_0BAD);
+    dp_write(DP_CTRL_STAT, 32'h1);
+    swd(1'b1, 1'b1, AP_DRW[3:2], '0, ack, data);
+    check(ack == ACK_OK, $sformatf("slow AP read with ORUNDETECT: ACK %b", ack));
+    swd_packet(1'b0, 1'b1, DP_RDBUFF, '0, 1'b0, 1'b0, ack, data);
+    check(ack == ACK_WAIT, $sformatf("RDBUFF while a read is pending, ORUNDETECT set: ACK %b", ack));
+    dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT after a WAIT with ORUNDETECT", data, 32'h3);
+    check(sticky_err === 1'b0, "probe_sticky_err high for STICKYORUN");
+    wait_access_end(ack);
+    check(ack == ACK_FAULT, $sformatf("RDBUFF with STICKYORUN set: ACK %b", ack));
+    accesses_before = probe_accesses;
+    swd(1'b1, 1'b1, AP_DRW[3:2], '0, ack, data);
+    check(ack == ACK_FAULT, $sformatf("AP read with STICKYORUN set: ACK %b", ack));
+    repeat (4) @(negedge probe_clk);
+    check(probe_accesses == accesses_before, "AP access performed while STICKYORUN was set");
+    dp_write(DP_ABORT, 32'hC);
+    dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT after STKERRCLR and WDERRCLR", data, 32'h3);
+    dp_write(DP_ABORT, 32'h10);
+    dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT after ORUNERRCLR", data, 32'h1);
+    dp_read(DP_RDBUFF, data);
+    check_value("result of the read that met STICKYORUN", data, 32'h0DD0_0BAD);
+    dp_write(DP_CTRL_STAT, 32'h0);
+
+    // The probe reset clears SELECT and every CTRL/STAT bit
+    dp_write(DP_CTRL_STAT, 32'h5000_0001);
+    response_status = STATUS_SLVERR;
+    swd(1'b1, 1'b1, AP_DRW[3:2], '0, ack, data);
+    swd_packet(1'b0, 1'b1, DP_RDBUFF, '0, 1'b0, 1'b0, ack, data);
+    check(ack == ACK_WAIT, $sformatf("RDBUFF while a failing read is pending: ACK %b", ack));
+    wait_access_end(ack);
+    response_status = STATUS_OK;
+    response_delay = 4;
+    swd_packet(1'b0, 1'b0, DP_ABORT, 32'h1C, 1'b0, 1'b1, ack, data);
+    check(ack == ACK_OK, $sformatf("ABORT with bad data parity: ACK %b", ack));
+    dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT with every flag set", data, 32'hF000_00A3);
+    check(sticky_err === 1'b1, "probe_sticky_err low with STICKYERR set");
+    probe_reset();
+    dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT after a probe reset", data, 32'h0);
+    check(sticky_err === 1'b0, "probe_sticky_err after a probe reset");
+    dp_read(DP_SELECT, data);
+    check_value("SELECT after a probe reset", data, 32'h0);
+    sent_before = commands;
+    ap_expect(2, AP_CSW, CSW_RESET, "CSW after the flags were cleared by a probe reset");
+    check(commands == sent_before, "CSW read sent a command");
   endtask
 
   // CROSSING RESETS
@@ -911,6 +1050,7 @@ module probe_tb;
     logic [63:0] scan_out;
     int sent_before;
     int waits_before;
+    int accesses_before;
 
     // TAP reset selects IDCODE
     jtag_reset();
@@ -967,6 +1107,37 @@ module probe_tb;
     check(sticky_err === 1'b0, "probe_sticky_err after ABORT over JTAG");
     jtag_ap_read(7, AP_CSW, data);
     check_value("CSW left by the discarded write", data, csw_expected(32'h4300_0002, 1'b0));
+
+    // CTRL/STAT over JTAG
+    jtag_dp_write(DP_CTRL_STAT, 32'h5000_0000);
+    jtag_dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT with both power-up requests over JTAG", data, 32'hF000_0000);
+
+    // A JTAG WAIT with ORUNDETECT sets STICKYORUN, and APACC accesses are then not performed
+    jtag_dp_write(DP_CTRL_STAT, 32'h1);
+    jtag_ap_write(7, AP_CSW, 32'hC300_0002);
+    poke(7, 64'h6100, 64'h5A5A_0002_0000_0000);
+    response_delay = 2000;
+    waits_before = wait_answers;
+    jtag_ap_read(7, AP_DRW, data);
+    check_value("JTAG DRW read with ORUNDETECT", data, 32'h5A5A_0002);
+    check(wait_answers > waits_before, "no JTAG WAIT while a slow read was pending");
+    response_delay = 4;
+    jtag_dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT after a JTAG WAIT with ORUNDETECT", data, 32'h3);
+    check(sticky_err === 1'b0, "probe_sticky_err high for STICKYORUN over JTAG");
+    accesses_before = probe_accesses;
+    jtag_ap_write(7, AP_CSW, 32'h4300_0002);
+    check(probe_accesses == accesses_before, "APACC access performed while STICKYORUN was set");
+    jtag_dp_write(DP_ABORT, 32'hC);
+    jtag_dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT after STKERRCLR and WDERRCLR over JTAG", data, 32'h3);
+    jtag_dp_write(DP_ABORT, 32'h10);
+    jtag_dp_read(DP_CTRL_STAT, data);
+    check_value("CTRL/STAT after ORUNERRCLR over JTAG", data, 32'h1);
+    jtag_ap_read(7, AP_CSW, data);
+    check_value("CSW after an APACC write with STICKYORUN set", data, csw_expected(32'hC300_0002, 1'b0));
+    jtag_dp_write(DP_CTRL_STAT, 32'h0);
   endtask
 
   // SEQUENCE
@@ -974,6 +1145,7 @@ module probe_tb;
     reset_all();
     test_swd_port();
     test_swd_ap();
+    test_swd_sticky_flags();
     test_swd_resets();
 
     // probe_swd_sel is static, so the probe domain is reset around its change.
