@@ -62,7 +62,8 @@ run or flow run that covers each finding is named in the table, and its results 
        served twice.
      - serious
      - Each crossing reset as a unit with a held reset status handshake, ports not ready until both sides are out
-       of reset, core waits for the request to fall, the far side sets a sticky error.
+       of reset, core takes only a request raised after the far side saw the reset, the far side sets a sticky
+       error.
      - resets
    * - DR-9
      - A core reset alone leaves every link out of step with its peer, and old responses match reused tags.

@@ -770,11 +770,20 @@ Core reset alone
 - Every link goes to INIT1, so its peer re-initializes and discards any partial packet.
 - AXI bursts already accepted are answered SLVERR by the fab_clk side, which takes and drops their remaining
   beats. No new AXI address or data is taken until the core is out of reset and the crossing is re-established.
-- A pending register request is acknowledged with ``cfg_err`` = 1 and ``cfg_rdata`` = 0, and so is a request made
-  during the reset.
-- A pending AP access ends with STICKYERR set. An AP access made during the reset is held until the core is out
-  of reset and then performed, and AP accesses and RDBUFF reads after it are answered WAIT meanwhile.
-- After the reset the core takes a new probe or register request only after it has seen that request low.
+- The probe side and the cfg side each see the core reset at the third or fourth rising edge of their own clock
+  after ``core_rst_n`` falls, or one edge later when a synchronizer settles late. A request that a side raised
+  before it saw the reset is pending. The core takes only requests raised later and holds them until it is out of
+  reset, so a pending request is never performed after the reset.
+- The probe side raises the request of an AP access at the third rising edge of probe_clk after the one that
+  starts the access. That is the edge that samples the data parity bit of an SWD write, the edge at which the
+  block starts to drive the ACK of an SWD read, or the edge that leaves Update-DR. An AP access whose request the
+  probe side raised before it saw the core reset (at the latest at the third rising edge of probe_clk after
+  ``core_rst_n`` falls) is pending and ends with STICKYERR set. It may have been performed before the reset. A
+  later one is held and performed, and AP accesses and RDBUFF reads are answered WAIT meanwhile.
+- The cfg side raises a register request at the rising edge of cfg_clk after the one that first samples
+  ``cfg_req`` high. A register request that the cfg side raised before it saw the core reset (``cfg_req`` first
+  sampled high at the latest at the second rising edge of cfg_clk after ``core_rst_n`` falls) is pending and is
+  acknowledged with ``cfg_err`` = 1 and ``cfg_rdata`` = 0. A later one is held and performed.
 
 Fab reset alone
 ---------------

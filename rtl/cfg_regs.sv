@@ -248,8 +248,10 @@ module cfg_regs
       end
 
       case (core_state)
+        // A request raised before the cfg side saw the notice is answered there with an error. It falls
+        // no later than the notice acknowledge rises, so the wait ends once the notice is withdrawn.
         C_WAIT_LOW: begin
-          if (!request_sync) begin
+          if (!core_notice && !request_sync) begin
             core_state <= C_IDLE;
           end
         end

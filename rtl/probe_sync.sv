@@ -205,8 +205,10 @@ module probe_sync (
       end
 
       case (core_state)
+        // A request raised before the probe side saw the notice is answered there with an error. It falls
+        // no later than the notice acknowledge rises, so the wait ends once the notice is withdrawn.
         C_WAIT_LOW: begin
-          if (!request_sync) begin
+          if (!core_notice && !request_sync) begin
             core_state <= C_IDLE;
           end
         end

@@ -158,6 +158,25 @@ module cfg_regs_tb;
     end
   end
 
+  // EDGE COUNTS
+  // Edges are counted before any flop output of the same edge changes, so a request that rises at an edge
+  // sees that edge counted.
+  int cfg_edges = 0;
+  int request_edge = 0;
+  int req_pin_edge = 0;              // edge that first samples the last rise of cfg_req
+
+  always @(posedge cfg_clk) begin
+    cfg_edges++;
+  end
+
+  always @(posedge u_dut.request) begin
+    request_edge = cfg_edges;
+  end
+
+  always @(posedge cfg_req) begin
+    req_pin_edge = cfg_edges + 1;
+  end
+
   // REQUESTER
   // Drives on the falling edge of cfg_clk and drops its request with the cfg reset.
   bit drop_on_reset = 1'b1;
@@ -462,6 +481,69 @@ module cfg_regs_tb;
     expect_read(REG_ID, ID_VALUE, "ID after a core reset at the result");
   endtask
 
+  // CORE RESET AGAINST A NEW REQUEST
+  // A write of DEAD_TIMEOUT meets a core reset of three core cycles, at every core cycle from five cfg cycles
+  // before cfg_req rises to five after. The edge at which the cfg side raised its request, counted from the fall
+  // of core_rst_n, decides the outcome: up to the second edge the request is pending and acknowledged with
+  // cfg_err, and the register keeps its reset value. From the fourth on it is held and performed. The error and
+  // the written value never come together.
+  task automatic test_core_reset_sweep();
+    logic [31:0] data;
+    logic err;
+    logic acked;
+    logic [15:0] value;
+    int fall_edge;
+    int index;
+    int pending_count;
+    int held_count;
+
+    // Timing of the request without a reset
+    write_ok(REG_DEAD_TIMEOUT, 32'd8192, "DEAD_TIMEOUT");
+    check(request_edge == req_pin_edge + 1,
+          $sformatf("request raised at edge %0d after cfg_req was sampled", request_edge - req_pin_edge));
+
+    pending_count = 0;
+    held_count = 0;
+    for (int delay = 0; delay <= 45; delay++) begin
+      value = 16'(100 + delay);
+      @(negedge cfg_clk);
+      fork
+        begin
+          repeat (4) @(negedge cfg_clk);
+          request_begin(1'b1, REG_DEAD_TIMEOUT, 32'(value));
+          request_end(data, err, acked);
+        end
+        begin
+          repeat (delay) @(negedge core_clk);
+          fall_edge = cfg_edges;
+          core_rst_n = 1'b0;
+          repeat (3) @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      join
+      index = request_edge - fall_edge;
+      check(acked, $sformatf("delay %0d: no acknowledge", delay));
+      expect_read(REG_DEAD_TIMEOUT, err ? 32'd8192 : 32'(value),
+                  $sformatf("DEAD_TIMEOUT after a write with cfg_err %b, request at cfg edge %0d of the reset",
+                            err, index));
+      if (index <= 2) begin
+        check(err, $sformatf("delay %0d: request at cfg edge %0d of the reset without cfg_err", delay, index));
+      end
+      if (index >= 4) begin
+        check(!err, $sformatf("delay %0d: request at cfg edge %0d of the reset with cfg_err", delay, index));
+      end
+      if (err) begin
+        pending_count++;
+      end else begin
+        held_count++;
+      end
+    end
+    check(pending_count > 0 && held_count > 0,
+          $sformatf("sweep answered %0d writes with cfg_err and performed %0d", pending_count, held_count));
+    $display("cfg_regs_tb: core reset sweep, %0d writes answered with cfg_err, %0d performed", pending_count,
+             held_count);
+  endtask
+
   // SEQUENCE
   initial begin
     reset_all();
@@ -470,6 +552,7 @@ module cfg_regs_tb;
     test_stray_counts();
     test_gate();
     test_resets();
+    test_core_reset_sweep();
 
     $display("cfg_regs_tb: %0d checks", checks);
     if (errors != 0) begin

@@ -219,13 +219,22 @@ module probe_tb;
     check(seen === expected, $sformatf("%s read %h, expected %h", what, seen, expected));
   endtask
 
-  // ACCESS COUNT
+  // EDGE AND ACCESS COUNTS
+  // Edges are counted before any flop output of the same edge changes, so a request that rises at an edge
+  // sees that edge counted.
+  int probe_edges = 0;
   int probe_accesses = 0;
+  int request_edge = 0;
 
   always @(posedge probe_clk) begin
+    probe_edges++;
     if (probe_valid === 1'b1) begin
       probe_accesses++;
     end
+  end
+
+  always @(posedge u_probe_sync.request) begin
+    request_edge = probe_edges;
   end
 
   // DIE MEMORY AND RESPONDER
@@ -310,6 +319,9 @@ module probe_tb;
   logic host_value = 1'b0;
   logic jtag_tms = 1'b1;
   int wait_answers = 0;
+  int ack_start_edge = 0;            // edge at which the port starts to drive the last ACK
+  int parity_edge = 0;               // edge that samples the last write parity bit
+  int update_edge = 0;               // edge that leaves Update-DR in the last data scan
 
   assign swdio_tms = swd_sel ? (host_drives ? host_value : (swdio_oe ? swdio_out : 1'b1)) : jtag_tms;
 
@@ -354,6 +366,7 @@ module probe_tb;
     swd_drive(ap ^ read ^ addr[0] ^ addr[1] ^ bad_request);
     swd_drive(1'b0);
     swd_drive(1'b1);
+    ack_start_edge = probe_edges + 2;
     swd_sample(unused, driven);
 
     // Acknowledge
@@ -379,6 +392,7 @@ module probe_tb;
         swd_drive(wdata[i]);
       end
       swd_drive(^wdata ^ bad_data);
+      parity_edge = probe_edges + 1;
     end else if (ack == ACK_WAIT || ack == ACK_FAULT) begin
       swd_sample(unused, driven);
     end else begin
@@ -507,6 +521,9 @@ module probe_tb;
     end
     jtag_cycle(1'b1, 1'b1, 0, tdo_value);
     jtag_cycle(1'b0, 1'b1, 0, tdo_value);
+    if (!instruction) begin
+      update_edge = probe_edges + 1;
+    end
     jtag_cycle(1'b0, 1'b1, 0, tdo_value);
   endtask
 
@@ -1043,6 +1060,100 @@ module probe_tb;
     ap_expect(1, AP_IDR, 32'h0477_0028, "IDR after a core reset at the result");
   endtask
 
+  // CORE RESET AGAINST A NEW REQUEST
+  // A DRW write meets a core reset of three core cycles, at every core cycle in a window of eight probe cycles
+  // around the edge at which the probe side raises its request. The edge of the request counted from the fall of
+  // core_rst_n decides the outcome: up to the second edge the access is pending and ends with STICKYERR, from the
+  // fourth on it is held and performed after the reset, at TAR's reset value. It is never both.
+  task automatic test_core_reset_sweep();
+    logic [31:0] data;
+    logic [2:0] ack;
+    logic [31:0] ctrl_stat;
+    int lead;
+    int fall_edge;
+    int sent_before;
+    int sent_at_fall;
+    int index;
+    int pending_count;
+    int held_count;
+    time ack_end;
+    time request_time;
+    bit performed_after;
+
+    // Timing of the request without a reset
+    ap_write(0, AP_CSW, 32'hC300_0002);
+    set_tar(0, 64'h1000);
+    select_ap(0, AP_DRW);
+    fork
+      swd(1'b1, 1'b0, AP_DRW[3:2], 32'hCAFE_0000, ack, data);
+      begin
+        @(negedge swdio_oe);
+        ack_end = $time;
+        @(posedge u_probe_sync.request);
+        request_time = $time;
+      end
+    join
+    check(request_edge == parity_edge + 3,
+          $sformatf("request of a write at edge %0d after its parity bit", request_edge - parity_edge));
+    lead = int'((request_time - ack_end) / 2);
+    dp_read(DP_RDBUFF, data);
+    swd(1'b1, 1'b1, AP_DRW[3:2], '0, ack, data);
+    check(request_edge == ack_start_edge + 3,
+          $sformatf("request of a read at edge %0d after its ACK began", request_edge - ack_start_edge));
+    dp_read(DP_RDBUFF, data);
+
+    pending_count = 0;
+    held_count = 0;
+    for (int offset = lead - 6 * probe_half; offset <= lead + 2 * probe_half; offset++) begin
+      ap_write(0, AP_CSW, 32'hC300_0002);
+      set_tar(0, 64'h1000);
+      select_ap(0, AP_DRW);
+      sent_before = commands;
+      fork
+        swd(1'b1, 1'b0, AP_DRW[3:2], 32'hCAFE_0000 + 32'(offset), ack, data);
+        begin
+          @(negedge swdio_oe);
+          repeat (offset) @(negedge core_clk);
+          fall_edge = probe_edges;
+          sent_at_fall = commands;
+          core_rst_n = 1'b0;
+          repeat (3) @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      join
+      check(ack == ACK_OK, $sformatf("DRW write at offset %0d: ACK %b", offset, ack));
+      wait_access_end(ack);
+      dp_read(DP_CTRL_STAT, ctrl_stat);
+      index = request_edge - fall_edge;
+      performed_after = commands > sent_at_fall;
+      check(ctrl_stat[5] == (ack == ACK_FAULT) && (ctrl_stat & ~32'h20) == 32'h0,
+            $sformatf("offset %0d: CTRL/STAT %h after RDBUFF answered %b", offset, ctrl_stat, ack));
+      check(commands <= sent_before + 1, $sformatf("offset %0d: write performed twice", offset));
+      check(ctrl_stat[5] || commands == sent_before + 1,
+            $sformatf("offset %0d: write lost without STICKYERR", offset));
+      check(!(ctrl_stat[5] && performed_after),
+            $sformatf("offset %0d (request at probe edge %0d): write ended with STICKYERR and was performed after the core reset",
+                      offset, index));
+      if (index <= 2) begin
+        check(ctrl_stat[5], $sformatf("offset %0d: request at probe edge %0d did not end with STICKYERR", offset, index));
+      end
+      if (index >= 4) begin
+        check(!ctrl_stat[5] && performed_after && last_address == 64'h0,
+              $sformatf("offset %0d: request at probe edge %0d was not held and performed at address 0", offset, index));
+      end
+      if (ctrl_stat[5]) begin
+        pending_count++;
+        dp_write(DP_ABORT, 32'h4);
+      end else if (performed_after) begin
+        held_count++;
+      end
+    end
+    check(pending_count > 0 && held_count > 0,
+          $sformatf("sweep ended %0d writes with STICKYERR and held %0d", pending_count, held_count));
+    $display("probe_tb: core reset sweep, %0d writes ended with STICKYERR, %0d held and performed", pending_count,
+             held_count);
+  endtask
+
   // JTAG TESTS
   task automatic test_jtag();
     logic [31:0] data;
@@ -1115,7 +1226,12 @@ module probe_tb;
 
     // A JTAG WAIT with ORUNDETECT sets STICKYORUN, and APACC accesses are then not performed
     jtag_dp_write(DP_CTRL_STAT, 32'h1);
-    jtag_ap_write(7, AP_CSW, 32'hC300_0002);
+    jtag_dp_write(DP_SELECT, {8'd7, 16'h0, AP_CSW[7:4], 4'h0});
+    jtag_access(IR_APACC, 1'b0, AP_CSW[3:2], 32'hC300_0002, data);
+    repeat (4) @(negedge probe_clk);
+    check(request_edge == update_edge + 3,
+          $sformatf("request of a JTAG access at edge %0d after Update-DR", request_edge - update_edge));
+    jtag_finish(data);
     poke(7, 64'h6100, 64'h5A5A_0002_0000_0000);
     response_delay = 2000;
     waits_before = wait_answers;
@@ -1147,6 +1263,7 @@ module probe_tb;
     test_swd_ap();
     test_swd_sticky_flags();
     test_swd_resets();
+    test_core_reset_sweep();
 
     // probe_swd_sel is static, so the probe domain is reset around its change.
     @(negedge probe_clk);
