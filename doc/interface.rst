@@ -254,7 +254,10 @@ dropped.
 
 A link sends a frame when any count has changed since its last frame or a nak is due. Otherwise it repeats its
 last frame every 16 cycles while its region is awake. It keeps its region awake until its current counts have been
-sent twice since they last changed, so a damaged last frame is repaired before the link sleeps.
+sent twice since they last changed, so a damaged last frame is repaired before the link sleeps. A link also sends
+its counts again once two good frames that repeat the peer's last good frame have arrived since its own last frame.
+A peer that waits awake for counts that reached it damaged thus gets them after its second repeat, while a
+settling peer repeats its counts only once and idle links stay quiet.
 
 Credits
 -------

@@ -278,10 +278,10 @@ reset synchronizer and the link status capture.
              FIFO core half                            busy, download queue not empty
    ========  ========================================  =========================================================
 
-A link's wake term covers the raw ``rx_valid`` pin, a change on its status inputs, receive buffers not empty,
-unacknowledged flits, credits or acks not yet reported, status repeats pending, a replay in progress, an
-initialization not complete and a switch output flit waiting for it. A link therefore sleeps only once both
-directions have settled and its last status frame has been repeated.
+A link's wake term covers the raw ``rx_valid`` pin, a change on its status inputs, two repeats of the peer's frame
+since its own last frame, receive buffers not empty, unacknowledged flits, credits or acks not yet reported, status
+repeats pending, a replay in progress, an initialization not complete and a switch output flit waiting for it. A
+link therefore sleeps only once both directions have settled and its last status frame has been repeated.
 
 Every ready, pop or valid that hands data into another region is ANDed with that region's ``region_en``, so a
 unit never takes a transfer in a cycle in which its clock does not tick.

@@ -109,6 +109,7 @@ module link
   logic frame_differs;
   logic frame_pending;
   logic frame_wake;
+  logic [1:0] peer_repeats;          // unchanged good frames since our last frame
   logic frame_init;
   logic frame_nak;
   logic [SEQ_W-1:0] frame_ack;
@@ -329,6 +330,7 @@ module link
   logic send_now;
   logic counts_changed;
   logic send;
+  logic peer_waiting;
   logic settled;
   logic [SEQ_W-1:0] sent_ack;
   logic [CREDIT_W-1:0] sent_cmd;
@@ -342,9 +344,25 @@ module link
   logic [7:0] frame_out_crc;
 
   assign counts_changed = {expected_seq, cmd_credits, rsp_credits} != {sent_ack, sent_cmd, sent_rsp};
-  assign send = send_now | (interval == INTERVAL_W'(STATUS_INTERVAL - 1))
+  assign send = send_now | (interval == INTERVAL_W'(STATUS_INTERVAL - 1)) | peer_waiting
               | (up & (counts_changed | nak_due | nak_request));
   assign settled = up & ~counts_changed & ~nak_due & (repeats == REPEAT_W'(STATUS_REPEATS));
+
+  // PEER REPEATS
+  // A peer repeats an unchanged frame only while it stays awake, perhaps for counts of ours that reached it
+  // damaged. Two such frames with none of ours sent since make the link send its counts again. A settling
+  // peer sends its counts twice, once changed, so an idle link pair stays quiet.
+  assign peer_waiting = up & (peer_repeats == 2'd2);
+
+  always_ff @(posedge clk_free) begin
+    if (rst) begin
+      peer_repeats <= '0;
+    end else if (send & region_en) begin
+      peer_repeats <= {1'b0, frame_good & ~frame_differs};
+    end else if (frame_good & ~frame_differs & (peer_repeats != 2'd2)) begin
+      peer_repeats <= peer_repeats + 1'b1;
+    end
+  end
 
   // Init frames carry zero counts.
   always_comb begin

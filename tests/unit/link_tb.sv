@@ -76,6 +76,7 @@ module link_tb;
   int rate_checked_words = 0;
   int frame_release [2] = '{0, 0};
   int frame_drop [2] = '{0, 0};
+  logic [1:0] frame_spoil = '0;        // every frame of that side arrives with a bad CRC
   int force_length = -1;
   logic [1:0] source_busy;
   int errors = 0;
@@ -228,7 +229,7 @@ module link_tb;
         frame.rsp = so_rsp_credits[s];
         frame.crc = so_crc[s];
         frame.due = cycle + STATUS_LATENCY;
-        if (chance(frame_damage_percent)) begin
+        if (chance(frame_damage_percent) || frame_spoil[s]) begin
           automatic int unsigned position = $urandom_range(7);
           frame.crc[position] ^= 1'b1;
         end
@@ -556,6 +557,7 @@ module link_tb;
   `include "link_credit_reinit.sv"
   `include "link_reinit_mid_packet.sv"
   `include "link_replay_toggle.sv"
+  `include "link_status_repair.sv"
 
   // RANDOM RUN
   task automatic random_run();
@@ -629,6 +631,7 @@ module link_tb;
       "credit_reinit": case_credit_reinit();
       "reinit_mid_packet": case_reinit_mid_packet();
       "replay_toggle": case_replay_toggle();
+      "status_repair": case_status_repair();
       default: begin
         $error("unknown case %s", name);
         errors++;
