@@ -27,7 +27,7 @@ sim-all:
 	done; exit $$status
 
 UNIT_BENCHES := cmd_queue scoreboard download crossbar probe ap_bank cfg_regs clock_ctrl
-LINK_CASES := random stale_init credit_reinit reinit_mid_packet replay_toggle status_repair
+LINK_CASES := random stale_init credit_reinit reinit_mid_packet replay_toggle status_repair wake_single
 
 unit:
 	mkdir -p $(BUILD)/unit

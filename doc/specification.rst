@@ -270,7 +270,8 @@ reset synchronizer and the link status capture.
    north     links 0 to 3 and their retry buffers      link wake terms of links 0 to 3, ``route_req`` toward them
    south     links 4 to 7 and their retry buffers      the same for links 4 to 7
    switch    crossbar, allocator, local access port    switch busy, local access port busy, raw ``lap_rx_valid``
-                                                       and ``dlN_rx_valid`` pins, any switch input valid
+                                                       and ``dlN_rx_valid`` pins, link receive pin registers
+                                                       holding a flit, any switch input valid
    host      AP models, debug queue, host port,        probe and register requests, debug queue not empty,
              scoreboard, response stores, registers    download queue not empty, ``route_req`` toward port 0,
                                                        scoreboard, AP bank and host port busy
@@ -278,10 +279,11 @@ reset synchronizer and the link status capture.
              FIFO core half                            busy, download queue not empty
    ========  ========================================  =========================================================
 
-A link's wake term covers the raw ``rx_valid`` pin, a change on its status inputs, two repeats of the peer's frame
-since its own last frame, receive buffers not empty, unacknowledged flits, credits or acks not yet reported, status
-repeats pending, a replay in progress, an initialization not complete and a switch output flit waiting for it. A
-link therefore sleeps only once both directions have settled and its last status frame has been repeated.
+A link's wake term covers the raw ``rx_valid`` pin, a flit in its receive pin register, a change on its status
+inputs, two repeats of the peer's frame since its own last frame, receive buffers not empty, unacknowledged flits,
+credits or acks not yet reported, status repeats pending, a replay in progress, an initialization not complete and
+a switch output flit waiting for it. A link therefore sleeps only once both directions have settled and its last
+status frame has been repeated.
 
 Every ready, pop or valid that hands data into another region is ANDed with that region's ``region_en``, so a
 unit never takes a transfer in a cycle in which its clock does not tick.
@@ -296,8 +298,9 @@ A flit that arrives on a sleeping link is held by the adapter, because ``rx_read
 low. Counting as in the forwarding table, the raw ``rx_valid`` sets the wake flop at edge 1, where an awake link
 would have captured the flit. The registered ``rx_ready`` rises at edge 2, and the flit is captured at edge 3, two
 cycles late. It reaches the transmit pins after edge 7, so the 5-cycle bound holds between awake ports and a
-sleeping source adds two cycles. Because the switch's wake sees the same raw valid, the switch runs before the flit
-reaches it.
+sleeping source adds two cycles. The switch's wake sees the same raw valid and then the flit in the link's receive
+pin register, which also keeps the link awake, so both regions run from the capture on and a one-flit packet is
+not delayed when the raw valid falls.
 
 
 Floorplan

@@ -64,6 +64,7 @@ module link
   output logic link_up,
   output logic link_reinit,
   output logic wake,
+  output logic rx_held,
   output logic [15:0] crc_errors,
   output logic [15:0] replays
 );
@@ -318,6 +319,7 @@ module link
     .rsp_credits(rsp_credits),
     .nak_request(nak_request),
     .pending(rx_pending),
+    .pin_held(rx_held),
     .crc_errors(crc_errors)
   );
 

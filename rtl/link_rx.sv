@@ -30,6 +30,7 @@ module link_rx
   output logic [CREDIT_W-1:0] rsp_credits,
   output logic nak_request,
   output logic pending,
+  output logic pin_held,
   output logic [15:0] crc_errors
 );
 
@@ -251,7 +252,10 @@ module link_rx
 
   assign cmd_credits = credits[CLASS_CMD];
   assign rsp_credits = credits[CLASS_RSP];
-  assign pending = |head_valid | pad_active | crc_error_q;
+  // A flit in the pin register keeps the region awake, so that its head is visible to the switch in the
+  // cycle after its buffer write.
+  assign pin_held = rx_valid_q;
+  assign pending = |head_valid | pad_active | crc_error_q | pin_held;
 
   // COUNTERS
   // The error flag is registered before the counter because it ends the CRC tree.

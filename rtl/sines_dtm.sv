@@ -369,6 +369,7 @@ module sines_dtm
   // LINK STATUS
   logic [NUM_LINKS-1:0] link_reinit;
   logic [NUM_LINKS-1:0] link_wake;
+  logic [NUM_LINKS-1:0] link_rx_held;
   logic [NUM_LINKS-1:0][15:0] link_crc_errors;
   logic [NUM_LINKS-1:0][15:0] link_replays;
 
@@ -516,7 +517,7 @@ module sines_dtm
   assign wake_req[REGION_SOUTH] = |link_wake[7:4] | |route_req[9:6];
   // A link that re-initializes wakes the switch, so that its credit counts for that output are cleared.
   assign wake_req[REGION_SWITCH] = switch_busy | lap_busy | lap_rx_valid | |in_valid | |link_reinit
-                                 | dl0_rx_valid | dl1_rx_valid | dl2_rx_valid | dl3_rx_valid
+                                 | |link_rx_held | dl0_rx_valid | dl1_rx_valid | dl2_rx_valid | dl3_rx_valid
                                  | dl4_rx_valid | dl5_rx_valid | dl6_rx_valid | dl7_rx_valid;
   assign wake_req[REGION_HOST] = probe_sync_wake | cfg_wake | dbgq_wake | dlq_rd_valid | route_req[PORT_HOST]
                                | scoreboard_busy | ap_bank_busy | host_port_busy;
@@ -894,6 +895,7 @@ module sines_dtm
     .link_up(out_up[2]),
     .link_reinit(link_reinit[0]),
     .wake(link_wake[0]),
+    .rx_held(link_rx_held[0]),
     .crc_errors(link_crc_errors[0]),
     .replays(link_replays[0])
   );
@@ -938,6 +940,7 @@ module sines_dtm
     .link_up(out_up[3]),
     .link_reinit(link_reinit[1]),
     .wake(link_wake[1]),
+    .rx_held(link_rx_held[1]),
     .crc_errors(link_crc_errors[1]),
     .replays(link_replays[1])
   );
@@ -982,6 +985,7 @@ module sines_dtm
     .link_up(out_up[4]),
     .link_reinit(link_reinit[2]),
     .wake(link_wake[2]),
+    .rx_held(link_rx_held[2]),
     .crc_errors(link_crc_errors[2]),
     .replays(link_replays[2])
   );
@@ -1026,6 +1030,7 @@ module sines_dtm
     .link_up(out_up[5]),
     .link_reinit(link_reinit[3]),
     .wake(link_wake[3]),
+    .rx_held(link_rx_held[3]),
     .crc_errors(link_crc_errors[3]),
     .replays(link_replays[3])
   );
@@ -1070,6 +1075,7 @@ module sines_dtm
     .link_up(out_up[6]),
     .link_reinit(link_reinit[4]),
     .wake(link_wake[4]),
+    .rx_held(link_rx_held[4]),
     .crc_errors(link_crc_errors[4]),
     .replays(link_replays[4])
   );
@@ -1114,6 +1120,7 @@ module sines_dtm
     .link_up(out_up[7]),
     .link_reinit(link_reinit[5]),
     .wake(link_wake[5]),
+    .rx_held(link_rx_held[5]),
     .crc_errors(link_crc_errors[5]),
     .replays(link_replays[5])
   );
@@ -1158,6 +1165,7 @@ module sines_dtm
     .link_up(out_up[8]),
     .link_reinit(link_reinit[6]),
     .wake(link_wake[6]),
+    .rx_held(link_rx_held[6]),
     .crc_errors(link_crc_errors[6]),
     .replays(link_replays[6])
   );
@@ -1202,6 +1210,7 @@ module sines_dtm
     .link_up(out_up[9]),
     .link_reinit(link_reinit[7]),
     .wake(link_wake[7]),
+    .rx_held(link_rx_held[7]),
     .crc_errors(link_crc_errors[7]),
     .replays(link_replays[7])
   );

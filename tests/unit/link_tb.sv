@@ -140,6 +140,17 @@ module link_tb;
       .replays(replays[s])
     );
 
+    // A flit in a receive buffer is offered to the switch in every cycle, the one after its buffer write
+    // included, so the link's region must not sleep while the flit waits in the pin register.
+    always @(posedge clk) begin
+      for (int c = 0; c < 2; c++) begin
+        if (!rst[s] && u_link.u_rx.head_valid[c] && !sw_rx_valid[s][c]) begin
+          $error("side %0d class %0d: head hidden from the switch at cycle %0d", s, c, cycle);
+          errors++;
+        end
+      end
+    end
+
     // A good flit that finds its buffer full was sent beyond the credits.
     always @(posedge clk) begin
       if (u_link.u_rx.up && !u_link.u_rx.clear && u_link.u_rx.taken && !u_link.u_rx.pad_active
@@ -558,6 +569,7 @@ module link_tb;
   `include "link_reinit_mid_packet.sv"
   `include "link_replay_toggle.sv"
   `include "link_status_repair.sv"
+  `include "link_wake_single.sv"
 
   // RANDOM RUN
   task automatic random_run();
@@ -632,6 +644,7 @@ module link_tb;
       "reinit_mid_packet": case_reinit_mid_packet();
       "replay_toggle": case_replay_toggle();
       "status_repair": case_status_repair();
+      "wake_single": case_wake_single();
       default: begin
         $error("unknown case %s", name);
         errors++;
