@@ -17,7 +17,8 @@ Ports
 =====
 
 Every input is registered right at the boundary and every output comes from a register, except the clocks,
-the resets and the scan pins. The transmit ready inputs (``dlN_tx_ready`` and ``lap_tx_ready``) drive only the
+the resets and the scan pins. The receive readies (``dlN_rx_ready`` and ``lap_rx_ready``) also pass one gate from
+``core_rst_n``. The transmit ready inputs (``dlN_tx_ready`` and ``lap_tx_ready``) drive only the
 enable of the transmit register at the pins. Inputs are sampled and outputs change on the rising edge of the
 interface clock.
 
@@ -41,6 +42,13 @@ The four clocks are asynchronous to each other. Each reset is active low, assert
 through a two-stage synchronizer in its domain, so the domain leaves reset on the second or third rising edge of
 its clock after the pin rises. A reset pin must be held low for at least one period of its clock, and that
 clock must run while the reset is released. The other clocks may be stopped meanwhile.
+
+The receive readies ``dlN_rx_ready`` and ``lap_rx_ready`` fall with ``core_rst_n`` and stay low until the core is
+out of reset. Every other output takes its reset value by the second rising edge of its clock after its reset pin
+falls. The AXI ready outputs fall at the first rising edge of fab_clk after ``fab_rst_n`` falls, and a transfer
+taken at that edge belongs to a burst that gets no response. In a core reset ``axi_awready`` and ``axi_arready``
+fall once the fab_clk side has seen it, at most one core_clk and three fab_clk cycles after ``core_rst_n`` falls,
+and a burst taken before then is treated like one already accepted.
 
 .. table:: Clock and reset pins
 

@@ -217,7 +217,9 @@ flops have no asynchronous reset. Only the synchronizer flops reset asynchronous
 are held released.
 
 Every region gate is open while the core is in reset (the wake flops reset to awake). The synchronous reset
-therefore reaches the gated flops.
+therefore reaches the gated flops. The wake flop copies that enable the receive readies reset to asleep instead,
+and ``core_rst_n`` itself gates those pins, so that no ready is high between the reset pin falling and the second
+edge, at which the gated ready registers are cleared.
 
 Crossings
 ---------

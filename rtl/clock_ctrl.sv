@@ -11,6 +11,7 @@ module clock_ctrl
   output logic [NUM_REGIONS-1:0] region_clk,
   output logic [NUM_REGIONS-1:0] region_en,
   output logic [NUM_LINKS-1:0] link_en,
+  output logic lap_en,
   output logic rst
 );
 
@@ -29,17 +30,21 @@ module clock_ctrl
   // WAKE FLOPS
   // Each wake flop drives its gate enable with no logic between, because it is clocked about 200 ps after
   // the gate. They reset to awake so that the synchronous reset reaches every region. Copies with the same
-  // input serve the handshakes between regions, and one more for each link drives its rx_ready pin, so that
-  // the flops next to the gates carry no other load.
+  // input serve the handshakes between regions, and one more for each link and for the local access port
+  // drives its rx_ready pin, so that the flops next to the gates carry no other load. The rx_ready copies
+  // reset to asleep instead, because a ready that a sleeping region left high is cleared only at the second
+  // edge of the reset.
   always_ff @(posedge clk_free) begin
     if (rst) begin
       gate_enable <= '1;
       region_en <= '1;
-      link_en <= '1;
+      link_en <= '0;
+      lap_en <= 1'b0;
     end else begin
       gate_enable <= wake_req;
       region_en <= wake_req;
       link_en <= {{(NUM_LINKS / 2){wake_req[REGION_SOUTH]}}, {(NUM_LINKS / 2){wake_req[REGION_NORTH]}}};
+      lap_en <= wake_req[REGION_SWITCH];
     end
   end
 

@@ -307,6 +307,7 @@ module sines_dtm
   logic [NUM_REGIONS-1:0] region_en;
   logic [NUM_REGIONS-1:0] wake_req;
   logic [NUM_LINKS-1:0] link_en;
+  logic lap_en;
 
   clock_ctrl u_clock_ctrl (
     .core_clk(core_clk),
@@ -318,6 +319,7 @@ module sines_dtm
     .region_clk(region_clk),
     .region_en(region_en),
     .link_en(link_en),
+    .lap_en(lap_en),
     .rst(core_rst)
   );
 
@@ -370,6 +372,7 @@ module sines_dtm
   logic [NUM_LINKS-1:0] link_reinit;
   logic [NUM_LINKS-1:0] link_wake;
   logic [NUM_LINKS-1:0] link_rx_held;
+  logic [NUM_LINKS-1:0] link_rx_ready;
   logic [NUM_LINKS-1:0][15:0] link_crc_errors;
   logic [NUM_LINKS-1:0][15:0] link_replays;
 
@@ -459,6 +462,7 @@ module sines_dtm
   logic [31:0] dl_status;
   logic [15:0] stray_responses;
   logic lap_busy;
+  logic lap_ready;
 
   // CROSS-REGION HANDSHAKES
   // A transfer between two regions is seen by both sides only in a cycle in which both clocks run.
@@ -511,6 +515,19 @@ module sines_dtm
     assign die_reinit[die] = link_reinit[die - 1];
     assign die_dead[die] = out_dead[PORT_LINK0 + die - 1];
   end
+
+  // READY PINS
+  // The reset pin itself drops the receive readies, since the reset reaches the registers behind them only at
+  // the next edge. The enables beside them reset to asleep and hold them low until the core leaves reset.
+  assign dl0_rx_ready = link_rx_ready[0] & core_rst_n;
+  assign dl1_rx_ready = link_rx_ready[1] & core_rst_n;
+  assign dl2_rx_ready = link_rx_ready[2] & core_rst_n;
+  assign dl3_rx_ready = link_rx_ready[3] & core_rst_n;
+  assign dl4_rx_ready = link_rx_ready[4] & core_rst_n;
+  assign dl5_rx_ready = link_rx_ready[5] & core_rst_n;
+  assign dl6_rx_ready = link_rx_ready[6] & core_rst_n;
+  assign dl7_rx_ready = link_rx_ready[7] & core_rst_n;
+  assign lap_rx_ready = lap_ready & core_rst_n;
 
   // WAKE REQUESTS
   assign wake_req[REGION_NORTH] = |link_wake[3:0] | |route_req[5:2];
@@ -828,14 +845,14 @@ module sines_dtm
   lap_port u_lap_port (
     .clk(region_clk[REGION_SWITCH]),
     .rst(core_rst),
-    .region_en(region_en[REGION_SWITCH]),
+    .region_en(lap_en),
     .tx_valid(lap_tx_valid),
     .tx_ready(lap_tx_ready),
     .tx_data(lap_tx_data),
     .tx_last(lap_tx_last),
     .tx_abort(lap_tx_abort),
     .rx_valid(lap_rx_valid),
-    .rx_ready(lap_rx_ready),
+    .rx_ready(lap_ready),
     .rx_data(lap_rx_data),
     .rx_last(lap_rx_last),
     .cmd_credits(lap_cmd_credits),
@@ -866,7 +883,7 @@ module sines_dtm
     .tx_seq(dl0_tx_seq),
     .tx_crc(dl0_tx_crc),
     .rx_valid(dl0_rx_valid),
-    .rx_ready(dl0_rx_ready),
+    .rx_ready(link_rx_ready[0]),
     .rx_data(dl0_rx_data),
     .rx_seq(dl0_rx_seq),
     .rx_crc(dl0_rx_crc),
@@ -911,7 +928,7 @@ module sines_dtm
     .tx_seq(dl1_tx_seq),
     .tx_crc(dl1_tx_crc),
     .rx_valid(dl1_rx_valid),
-    .rx_ready(dl1_rx_ready),
+    .rx_ready(link_rx_ready[1]),
     .rx_data(dl1_rx_data),
     .rx_seq(dl1_rx_seq),
     .rx_crc(dl1_rx_crc),
@@ -956,7 +973,7 @@ module sines_dtm
     .tx_seq(dl2_tx_seq),
     .tx_crc(dl2_tx_crc),
     .rx_valid(dl2_rx_valid),
-    .rx_ready(dl2_rx_ready),
+    .rx_ready(link_rx_ready[2]),
     .rx_data(dl2_rx_data),
     .rx_seq(dl2_rx_seq),
     .rx_crc(dl2_rx_crc),
@@ -1001,7 +1018,7 @@ module sines_dtm
     .tx_seq(dl3_tx_seq),
     .tx_crc(dl3_tx_crc),
     .rx_valid(dl3_rx_valid),
-    .rx_ready(dl3_rx_ready),
+    .rx_ready(link_rx_ready[3]),
     .rx_data(dl3_rx_data),
     .rx_seq(dl3_rx_seq),
     .rx_crc(dl3_rx_crc),
@@ -1046,7 +1063,7 @@ module sines_dtm
     .tx_seq(dl4_tx_seq),
     .tx_crc(dl4_tx_crc),
     .rx_valid(dl4_rx_valid),
-    .rx_ready(dl4_rx_ready),
+    .rx_ready(link_rx_ready[4]),
     .rx_data(dl4_rx_data),
     .rx_seq(dl4_rx_seq),
     .rx_crc(dl4_rx_crc),
@@ -1091,7 +1108,7 @@ module sines_dtm
     .tx_seq(dl5_tx_seq),
     .tx_crc(dl5_tx_crc),
     .rx_valid(dl5_rx_valid),
-    .rx_ready(dl5_rx_ready),
+    .rx_ready(link_rx_ready[5]),
     .rx_data(dl5_rx_data),
     .rx_seq(dl5_rx_seq),
     .rx_crc(dl5_rx_crc),
@@ -1136,7 +1153,7 @@ module sines_dtm
     .tx_seq(dl6_tx_seq),
     .tx_crc(dl6_tx_crc),
     .rx_valid(dl6_rx_valid),
-    .rx_ready(dl6_rx_ready),
+    .rx_ready(link_rx_ready[6]),
     .rx_data(dl6_rx_data),
     .rx_seq(dl6_rx_seq),
     .rx_crc(dl6_rx_crc),
@@ -1181,7 +1198,7 @@ module sines_dtm
     .tx_seq(dl7_tx_seq),
     .tx_crc(dl7_tx_crc),
     .rx_valid(dl7_rx_valid),
-    .rx_ready(dl7_rx_ready),
+    .rx_ready(link_rx_ready[7]),
     .rx_data(dl7_rx_data),
     .rx_seq(dl7_rx_seq),
     .rx_crc(dl7_rx_crc),

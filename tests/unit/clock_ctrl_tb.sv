@@ -20,6 +20,8 @@ module clock_ctrl_tb;
   logic clk_free;
   logic [NUM_REGIONS-1:0] region_clk;
   logic [NUM_REGIONS-1:0] region_en;
+  logic [NUM_LINKS-1:0] link_en;
+  logic lap_en;
   logic rst;
   logic [3:0] sync_d = '0;
   logic [3:0] sync_q;
@@ -33,6 +35,8 @@ module clock_ctrl_tb;
     .clk_free(clk_free),
     .region_clk(region_clk),
     .region_en(region_en),
+    .link_en(link_en),
+    .lap_en(lap_en),
     .rst(rst)
   );
 
@@ -75,6 +79,32 @@ module clock_ctrl_tb;
     end
   end
 
+  // READY ENABLES
+  // Out of reset the copies that drive the rx_ready pins follow their regions' wake flops. In reset they
+  // stay low from the first edge on, although every region runs.
+  logic [NUM_LINKS-1:0] link_en_expected;
+  assign link_en_expected = {{(NUM_LINKS / 2){region_en[REGION_SOUTH]}},
+                             {(NUM_LINKS / 2){region_en[REGION_NORTH]}}};
+
+  bit started = 1'b0;                 // set once the first edges have reset the flops
+  bit rst_seen = 1'b0;                // the last edge sampled the reset
+
+  always @(posedge core_clk) begin
+    rst_seen <= rst;
+  end
+
+  always @(negedge core_clk) begin
+    if (!started) begin
+      // wake flops not reset yet
+    end else if (rst_seen) begin
+      check(link_en === '0 && lap_en === 1'b0,
+            $sformatf("ready enables %b %b after a reset edge", link_en, lap_en));
+    end else begin
+      check(link_en === link_en_expected && lap_en === region_en[REGION_SWITCH],
+            $sformatf("ready enables %b %b beside region_en %b", link_en, lap_en, region_en));
+    end
+  end
+
   // Counting starts at a falling edge, where no region clock edge is pending.
   task automatic count_edges(input int cycles, output int counted [NUM_REGIONS]);
     int start [NUM_REGIONS];
@@ -94,6 +124,7 @@ module clock_ctrl_tb;
 
     // Every region runs during reset, from the first edge that has reset the wake flops
     repeat (2) @(posedge core_clk);
+    started = 1'b1;
     count_edges(6, counted);
     check(rst === 1'b1, "rst low while core_rst_n is low");
     check(region_en === '1, $sformatf("region_en %b during reset", region_en));
