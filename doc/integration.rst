@@ -69,7 +69,8 @@ Port timing budgets
 ===================
 
 Each budget is the largest delay that the parent may use outside the block, counted from the block's mean clock
-arrival at its port registers, with no least delay. Every port goes straight to or from a register near its pin.
+arrival at its port registers, with no least delay. Every port goes straight to or from a register near its pin,
+and the ready outputs also pass one gate from the reset pin of their domain.
 
 .. table:: Port budgets, functional mode
 

@@ -17,8 +17,8 @@ Ports
 =====
 
 Every input is registered right at the boundary and every output comes from a register, except the clocks,
-the resets and the scan pins. The receive readies (``dlN_rx_ready`` and ``lap_rx_ready``) also pass one gate from
-``core_rst_n``. The transmit ready inputs (``dlN_tx_ready`` and ``lap_tx_ready``) drive only the
+the resets and the scan pins. The ready outputs also pass one gate from the reset pin of their domain. The transmit
+ready inputs (``dlN_tx_ready`` and ``lap_tx_ready``) drive only the
 enable of the transmit register at the pins. Inputs are sampled and outputs change on the rising edge of the
 interface clock.
 
@@ -43,12 +43,12 @@ through a two-stage synchronizer in its domain, so the domain leaves reset on th
 its clock after the pin rises. A reset pin must be held low for at least one period of its clock, and that
 clock must run while the reset is released. The other clocks may be stopped meanwhile.
 
-The receive readies ``dlN_rx_ready`` and ``lap_rx_ready`` fall with ``core_rst_n`` and stay low until the core is
-out of reset. Every other output takes its reset value by the second rising edge of its clock after its reset pin
-falls. The AXI ready outputs fall at the first rising edge of fab_clk after ``fab_rst_n`` falls, and a transfer
-taken at that edge belongs to a burst that gets no response. In a core reset ``axi_awready`` and ``axi_arready``
-fall once the fab_clk side has seen it, at most one core_clk and three fab_clk cycles after ``core_rst_n`` falls,
-and a burst taken before then is treated like one already accepted.
+The ready outputs fall with the reset pin of their domain (``dlN_rx_ready`` and ``lap_rx_ready`` with
+``core_rst_n``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` with ``fab_rst_n``) and stay low at least until
+the domain is out of reset. Every other output takes its reset value by the second rising edge of its clock after
+its reset pin falls. In a core reset ``axi_awready`` and ``axi_arready`` fall once the fab_clk side has seen it, at
+most one core_clk and three fab_clk cycles after ``core_rst_n`` falls, and a burst taken before then is treated
+like one already accepted.
 
 .. table:: Clock and reset pins
 
@@ -779,7 +779,8 @@ Core reset alone
   reset values. The local access port is reset with the core.
 - Every link goes to INIT1, so its peer re-initializes and discards any partial packet.
 - AXI bursts already accepted are answered SLVERR by the fab_clk side, which takes and drops their remaining
-  beats. No new AXI address or data is taken until the core is out of reset and the crossing is re-established.
+  beats. Once the fab_clk side has seen the reset, no new AXI address or data is taken until the core is out of
+  reset and the crossing is re-established.
 - A pending register request is acknowledged with ``cfg_err`` = 1 and ``cfg_rdata`` = 0, and so is a request made
   during the reset.
 - A pending AP access ends with STICKYERR set. An AP access made during the reset is held until the core is out

@@ -254,7 +254,9 @@ so the FIFO needs at least 8 entries.
 
 After a fab reset alone the FIFO is cleared in three steps so that no stale word is read. Pushes and pops first
 stop on both sides through the reset status handshake, both halves are then cleared, and only then are they
-released. The pointers take no part in the domain reset.
+released. The pointers take no part in the domain reset, but the write pointer does not advance while it is high.
+Since ``fab_rst_n`` itself drops the AXI readies, a beat that the pins refused at the first edge of the reset is
+then stored beyond the pointer and never read.
 
 
 Regions and gating

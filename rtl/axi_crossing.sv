@@ -90,12 +90,18 @@ module axi_crossing
   // FAB HANDSHAKE
   logic fab_clear;
   logic [1:0] settle;
+  logic do_store;
   logic do_push;
 
   assign fab_clear = (fab_reset_req & core_ack_fab) | (core_reset_req_fab & ~fab_ack);
   assign fab_up = ~fab_reset_req & ~fab_ack & ~core_reset_req_fab & ~core_ack_fab;
   assign fab_space = write_gray != {~read_gray_fab[PTR_W-1:PTR_W-2], read_gray_fab[PTR_W-3:0]};
-  assign do_push = push & fab_up & fab_space;
+  // A push at the first edge of a fab reset is one that the ready pins, which fall with the reset pin,
+  // refused. It is stored beyond the pointer, which does not advance while the domain reset is high. The
+  // store does not see the reset, so an entry that the pointer takes is always written, and the Gray
+  // pointer changes in one bit, so a reset that rises at the edge gives either the old pointer or the new.
+  assign do_store = push & fab_up & fab_space;
+  assign do_push = do_store & ~fab_rst;
 
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin
@@ -134,7 +140,7 @@ module axi_crossing
 
   clock_gate u_gate_storage (
     .clk(fab_clk),
-    .en(do_push),
+    .en(do_store),
     .test_en(scan_en),
     .gclk(storage_clk)
   );

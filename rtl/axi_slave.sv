@@ -4,6 +4,7 @@ module axi_slave
 (
   input  logic fab_clk,
   input  logic fab_rst,
+  input  logic fab_rst_n,                // reset pin, for the ready outputs
   input  logic core_clk,
   input  logic core_rst,
   input  logic core_en,
@@ -154,6 +155,8 @@ module axi_slave
   logic write_bad;
   logic write_failed;
   logic write_needs_core;
+  logic aw_open;
+  logic w_open;
   logic aw_take;
   logic w_take;
   logic beat_last;
@@ -175,25 +178,25 @@ module axi_slave
                 | awaddr[55:50] != '0 | awaddr[49:46] > 4'd8;
 
   // AW pushes the burst address, so it waits for FIFO room like a beat.
-  assign awready = fab_up & ~write_active & b_room & fab_space;
-  assign aw_take = awvalid & awready;
+  assign aw_open = fab_up & ~write_active & b_room & fab_space;
+  assign aw_take = awvalid & aw_open;
   assign beat_last = write_remaining == '0;
   assign beat_err = write_bad | wstrb != 8'hFF;
 
   always_comb begin
-    wready = 1'b0;
+    w_open = 1'b0;
     if (write_active) begin
       if (!fab_up || !write_needs_core) begin
-        wready = 1'b1;
+        w_open = 1'b1;
       end else if (write_kind == WRITE_DOWNLOAD || (write_kind == WRITE_COMMIT && beat_last)) begin
-        wready = fab_space;
+        w_open = fab_space;
       end else begin
-        wready = 1'b1;
+        w_open = 1'b1;
       end
     end
   end
 
-  assign w_take = wvalid & wready;
+  assign w_take = wvalid & w_open;
 
   always_comb begin
     push = 1'b0;
@@ -310,10 +313,11 @@ module axi_slave
   logic read_data_ready;
   read_kind_t read_kind;
   logic [7:0] read_remaining;
+  logic ar_open;
   logic ar_take;
 
-  assign arready = fab_up & ~read_active & status_idle;
-  assign ar_take = arvalid & arready;
+  assign ar_open = fab_up & ~read_active & status_idle;
+  assign ar_take = arvalid & ar_open;
   assign status_start = ar_take & araddr[63:56] == SPACE_CONTROL & araddr[55:0] == '0;
   assign rvalid = read_active & read_data_ready;
   assign rlast = read_remaining == '0;
@@ -360,6 +364,13 @@ module axi_slave
       end
     end
   end
+
+  // READY PINS
+  // The reset pin drops the readies before its first edge reaches the flops. The slave may still take a
+  // transfer at that edge, where every flop it sets is reset, and the crossing keeps it out of the FIFO.
+  assign awready = aw_open & fab_rst_n;
+  assign wready = w_open & fab_rst_n;
+  assign arready = ar_open & fab_rst_n;
 
   // The control registers are clocked while anything can change them.
   assign active = fab_rst | ~fab_up | awvalid | wvalid | arvalid | write_active | read_active

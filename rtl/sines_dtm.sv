@@ -726,6 +726,7 @@ module sines_dtm
   axi_slave u_axi_slave (
     .fab_clk(fab_clk),
     .fab_rst(fab_rst),
+    .fab_rst_n(fab_rst_n),
     .core_clk(clk_free),
     .core_rst(core_rst),
     .core_en(region_en[REGION_DOWNLOAD]),

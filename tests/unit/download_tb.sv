@@ -5,7 +5,11 @@ module download_tb;
   logic fab_clk = 1'b0;
   logic core_clk = 1'b0;
   logic fab_rst = 1'b1;
+  logic fab_rst_n;
   logic core_rst = 1'b1;
+
+  // The pin falls as the domain reset rises, and rises as it is released.
+  assign fab_rst_n = !fab_rst;
 
   always #625 fab_clk = ~fab_clk;
   always begin
@@ -70,6 +74,7 @@ module download_tb;
   axi_slave u_axi_slave (
     .fab_clk(fab_clk),
     .fab_rst(fab_rst),
+    .fab_rst_n(fab_rst_n),
     .core_clk(core_clk),
     .core_rst(core_rst),
     .core_en(1'b1),
@@ -408,6 +413,7 @@ module download_tb;
   logic [63:0] value;
   logic [1:0] resp;
   logic [45:0] base;
+  logic [3:0] pointer;
 
   initial begin
     repeat (5) @(posedge fab_clk);
@@ -587,6 +593,56 @@ module download_tb;
       for (int word = 0; word < 8; word++) begin
         if (packet.words[word] != 64'd0 && packet.words[word] != word_for(packet.die, {packet.line, 6'(8 * word)})) begin
           $error("fab reset: stale or misplaced word %h in line %h", packet.words[word], packet.line);
+          errors++;
+        end
+      end
+    end
+
+    // FAB RESET PIN BETWEEN EDGES
+    // Every AXI ready falls with the pin. The beat offered there stays out of the FIFO although the slave's
+    // flops take it at the next edge, so every word sent afterwards is still one that was written.
+    fork
+      begin
+        fork
+          write_burst(4'd14, download_address(4'd8, base + 46'd2048), 64, 8'hFF, -1, 3'd3);
+        join_none
+        repeat (30) @(posedge fab_clk);
+        #300;
+        if (!arready || !(wvalid && wready)) begin
+          $error("fab reset pin: no beat offered and arready %b before the pin fell", arready);
+          errors++;
+        end
+        pointer = u_axi_slave.u_crossing.write_gray;
+        fab_rst = 1'b1;
+        #1;
+        if (awready || wready || arready) begin
+          $error("fab reset pin: readies %b %b %b high after the pin fell", awready, wready, arready);
+          errors++;
+        end
+        @(posedge fab_clk);
+        #1;
+        if (u_axi_slave.u_crossing.write_gray != pointer) begin
+          $error("fab reset pin: the refused beat entered the write FIFO");
+          errors++;
+        end
+        disable fork;
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        @(posedge fab_clk);
+        fab_rst <= 1'b0;
+      end
+    join
+    responses.delete();
+    write_burst(4'd15, download_address(4'd8, base + 46'd3072), 8, 8'hFF, -1, 3'd3);
+    commit();
+    expect_responses(2, 2'b00, "after a fab reset pin between edges");
+    wait_idle(2000);
+    while (packets.size() != 0) begin
+      packet_t packet;
+      packet = packets.pop_front();
+      for (int word = 0; word < 8; word++) begin
+        if (packet.words[word] != 64'd0 && packet.words[word] != word_for(packet.die, {packet.line, 6'(8 * word)})) begin
+          $error("fab reset pin: stale or misplaced word %h in line %h", packet.words[word], packet.line);
           errors++;
         end
       end
