@@ -46,9 +46,9 @@ clock must run while the reset is released. The other clocks may be stopped mean
 The ready outputs fall with the reset pin of their domain (``dlN_rx_ready`` and ``lap_rx_ready`` with
 ``core_rst_n``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` with ``fab_rst_n``) and stay low at least until
 the domain is out of reset. Every other output takes its reset value by the second rising edge of its clock after
-its reset pin falls. In a core reset ``axi_awready`` and ``axi_arready`` fall once the fab_clk side has seen it, at
-most one core_clk and three fab_clk cycles after ``core_rst_n`` falls, and a burst taken before then is treated
-like one already accepted.
+its reset pin falls, except ``lap_tx_data``, which is not reset and counts only with ``lap_tx_valid``. In a core
+reset ``axi_awready`` and ``axi_arready`` fall once the fab_clk side has seen it, at most one core_clk and three
+fab_clk cycles after ``core_rst_n`` falls, and a burst taken before then is treated like one already accepted.
 
 .. table:: Clock and reset pins
 
