@@ -17,10 +17,9 @@ Ports
 =====
 
 Every input is registered right at the boundary and every output comes from a register, except the clocks,
-the resets and the scan pins. The ready outputs also pass one gate from the reset pin of their domain. The transmit
-ready inputs (``dlN_tx_ready`` and ``lap_tx_ready``) drive only the
-enable of the transmit register at the pins. Inputs are sampled and outputs change on the rising edge of the
-interface clock.
+the resets and the scan pins. The ready outputs also pass one gate from the reset pin of their domain (see Clocks
+and resets). The transmit ready inputs (``dlN_tx_ready`` and ``lap_tx_ready``) drive only the enable of the
+transmit register at the pins. Inputs are sampled and outputs change on the rising edge of the interface clock.
 
 .. table:: Interfaces
 
