@@ -17,9 +17,9 @@ Ports
 =====
 
 Every input is registered right at the boundary and every output comes from a register, except the clocks,
-the resets and the scan pins. The transmit ready inputs (``dlN_tx_ready`` and ``lap_tx_ready``) drive only the
-enable of the transmit register at the pins. Inputs are sampled and outputs change on the rising edge of the
-interface clock.
+the resets and the scan pins. The ready outputs also pass one gate from the reset pin of their domain (see Clocks
+and resets). The transmit ready inputs (``dlN_tx_ready`` and ``lap_tx_ready``) drive only the enable of the
+transmit register at the pins. Inputs are sampled and outputs change on the rising edge of the interface clock.
 
 .. table:: Interfaces
 
@@ -41,6 +41,13 @@ The four clocks are asynchronous to each other. Each reset is active low, assert
 through a two-stage synchronizer in its domain, so the domain leaves reset on the second or third rising edge of
 its clock after the pin rises. A reset pin must be held low for at least one period of its clock, and that
 clock must run while the reset is released. The other clocks may be stopped meanwhile.
+
+The ready outputs fall with the reset pin of their domain (``dlN_rx_ready`` and ``lap_rx_ready`` with
+``core_rst_n``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` with ``fab_rst_n``) and stay low at least until
+the domain is out of reset. Every other output takes its reset value by the second rising edge of its clock after
+its reset pin falls, except ``lap_tx_data``, which is not reset and counts only with ``lap_tx_valid``. In a core
+reset ``axi_awready`` and ``axi_arready`` fall once the fab_clk side has seen it, at most one core_clk and three
+fab_clk cycles after ``core_rst_n`` falls, and a burst taken before then is treated like one already accepted.
 
 .. table:: Clock and reset pins
 
@@ -255,7 +262,10 @@ dropped.
 
 A link sends a frame when any count has changed since its last frame or a nak is due. Otherwise it repeats its
 last frame every 16 cycles while its region is awake. It keeps its region awake until its current counts have been
-sent twice since they last changed, so a damaged last frame is repaired before the link sleeps.
+sent twice since they last changed, so a damaged last frame is repaired before the link sleeps. A link also sends
+its counts again once two good frames that repeat the peer's last good frame have arrived since its own last frame.
+A peer that waits awake for counts that reached it damaged thus gets them after its second repeat, while a
+settling peer repeats its counts only once and idle links stay quiet.
 
 Credits
 -------
@@ -794,7 +804,8 @@ Core reset alone
   reset values. The local access port is reset with the core.
 - Every link goes to INIT1, so its peer re-initializes and discards any partial packet.
 - AXI bursts already accepted are answered SLVERR by the fab_clk side, which takes and drops their remaining
-  beats. No new AXI address or data is taken until the core is out of reset and the crossing is re-established.
+  beats. Once the fab_clk side has seen the reset, no new AXI address or data is taken until the core is out of
+  reset and the crossing is re-established.
 - The probe side and the cfg side each see the core reset at the third or fourth rising edge of their own clock
   after ``core_rst_n`` falls, or one edge later when a synchronizer settles late. A request that a side raised
   before it saw the reset is pending. The core takes only requests raised later and holds them until it is out of

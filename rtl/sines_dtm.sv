@@ -307,6 +307,7 @@ module sines_dtm
   logic [NUM_REGIONS-1:0] region_en;
   logic [NUM_REGIONS-1:0] wake_req;
   logic [NUM_LINKS-1:0] link_en;
+  logic lap_en;
 
   clock_ctrl u_clock_ctrl (
     .core_clk(core_clk),
@@ -318,6 +319,7 @@ module sines_dtm
     .region_clk(region_clk),
     .region_en(region_en),
     .link_en(link_en),
+    .lap_en(lap_en),
     .rst(core_rst)
   );
 
@@ -369,6 +371,8 @@ module sines_dtm
   // LINK STATUS
   logic [NUM_LINKS-1:0] link_reinit;
   logic [NUM_LINKS-1:0] link_wake;
+  logic [NUM_LINKS-1:0] link_rx_held;
+  logic [NUM_LINKS-1:0] link_rx_ready;
   logic [NUM_LINKS-1:0][15:0] link_crc_errors;
   logic [NUM_LINKS-1:0][15:0] link_replays;
 
@@ -459,6 +463,7 @@ module sines_dtm
   logic [31:0] dl_status;
   logic [15:0] stray_responses;
   logic lap_busy;
+  logic lap_ready;
 
   // CROSS-REGION HANDSHAKES
   // A transfer between two regions is seen by both sides only in a cycle in which both clocks run.
@@ -512,12 +517,25 @@ module sines_dtm
     assign die_dead[die] = out_dead[PORT_LINK0 + die - 1];
   end
 
+  // READY PINS
+  // The reset pin itself drops the receive readies, since the reset reaches the registers behind them only at
+  // the next edge. The enables beside them reset to asleep and hold them low until the core leaves reset.
+  assign dl0_rx_ready = link_rx_ready[0] & core_rst_n;
+  assign dl1_rx_ready = link_rx_ready[1] & core_rst_n;
+  assign dl2_rx_ready = link_rx_ready[2] & core_rst_n;
+  assign dl3_rx_ready = link_rx_ready[3] & core_rst_n;
+  assign dl4_rx_ready = link_rx_ready[4] & core_rst_n;
+  assign dl5_rx_ready = link_rx_ready[5] & core_rst_n;
+  assign dl6_rx_ready = link_rx_ready[6] & core_rst_n;
+  assign dl7_rx_ready = link_rx_ready[7] & core_rst_n;
+  assign lap_rx_ready = lap_ready & core_rst_n;
+
   // WAKE REQUESTS
   assign wake_req[REGION_NORTH] = |link_wake[3:0] | |route_req[5:2];
   assign wake_req[REGION_SOUTH] = |link_wake[7:4] | |route_req[9:6];
   // A link that re-initializes wakes the switch, so that its credit counts for that output are cleared.
   assign wake_req[REGION_SWITCH] = switch_busy | lap_busy | lap_rx_valid | |in_valid | |link_reinit
-                                 | dl0_rx_valid | dl1_rx_valid | dl2_rx_valid | dl3_rx_valid
+                                 | |link_rx_held | dl0_rx_valid | dl1_rx_valid | dl2_rx_valid | dl3_rx_valid
                                  | dl4_rx_valid | dl5_rx_valid | dl6_rx_valid | dl7_rx_valid;
   assign wake_req[REGION_HOST] = probe_sync_wake | cfg_wake | dbgq_wake | dlq_rd_valid | route_req[PORT_HOST]
                                | scoreboard_busy | ap_bank_busy | host_port_busy;
@@ -712,6 +730,7 @@ module sines_dtm
   axi_slave u_axi_slave (
     .fab_clk(fab_clk),
     .fab_rst(fab_rst),
+    .fab_rst_n(fab_rst_n),
     .core_clk(clk_free),
     .core_rst(core_rst),
     .core_en(region_en[REGION_DOWNLOAD]),
@@ -831,14 +850,14 @@ module sines_dtm
   lap_port u_lap_port (
     .clk(region_clk[REGION_SWITCH]),
     .rst(core_rst),
-    .region_en(region_en[REGION_SWITCH]),
+    .region_en(lap_en),
     .tx_valid(lap_tx_valid),
     .tx_ready(lap_tx_ready),
     .tx_data(lap_tx_data),
     .tx_last(lap_tx_last),
     .tx_abort(lap_tx_abort),
     .rx_valid(lap_rx_valid),
-    .rx_ready(lap_rx_ready),
+    .rx_ready(lap_ready),
     .rx_data(lap_rx_data),
     .rx_last(lap_rx_last),
     .cmd_credits(lap_cmd_credits),
@@ -869,7 +888,7 @@ module sines_dtm
     .tx_seq(dl0_tx_seq),
     .tx_crc(dl0_tx_crc),
     .rx_valid(dl0_rx_valid),
-    .rx_ready(dl0_rx_ready),
+    .rx_ready(link_rx_ready[0]),
     .rx_data(dl0_rx_data),
     .rx_seq(dl0_rx_seq),
     .rx_crc(dl0_rx_crc),
@@ -898,6 +917,7 @@ module sines_dtm
     .link_up(out_up[2]),
     .link_reinit(link_reinit[0]),
     .wake(link_wake[0]),
+    .rx_held(link_rx_held[0]),
     .crc_errors(link_crc_errors[0]),
     .replays(link_replays[0])
   );
@@ -913,7 +933,7 @@ module sines_dtm
     .tx_seq(dl1_tx_seq),
     .tx_crc(dl1_tx_crc),
     .rx_valid(dl1_rx_valid),
-    .rx_ready(dl1_rx_ready),
+    .rx_ready(link_rx_ready[1]),
     .rx_data(dl1_rx_data),
     .rx_seq(dl1_rx_seq),
     .rx_crc(dl1_rx_crc),
@@ -942,6 +962,7 @@ module sines_dtm
     .link_up(out_up[3]),
     .link_reinit(link_reinit[1]),
     .wake(link_wake[1]),
+    .rx_held(link_rx_held[1]),
     .crc_errors(link_crc_errors[1]),
     .replays(link_replays[1])
   );
@@ -957,7 +978,7 @@ module sines_dtm
     .tx_seq(dl2_tx_seq),
     .tx_crc(dl2_tx_crc),
     .rx_valid(dl2_rx_valid),
-    .rx_ready(dl2_rx_ready),
+    .rx_ready(link_rx_ready[2]),
     .rx_data(dl2_rx_data),
     .rx_seq(dl2_rx_seq),
     .rx_crc(dl2_rx_crc),
@@ -986,6 +1007,7 @@ module sines_dtm
     .link_up(out_up[4]),
     .link_reinit(link_reinit[2]),
     .wake(link_wake[2]),
+    .rx_held(link_rx_held[2]),
     .crc_errors(link_crc_errors[2]),
     .replays(link_replays[2])
   );
@@ -1001,7 +1023,7 @@ module sines_dtm
     .tx_seq(dl3_tx_seq),
     .tx_crc(dl3_tx_crc),
     .rx_valid(dl3_rx_valid),
-    .rx_ready(dl3_rx_ready),
+    .rx_ready(link_rx_ready[3]),
     .rx_data(dl3_rx_data),
     .rx_seq(dl3_rx_seq),
     .rx_crc(dl3_rx_crc),
@@ -1030,6 +1052,7 @@ module sines_dtm
     .link_up(out_up[5]),
     .link_reinit(link_reinit[3]),
     .wake(link_wake[3]),
+    .rx_held(link_rx_held[3]),
     .crc_errors(link_crc_errors[3]),
     .replays(link_replays[3])
   );
@@ -1045,7 +1068,7 @@ module sines_dtm
     .tx_seq(dl4_tx_seq),
     .tx_crc(dl4_tx_crc),
     .rx_valid(dl4_rx_valid),
-    .rx_ready(dl4_rx_ready),
+    .rx_ready(link_rx_ready[4]),
     .rx_data(dl4_rx_data),
     .rx_seq(dl4_rx_seq),
     .rx_crc(dl4_rx_crc),
@@ -1074,6 +1097,7 @@ module sines_dtm
     .link_up(out_up[6]),
     .link_reinit(link_reinit[4]),
     .wake(link_wake[4]),
+    .rx_held(link_rx_held[4]),
     .crc_errors(link_crc_errors[4]),
     .replays(link_replays[4])
   );
@@ -1089,7 +1113,7 @@ module sines_dtm
     .tx_seq(dl5_tx_seq),
     .tx_crc(dl5_tx_crc),
     .rx_valid(dl5_rx_valid),
-    .rx_ready(dl5_rx_ready),
+    .rx_ready(link_rx_ready[5]),
     .rx_data(dl5_rx_data),
     .rx_seq(dl5_rx_seq),
     .rx_crc(dl5_rx_crc),
@@ -1118,6 +1142,7 @@ module sines_dtm
     .link_up(out_up[7]),
     .link_reinit(link_reinit[5]),
     .wake(link_wake[5]),
+    .rx_held(link_rx_held[5]),
     .crc_errors(link_crc_errors[5]),
     .replays(link_replays[5])
   );
@@ -1133,7 +1158,7 @@ module sines_dtm
     .tx_seq(dl6_tx_seq),
     .tx_crc(dl6_tx_crc),
     .rx_valid(dl6_rx_valid),
-    .rx_ready(dl6_rx_ready),
+    .rx_ready(link_rx_ready[6]),
     .rx_data(dl6_rx_data),
     .rx_seq(dl6_rx_seq),
     .rx_crc(dl6_rx_crc),
@@ -1162,6 +1187,7 @@ module sines_dtm
     .link_up(out_up[8]),
     .link_reinit(link_reinit[6]),
     .wake(link_wake[6]),
+    .rx_held(link_rx_held[6]),
     .crc_errors(link_crc_errors[6]),
     .replays(link_replays[6])
   );
@@ -1177,7 +1203,7 @@ module sines_dtm
     .tx_seq(dl7_tx_seq),
     .tx_crc(dl7_tx_crc),
     .rx_valid(dl7_rx_valid),
-    .rx_ready(dl7_rx_ready),
+    .rx_ready(link_rx_ready[7]),
     .rx_data(dl7_rx_data),
     .rx_seq(dl7_rx_seq),
     .rx_crc(dl7_rx_crc),
@@ -1206,6 +1232,7 @@ module sines_dtm
     .link_up(out_up[9]),
     .link_reinit(link_reinit[7]),
     .wake(link_wake[7]),
+    .rx_held(link_rx_held[7]),
     .crc_errors(link_crc_errors[7]),
     .replays(link_replays[7])
   );
