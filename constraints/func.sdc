@@ -59,3 +59,12 @@ set_port_budget {-clock probe_clk} 9000 {probe_tdo probe_tdo_oe probe_sticky_err
 set_port_budget {-clock probe_clk} 8000 {probe_rst_n}
 set probe_outside [at_mean_arrival probe_clk]
 set_port_budget $probe_outside 8000 {scan_in[18] scan_out[18]}
+
+# RESET PINS TO READY OUTPUTS
+# Each receive and AXI ready output is also gated by its domain's reset pin, so that it falls as the reset is
+# asserted, before the first clock edge in reset clears the ready registers. The reset pin is asserted
+# asynchronously and these paths have no clock edge to meet, so they are not timed. The pin's release does not
+# pass the gate, because the registers behind it hold the ready low until the domain is out of reset. The
+# testbench asserts every ready low from the fall of its reset pin to the end of the reset.
+set_false_path -from [get_ports core_rst_n] -to [get_ports {dl*_rx_ready lap_rx_ready}]
+set_false_path -from [get_ports fab_rst_n] -to [get_ports {axi_awready axi_wready axi_arready}]
