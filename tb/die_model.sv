@@ -74,6 +74,9 @@ package endpoint_pkg;
     bit owed [32];
     int late_cycles;
     bit mute;
+    int drop_answers;                   // next answers never sent
+    int hold_answers;                   // next answers kept back until release_held
+    answer_t held [$];
 
     // OWN REQUESTS
     logic [4:0] next_tag;
@@ -98,6 +101,8 @@ package endpoint_pkg;
       last_data = '0;
       late_cycles = 0;
       mute = 0;
+      drop_answers = 0;
+      hold_answers = 0;
       for (int i = 0; i < 32; i++) begin
         owed[i] = 0;
       end
@@ -271,8 +276,26 @@ package endpoint_pkg;
         end
       endcase
 
-      if (!mute) begin
-        answers.push_back(answer);
+      if (mute) begin
+        return;
+      end
+      if (drop_answers > 0) begin
+        drop_answers--;
+        return;
+      end
+      if (hold_answers > 0) begin
+        hold_answers--;
+        held.push_back(answer);
+        return;
+      end
+      answers.push_back(answer);
+    endfunction
+
+    // Held answers go out now, oldest first, ahead of those not yet due.
+    function void release_held(input longint now);
+      while (held.size() > 0) begin
+        held[held.size() - 1].due = 32'(now);
+        answers.push_front(held.pop_back());
       end
     endfunction
 
@@ -391,6 +414,7 @@ package endpoint_pkg;
       response_flits.delete();
       response_aborted = 0;
       answers.delete();
+      held.delete();
       for (int i = 0; i < 32; i++) begin
         owed[i] = 0;
       end
@@ -404,7 +428,8 @@ package endpoint_pkg;
     endfunction
 
     function int busy();
-      return answers.size() + requests.num() + send_lengths.size() + command_flits.size() + response_flits.size();
+      return answers.size() + held.size() + requests.num() + send_lengths.size() + command_flits.size()
+             + response_flits.size();
     endfunction
   endclass
 
@@ -420,6 +445,8 @@ package endpoint_pkg;
     int lose_frames;                   // next status frames not sent at all
     bit frame_request;                 // send a status frame now, as after lost ones
     int ignore_frames;                 // next status frames from the block lost
+    int damage_frames_in;              // next status frames from the block seen with a bad CRC-8
+    bit repeat_while_waiting;          // repeat the last frame every 16 cycles while a packet waits for credits
     bit dead;                          // stop taking flits
     bit stall;                         // stop draining the receive buffers
     bit stall_commands;                // stop draining the command buffer only
@@ -441,6 +468,8 @@ package endpoint_pkg;
     int duplicates;
     int frames_received;
     int window_peak;                   // most new flits seen beyond the last ack delivered to the block
+    int frames_damaged;
+    int cmd_room;                      // command credits held toward the block
     // LOGS
     longint header_in_cycle [$];       // headers seen at the block's tx pins, first cycle shown
     logic [63:0] header_in_data [$];
@@ -659,6 +688,11 @@ module die_model
       return;
     end
     ctl.frames_received++;
+    if (ctl.damage_frames_in > 0) begin
+      ctl.damage_frames_in--;
+      ctl.frames_damaged++;
+      return;
+    end
     if (crc != so_crc) begin
       if (!ctl.peer_corrupts) begin
         fail($sformatf("status frame with bad CRC %h from the block", so_crc));
@@ -935,6 +969,7 @@ module die_model
     cycle++;
     ctl.up = state == UP;
     ctl.quiet = idle();
+    ctl.cmd_room = int'(8'(peer_cmd_limit - sent_cmd));
 
     if (ctl.hold_reset > 0) begin
       ctl.hold_reset--;
@@ -1027,7 +1062,8 @@ module die_model
         if (counts != last_counts || nak_due || frame_now) begin
           send_frame = 1;
           repeats = counts != last_counts || frame_now ? 1 : repeats + 1;
-        end else if (status_timer >= STATUS_INTERVAL && repeats < STATUS_REPEATS) begin
+        end else if (status_timer >= STATUS_INTERVAL
+                     && (repeats < STATUS_REPEATS || (ctl.repeat_while_waiting && ep.send_lengths.size() > 0))) begin
           send_frame = 1;
           repeats++;
         end
