@@ -1143,6 +1143,7 @@ module sines_dtm_tb;
 
   // RUNS
   `include "probe_tests.svh"
+  `include "tag_tests.svh"
 
   // PROBE TRAFFIC
   task automatic probe_connect();
@@ -1407,6 +1408,9 @@ module sines_dtm_tb;
     // Replays toward die 1 over aborted packets
     aborted_replays(4);
     check_die_writes();
+
+    // Credits returned in two damaged frames in a row
+    credit_frames_damaged(2, 5, 1);
     $display("link errors: CRC drops at dies %0d/%0d, naks %0d/%0d/%0d, timer replays %0d, ERR_COUNT %h",
              ctls[1].crc_drops, ctls[6].crc_drops, ctls[1].naks_received, ctls[3].naks_received,
              ctls[6].naks_sent, ctls[4].timer_replays, counts);
@@ -1701,6 +1705,10 @@ module sines_dtm_tb;
     for (int src = 1; src < 9; src++) begin
       cut_incoming_packet(src, (src + 4) % 8 + 1);
     end
+
+    // Slots held by lost, late and aborted answers
+    tag_lost_answer(6, 2);
+    tag_other_losses(5);
   endtask
 
   task automatic cut_incoming_packet(input int src, input int dest);
@@ -2044,6 +2052,10 @@ module sines_dtm_tb;
 
     // A download line that waits for a tag of a die whose slots are all held delays no debug access to another die
     held_download_line();
+
+    // Slots held by a die that never answers and by a cut line
+    tag_silent_die(7, 2);
+    tag_cut_line(8, 2);
   endtask
 
   // The local access port answers the first of twelve download lines late, and the lines after it and the debug
