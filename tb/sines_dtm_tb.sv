@@ -1411,6 +1411,10 @@ module sines_dtm_tb;
 
     // Credits returned in two damaged frames in a row
     credit_frames_damaged(2, 5, 1);
+
+    // Slots held by an aborted answer and by a lost answer of the local access port
+    tag_other_losses(5);
+
     $display("link errors: CRC drops at dies %0d/%0d, naks %0d/%0d/%0d, timer replays %0d, ERR_COUNT %h",
              ctls[1].crc_drops, ctls[6].crc_drops, ctls[1].naks_received, ctls[3].naks_received,
              ctls[6].naks_sent, ctls[4].timer_replays, counts);
@@ -1706,9 +1710,8 @@ module sines_dtm_tb;
       cut_incoming_packet(src, (src + 4) % 8 + 1);
     end
 
-    // Slots held by lost, late and aborted answers
+    // Slots held by lost and late answers
     tag_lost_answer(6, 2);
-    tag_other_losses(5);
   endtask
 
   task automatic cut_incoming_packet(input int src, input int dest);

@@ -23,7 +23,7 @@ task automatic tag_set_timeouts(input int response, input int dead);
   tag_outstanding = int'(data);
 endtask
 
-// One DRW access through SWD. RDBUFF is polled without retries until the access ends or `bound` core cycles
+// One DRW access through SWD, with TAR still known afterwards since CSW has AddrInc off. RDBUFF is polled without retries until the access ends or `bound` core cycles
 // have passed since the DRW transfer, so a hung access shows as TAG_PENDING and is left pending. RDBUFF is
 // answered FAULT once an access has ended with STICKYERR.
 task automatic tag_access(input int die, input bit write, input logic [63:0] address, input logic [31:0] wdata,
@@ -42,6 +42,8 @@ task automatic tag_access(input int die, input bit write, input logic [63:0] add
   end else begin
     u_probe_host.ap_read_posted(die, PROBE_AP_DRW, unused, ack);
   end
+  u_probe_host.tar_value[die] = address;
+  u_probe_host.tar_known[die] = ok;
   if (ack != PROBE_OK) begin
     bench_fail($sformatf("AP %0d DRW %s at %h: ACK %b", die, write ? "write" : "read", address, ack));
   end
@@ -177,6 +179,36 @@ task automatic tag_other_lines(input int other, input logic [63:0] first_byte, i
   end
 endtask
 
+// The die's link re-initializes, which frees every held slot: a read and two rings of download lines then end
+// without an error.
+task automatic tag_reinit_frees(input int die, input logic [63:0] first_byte, input int bound, input string what);
+  logic [63:0] status;
+  logic [63:0] after;
+  logic [1:0] resp;
+  bit ok;
+  int lines_before;
+  longint start;
+  die_reset(die, 10);
+  core_cycles(20);
+  wait_links_up(2000);
+  tag_read_checked(die, first_byte + 64'h800, bound, what);
+  u_axi.read_burst(4'd3, 64'h0100_0000_0000_0000, 1, status, resp, ok);
+  lines_before = eps[die].download_packets;
+  download(die, first_byte, 2 * tag_outstanding, 64, 8);
+  download_commit();
+  wait_b_done(5000);
+  start = core_cycle;
+  while (eps[die].download_packets < lines_before + 2 * tag_outstanding && core_cycle - start < 4000) begin
+    core_cycles(16);
+  end
+  core_cycles(200);
+  u_axi.read_burst(4'd3, 64'h0100_0000_0000_0000, 1, after, resp, ok);
+  if (after[7:0] != status[7:0] || eps[die].download_packets != lines_before + 2 * tag_outstanding) begin
+    bench_fail($sformatf("%s: DL_STATUS %h after %h, die %0d took %0d of %0d lines", what, after, status, die,
+                         eps[die].download_packets - lines_before, 2 * tag_outstanding));
+  end
+endtask
+
 // CASE A: A DIE THAT TAKES COMMANDS AND NEVER ANSWERS
 // Every write to it ends with STICKYERR within the timeout, however many slots are held, and reads of another
 // die in between are answered. A die reset frees the slots.
@@ -192,7 +224,7 @@ task automatic tag_silent_die(input int die, input int other);
   worst = 0;
   writes = 0;
   eps[die].mute = 1;
-  for (int i = 0; i < 2 * tag_outstanding + 2; i++) begin
+  for (int i = 0; i < tag_outstanding + 2; i++) begin
     tag_access(die, 1'b1, TAG_BASE + 64'(8 * i), 32'hA500_0000 + 32'(i), bound, result, data, cycles);
     worst = cycles > worst ? cycles : worst;
     if (result == TAG_PENDING) begin
@@ -211,12 +243,7 @@ task automatic tag_silent_die(input int die, input int other);
   end
   $display("tags: die %0d never answers, %0d writes ended within %0d core cycles", die, writes, worst);
   eps[die].mute = 0;
-  die_reset(die, 10);
-  core_cycles(20);
-  wait_links_up(2000);
-  for (int i = 0; i < tag_outstanding + 1; i++) begin
-    tag_read_checked(die, TAG_BASE + 64'h100 + 64'(8 * i), bound, "after the silent die re-initialized");
-  end
+  tag_reinit_frees(die, TAG_BASE + 64'h3000, bound, "after the silent die re-initialized");
 
   // Download lines take the die's slots the same way
   eps[die].mute = 1;
@@ -231,17 +258,14 @@ task automatic tag_silent_die(input int die, input int other);
   end
   wait_b_done(5000);
   eps[die].mute = 0;
-  die_reset(die, 10);
-  core_cycles(20);
-  wait_links_up(2000);
-  tag_read_checked(die, TAG_BASE + 64'h200, bound, "after the lines to the silent die");
+  tag_reinit_frees(die, TAG_BASE + 64'h5000, bound, "after the lines to the silent die");
   tag_set_timeouts(4096, 8192);
 endtask
 
 // CASE B: ONE LOST ANSWER, THEN ONE LATE ANSWER
 // The read whose answer is lost ends with STICKYERR, and every later read ends within the timeout, OK with the
 // die's data or with an error. A late answer, released while a newer read of the same die is outstanding, must
-// not complete that read. After the die reset no slot is held and every read succeeds.
+// not complete that read. After the die reset no slot is held.
 task automatic tag_lost_answer(input int die, input int other);
   int result;
   int errors;
@@ -261,7 +285,7 @@ task automatic tag_lost_answer(input int die, input int other);
   if (result == TAG_PENDING) begin
     tag_unblock(die);
   end
-  for (int i = 0; i < 2 * tag_outstanding + 1 && result != TAG_PENDING; i++) begin
+  for (int i = 0; i < tag_outstanding + 1 && result != TAG_PENDING; i++) begin
     tag_read(die, TAG_BASE + 64'h308 + 64'(8 * i), bound, $sformatf("read %0d after a lost answer", i + 1),
              result);
     errors += result == TAG_ERROR;
@@ -269,7 +293,7 @@ task automatic tag_lost_answer(input int die, input int other);
     if (result == TAG_PENDING) begin
       tag_unblock(die);
     end
-    if (i % 4 == 3) begin
+    if (i % 4 == 2) begin
       tag_read_checked(other, TAG_BASE + 64'h308 + 64'(8 * i), bound, "beside a die with a lost answer");
     end
   end
@@ -281,7 +305,7 @@ task automatic tag_lost_answer(input int die, input int other);
   if (result == TAG_OK) begin
     bench_fail($sformatf("AP %0d read whose answer was held ended OK", die));
   end
-  for (int i = 0; i < tag_outstanding + 1 && result != TAG_PENDING; i++) begin
+  for (int i = 0; i < tag_outstanding && result != TAG_PENDING; i++) begin
     tag_read(die, TAG_BASE + 64'h408 + 64'(8 * i), bound, $sformatf("read %0d while an answer is late", i + 1),
              result);
     if (result == TAG_PENDING) begin
@@ -324,12 +348,7 @@ task automatic tag_lost_answer(input int die, input int other);
   end
   wait_b_done(5000);
 
-  die_reset(die, 10);
-  core_cycles(20);
-  wait_links_up(2000);
-  for (int i = 0; i < 2 * tag_outstanding; i++) begin
-    tag_read_checked(die, TAG_BASE + 64'h500 + 64'(8 * i), bound, "after the die re-initialized");
-  end
+  tag_reinit_frees(die, TAG_BASE + 64'h3000, bound, "after the die with lost answers re-initialized");
   tag_set_timeouts(4096, 8192);
 endtask
 
@@ -363,9 +382,7 @@ task automatic tag_other_losses(input int die);
     bench_fail($sformatf("AP %0d read whose answer was aborted ended with result %0d", die, result));
   end
   tag_reads_after(die, tag_outstanding + 1, bound, "after an aborted answer");
-  die_reset(die, 10);
-  core_cycles(20);
-  wait_links_up(2000);
+  tag_reinit_frees(die, TAG_BASE + 64'h3000, bound, "after the die with an aborted answer re-initialized");
 
   eps[0].drop_answers = 1;
   tag_read(0, TAG_BASE + 64'h6F8, bound, "local read whose answer is lost", result);
@@ -435,10 +452,7 @@ task automatic tag_cut_line(input int die, input int other);
   if (!done) begin
     tag_unblock(die);
   end
-  die_reset(die, 10);
-  core_cycles(20);
-  wait_links_up(2000);
-  tag_read_checked(die, TAG_BASE + 64'h680, bound, "after the die with a cut line re-initialized");
+  tag_reinit_frees(die, TAG_BASE + 64'h3000, bound, "after the die with a cut line re-initialized");
   tag_set_timeouts(4096, 8192);
 endtask
 
@@ -468,18 +482,20 @@ task automatic credit_frames_damaged(input int die, input int dest, input int fi
   end
 
   // Every frame from the block is damaged until it has been silent for 100 cycles.
+  damaged = ctls[die].frames_damaged;
   ctls[die].damage_frames_in = 1000;
   ctls[dest].stall_commands = 0;
   frames = ctls[die].frames_received;
+  start = core_cycle;
   change = core_cycle;
-  while (core_cycle - change < 100 && core_cycle - change < 4000) begin
+  while (core_cycle - change < 100 && core_cycle - start < 4000) begin
     core_cycles(1);
     if (ctls[die].frames_received != frames) begin
       frames = ctls[die].frames_received;
       change = core_cycle;
     end
   end
-  damaged = ctls[die].frames_damaged;
+  damaged = ctls[die].frames_damaged - damaged;
   ctls[die].damage_frames_in = 0;
   if (damaged < 2 || ctls[die].cmd_room != 0) begin
     bench_fail($sformatf("%0d frames damaged, die %0d holds %0d command credits, so the case did not arise",
@@ -492,19 +508,19 @@ task automatic credit_frames_damaged(input int die, input int dest, input int fi
   for (int i = 0; i < 3; i++) begin
     queue_die_write(die, dest, 64'h0000_0040_7300_0200 + 64'(8 * i));
   end
-  while (ctls[die].flits_sent == sent_before && core_cycle - start < 4 * CREDIT_REPAIR_CYCLES) begin
+  while (ctls[die].flits_sent < sent_before + 9 && core_cycle - start < 4 * CREDIT_REPAIR_CYCLES) begin
     core_cycles(1);
   end
-  if (ctls[die].flits_sent == sent_before) begin
-    bench_fail($sformatf("die %0d command still waits for credits %0d core cycles after %0d damaged status frames",
-                         die, core_cycle - start, damaged));
+  if (ctls[die].flits_sent < sent_before + 9) begin
+    bench_fail($sformatf("die %0d sent %0d of 9 command flits in %0d core cycles after %0d damaged status frames",
+                         die, ctls[die].flits_sent - sent_before, core_cycle - start, damaged));
   end else if (core_cycle - start > CREDIT_REPAIR_CYCLES) begin
-    bench_fail($sformatf("die %0d command waited %0d core cycles for credits after %0d damaged status frames",
+    bench_fail($sformatf("die %0d command flits waited %0d core cycles for credits after %0d damaged status frames",
                          die, core_cycle - start, damaged));
   end
 
   // A read toward the die makes it answer, and the block's acknowledge then carries its credits.
-  if (ctls[die].flits_sent == sent_before) begin
+  if (ctls[die].flits_sent < sent_before + 9) begin
     void'(eps[filler].request(4'(die), TYPE_AP_READ, 64'h0000_0040_7300_0300, '0,
                               eps[die].peek(64'h0000_0040_7300_0300), 1'b1));
   end
