@@ -517,6 +517,9 @@ task automatic credit_frames_damaged(input int die, input int dest, input int fi
   end else if (core_cycle - start > CREDIT_REPAIR_CYCLES) begin
     bench_fail($sformatf("die %0d command flits waited %0d core cycles for credits after %0d damaged status frames",
                          die, core_cycle - start, damaged));
+  end else begin
+    $display("credits: die %0d sent 9 command flits %0d core cycles after %0d damaged status frames", die,
+             core_cycle - start, damaged);
   end
 
   // A read toward the die makes it answer, and the block's acknowledge then carries its credits.
