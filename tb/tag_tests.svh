@@ -328,6 +328,7 @@ task automatic tag_lost_answer(input int die, input int other);
       eps[die].release_held(core_cycle);
     end
   join
+  $display("tags: late answer released %s the newer read reached the die", released ? "after" : "before");
   if (released && result != TAG_OK) begin
     bench_fail($sformatf("AP %0d read answered in time behind a late answer ended with result %0d", die, result));
   end
