@@ -2047,52 +2047,106 @@ module sines_dtm_tb;
     held_download_line();
   endtask
 
-  // The local access port answers the first of twelve download lines late, and the lines after it and the debug
-  // read toward it so late that they time out. By the time the first answer frees a slot the bank has drained, and
-  // debug packets go between banks, so the debug read takes that slot before the ninth line. The ninth line then
-  // waits for a tag until the late answers free the quarantined slots.
+  task automatic read_dl_status(output logic [63:0] status);
+    logic [1:0] resp;
+    bit ok;
+    u_axi.read_burst(4'd1, 64'h0100_0000_0000_0000, 1, status, resp, ok);
+    if (!ok || resp != 2'd0) begin
+      bench_fail($sformatf("DL_STATUS read answered %0d (taken %0d)", resp, ok));
+    end
+  endtask
+
+  // The local access port answers twelve download lines so late that they time out. While the first eight hold
+  // every slot of die 0, the ninth waits for a tag, and a debug read of die 2 must go past it. Once the response
+  // timeout is shortened, the ninth line and those after it are discarded for want of a tag, and so is a debug read
+  // of die 0. The discarded lines are sent again after the late answers have freed the slots.
   task automatic held_download_line();
     logic [63:0] first_byte;
+    logic [63:0] held_byte;
+    logic [63:0] held_words [32];
+    logic [63:0] status_before;
+    logic [63:0] status;
+    logic [31:0] counts;
     int lines_before;
     bit ok;
     first_byte = 64'h0000_0000_6800_0000;
+    held_byte = first_byte + 64'h200;
     u_probe_host.mem_setup(2, 64'h0000_0000_6800_2000, ok);
     u_probe_host.mem_setup(0, first_byte + 64'h1000, ok);
+    foreach (held_words[i]) begin
+      held_words[i] = eps[0].peek(held_byte + 64'(8 * i));
+    end
+    cfg_write_reg(8'h18, 32'd0);
+    read_dl_status(status_before);
     lines_before = eps[0].download_packets;
-    eps[0].late_cycles = 2000;
+
+    // The tag wait limit is raised so that the ninth line keeps waiting through the debug read of die 2
+    cfg_write_reg(8'h0C, 32'd16000);
+    eps[0].late_cycles = 20000;
     download(0, first_byte, 12, 96, 8);
     download_commit();
-    for (int i = 0; i < 2000 && eps[0].download_packets == lines_before; i++) begin
-      core_cycles(1);
-    end
-    eps[0].late_cycles = 20000;
     for (int i = 0; i < 2000 && eps[0].download_packets < lines_before + 8; i++) begin
       core_cycles(1);
     end
 
-    // The response timeout is shortened once the debug read has left, so the held slots time out soon.
-    fork
-      probe_read_fails(0, first_byte + 64'h1000, "its answer comes after the response timeout");
-      begin
-        int commands_before;
-        commands_before = eps[0].commands;
-        for (int i = 0; i < 20000 && eps[0].commands == commands_before; i++) begin
-          core_cycles(1);
-        end
-        cfg_write_reg(8'h0C, 32'd200);
-      end
-    join
     probe_read_checked(2, 64'h0000_0000_6800_2000, "while a download line waits for a tag of die 0");
-    if (eps[0].download_packets != lines_before + 8) begin
-      bench_fail($sformatf("die 0 took %0d download lines by the end of the debug read of die 2, expected 8",
-                           eps[0].download_packets - lines_before));
+    read_dl_status(status);
+    if (eps[0].download_packets != lines_before + 8 || status[7:0] != status_before[7:0]) begin
+      bench_fail($sformatf({"die 0 took %0d download lines and %0d retired with an error by the end of the debug ",
+                            "read of die 2, expected 8 and none"}, eps[0].download_packets - lines_before,
+                           status[7:0] - status_before[7:0]));
     end
 
+    // The eight slots time out one after another within 2000 cycles of the shortened response timeout
+    cfg_write_reg(8'h0C, 32'd200);
+    fork
+      probe_read_fails(0, first_byte + 64'h1000, "die 0 has had no free slot for the response timeout");
+      core_cycles(2000);
+    join
+
+    // Lines 1 to 8 time out, and lines 9 to 12 and the debug read are discarded without reaching die 0
+    read_dl_status(status);
+    cfg_read(8'h18, counts);
+    if (eps[0].download_packets != lines_before + 8) begin
+      bench_fail($sformatf("die 0 took %0d download lines while its slots were held, expected 8",
+                           eps[0].download_packets - lines_before));
+    end
+    if (status[7:0] - status_before[7:0] != 8'd12) begin
+      bench_fail($sformatf("DL_STATUS %h counts %0d more download lines with an error, expected 12", status,
+                           status[7:0] - status_before[7:0]));
+    end
+    if (counts[31:24] != 8'd13) begin
+      bench_fail($sformatf("ERR_COUNT %h counts %0d timeouts, expected 8 by the response timeout and 5 discards",
+                           counts, counts[31:24]));
+    end
+    foreach (held_words[i]) begin
+      if (eps[0].peek(held_byte + 64'(8 * i)) != held_words[i]) begin
+        bench_fail($sformatf("die 0 word %h was written by a discarded download line", held_byte + 64'(8 * i)));
+      end
+    end
+
+    // The late answers free the quarantined slots and are counted as responses without a command
     cfg_write_reg(8'h0C, 32'd4096);
     eps[0].late_cycles = 0;
+    wait_quiet(25000, "late answers of die 0");
+    cfg_read(8'h18, counts);
+    if (counts[23:16] != 8'd8 || counts[31:24] != 8'd13) begin
+      bench_fail($sformatf("ERR_COUNT %h after the late answers, expected 8 discarded responses and 13 timeouts",
+                           counts));
+    end
+
+    // The discarded lines are downloaded again
+    download_lines[0] -= 4;
+    download(0, held_byte, 4, 32, 8);
+    download_commit();
     wait_b_done(5000);
     wait_downloads(40000);
     check_download_image();
+    read_dl_status(status);
+    if (status[7:0] - status_before[7:0] != 8'd12) begin
+      bench_fail($sformatf("DL_STATUS %h counts %0d download lines with an error after the lines were sent again",
+                           status, status[7:0] - status_before[7:0]));
+    end
     probe_read_checked(0, first_byte + 64'h1008, "after the late answers freed its slots");
   endtask
 
