@@ -146,9 +146,12 @@ task automatic test_ctrl_stat_jtag(input int die);
 endtask
 
 // READY OUTPUTS IN RESET
-// From the moment a reset pin falls, the ready outputs of its domain are low. In a core reset the AXI side takes
-// no new address, and no beat outside a burst whose address it took before.
+// From the moment a reset pin falls, the ready outputs of its domain are low. In a core reset the AXI side may
+// take transfers until its readies fall, one core and three fab cycles after core_rst_n falls. From then on it
+// takes no new address, and no beat outside a burst whose address it took before.
 localparam int READY_REPORTS = 8;
+localparam real FAB_PERIOD = 1.25;
+localparam logic [3:0] READY_WRITE_ID = 4'd12;
 
 logic [8:0] core_ready_seen;         // core readies high during the current core reset
 logic [8:0] core_ready_before;       // core readies after the last core edge
@@ -158,9 +161,14 @@ int core_reset_edges;
 logic [2:0] fab_ready_seen;
 int fab_ready_first_edge;
 int fab_reset_edges;
-logic [2:0] axi_taken_in_core_reset;
+logic [2:0] axi_taken_in_core_reset;  // after the readies should have fallen
+logic [2:0] axi_taken_in_window;      // before then, kept after the reset ends
+logic [1:0] axi_ready_in_core_reset;  // arready and awready high after they should have fallen
+realtime axi_ready_late;              // first time seen so
 realtime core_fall_time;
-realtime axi_last_taken;             // last transfer while core_rst_n was low
+realtime axi_last_taken;             // last transfer after the readies should have fallen
+logic [1:0] ready_write_resp;
+bit ready_write_answered;
 int axi_open_writes;
 bit axi_open_beats;
 int ready_faults;
@@ -173,6 +181,10 @@ initial begin
   core_ready_at_fall = '0;
   fab_ready_seen = '0;
   axi_taken_in_core_reset = '0;
+  axi_taken_in_window = '0;
+  axi_ready_in_core_reset = '0;
+  axi_ready_late = 0.0;
+  ready_write_answered = 0;
   axi_open_writes = 0;
   axi_open_beats = 0;
   ready_faults = 0;
@@ -267,6 +279,9 @@ always @(negedge core_rst_n) begin
     core_ready_at_fall |= core_ready_before;
     core_ready_seen = '0;
     axi_taken_in_core_reset = '0;
+    axi_taken_in_window = '0;
+    axi_ready_in_core_reset = '0;
+    axi_ready_late = 0.0;
     core_fall_time = $realtime;
     core_reset_edges = 0;
     #0.01;
@@ -303,10 +318,18 @@ always @(posedge core_rst_n) begin
     end
     ready_fault(1, $sformatf("core reset ending at %.1f ns: the AXI side took%s while core_rst_n was low, %s",
                              $realtime, taken,
-                             $sformatf("the last %.2f ns after it fell", axi_last_taken - core_fall_time)));
+                             $sformatf("the last %.2f ns after it fell, where its readies fall within %.2f ns",
+                                       axi_last_taken - core_fall_time, axi_reset_window())));
+  end
+  if (observe && axi_ready_in_core_reset != '0) begin
+    ready_fault(1, $sformatf("core reset ending at %.1f ns:%s%s high %.2f ns after core_rst_n fell, %s %.2f ns",
+                             $realtime, axi_ready_in_core_reset[0] ? " axi_awready" : "",
+                             axi_ready_in_core_reset[1] ? " axi_arready" : "", axi_ready_late,
+                             "where they fall within", axi_reset_window()));
   end
   core_ready_seen = '0;
   axi_taken_in_core_reset = '0;
+  axi_ready_in_core_reset = '0;
 end
 
 always @(negedge fab_rst_n) begin
@@ -340,24 +363,33 @@ always @(posedge fab_rst_n) begin
   fab_ready_seen = '0;
 end
 
+// Time from the fall of core_rst_n within which the AXI readies fall
+function automatic realtime axi_reset_window();
+  return core_period + 3.0 * FAB_PERIOD;
+endfunction
+
 // Transfers at the AXI pins while the core is in reset
 always @(posedge fab_clk) begin
+  logic [2:0] taken;
   if (!fab_rst_n) begin
     axi_open_writes = 0;
     axi_open_beats = 0;
   end else begin
     if (observe && !core_rst_n) begin
-      if (axi_awvalid && axi_awready) begin
-        axi_taken_in_core_reset[0] = 1'b1;
-        axi_last_taken = $realtime;
-      end
-      if (axi_wvalid && axi_wready && axi_open_writes == 0 && !axi_open_beats) begin
-        axi_taken_in_core_reset[1] = 1'b1;
-        axi_last_taken = $realtime;
-      end
-      if (axi_arvalid && axi_arready) begin
-        axi_taken_in_core_reset[2] = 1'b1;
-        axi_last_taken = $realtime;
+      taken[0] = axi_awvalid && axi_awready;
+      taken[1] = axi_wvalid && axi_wready && axi_open_writes == 0 && !axi_open_beats;
+      taken[2] = axi_arvalid && axi_arready;
+      if ($realtime - core_fall_time <= axi_reset_window() + 0.001) begin
+        axi_taken_in_window |= taken;
+      end else begin
+        axi_ready_in_core_reset |= {axi_arready !== 1'b0, axi_awready !== 1'b0};
+        if (taken != '0) begin
+          axi_taken_in_core_reset |= taken;
+          axi_last_taken = $realtime;
+        end
+        if (axi_ready_in_core_reset != '0 && axi_ready_late == 0.0) begin
+          axi_ready_late = $realtime - core_fall_time;
+        end
       end
     end
     if (axi_awvalid && axi_awready) begin
@@ -372,12 +404,24 @@ always @(posedge fab_clk) begin
   end
 end
 
+always @(posedge fab_clk) begin
+  if (fab_rst_n && axi_bvalid && axi_bready && axi_bid == READY_WRITE_ID) begin
+    ready_write_resp = axi_bresp;
+    ready_write_answered = 1;
+  end
+end
+
 // Core resets at three phases of core_clk with the block idle and asleep, one in die traffic, one with an AXI read
-// offered as it falls, and a fab reset in mid-cycle with the AXI side idle.
+// and write offered as it falls, and a fab reset in mid-cycle with the AXI side idle. The idle resets last past
+// the time within which the AXI readies fall.
 task automatic test_ready_in_reset();
+  localparam logic [63:0] LINE_BYTE = 64'h0000_0000_4700_0000;
   logic [63:0] data;
+  logic [63:0] line_before [8];
+  logic [63:0] line_beats [8];
   logic [1:0] resp;
   bit ok;
+  bit write_ok;
   int faults_before;
   faults_before = ready_faults;
   for (int phase = 1; phase < 4; phase++) begin
@@ -389,7 +433,7 @@ task automatic test_ready_in_reset();
     @(posedge core_clk);
     #(core_period * real'(phase) / 4.0);
     core_rst_n = 1'b0;
-    core_cycles(4);
+    core_cycles(8);
     @(negedge core_clk);
     core_rst_n = 1'b1;
     wait_links_up(2000);
@@ -412,11 +456,21 @@ task automatic test_ready_in_reset();
   join
   wait_quiet(10000, "traffic after a core reset");
 
-  // AXI read offered from the first fab edge after core_rst_n falls
+  // DL_STATUS read and a download line offered from the first fab edge after core_rst_n falls. One taken before
+  // the readies fall is met by the reset: the read returns bit 32 alone, and the write is answered SLVERR with its
+  // beats dropped. One taken after the reset is carried out.
+  foreach (line_beats[i]) begin
+    line_before[i] = die_peek(3, LINE_BYTE + 64'(8 * i));
+    line_beats[i] = {$urandom(), $urandom()};
+    u_axi.put_beat(line_beats[i], 8'hFF);
+  end
+  ready_write_answered = 0;
+  expected_b.push_back({1'b0, 2'd0});
   @(posedge fab_clk);
   #0.3;
   fork
-    u_axi.read_burst(4'd5, 64'h0100_0000_0000_0008, 1, data, resp, ok);
+    u_axi.read_burst(4'd5, 64'h0100_0000_0000_0000, 1, data, resp, ok);
+    u_axi.write_burst(READY_WRITE_ID, download_address(3, LINE_BYTE), 8, 3'd3, 2'd1, write_ok);
     begin
       core_rst_n = 1'b0;
       core_cycles(20);
@@ -425,6 +479,31 @@ task automatic test_ready_in_reset();
     end
   join
   wait_links_up(2000);
+  wait_b_done(5000);
+  probe_check(ok && write_ok && ready_write_answered, $sformatf({"AXI transfers offered as a core reset fell: ",
+              "read taken %0d, write taken %0d, write answered %0d"}, ok, write_ok, ready_write_answered));
+  if (axi_taken_in_window[2]) begin
+    probe_check(resp == 2'd0 && data == 64'h0000_0001_0000_0000,
+                $sformatf("DL_STATUS read taken before the readies fell in a core reset: %h/%0d, expected bit 32 alone",
+                          data, resp));
+  end else begin
+    probe_check(resp == 2'd0 && !data[32], $sformatf("DL_STATUS read held off in a core reset: %h/%0d", data, resp));
+  end
+  download_commit();
+  wait_b_done(5000);
+  wait_quiet(10000, "download line offered as a core reset fell");
+  if (axi_taken_in_window[0]) begin
+    probe_check(ready_write_resp == 2'd2, $sformatf({"download burst taken before the readies fell in a core reset ",
+                                                    "answered %0d, expected SLVERR"}, ready_write_resp));
+  end else begin
+    probe_check(ready_write_resp == 2'd0, $sformatf("download burst held off in a core reset answered %0d",
+                                                    ready_write_resp));
+  end
+  foreach (line_beats[i]) begin
+    probe_check_word(axi_taken_in_window[0] ? "download beat dropped in a core reset" :
+                     "download beat held off in a core reset", 3, LINE_BYTE + 64'(8 * i),
+                     axi_taken_in_window[0] ? line_before[i] : line_beats[i]);
+  end
 
   // Fab reset in mid-cycle
   repeat (20) @(posedge fab_clk);
@@ -437,6 +516,9 @@ task automatic test_ready_in_reset();
 
   $display("PROBE test_ready_in_reset: %0d ready faults here, %0d over %0d core resets in the run;%s high as one fell",
            ready_faults - faults_before, ready_faults, ready_resets, core_ready_names(core_ready_at_fall));
+  $display("PROBE test_ready_in_reset: AXI read %s and write %s the readies fell in a core reset",
+           axi_taken_in_window[2] ? "taken before" : "held until after the reset",
+           axi_taken_in_window[0] ? "taken before" : "held until after");
 endtask
 
 // REGISTER WRITE ACROSS A CORE RESET
