@@ -322,10 +322,10 @@ always @(posedge core_rst_n) begin
                                        axi_last_taken - core_fall_time, axi_reset_window())));
   end
   if (observe && axi_ready_in_core_reset != '0) begin
-    ready_fault(1, $sformatf("core reset ending at %.1f ns:%s%s high %.2f ns after core_rst_n fell, %s %.2f ns",
-                             $realtime, axi_ready_in_core_reset[0] ? " axi_awready" : "",
-                             axi_ready_in_core_reset[1] ? " axi_arready" : "", axi_ready_late,
-                             "where they fall within", axi_reset_window()));
+    ready_fault(1, $sformatf("core reset ending at %.1f ns:%s high %.2f ns after core_rst_n fell, %s %.2f ns",
+                             $realtime, fab_ready_names({axi_ready_in_core_reset[1], 1'b0,
+                                                         axi_ready_in_core_reset[0]}),
+                             axi_ready_late, "where they fall within", axi_reset_window()));
   end
   core_ready_seen = '0;
   axi_taken_in_core_reset = '0;
@@ -516,9 +516,8 @@ task automatic test_ready_in_reset();
 
   $display("PROBE test_ready_in_reset: %0d ready faults here, %0d over %0d core resets in the run;%s high as one fell",
            ready_faults - faults_before, ready_faults, ready_resets, core_ready_names(core_ready_at_fall));
-  $display("PROBE test_ready_in_reset: AXI read %s and write %s the readies fell in a core reset",
-           axi_taken_in_window[2] ? "taken before" : "held until after the reset",
-           axi_taken_in_window[0] ? "taken before" : "held until after");
+  $display("PROBE test_ready_in_reset: AXI read and write taken before the readies fell in a core reset: %0d and %0d",
+           axi_taken_in_window[2], axi_taken_in_window[0]);
 endtask
 
 // REGISTER WRITE ACROSS A CORE RESET
