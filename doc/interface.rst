@@ -803,8 +803,8 @@ Core reset alone
 - Every packet, queue, bank and tag inside the block is dropped, and the registers and AP models return to their
   reset values. The local access port is reset with the core.
 - Every link goes to INIT1, so its peer re-initializes and discards any partial packet.
-- AXI bursts already accepted are answered SLVERR by the fab_clk side, which takes and drops their remaining
-  beats. Once the fab_clk side has seen the reset, no new AXI address or data is taken until the core is out of
+- AXI write bursts already accepted are answered SLVERR by the fab_clk side, which takes and drops their
+  remaining beats. A DL_STATUS read already accepted is answered OKAY with bit 32 set. Once the fab_clk side has seen the reset, no new AXI address or data is taken until the core is out of
   reset and the crossing is re-established.
 - The probe side and the cfg side each see the core reset at the third or fourth rising edge of their own clock
   after ``core_rst_n`` falls, or one edge later when a synchronizer settles late. A request that a side raised
