@@ -564,4 +564,33 @@ c9c0217   ``scoreboard`` packs ``slot_state`` and ``slot_status`` per die, and `
           of one entry constant pointers. Sign-off's RTL reader and our netlist named the two-level
           unpacked arrays differently and disagreed on keeping a pointer register that never leaves 0,
           so R3's rtl check found 512 registers differing. The function is unchanged.
+a32d330   ``probe_dp``, ``probe_swd`` and ``probe_jtag`` give CTRL/STAT every field of the interface
+          (ORUNDETECT, STICKYORUN, WDATAERR, both power-up pairs). Both front ends report an access
+          answered WAIT, ABORT decodes bits 2 to 4, and any sticky flag stops AP accesses. CTRL/STAT had
+          read 0 apart from STICKYERR, so a debugger's power-up handshake could not complete, and a bad
+          data parity set STICKYERR.
+d81b286   ``probe_sync`` and ``cfg_regs``: after a core reset the core side waits until its reset notice
+          has been acknowledged and withdrawn before it takes a request. A request that the far side raised
+          just before it saw the reset was answered with an error and then performed.
+f914d86   ``scoreboard``: the tail of a die's ring passes quarantined slots, and the head passes slots
+          that hold no command. A timed-out slot had blocked its die's ring until a late response or a
+          re-initialization, and with it the probe port and every download.
+626d0f2   ``host_port``, ``scoreboard`` and ``sines_dtm``: a command whose die has had no free tag for
+          RSP_TIMEOUT cycles is discarded with TIMEOUT, and so are later ones toward that die until a tag
+          is free. A command without a tag had held the queue that serves every die.
+97c4393   ``scoreboard``: the switch's take selects last between values built from the slot states, to
+          keep the ring's new logic off the switch's pop path.
+ee312ee   ``host_port``: the tag-wait counters start from a registered flag. Synthesis had left them
+          about 0 ps of slack.
+eab811f   ``link`` sends its counts again after two good frames that repeat the peer's last one since its
+          own last frame. Once its counts had gone out twice only a changed frame woke it, so two damaged
+          credit frames in a row stopped a die's traffic toward the block.
+367e37b   ``link_rx`` adds the receive pin register's valid to the link's wake term, and ``sines_dtm``
+          adds it to the switch wake. A one-flit packet's raw valid falls as it is captured, so its header
+          reached the allocator a cycle late (6 cycles between awake ports).
+2508a21   ``clock_ctrl`` resets the ready-enable copies (``link_en`` and the new ``lap_en``) to asleep,
+          and ``sines_dtm`` gates the nine receive readies with ``core_rst_n``. Every ``dlN_rx_ready`` and
+          ``lap_rx_ready`` was high for one cycle after a core reset began.
+190f2ba   ``axi_slave`` gates the three AXI readies with ``fab_rst_n``, and ``axi_crossing`` holds its write
+          pointer during the fab reset. The readies stayed high until the first fab_clk edge of the reset.
 ========  ===========================================================================================
