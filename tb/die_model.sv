@@ -74,6 +74,8 @@ package endpoint_pkg;
     bit owed [32];
     int late_cycles;
     bit mute;
+    bit hold_answers;                  // answers wait until this is cleared
+    int die_lines;                     // download lines that other dies may still send here
 
     // OWN REQUESTS
     logic [4:0] next_tag;
@@ -98,6 +100,8 @@ package endpoint_pkg;
       last_data = '0;
       late_cycles = 0;
       mute = 0;
+      hold_answers = 0;
+      die_lines = 0;
       for (int i = 0; i < 32; i++) begin
         owed[i] = 0;
       end
@@ -257,13 +261,17 @@ package endpoint_pkg;
           answer.header[HDR_TYPE_MSB:HDR_TYPE_LSB] = TYPE_WRITE_RSP;
         end
         TYPE_DL_WRITE: begin
-          if (header[41:40] != '0 || src != DIE_HOST) begin
+          if (header[41:40] != '0 || (src != DIE_HOST && die_lines == 0)) begin
             fail($sformatf("download header %h has stray bits or src", header));
           end
           for (int k = 0; k < 8; k++) begin
             poke({18'd0, header[HDR_LINE_MSB:HDR_LINE_LSB], 6'd0} + 64'(8 * k), command_flits[1 + k]);
           end
-          download_packets++;
+          if (src == DIE_HOST) begin
+            download_packets++;
+          end else begin
+            die_lines--;
+          end
           answer.header[HDR_TYPE_MSB:HDR_TYPE_LSB] = TYPE_WRITE_RSP;
         end
         default: begin
@@ -334,6 +342,9 @@ package endpoint_pkg;
 
     function void due_answers(input longint now);
       logic [63:0] body [$];
+      if (hold_answers) begin
+        return;
+      end
       while (answers.size() > 0 && longint'(answers[0].due) <= now) begin
         body.delete();
         if (answers[0].has_data) begin
@@ -384,6 +395,36 @@ package endpoint_pkg;
       return 1;
     endfunction
 
+    // Download line to another die, answered by a write response. The caller allows it at the destination.
+    function bit request_line(input logic [3:0] dest, input logic [39:0] line, input logic [63:0] words [8]);
+      logic [63:0] header;
+      logic [63:0] body [$];
+      request_t entry;
+      if (requests.exists(next_tag)) begin
+        return 0;
+      end
+      header = '0;
+      header[HDR_TYPE_MSB:HDR_TYPE_LSB] = TYPE_DL_WRITE;
+      header[HDR_CLASS] = CLASS_CMD;
+      header[HDR_DEST_MSB:HDR_DEST_LSB] = dest;
+      header[HDR_SRC_MSB:HDR_SRC_LSB] = 4'(die);
+      header[HDR_TAG_MSB:HDR_TAG_LSB] = next_tag;
+      header[HDR_LEN_MSB:HDR_LEN_LSB] = 4'd8;
+      header[HDR_LINE_MSB:HDR_LINE_LSB] = line;
+      foreach (words[k]) begin
+        body.push_back(words[k]);
+      end
+      entry.kind = TYPE_DL_WRITE;
+      entry.dest = dest;
+      entry.check_data = 0;
+      entry.address = {18'd0, line, 6'd0};
+      entry.expected = '0;
+      requests[next_tag] = entry;
+      next_tag++;
+      queue_packet(CLASS_CMD, header, body);
+      return 1;
+    endfunction
+
     // The link re-initialized, so every packet, answer and request in flight is gone.
     function void reinit();
       command_flits.delete();
@@ -426,6 +467,8 @@ package endpoint_pkg;
     int hold_reset;                    // cycles left in own reset
     int tx_gap;                        // idle cycles between new flits
     int ready_pct;                     // tx_ready high in this percentage of cycles
+    int drain_period;                  // cycles per command flit taken from the receive buffer
+    int rsp_depth;                     // response buffer depth, advertised from the next initialization
     bit peer_corrupts;                 // damaged flits from the other side are expected
     int abort_host_answers;            // next answers to the host sent with only the header aborted
     logic [63:0] abort_headers [$];    // packets with these headers sent with only the header aborted
@@ -454,6 +497,8 @@ package endpoint_pkg;
 
     function new();
       ready_pct = 100;
+      drain_period = 1;
+      rsp_depth = 32;
     endfunction
   endclass
 
@@ -554,6 +599,7 @@ module die_model
   logic [6:0] seen_seq;
   longint seen_first;
   logic [6:0] ack_delivered;         // ack_seq of the last good frame sent while up
+  int rsp_depth;
 
   // STATUS OUT
   int status_timer;
@@ -621,6 +667,7 @@ module die_model
     rx_left = 0;
     released_cmd = '0;
     released_rsp = '0;
+    rsp_depth = ctl.rsp_depth;
     repeats = 0;
     frame_now = 1;
     ctl.reinits++;
@@ -807,7 +854,7 @@ module die_model
       end
     end else begin
       buffer_rsp.push_back({aborted, tx_data});
-      if (buffer_rsp.size() > DEPTH) begin
+      if (buffer_rsp.size() > rsp_depth) begin
         fail("response receive buffer overrun: the block sent beyond its credits");
       end
     end
@@ -912,7 +959,7 @@ module die_model
     if (ctl.stall || ctl.dead) begin
       return;
     end
-    if (buffer_cmd.size() > 0 && !ctl.stall_commands) begin
+    if (buffer_cmd.size() > 0 && !ctl.stall_commands && cycle % ctl.drain_period == 0) begin
       entry = buffer_cmd.pop_front();
       released_cmd++;
       void'(ep.take(CLASS_CMD, entry[63:0], entry[64], -1, cycle));
@@ -1022,7 +1069,7 @@ module die_model
       send_frame = 0;
       status_timer++;
       if (state == UP) begin
-        counts = {expect_seq, released_cmd + 8'(DEPTH), released_rsp + 8'(DEPTH)};
+        counts = {expect_seq, released_cmd + 8'(DEPTH), released_rsp + 8'(rsp_depth)};
         frame = {1'b0, nak_due, counts};
         if (counts != last_counts || nak_due || frame_now) begin
           send_frame = 1;
