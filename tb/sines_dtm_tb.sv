@@ -1143,6 +1143,7 @@ module sines_dtm_tb;
 
   // RUNS
   `include "probe_tests.svh"
+  `include "switch_tests.svh"
 
   // PROBE TRAFFIC
   task automatic probe_connect();
@@ -1862,6 +1863,10 @@ module sines_dtm_tb;
     turns_train(TYPE_AP_READ);
     turns_train(TYPE_AP_WRITE);
 
+    // Every packet length, and header-only packets back to back
+    forwarding_lengths();
+    header_only_rate();
+
     // Download into a sleeping block
     core_cycles(1500);
     download_full_bank(2, 64'h0000_0000_7000_0000);
@@ -2044,6 +2049,10 @@ module sines_dtm_tb;
 
     // A download line that waits for a tag of a die whose slots are all held delays no debug access to another die
     held_download_line();
+
+    // Long packets under a stream of short ones, and a dead output toward a small response buffer
+    starved_packets();
+    small_response_buffer();
   endtask
 
   // The local access port answers the first of twelve download lines late, and the lines after it and the debug
