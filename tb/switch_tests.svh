@@ -107,7 +107,7 @@ task automatic forwarding_lengths();
   die_writes.delete();
   fork
     command_train(8, 2, '{TYPE_AP_READ, TYPE_AP_WRITE}, 24, 4, 14);
-    command_train(3, 6, '{TYPE_DL_WRITE, TYPE_AP_WRITE}, 16, 12, 20);
+    command_train(3, 6, '{TYPE_DL_WRITE, TYPE_AP_WRITE}, 16, 10, 14);
   join
   wait_quiet(2000, "every packet length between awake die links");
   check_type_latency(8, 2, TYPE_AP_READ, 2, 5, "between awake ports");
@@ -126,8 +126,8 @@ task automatic forwarding_lengths();
     begin
       core_cycles(20);
       fork
-        command_train(0, 5, '{TYPE_AP_READ, TYPE_AP_WRITE, TYPE_DL_WRITE}, 18, 12, 20);
-        command_train(4, 0, '{TYPE_AP_WRITE}, 18, 12, 20);
+        command_train(0, 5, '{TYPE_AP_READ, TYPE_AP_WRITE, TYPE_DL_WRITE}, 18, 10, 14);
+        command_train(4, 0, '{TYPE_AP_WRITE}, 18, 10, 14);
       join
     end
   join
@@ -138,8 +138,11 @@ task automatic forwarding_lengths();
   check_type_latency(0, 4, TYPE_WRITE_RSP, 2, 5, "between awake ports");
   check_die_writes();
 
-  // Sleeping source, each length from a die link and then from the local access port
+  // Sleeping source, each length from a die link and then from the local access port. A header-only packet is
+  // late only where the wake of its own link and of the switch meet, so it comes from three links.
   sleeping_source(2, 8, TYPE_WRITE_RSP);
+  sleeping_source(3, 5, TYPE_WRITE_RSP);
+  sleeping_source(7, 1, TYPE_WRITE_RSP);
   sleeping_source(0, 4, TYPE_WRITE_RSP);
   sleeping_source(5, 1, TYPE_AP_READ);
   sleeping_source(0, 6, TYPE_AP_READ);
@@ -162,11 +165,13 @@ task automatic sleeping_source(input int src, input int dest, input logic [3:0] 
   end
   core_cycles(800);
   clear_header_logs();
+  @(negedge core_clk);
   if (kind == TYPE_WRITE_RSP) begin
     eps[src].hold_answers = 0;
   end else begin
     send_command(src, dest, kind, 41);
   end
+  core_cycles(2);
   wait_quiet(2000, "packet from a sleeping source");
   check_type_latency(src, dest, kind, 0, 7, "from a sleeping source");
 endtask
@@ -191,6 +196,7 @@ task automatic header_only_burst(input int sources [$], input int per_source, in
     end
   end
   core_cycles(TURNAROUND + 20);
+  @(negedge core_clk);
   foreach (sources[s]) begin
     eps[sources[s]].hold_answers = 0;
   end
