@@ -478,11 +478,15 @@ fails.
                     link 0 over a cut packet and a packet with an aborted header between good writes
    init             core reset and peer reset in mid-traffic, initialization, LINK_DOWN retirement, no stale
                     response accepted, truncated packets aborted, a late answer counted in ERR_COUNT
-   forwarding       5-cycle bound between awake ports (asserted), sleeping source and destination regions,
-                    download into a sleeping block
+   forwarding       5-cycle bound between awake ports (asserted) and 7 from a sleeping source, for packets of
+                    1, 2, 3 and 9 flits from die links and the local access port, sleeping destination regions,
+                    header-only packets back to back at one per cycle from one source and from eight, download
+                    into a sleeping block
    credits          command credits exhausted toward a die while responses flow to it, dead die costing only its
                     own accesses, a download line waiting for a tag of a die whose slots are all held while a
-                    debug read of another die passes it
+                    debug read of another die passes it, 3- and 9-flit packets to a die that takes a command flit
+                    every other cycle under a stream of 2-flit reads, a dead output toward a die with a 4-flit
+                    response buffer coming back
    resets           each domain's reset alone in mid-traffic and an access in the first cycle after it, a short
                     core reset with probe_clk stopped, SLVERR for accepted bursts, no stale FIFO word
    probe            SWD framing, DP registers, the AP model (CSW rules, auto-increment wrap, BDn, posted reads,

@@ -179,7 +179,8 @@ endtask
 // BACK-TO-BACK HEADER-ONLY PACKETS
 // Write responses to die 8 that the sources hold until all are due and then let go at once. Headers that leave
 // one output back to back must reach its pins in consecutive cycles.
-task automatic header_only_burst(input int sources [$], input int per_source, input int first_index);
+task automatic header_only_burst(input int sources [$], input int per_source, input int first_index,
+                                 input string from);
   longint first;
   longint last;
   int count;
@@ -213,21 +214,20 @@ task automatic header_only_burst(input int sources [$], input int per_source, in
       count++;
     end
   end
-  $display("header-only packets from %0d sources to die 8: %0d in %0d cycles", sources.size(), count,
-           last - first + 1);
+  $display("header-only packets from %s to die 8: %0d in %0d cycles", from, count, last - first + 1);
   if (count != sources.size() * per_source) begin
     bench_fail($sformatf("die 8 received %0d of %0d write responses", count, sources.size() * per_source));
   end else if (last - first + 1 > count) begin
-    bench_fail($sformatf("%0d header-only packets from %0d sources left toward die 8 in %0d cycles, expected %0d",
-                         count, sources.size(), last - first + 1, count));
+    bench_fail($sformatf("%0d header-only packets from %s left toward die 8 in %0d cycles, expected %0d", count,
+                         from, last - first + 1, count));
   end
 endtask
 
 task automatic header_only_rate();
   die_writes.delete();
-  header_only_burst('{2}, 8, 48);
-  header_only_burst('{0}, 8, 48);
-  header_only_burst('{0, 1, 2, 3, 4, 5, 6, 7}, 4, 56);
+  header_only_burst('{2}, 8, 48, "die 2");
+  header_only_burst('{0}, 8, 48, "the local access port");
+  header_only_burst('{0, 1, 2, 3, 4, 5, 6, 7}, 4, 56, "eight sources");
   check_die_writes();
 endtask
 
