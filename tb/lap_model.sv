@@ -52,6 +52,7 @@ module lap_model
   bit rx_class;
   logic [7:0] released_cmd;
   logic [7:0] released_rsp;
+  int rsp_depth;
   bit seen_valid;
   longint seen_first;
 
@@ -66,7 +67,7 @@ module lap_model
     rx_data = '0;
     rx_last = 1'b0;
     cmd_credits = 8'(DEPTH);
-    rsp_credits = 8'(DEPTH);
+    rsp_credits = 8'(rsp_depth);
   end
 
   function automatic void fail(input string message);
@@ -89,6 +90,7 @@ module lap_model
     rx_class = 0;
     released_cmd = '0;
     released_rsp = '0;
+    rsp_depth = ctl.rsp_depth;
     ep.reinit();
   endfunction
 
@@ -122,7 +124,7 @@ module lap_model
       end
     end else begin
       buffer_rsp.push_back({tx_last, tx_abort, tx_data});
-      if (buffer_rsp.size() > DEPTH) begin
+      if (buffer_rsp.size() > rsp_depth) begin
         fail("response buffer overrun: the block sent beyond its credits");
       end
     end
@@ -183,7 +185,7 @@ module lap_model
       tx_ready <= 1'b0;
       rx_valid <= 1'b0;
       cmd_credits <= 8'(DEPTH);
-      rsp_credits <= 8'(DEPTH);
+      rsp_credits <= 8'(ctl.rsp_depth);
     end else begin
       // Every packet is offered only with credits for all of it, so its flits must be taken back to back.
       if (observe && packet_open && rx_valid && !rx_ready) begin
@@ -225,7 +227,7 @@ module lap_model
       rx_last <= presenting ? stream_last[0] : 1'b0;
       tx_ready <= !ctl.dead && ($urandom_range(99) < ctl.ready_pct);
       cmd_credits <= released_cmd + 8'(DEPTH);
-      rsp_credits <= released_rsp + 8'(DEPTH);
+      rsp_credits <= released_rsp + 8'(rsp_depth);
     end
   end
 

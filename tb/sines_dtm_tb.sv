@@ -2052,7 +2052,8 @@ module sines_dtm_tb;
 
     // Long packets under a stream of short ones, and a dead output toward a small response buffer
     starved_packets();
-    small_response_buffer();
+    small_response_buffer(6, '{2, 3, 0});
+    small_response_buffer(0, '{2, 3, 5});
   endtask
 
   // The local access port answers the first of twelve download lines late, and the lines after it and the debug

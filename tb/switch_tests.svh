@@ -412,53 +412,62 @@ task automatic starved_packets();
 endtask
 
 // DEAD OUTPUT TOWARD A SMALL RESPONSE BUFFER
-// Die 6 advertises 4 flits of response buffer, room for a longest response. Once its dead spell is over and its
-// buffers have drained, its output must take commands and responses again.
-task automatic small_response_buffer();
+// The die advertises 4 flits of response buffer, room for a longest response. Once its dead spell is over and
+// its buffers have drained, its output must take commands and responses again. The buffer depth takes effect at
+// the next initialization, which for the local access port is a core reset.
+task automatic restart_port(input int die);
+  if (die == 0) begin
+    reset_all();
+    wait_links_up(2000);
+    probe_connect();
+  end else begin
+    die_reset(die, 10);
+    core_cycles(20);
+    wait_links_up(2000);
+  end
+endtask
+
+task automatic small_response_buffer(input int die, input int sources [$]);
   int commands_before;
   int responses_before;
-  ctls[6].rsp_depth = 4;
-  die_reset(6, 10);
-  core_cycles(20);
-  wait_links_up(2000);
+  ctls[die].rsp_depth = 4;
+  restart_port(die);
   cfg_write_reg(8'h10, 32'd100);
-  ctls[6].dead = 1;
+  ctls[die].dead = 1;
   for (int i = 0; i < 4; i++) begin
-    send_command(1, 6, TYPE_AP_READ, 60 + i);
+    send_command(1, die, TYPE_AP_READ, 60 + i);
   end
   core_cycles(600);
-  ctls[6].dead = 0;
+  ctls[die].dead = 0;
   core_cycles(200);
-  if (abandon_requests_to(1, 6) == 0) begin
-    bench_fail("no command toward die 6 was discarded while it took no flits");
+  if (abandon_requests_to(1, die) == 0) begin
+    bench_fail($sformatf("no command toward die %0d was discarded while it took no flits", die));
   end
 
   die_writes.delete();
-  commands_before = eps[6].commands;
-  responses_before = eps[6].responses;
+  commands_before = eps[die].commands;
+  responses_before = eps[die].responses;
   fork
-    die_traffic(2, '{6}, 8, 32);
-    die_traffic(3, '{6}, 8, 32);
-    die_traffic(0, '{6}, 8, 32);
-    die_traffic(6, '{2, 7}, 6, 32);
+    die_traffic(sources[0], '{die}, 8, 32);
+    die_traffic(sources[1], '{die}, 8, 32);
+    die_traffic(sources[2], '{die}, 8, 32);
+    die_traffic(die, '{2, 7}, 6, 32);
   join
-  wait_quiet(3000, "traffic toward die 6 after its dead spell");
-  $display("die 6 with a 4-flit response buffer took %0d of 24 commands and %0d of 6 responses",
-           eps[6].commands - commands_before, eps[6].responses - responses_before);
-  if (eps[6].commands - commands_before != 24 || eps[6].responses - responses_before != 6) begin
-    bench_fail($sformatf("die 6 with a 4-flit response buffer took %0d of 24 commands and %0d of 6 responses %s",
-                         eps[6].commands - commands_before, eps[6].responses - responses_before,
+  wait_quiet(3000, $sformatf("traffic toward die %0d after its dead spell", die));
+  $display("die %0d with a 4-flit response buffer took %0d of 24 commands and %0d of 6 responses", die,
+           eps[die].commands - commands_before, eps[die].responses - responses_before);
+  if (eps[die].commands - commands_before != 24 || eps[die].responses - responses_before != 6) begin
+    bench_fail($sformatf("die %0d with a 4-flit response buffer took %0d of 24 commands and %0d of 6 responses %s",
+                         die, eps[die].commands - commands_before, eps[die].responses - responses_before,
                          "after its output was dead"));
   end else begin
     check_die_writes();
   end
 
-  void'(abandon_requests_to(2, 6));
-  void'(abandon_requests_to(3, 6));
-  void'(abandon_requests_to(0, 6));
-  ctls[6].rsp_depth = 32;
-  die_reset(6, 10);
-  core_cycles(20);
-  wait_links_up(2000);
+  foreach (sources[s]) begin
+    void'(abandon_requests_to(sources[s], die));
+  end
+  ctls[die].rsp_depth = 32;
+  restart_port(die);
   cfg_write_reg(8'h10, 32'd8192);
 endtask
