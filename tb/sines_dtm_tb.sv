@@ -1145,6 +1145,7 @@ module sines_dtm_tb;
   `include "probe_tests.svh"
   `include "reset_edge_tests.svh"
   `include "tag_tests.svh"
+  `include "switch_tests.svh"
 
   // PROBE TRAFFIC
   task automatic probe_connect();
@@ -1874,6 +1875,10 @@ module sines_dtm_tb;
     turns_train(TYPE_AP_READ);
     turns_train(TYPE_AP_WRITE);
 
+    // Every packet length, and header-only packets back to back
+    forwarding_lengths();
+    header_only_rate();
+
     // Download into a sleeping block
     core_cycles(1500);
     download_full_bank(2, 64'h0000_0000_7000_0000);
@@ -2060,6 +2065,11 @@ module sines_dtm_tb;
     // Slots held by a die that never answers and by a cut line
     tag_silent_die(7, 2);
     tag_cut_line(8, 2);
+
+    // Long packets under a stream of short ones, and a dead output toward a small response buffer
+    starved_packets();
+    small_response_buffer(6, '{2, 3, 0});
+    small_response_buffer(0, '{2, 3, 5});
   endtask
 
   task automatic read_dl_status(output logic [63:0] status);
