@@ -494,9 +494,13 @@ fails.
    link_errors      CRC errors, damaged headers, naks in mid-packet, damaged and lost status frames, replay timer,
                     credits returned after the link region sleeps, then replays on every link while its adapter
                     stalls half the time, with lost headers, lost body flits and lost naks, and replays on
-                    link 0 over a cut packet and a packet with an aborted header between good writes
+                    link 0 over a cut packet and a packet with an aborted header between good writes, slots
+                    held by an aborted answer and by a lost answer of the local access port, a die's command
+                    after a run of damaged credit frames from the block
    init             core reset and peer reset in mid-traffic, initialization, LINK_DOWN retirement, no stale
-                    response accepted, truncated packets aborted, a late answer counted in ERR_COUNT
+                    response accepted, truncated packets aborted, a late answer counted in ERR_COUNT, slots
+                    held by lost and late answers with every access ending within the response timeout and
+                    download lines to other dies going on
    forwarding       5-cycle bound between awake ports (asserted) and 7 from a sleeping source, for packets of
                     1, 2, 3 and 9 flits from die links and the local access port, sleeping destination regions,
                     header-only packets back to back at one per cycle from one source and from eight, download
@@ -505,11 +509,15 @@ fails.
                     own accesses, a download line waiting for a tag of a die whose slots are all held while a
                     debug read of another die passes it, 3- and 9-flit packets to a die that takes a command flit
                     every other cycle under a stream of 2-flit reads, a dead output toward a die with a 4-flit
-                    response buffer coming back
+                    response buffer coming back, accesses and download lines to a die that never answers and
+                    after a cut line, each ending within the response timeout
    resets           each domain's reset alone in mid-traffic and an access in the first cycle after it, a short
-                    core reset with probe_clk stopped, SLVERR for accepted bursts, no stale FIFO word
+                    core reset with probe_clk stopped, SLVERR for accepted bursts, no stale FIFO word, a core
+                    reset swept across a register write and an SWD write (performed once or answered with an
+                    error), CTRL/STAT over JTAG, every ready output low from the fall of its reset pin
    probe            SWD framing, DP registers, the AP model (CSW rules, auto-increment wrap, BDn, posted reads,
-                    WAIT, sticky error, security rules)
+                    WAIT, sticky error, security rules), CTRL/STAT fields, overrun detection, WDATAERR and
+                    each ABORT clear bit
    registers        every register, reset values, ``cfg_err`` cases, then JTAG framing, DPACC and APACC scans
                     and a posted APACC read that follows a write, then 256 back-to-back SWD writes of DRW that
                     fill a 1 KB block of one die, each checked at the die. The probe clock runs from the core
