@@ -127,6 +127,7 @@ Link peers
 - Every die behind a link must implement the link protocol in the Sines-DTM interface, section Die links,
   including initialization.
 - Its command receive buffer must hold at least 32 flits, or download packets will not leave every 9 cycles.
+- Its response receive buffer must hold at least 2 flits, one longest response.
 - The adapters must hold a flit while ready is low and must not add more than 15 cycles of delay in the flit and
   status directions together.
 

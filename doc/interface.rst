@@ -270,7 +270,8 @@ Each class has separate credits. Counts are cumulative and taken mod 256.
 - The block's limit toward the peer is the credit count of the last good status frame.
 
 The peer's command receive buffer must hold at least 32 flits, so that download packets can leave every 9 cycles.
-This figure is derived from the credit loop in the Sines-DTM specification, section Peer receive buffer.
+This figure is derived from the credit loop in the Sines-DTM specification, section Peer receive buffer. The
+peer's response receive buffer must hold at least 2 flits, one longest response.
 
 Initialization
 --------------
@@ -710,11 +711,12 @@ order. Responses from different dies may arrive in any order. The block sinks ev
   toward a dead output are discarded whole at every input, in both classes, with or without credits. A packet
   already granted when the output dies is cut. The rest of it is dropped at its input, and the output completes
   it toward the port with padding flits (data 0, aborted, the last one marked last) whenever the port takes flits
-  again, so the peer discards it. The output stops being dead once its output register is empty and both classes
-  have room for a longest packet, or when its link comes up again. The host port also discards a command toward a
-  dead die before it takes a tag. A discarded host command retires with LINK_DOWN when the link is down and with
-  TIMEOUT otherwise. A host command cut after its header left retires by the response timeout. A die that stops
-  taking flits therefore costs only its own accesses.
+  again, so the peer discards it. The output stops being dead once its output register is empty and each class
+  has room for the longest packet of its class (9 command flits, 2 response flits), or when its link comes up
+  again. The host port also discards a command toward a dead die before it takes a tag. A discarded host
+  command retires with LINK_DOWN when the link is down and with TIMEOUT otherwise. A host command cut after its
+  header left retires by the response timeout. A die that stops taking flits therefore costs only its own
+  accesses.
 
 
 Where requests meet

@@ -45,7 +45,8 @@ module crossbar
   // Credit sizes in flits. Lengths 0, 1 and 2 are told apart, 3 to 8 take a longest packet, and longer
   // headers, which no unit sends, wait for a whole 16-flit buffer.
   localparam int NUM_SIZES = 5;
-  localparam int SIZE_LONGEST = 3;
+  localparam int SIZE_CMD_LONGEST = 3;
+  localparam int SIZE_RSP_LONGEST = 1;
   localparam logic [NUM_SIZES-1:0][CREDIT_W-1:0] SIZE_FLITS = {8'd16, 8'd9, 8'd3, 8'd2, 8'd1};
 
   // INPUT HEADS
@@ -74,7 +75,7 @@ module crossbar
       end else if (head_len[r] == 4'd2) begin
         head_size[r][2] = 1'b1;
       end else if (head_len[r] <= 4'd8) begin
-        head_size[r][SIZE_LONGEST] = 1'b1;
+        head_size[r][SIZE_CMD_LONGEST] = 1'b1;
       end else begin
         head_size[r][4] = 1'b1;
       end
@@ -531,8 +532,8 @@ module crossbar
       // DEAD OUTPUT
       // The count runs while a header waits for the output, or its register holds a flit the port does not
       // take, and no flit leaves the register. A header in the next slot waits as well. The stall is registered
-      // to keep the route decode off the counter. A dead output comes back once its padding has left and both
-      // classes have room for a longest packet.
+      // to keep the route decode off the counter. A dead output comes back once its padding has left and each
+      // class has room for its longest packet.
       assign waiting = |(free_header & route_to[o]) | nxt_valid[o] | (out_valid[o] & ~out_ready[o]);
 
       always_ff @(posedge clk) begin
@@ -553,7 +554,7 @@ module crossbar
         end else if (dead[o]) begin
           dead_count <= '0;
           if (~out_valid[o] & ~pad[o]
-              & room[o][CLASS_CMD][SIZE_LONGEST] & room[o][CLASS_RSP][SIZE_LONGEST]) begin
+              & room[o][CLASS_CMD][SIZE_CMD_LONGEST] & room[o][CLASS_RSP][SIZE_RSP_LONGEST]) begin
             dead[o] <= 1'b0;
           end
         end else if (stalled) begin

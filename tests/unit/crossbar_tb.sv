@@ -75,6 +75,7 @@ module crossbar_tb;
   int ready_percent = 100;
   int release_percent = 100;
   int depth [NUM_PORTS];
+  int rsp_depth [NUM_PORTS];         // response buffer, 0 for the depth of the command buffer
   bit frozen [NUM_PORTS];
   bit held [NUM_PORTS];              // port takes no flits
   bit flaky [NUM_PORTS];             // packets toward the port may be cut or discarded
@@ -89,6 +90,10 @@ module crossbar_tb;
   int arrivals [NUM_PORTS][$];
   int header_arrival [int];
   int inject_cycle [int];
+
+  function automatic int class_depth(int o, int packet_class);
+    return (packet_class == 1 && rsp_depth[o] != 0) ? rsp_depth[o] : depth[o];
+  endfunction
 
   function automatic int port_die(int port);
     if (port == PORT_HOST) begin
@@ -212,7 +217,7 @@ module crossbar_tb;
     packet_class = packets[id].source % 2;
     if (o != PORT_HOST) begin
       occupancy[o][packet_class]++;
-      if (occupancy[o][packet_class] > depth[o]) begin
+      if (occupancy[o][packet_class] > class_depth(o, packet_class)) begin
         $error("output %0d: class %0d buffer overrun (credits not honoured)", o, packet_class);
         errors++;
       end
@@ -314,8 +319,8 @@ module crossbar_tb;
     occupancy[o][1] = 0;
     receiving[o] = 1'b0;
     receive_padded[o] = 1'b0;
-    out_cmd_limit[o] = up ? depth[o][7:0] : 8'd0;
-    out_rsp_limit[o] = up ? depth[o][7:0] : 8'd0;
+    out_cmd_limit[o] = up ? CREDIT_W'(class_depth(o, 0)) : 8'd0;
+    out_rsp_limit[o] = up ? CREDIT_W'(class_depth(o, 1)) : 8'd0;
   endtask
 
   // A new buffer depth takes effect through a re-initialization, which restarts the sent counts.
@@ -488,6 +493,53 @@ module crossbar_tb;
     end
     frozen[6] = 1'b0;
     wait_drained(1000);
+  endtask
+
+  // Output 8's peer has 32 flits of command buffer and 4 of response buffer. After the output has been
+  // dead and the peer has drained, commands toward it must arrive again.
+  task automatic test_dead_small_response_buffer();
+    int ids [$];
+    int count_before;
+    int lost;
+    $display("test: a dead output toward a peer with a 4-flit response buffer comes back");
+    dead_timeout = 16'd100;
+    rsp_depth[8] = 4;
+    reinit(8);
+    flaky[8] = 1'b1;
+    held[8] = 1'b1;
+    void'(send(2, 0, 7, 8, 0, 0));
+    void'(send(3, 0, 7, 1, 0, 0));
+    void'(send(4, 1, 7, 1, 0, 0));
+    wait_cycles(600);
+    if (!out_dead[8]) begin
+      $error("output 8 not dead after 600 cycles without progress");
+      errors++;
+    end
+    held[8] = 1'b0;
+    wait_cycles(100);
+    flaky[8] = 1'b0;
+    count_before = discards;
+    for (int k = 0; k < 24; k++) begin
+      ids.push_back(send((k % 2 == 0) ? 2 + k % 6 : 9, 0, 7, 1, 0, 0));
+    end
+    wait_drained(2000);
+    lost = 0;
+    foreach (ids[k]) begin
+      lost += !header_arrival.exists(ids[k]);
+    end
+    if (lost != 0 || discards != count_before || out_dead[8]) begin
+      $error("output 8 %s: %0d of 24 commands lost, %0d discards counted", out_dead[8] ? "still dead" : "back",
+             lost, discards - count_before);
+      errors++;
+      for (int r = 0; r < NUM_REQ; r++) begin
+        while (expected[r][8].size() != 0 && packets[expected[r][8][0]].destination == 8) begin
+          void'(expected[r][8].pop_front());
+        end
+      end
+    end
+    rsp_depth[8] = 0;
+    dead_timeout = 16'hFFFF;
+    reinit(8);
   endtask
 
   task automatic test_dead_output();
@@ -1371,6 +1423,7 @@ module crossbar_tb;
     dead_timeout = 16'hFFFF;
     for (int o = 0; o < NUM_PORTS; o++) begin
       depth[o] = 32;
+      rsp_depth[o] = 0;
       frozen[o] = 1'b0;
       held[o] = 1'b0;
       flaky[o] = 1'b0;
@@ -1389,6 +1442,7 @@ module crossbar_tb;
     test_competing_input();
     test_odd_lengths();
     test_responses_pass_commands();
+    test_dead_small_response_buffer();
     test_dead_output();
     test_dead_port();
     test_dead_held_flit();
