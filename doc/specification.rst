@@ -111,7 +111,20 @@ A flit between two awake ports takes five rising edges from the receive pins to 
 
 The route is known after edge 2, and ``route_req`` then wakes a sleeping destination region one cycle before
 allocation, so the transmit register is clocked in time. The switch allocates the next packet while the current
-one streams, so packets follow each other on an output without an idle cycle.
+one streams, so packets follow each other on an output without an idle cycle. A grant is charged to the output's
+credit count in the next cycle. The registered room flags also give the room left after a pending charge of one
+or two flits, so the next packet of the same class can be granted in that cycle, and header-only packets leave at
+one flit per cycle too. A longer charge holds back its class for that cycle, which its packet covers while it
+streams.
+
+A packet starts only with credits for all its flits, and shorter packets must not keep it from its output for
+long. Each output holds one reservation per class, given in round-robin order among all requesters of the class
+that wait for it, whether their credits suffice or not. From the next cycle only the holder is granted in that
+class, and the owner of the output does not carry straight on with its own next packet while another requester
+holds the reservation of its class. Returning credits thus collect for the holder until its whole packet fits. A waiting packet gets the
+reservation after at most nine others of its class have been served, and then waits for its credits and for at
+most one packet of each requester of the other class. If its credits never return, the output dies after
+DEAD_TIMEOUT cycles.
 
 Download drain
 --------------

@@ -45,9 +45,49 @@ module crossbar
   // Credit sizes in flits. Lengths 0, 1 and 2 are told apart, 3 to 8 take a longest packet, and longer
   // headers, which no unit sends, wait for a whole 16-flit buffer.
   localparam int NUM_SIZES = 5;
-  localparam int SIZE_CMD_LONGEST = 3;
-  localparam int SIZE_RSP_LONGEST = 1;
   localparam logic [NUM_SIZES-1:0][CREDIT_W-1:0] SIZE_FLITS = {8'd16, 8'd9, 8'd3, 8'd2, 8'd1};
+
+  // Room levels of the free credit count. Each size is kept alone and with one or two flits pending on top of
+  // it, which are the charges that a grant in the next cycle must see.
+  localparam int NUM_LEVELS = 11;
+  localparam logic [NUM_LEVELS-1:0][CREDIT_W-1:0] LEVEL_FLITS = {
+    8'd18, 8'd17, 8'd16, 8'd11, 8'd10, 8'd9, 8'd5, 8'd4, 8'd3, 8'd2, 8'd1
+  };
+
+  function automatic int level_of(int flits);
+    for (int j = 0; j < NUM_LEVELS; j++) begin
+      if (int'(LEVEL_FLITS[j]) == flits) begin
+        return j;
+      end
+    end
+    return NUM_LEVELS;
+  endfunction
+
+  // Level that gives room for size s with k flits pending.
+  function automatic logic [2:0][NUM_SIZES-1:0][3:0] level_table();
+    for (int k = 0; k < 3; k++) begin
+      for (int s = 0; s < NUM_SIZES; s++) begin
+        level_table[k][s] = 4'(level_of(int'(SIZE_FLITS[s]) + k));
+      end
+    end
+  endfunction
+
+  function automatic logic levels_complete();
+    levels_complete = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      for (int s = 0; s < NUM_SIZES; s++) begin
+        levels_complete &= level_of(int'(SIZE_FLITS[s]) + k) < NUM_LEVELS;
+      end
+    end
+  endfunction
+
+  localparam logic [2:0][NUM_SIZES-1:0][3:0] LEVEL_INDEX = level_table();
+  localparam logic LEVELS_COMPLETE = levels_complete();
+  localparam int LEVEL_CMD_LONGEST = level_of(9);
+  localparam int LEVEL_RSP_LONGEST = level_of(2);
+
+  // Requesters of each class.
+  localparam logic [1:0][NUM_REQ-1:0] CLASS_REQUESTERS = {RSP_REQUESTERS, ~RSP_REQUESTERS};
 
   // INPUT HEADS
   logic [NUM_REQ-1:0] head_valid;
@@ -75,7 +115,7 @@ module crossbar
       end else if (head_len[r] == 4'd2) begin
         head_size[r][2] = 1'b1;
       end else if (head_len[r] <= 4'd8) begin
-        head_size[r][SIZE_CMD_LONGEST] = 1'b1;
+        head_size[r][3] = 1'b1;
       end else begin
         head_size[r][4] = 1'b1;
       end
@@ -106,19 +146,28 @@ module crossbar
   end
 
   // CREDIT FLAGS
-  // Each output's room for every size is registered, so the credit check is a select by the head's size.
-  // A grant is charged one cycle later, and its class is blocked for that cycle to avoid granting the same
-  // credits twice.
-  logic [NUM_PORTS-1:0][1:0][NUM_SIZES-1:0] room;
+  // Each output's room levels are registered, so the credit check is a select by the head's size. A grant
+  // is charged one cycle later. Its size is registered one-hot per class, and a charge of one or two flits
+  // selects the level that leaves room for it as well, so that the next packet of the class can follow it
+  // without an idle cycle. A longer charge blocks its class for the cycle, which the packet covers while it
+  // streams.
+  localparam int PEND_NONE = 0;
+  localparam int PEND_LONG = 3;          // 1 and 2 for one and two flits
+  logic [NUM_PORTS-1:0][1:0][NUM_LEVELS-1:0] room;
+  logic [NUM_PORTS-1:0][1:0][PEND_LONG:0] pend_size;
   logic [NUM_PORTS-1:0][1:0][NUM_SIZES-1:0] open_room;
   logic [NUM_PORTS-1:0] pend_valid;
-  logic [NUM_PORTS-1:0] pend_class;
   logic [NUM_PORTS-1:0][NUM_REQ-1:0] credit_ok;
 
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int c = 0; c < 2; c++) begin
-        open_room[o][c] = room[o][c] & {NUM_SIZES{~(pend_valid[o] & (pend_class[o] == (c == 1)))}};
+        for (int s = 0; s < NUM_SIZES; s++) begin
+          open_room[o][c][s] = 1'b0;
+          for (int k = PEND_NONE; k < PEND_LONG; k++) begin
+            open_room[o][c][s] = open_room[o][c][s] | (pend_size[o][c][k] & room[o][c][LEVEL_INDEX[k][s]]);
+          end
+        end
       end
       for (int r = 0; r < NUM_REQ; r++) begin
         credit_ok[o][r] = |(open_room[o][r % 2] & head_size[r]);
@@ -147,9 +196,15 @@ module crossbar
   assign live = out_up & ~dead;
 
   // ALLOCATION
-  // Requests wait out an output's continuation cycle, so a continued packet and a new grant are never
-  // charged in the same cycle.
+  // Requests of the owner's class wait out its continuation cycle, so a continued packet and a new grant are
+  // never charged to one class in the same cycle. While another requester holds the reservation of that
+  // class, the owner does not continue and the class may request. A reserved class requests only for its
+  // holder.
   logic [NUM_PORTS-1:0] cont_window;
+  logic [NUM_PORTS-1:0][1:0] cont_hold;
+  logic [NUM_PORTS-1:0][1:0] res_valid;
+  logic [NUM_PORTS-1:0][1:0][NUM_PORTS-1:0] res_port;   // holder of each class's reservation, by input
+  logic [NUM_PORTS-1:0][NUM_REQ-1:0] res_blocked;
   logic [NUM_PORTS-1:0][NUM_REQ-1:0] request;
   logic [NUM_PORTS-1:0] alloc_valid;
   logic [NUM_PORTS-1:0][NUM_REQ-1:0] alloc_hot;
@@ -157,8 +212,14 @@ module crossbar
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       cont_window[o] = cur_valid[o] & cur_cont[o];
-      request[o] = free_header & route_to[o] & credit_ok[o] & REACH[o]
-                 & {NUM_REQ{live[o] & ~nxt_valid[o] & ~cont_window[o]}};
+      for (int c = 0; c < 2; c++) begin
+        cont_hold[o][c] = cont_window[o] & |(cur_hot[o] & CLASS_REQUESTERS[c]) & ~res_valid[o][c];
+      end
+      for (int r = 0; r < NUM_REQ; r++) begin
+        res_blocked[o][r] = res_valid[o][r % 2] & ~res_port[o][r % 2][r / 2];
+        request[o][r] = free_header[r] & route_to[o][r] & credit_ok[o][r] & REACH[o][r]
+                      & live[o] & ~nxt_valid[o] & ~cont_hold[o][r % 2] & ~res_blocked[o][r];
+      end
     end
   end
 
@@ -176,22 +237,105 @@ module crossbar
   // The owner of a finished packet keeps the output for one cycle, and its next header goes straight through
   // when it has the same dest and room. The check runs per requester against the dest registered with its
   // last header, so it needs no route decode, and a waiting requester is served from the next slot after it.
+  // The owner does not continue while a reservation of its class is valid, which is always another
+  // requester's.
+  // No grant precedes a continuation cycle, so the only charge that can be pending in it is the owner's own
+  // header-only packet, continued in the cycle before. The owner's room is selected by that flag alone, to
+  // keep the pending-size select off the pop path.
   logic [NUM_REQ-1:0][DIE_W-1:0] header_dest;
   logic [NUM_REQ-1:0][4:0] header_flits;
+  logic [NUM_PORTS-1:0] cont_charged;   // continued header is charged in this cycle
+  logic [NUM_PORTS-1:0][1:0][NUM_SIZES-1:0] cont_room;
   logic [NUM_REQ-1:0][NUM_SIZES-1:0] own_room;
   logic [NUM_REQ-1:0] cont_ok;
   logic [NUM_PORTS-1:0] cont_take;
 
   always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int c = 0; c < 2; c++) begin
+        for (int s = 0; s < NUM_SIZES; s++) begin
+          cont_room[o][c][s] = cont_charged[o] ? room[o][c][LEVEL_INDEX[1][s]] : room[o][c][LEVEL_INDEX[0][s]];
+        end
+      end
+    end
     for (int r = 0; r < NUM_REQ; r++) begin
       own_room[r] = '0;
       for (int o = 0; o < NUM_PORTS; o++) begin
-        own_room[r] = own_room[r] | (open_room[o][r % 2] & {NUM_SIZES{cur_hot[o][r] & cont_window[o]}});
+        own_room[r] = own_room[r] | (cont_room[o][r % 2]
+                                     & {NUM_SIZES{cur_hot[o][r] & cont_window[o] & ~res_valid[o][r % 2]}});
       end
       cont_ok[r] = free_header[r] & (head_dest[r] == header_dest[r]) & |(own_room[r] & head_size[r]);
     end
     for (int o = 0; o < NUM_PORTS; o++) begin
       cont_take[o] = cont_window[o] & live[o] & |(cur_hot[o] & cont_ok);
+    end
+  end
+
+  // RESERVATIONS
+  // Each output keeps one reservation per class, given in round-robin order among the requesters of that
+  // class that wait for it, whether their credits suffice or not. Returning credits are thus kept for the
+  // holder until its whole packet fits, so shorter packets never pass it for long. A grant in the holder's
+  // class, which can only be the holder's, ends the reservation, and so does a holder that no longer waits.
+  // A requester granted in the cycle it is chosen is not reserved. The owner is left out of the choice in its
+  // continuation cycle, where it may continue instead.
+  logic [NUM_PORTS-1:0][NUM_REQ-1:0] waiting_hot;
+
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int r = 0; r < NUM_REQ; r++) begin
+        waiting_hot[o][r] = free_header[r] & route_to[o][r] & REACH[o][r] & ~(cur_hot[o][r] & cont_window[o]);
+      end
+    end
+  end
+
+  for (genvar o = 0; o < NUM_PORTS; o++) begin : g_reserve
+    for (genvar c = 0; c < 2; c++) begin : g_class
+      logic [NUM_PORTS-1:0] waiting_port;
+      logic [NUM_PORTS-1:0] granted_port;
+      logic [NUM_PORTS-1:0] candidate;
+      logic want_valid;
+      logic [NUM_PORTS-1:0] want_hot;
+
+      always_comb begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          waiting_port[p] = waiting_hot[o][2 * p + c];
+          granted_port[p] = alloc_hot[o][2 * p + c];
+        end
+      end
+
+      assign candidate = waiting_port & {NUM_PORTS{live[o] & ~res_valid[o][c]}};
+
+      if (|(REACH[o] & CLASS_REQUESTERS[c])) begin : g_pick
+        crossbar_arbiter #(.WIDTH(NUM_PORTS)) u_arbiter (
+          .clk(clk),
+          .rst(rst),
+          .request(candidate),
+          .grant_valid(want_valid),
+          .grant_hot(want_hot)
+        );
+      end else begin : g_unreached
+        logic tied_unused;
+
+        assign tied_unused = |candidate;
+        assign want_valid = 1'b0;
+        assign want_hot = '0;
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          res_valid[o][c] <= 1'b0;
+        end else if (res_valid[o][c]) begin
+          res_valid[o][c] <= live[o] & |(res_port[o][c] & waiting_port) & ~|granted_port;
+        end else begin
+          res_valid[o][c] <= want_valid & ~|(want_hot & granted_port);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (~res_valid[o][c]) begin
+          res_port[o][c] <= want_hot;
+        end
+      end
     end
   end
 
@@ -392,18 +536,24 @@ module crossbar
 
       assign tied_unused = |{out_cmd_limit[o], out_rsp_limit[o], in_valid[o][CLASS_RSP], in_flit[o][CLASS_RSP]};
       assign room[o] = '1;
+      assign pend_size[o] = {2{4'b0001}};
       assign pend_valid[o] = 1'b0;
-      assign pend_class[o] = CLASS_RSP;
+      assign cont_charged[o] = 1'b0;
       assign dead[o] = 1'b0;
       assign pad[o] = 1'b0;
       assign pad_last[o] = 1'b0;
     end else begin : g_credit
-      logic pend_cont;               // charged size held in pend_flits
+      logic alloc_pend;
+      logic alloc_rsp;
+      logic cont_pend;               // charged size held in pend_flits
+      logic cont_rsp;
       logic [4:0] pend_flits;
       logic [NUM_REQ-1:0] charge_grant;  // last grant, kept apart from the grant registers' other loads
       logic [3:0] cont_len;
       logic [4:0] cont_flits;
-      logic [4:0] charge_flits;
+      logic [4:0] alloc_flits;
+      logic [NUM_REQ-1:0] chosen;        // granted or continued in this cycle
+      logic [1:0][PEND_LONG:0] pend_next;
       logic [1:0][CREDIT_W-1:0] limit;
       logic [1:0][CREDIT_W-1:0] charge;
       logic [1:0][CREDIT_W-1:0] sent;
@@ -416,28 +566,46 @@ module crossbar
 
       // SENT COUNTERS
       // The size of each waiting header is registered, so a grant is charged in the next cycle, off the
-      // arbiter's path. A continued header has already moved, so its size is held in pend_flits.
+      // arbiter's path. A continued header has already moved, so its size is held in pend_flits. A grant
+      // and a continuation in the same cycle are of different classes.
       always_comb begin
         cont_len = '0;
-        charge_flits = pend_flits;
+        alloc_flits = '0;
         for (int r = 0; r < NUM_REQ; r++) begin
           cont_len = cont_len | (head_len[r] & {4{data_hot[o][r]}});
+          alloc_flits = alloc_flits | (header_flits[r] & {5{charge_grant[r] & REACH[o][r]}});
         end
         cont_flits = {1'b0, cont_len} + 5'd1;
-        if (~pend_cont) begin
-          charge_flits = '0;
-          for (int r = 0; r < NUM_REQ; r++) begin
-            charge_flits = charge_flits | (header_flits[r] & {5{charge_grant[r] & REACH[o][r]}});
-          end
-        end
         limit[CLASS_CMD] = out_cmd_limit[o];
         limit[CLASS_RSP] = out_rsp_limit[o];
         for (int c = 0; c < 2; c++) begin
           charge[c] = '0;
-          if (pend_valid[o] & (pend_class[o] == (c == 1))) begin
-            charge[c] = CREDIT_W'(charge_flits);
+          if (alloc_pend & (alloc_rsp == (c == 1))) begin
+            charge[c] = CREDIT_W'(alloc_flits);
+          end
+          if (cont_pend & (cont_rsp == (c == 1))) begin
+            charge[c] = charge[c] | CREDIT_W'(pend_flits);
           end
           avail[c] = limit[c] - sent[c] - charge[c];
+        end
+      end
+
+      assign pend_valid[o] = alloc_pend | cont_pend;
+      assign cont_charged[o] = cont_pend;
+
+      // PENDING SIZE
+      always_comb begin
+        chosen = alloc_hot[o] | (cur_hot[o] & cont_ok & {NUM_REQ{cont_window[o] & live[o]}});
+        for (int c = 0; c < 2; c++) begin
+          pend_next[c] = '0;
+          pend_next[c][PEND_NONE] = ~|(chosen & CLASS_REQUESTERS[c]);
+          for (int r = 0; r < NUM_REQ; r++) begin
+            if (CLASS_REQUESTERS[c][r]) begin
+              pend_next[c][1] = pend_next[c][1] | (chosen[r] & head_size[r][0]);
+              pend_next[c][2] = pend_next[c][2] | (chosen[r] & head_size[r][1]);
+              pend_next[c][PEND_LONG] = pend_next[c][PEND_LONG] | (chosen[r] & |head_size[r][NUM_SIZES-1:2]);
+            end
+          end
         end
       end
 
@@ -478,26 +646,30 @@ module crossbar
       // rises.
       always_ff @(posedge clk) begin
         if (rst) begin
-          pend_valid[o] <= 1'b0;
-          pend_class[o] <= 1'b0;
-          pend_cont <= 1'b0;
+          alloc_pend <= 1'b0;
+          alloc_rsp <= 1'b0;
+          cont_pend <= 1'b0;
+          cont_rsp <= 1'b0;
           pend_flits <= '0;
           charge_grant <= '0;
+          pend_size[o] <= {2{4'b0001}};
           sent <= '0;
           room[o] <= '0;
         end else begin
-          pend_valid[o] <= out_up[o] & (alloc_valid[o] | cont_take[o]);
-          pend_class[o] <= |((alloc_valid[o] ? alloc_hot[o] : cur_hot[o]) & RSP_REQUESTERS);
-          pend_cont <= cont_take[o];
+          alloc_pend <= out_up[o] & alloc_valid[o];
+          alloc_rsp <= |(alloc_hot[o] & RSP_REQUESTERS);
+          cont_pend <= out_up[o] & cont_take[o];
+          cont_rsp <= |(cur_hot[o] & RSP_REQUESTERS);
           pend_flits <= cont_flits;
           if (alloc_valid[o]) begin
             charge_grant <= alloc_hot[o];
           end
+          pend_size[o] <= pend_next;
           for (int c = 0; c < 2; c++) begin
             if (out_up[o]) begin
               sent[c] <= sent[c] + charge[c] - refund[c];
-              for (int s = 0; s < NUM_SIZES; s++) begin
-                room[o][c][s] <= avail[c] >= SIZE_FLITS[s];
+              for (int j = 0; j < NUM_LEVELS; j++) begin
+                room[o][c][j] <= avail[c] >= LEVEL_FLITS[j];
               end
             end else begin
               sent[c] <= '0;
@@ -554,7 +726,7 @@ module crossbar
         end else if (dead[o]) begin
           dead_count <= '0;
           if (~out_valid[o] & ~pad[o]
-              & room[o][CLASS_CMD][SIZE_CMD_LONGEST] & room[o][CLASS_RSP][SIZE_RSP_LONGEST]) begin
+              & room[o][CLASS_CMD][LEVEL_CMD_LONGEST] & room[o][CLASS_RSP][LEVEL_RSP_LONGEST]) begin
             dead[o] <= 1'b0;
           end
         end else if (stalled) begin
@@ -649,7 +821,7 @@ module crossbar
       busy <= 1'b0;
     end else begin
       busy <= |out_valid | |(cur_valid & ~cur_cont) | |nxt_valid | |head_valid | |dropping | |pend_valid
-            | |discard_seen | discard_valid | |dead;
+            | |res_valid | |discard_seen | discard_valid | |dead;
     end
   end
 
@@ -669,5 +841,31 @@ module crossbar
   end
 
   assert property (@(posedge clk) disable iff (rst) data_grant == cur_grant);
+
+  // The owner in its continuation cycle never holds a reservation of that output, so a reservation of its
+  // class is always another requester's.
+  logic [NUM_PORTS-1:0] owner_reserved;
+
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      owner_reserved[o] = 1'b0;
+      for (int r = 0; r < NUM_REQ; r++) begin
+        owner_reserved[o] = owner_reserved[o]
+                          | (cur_hot[o][r] & res_valid[o][r % 2] & res_port[o][r % 2][r / 2]);
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) (cont_window & owner_reserved) == '0);
+  assert property (@(posedge clk) LEVELS_COMPLETE);
+
+  // The owner's room in its continuation cycle equals the room that allocation sees for its class.
+  for (genvar o = 0; o < NUM_PORTS; o++) begin : g_check_room
+    for (genvar c = 0; c < 2; c++) begin : g_class
+      assert property (@(posedge clk) disable iff (rst)
+                       (cont_window[o] & |(cur_hot[o] & CLASS_REQUESTERS[c]))
+                       |-> cont_room[o][c] == open_room[o][c]);
+    end
+  end
 
 endmodule

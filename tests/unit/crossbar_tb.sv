@@ -74,6 +74,7 @@ module crossbar_tb;
   int gap_percent = 0;
   int ready_percent = 100;
   int release_percent = 100;
+  int release_period [NUM_PORTS];    // port frees a flit per class at most every this many cycles
   int depth [NUM_PORTS];
   int rsp_depth [NUM_PORTS];         // response buffer, 0 for the depth of the command buffer
   bit frozen [NUM_PORTS];
@@ -249,7 +250,8 @@ module crossbar_tb;
       end
       for (int o = 1; o < NUM_PORTS; o++) begin
         for (int c = 0; c < 2; c++) begin
-          if (!frozen[o] && out_up[o] && occupancy[o][c] > 0 && $urandom_range(99) < release_percent) begin
+          if (!frozen[o] && out_up[o] && occupancy[o][c] > 0 && $urandom_range(99) < release_percent
+              && cycle % release_period[o] == 0) begin
             occupancy[o][c]--;
             if (c == 0) begin
               out_cmd_limit[o] <= out_cmd_limit[o] + 8'd1;
@@ -492,6 +494,180 @@ module crossbar_tb;
       errors++;
     end
     frozen[6] = 1'b0;
+    wait_drained(1000);
+  endtask
+
+  // Cycles from a packet's injection to the arrival of its header, or -1 while it waits.
+  function automatic int header_wait(int id);
+    return header_arrival.exists(id) ? header_arrival[id] - inject_cycle[id] : -1;
+  endfunction
+
+  task automatic wait_header(int id, int limit);
+    int waited;
+    waited = 0;
+    while (!header_arrival.exists(id) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // Seven inputs keep two-flit commands queued toward output 6, whose die frees a flit every other cycle. A
+  // three-flit command from the host input, then a nine-flit one with a command to another die behind it,
+  // must each leave within a bound while the short packets keep coming.
+  task automatic test_long_packets_not_starved();
+    int feeders [7] = '{1, 2, 3, 4, 5, 7, 8};
+    int write_id;
+    int line_id;
+    int behind_id;
+    int limit;
+    bit feeding;
+    $display("test: longer packets get an output that shorter packets keep asking for");
+    limit = 300;
+    release_period[6] = 2;
+    feeding = 1'b1;
+    fork
+      while (feeding) begin
+        foreach (feeders[k]) begin
+          if (source[2 * feeders[k]].size() < 6) begin
+            void'(send(feeders[k], 0, 5, 1, 0, 0));
+          end
+        end
+        @(negedge clk);
+      end
+    join_none
+    wait_cycles(100);
+    write_id = send(0, 0, 5, 2, 1, 0);
+    wait_header(write_id, 2 * limit);
+    if (header_wait(write_id) < 0 || header_wait(write_id) > limit) begin
+      $error("three-flit command waited %0d cycles for output 6 (still waiting: %0d), bound %0d",
+             header_wait(write_id) < 0 ? cycle - inject_cycle[write_id] : header_wait(write_id),
+             header_wait(write_id) < 0, limit);
+      errors++;
+    end
+    line_id = send(0, 0, 5, 8, 2, 0);
+    behind_id = send(0, 0, 8, 1, 3, 0);
+    wait_header(line_id, 2 * limit);
+    wait_header(behind_id, limit);
+    if (header_wait(line_id) < 0 || header_wait(line_id) > limit) begin
+      $error("nine-flit command waited %0d cycles for output 6 (still waiting: %0d), bound %0d",
+             header_wait(line_id) < 0 ? cycle - inject_cycle[line_id] : header_wait(line_id),
+             header_wait(line_id) < 0, limit);
+      errors++;
+    end
+    if (header_wait(behind_id) < 0 || header_wait(behind_id) > 2 * limit) begin
+      $error("command behind the nine-flit one waited %0d cycles (still waiting: %0d), bound %0d",
+             header_wait(behind_id) < 0 ? cycle - inject_cycle[behind_id] : header_wait(behind_id),
+             header_wait(behind_id) < 0, 2 * limit);
+      errors++;
+    end
+    $display("  waits: three-flit %0d, nine-flit %0d, behind it %0d cycles", header_wait(write_id),
+             header_wait(line_id), header_wait(behind_id));
+    feeding = 1'b0;
+    release_period[6] = 1;
+    wait_drained(20000);
+  endtask
+
+  // One input streams two-flit commands that continue on output 3 as credits return one flit every third
+  // cycle. A nine-flit command from another input must not wait behind the whole stream.
+  task automatic test_long_packet_passes_continuation();
+    int line_id;
+    int limit;
+    $display("test: a longer packet gets an output that one input's continued packets keep");
+    limit = 300;
+    release_period[3] = 3;
+    for (int k = 0; k < 400; k++) begin
+      void'(send(4, 0, 2, 1, 0, 0));
+    end
+    wait_cycles(60);
+    line_id = send(7, 0, 2, 8, 0, 0);
+    wait_header(line_id, 2 * limit);
+    if (header_wait(line_id) < 0 || header_wait(line_id) > limit) begin
+      $error("nine-flit command waited %0d cycles behind a continued stream (still waiting: %0d), bound %0d",
+             header_wait(line_id) < 0 ? cycle - inject_cycle[line_id] : header_wait(line_id),
+             header_wait(line_id) < 0, limit);
+      errors++;
+    end
+    $display("  wait: nine-flit %0d cycles", header_wait(line_id));
+    release_period[3] = 1;
+    wait_drained(20000);
+  endtask
+
+  task automatic check_rate(int o, int flits, string name);
+    if (arrivals[o].size() != flits || arrivals[o][arrivals[o].size() - 1] - arrivals[o][0] != flits - 1) begin
+      $error("%s: %0d flits on output %0d took %0d cycles, expected %0d in %0d", name, arrivals[o].size(), o,
+             arrivals[o][arrivals[o].size() - 1] - arrivals[o][0] + 1, flits, flits);
+      errors++;
+    end
+  endtask
+
+  task automatic test_header_only_rate();
+    int sources [8] = '{1, 2, 3, 4, 5, 6, 8, 9};
+    $display("test: back-to-back header-only packets leave at one flit per cycle");
+    arrivals[7].delete();
+    for (int k = 0; k < 8; k++) begin
+      void'(send(4, 1, 6, 0, 0, 0));
+    end
+    wait_drained(200);
+    check_rate(7, 8, "header-only packets from one input");
+    arrivals[7].delete();
+    foreach (sources[k]) begin
+      void'(send(sources[k], 1, 6, 0, 0, 0));
+    end
+    wait_drained(200);
+    check_rate(7, 8, "header-only packets from eight inputs");
+    arrivals[7].delete();
+    for (int n = 0; n < 6; n++) begin
+      foreach (sources[k]) begin
+        void'(send(sources[k], 1, 6, 0, 0, 0));
+      end
+    end
+    wait_drained(500);
+    check_rate(7, 48, "six header-only packets from each of eight inputs");
+    arrivals[7].delete();
+    for (int k = 0; k < 8; k++) begin
+      void'(send(0, 0, 6, 1, 0, 0));
+      void'(send(3, 1, 6, 0, 0, 0));
+    end
+    wait_drained(200);
+    check_rate(7, 24, "header-only responses among two-flit commands");
+    arrivals[7].delete();
+    for (int k = 0; k < 8; k++) begin
+      void'(send(2, 1, 6, 1, 0, 0));
+      void'(send(k < 4 ? 5 : 9, 1, 6, 0, 0, 0));
+      void'(send(8, 1, 6, 1, 0, 0));
+    end
+    wait_drained(200);
+    check_rate(7, 40, "two-flit and header-only responses from three inputs");
+    rsp_depth[7] = 2;
+    reinit(7);
+    release_period[7] = 3;
+    for (int k = 0; k < 40; k++) begin
+      void'(send(4, 1, 6, 0, 0, 0));
+    end
+    wait_drained(500);
+    release_period[7] = 1;
+    rsp_depth[7] = 0;
+    reinit(7);
+  endtask
+
+  // A header-only stream that keeps continuing must let other inputs of both classes in.
+  task automatic test_stream_yields();
+    int same_class;
+    int other_class;
+    $display("test: a continued header-only stream lets other inputs in");
+    for (int k = 0; k < 200; k++) begin
+      void'(send(3, 1, 6, 0, 0, 0));
+    end
+    wait_cycles(20);
+    same_class = send(5, 1, 6, 0, 0, 0);
+    other_class = send(6, 0, 6, 1, 0, 0);
+    wait_cycles(20);
+    if (header_wait(same_class) < 0 || header_wait(same_class) > 10 || header_wait(other_class) < 0
+        || header_wait(other_class) > 10) begin
+      $error("packets joining a header-only stream waited %0d and %0d cycles (-1: still waiting)",
+             header_wait(same_class), header_wait(other_class));
+      errors++;
+    end
     wait_drained(1000);
   endtask
 
@@ -1334,6 +1510,22 @@ module crossbar_tb;
     lap_tx_ready_percent = 100;
   endtask
 
+  task automatic test_lap_header_only_rate();
+    int first;
+    $display("test: header-only packets from the local access port leave at one flit per cycle");
+    chain_cycle[5].delete();
+    for (int k = 0; k < 8; k++) begin
+      queue_lap(1, 4, 0, -1);
+    end
+    wait_chain_idle(200);
+    first = chain_cycle[5][0];
+    if (chain_cycle[5].size() != 8 || chain_cycle[5][7] - first != 7) begin
+      $error("8 header-only packets from the local access port took %0d cycles on output 5",
+             chain_cycle[5][chain_cycle[5].size() - 1] - first + 1);
+      errors++;
+    end
+  endtask
+
   // RECEIVE BUFFERS AGAINST A QUEUE MODEL
   // Random pushes and pops, with phases that fill each buffer and push into a full one together with a pop.
   // The head must show a word pushed into an empty buffer right after that edge.
@@ -1424,6 +1616,7 @@ module crossbar_tb;
     for (int o = 0; o < NUM_PORTS; o++) begin
       depth[o] = 32;
       rsp_depth[o] = 0;
+      release_period[o] = 1;
       frozen[o] = 1'b0;
       held[o] = 1'b0;
       flaky[o] = 1'b0;
@@ -1442,6 +1635,10 @@ module crossbar_tb;
     test_competing_input();
     test_odd_lengths();
     test_responses_pass_commands();
+    test_long_packets_not_starved();
+    test_long_packet_passes_continuation();
+    test_header_only_rate();
+    test_stream_yields();
     test_dead_small_response_buffer();
     test_dead_output();
     test_dead_port();
@@ -1456,6 +1653,7 @@ module crossbar_tb;
     test_host_tag_wait();
     test_host_discard();
     test_lap();
+    test_lap_header_only_rate();
     check_all_delivered("end");
     check_fifos();
     $display("crossbar_tb: %0d packets delivered, %0d discards counted, %0d errors", delivered, discards, errors);
