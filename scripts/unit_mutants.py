@@ -33,6 +33,14 @@ MUTANTS = [
         "new": "          if (!acc_valid) begin\n            req_ap <= acc_ap;\n          end\n"
                "          if (acc_valid) begin\n",
     },
+    {
+        "name": "crossbar_reservation_kept",
+        "bench": "crossbar",
+        "file": "rtl/crossbar.sv",
+        "reason": "a reservation outlives a holder that no longer waits and an output that is no longer live",
+        "old": "res_valid[o][c] <= live[o] & |(res_port[o][c] & waiting_port) & ~|granted_port;",
+        "new": "res_valid[o][c] <= ~|granted_port;",
+    },
 ]
 
 
