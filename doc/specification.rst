@@ -117,13 +117,13 @@ or two flits, so the next packet of the same class can be granted in that cycle,
 one flit per cycle too. A longer charge holds back its class for that cycle, which its packet covers while it
 streams.
 
-A packet starts only with credits for all its flits, and shorter packets must not keep it from its output for
-long. Each output holds one reservation per class, given in round-robin order among all requesters of the class
-that wait for it, whether their credits suffice or not. From the next cycle only the holder is granted in that
-class, and the owner of the output does not carry straight on with its own next packet while another requester
-holds the reservation of its class. Returning credits thus collect for the holder until its whole packet fits. A waiting packet gets the
-reservation after at most nine others of its class have been served, and then waits for its credits and for at
-most one packet of each requester of the other class. If its credits never return, the output dies after
+A packet starts only with credits for all its flits, and shorter packets must not keep it from its output for long.
+Each output holds one reservation per class, given in round-robin order among all requesters of the class that wait
+for it, whether their credits suffice or not. From the next cycle only the holder is granted in that class, and the
+owner of the output does not carry straight on with its own next packet while another requester holds the
+reservation of its class. Returning credits thus collect for the holder until its whole packet fits. A waiting
+packet gets the reservation after at most nine others of its class have been served, and then waits for its credits
+and for at most one packet of each requester of the other class. If its credits never return, the output dies after
 DEAD_TIMEOUT cycles.
 
 Download drain
@@ -618,4 +618,11 @@ eab811f   ``link`` sends its counts again after two good frames that repeat the 
           ``lap_rx_ready`` was high for one cycle after a core reset began.
 190f2ba   ``axi_slave`` gates the three AXI readies with ``fab_rst_n``, and ``axi_crossing`` holds its write
           pointer during the fab reset. The readies stayed high until the first fab_clk edge of the reset.
+3c25047   ``crossbar`` brings a dead output back once the command class has room for 9 flits and the
+          response class for 2. It asked 9 of both, so an output toward a peer with a smaller response
+          buffer never came back.
+dde504d   ``crossbar`` keeps one reservation per output and class, given in round-robin order among every
+          waiting requester whether its credits suffice or not, and its room flags cover a pending charge
+          of one or two flits. Short packets had starved a longer one for as long as they kept coming, and
+          header-only packets left an output at half rate.
 ========  ===========================================================================================
