@@ -87,15 +87,15 @@ and the ready outputs also pass one gate from the reset pin of their domain.
    ``probe_rst_n``                                        probe_clk    8 ns, counted from the clock pin
    =====================================================  ===========  ===============================================
 
-The probe budgets count from the probe clock pin because that clock arrives from the debug pins with its data,
-and the probe reset comes in with them. The SWD and TMS/TDI pins are timed against the falling edge, at which
-the host drives them and samples SWDIO, so 400 ps of the 20 ns period remain inside the block at 50 MHz.
-Hold is timed with the inputs arriving at the mean clock arrival (the probe pins and reset at the clock pin),
-through the drive-4 buffer. The thinnest hold margin of R7 is 7.0 ps at FF in sign-off, on a shift path inside link 1's
-receive buffer, and the routed layout's hold ECO holds every end point to 5 ps in the flow's own extraction, so a
-parent whose flat timing reads a few picoseconds worse than the block's must add its own delay on its inputs.
-Inputs are timed as driven by a drive-4 buffer (``BUFx4``) and outputs as loaded with 4 fF. A parent with stronger
-loads or weaker drivers must buffer at the boundary. In shift mode every port gets 40% of the 10 ns period.
+The probe budgets count from the probe clock pin because that clock arrives from the debug pins with its data, and
+the probe reset comes in with them. The SWD and TMS/TDI pins are timed against the falling edge, at which the host
+drives them and samples SWDIO, so 400 ps of the 20 ns period remain inside the block at 50 MHz. Hold is timed with
+the inputs arriving at the mean clock arrival (the probe pins and reset at the clock pin), through the drive-4
+buffer. The thinnest hold margin of R7 is 7.0 ps at FF in sign-off, on a shift path inside link 1's receive buffer,
+and the routed layout's hold ECO holds every end point to 5 ps in the flow's own extraction, so a parent whose flat
+timing reads a few picoseconds worse than the block's must add its own delay on its inputs. Inputs are timed as
+driven by a drive-4 buffer (``BUFx4``) and outputs as loaded with 4 fF. A parent with stronger loads or weaker
+drivers must buffer at the boundary. In shift mode every port gets 40% of the 10 ns period.
 
 The SWD data pin is bidirectional outside the block only. The pad takes ``probe_swdio_out`` with
 ``probe_swdio_oe`` as its enable and returns ``probe_swdio_tms``, and ``probe_tdo`` is enabled by

@@ -236,9 +236,10 @@ is dropped.
 - The sender writes every new flit into its retry buffer and keeps at most 63 flits unacknowledged. On a nak it
   resends every flit from ``ack_seq`` on, in order, with the original sequence number and data (aborted flits
   again as aborted). New flits follow after the replayed ones.
-- When flits are unacknowledged and ``ack_seq`` has not moved for 256 cycles since it last moved, since the
-  last replay ended or since the first of them was sent, the sender replays from the oldest unacknowledged flit. The timer runs while ``tx_ready`` is
-  low as well, so a stall of 256 cycles with flits unacknowledged ends in a replay, which ERR_COUNT counts.
+- When flits are unacknowledged and ``ack_seq`` has not moved for 256 cycles since it last moved, since the last
+  replay ended or since the first of them was sent, the sender replays from the oldest unacknowledged flit. The
+  timer runs while ``tx_ready`` is low as well, so a stall of 256 cycles with flits unacknowledged ends in a
+  replay, which ERR_COUNT counts.
 - Replayed flits take no credit.
 
 Status frames
@@ -288,8 +289,8 @@ Initialization
 --------------
 
 A link has three states, INIT1, INIT2 and UP, and moves flits only in UP. In INIT1 and INIT2 the sequence number,
-``ack_seq`` and both credit counts are zero, the retry buffer is empty, ``tx_valid`` is low, ``rx_ready`` is high and
-every flit received is dropped, and no tag is given for the die.
+``ack_seq`` and both credit counts are zero, the retry buffer is empty, ``tx_valid`` is low, ``rx_ready`` is high
+and every flit received is dropped, and no tag is given for the die.
 
 .. table:: Status frames during initialization
 
@@ -456,7 +457,8 @@ packet to its die. A bank holds consecutive lines of one die from its first line
 - A beat with partial strobes, another size or another burst type is not stored, is counted in DL_STATUS [15:8],
   and makes its burst answer SLVERR.
 - A bank is full when word 7 of its 32nd line is written, counting lines from its first line. It is then sent at
-  once, and filling goes on in the other bank. While both banks are full or draining, ``axi_wready`` falls once the write data FIFO (8 beats) is full.
+  once, and filling goes on in the other bank. While both banks are full or draining, ``axi_wready`` falls once the
+  write data FIFO (8 beats) is full.
 - A DL_COMMIT write closes the bank being filled and sends the lines begun so far. Words of the first line before
   the first beat, and of the last line after the last beat, are sent as zero. A commit with an empty filling bank
   has no effect. A commit passes the write data FIFO in order with the beats, so it applies to every beat accepted
@@ -805,9 +807,9 @@ Core reset alone
 - Every packet, queue, bank and tag inside the block is dropped, and the registers and AP models return to their
   reset values. The local access port is reset with the core.
 - Every link goes to INIT1, so its peer re-initializes and discards any partial packet.
-- AXI write bursts already accepted are answered SLVERR by the fab_clk side, which takes and drops their
-  remaining beats. A DL_STATUS read already accepted is answered OKAY with bit 32 set. Once the fab_clk side has seen the reset, no new AXI address or data is taken until the core is out of
-  reset and the crossing is re-established.
+- AXI write bursts already accepted are answered SLVERR by the fab_clk side, which takes and drops their remaining
+  beats. A DL_STATUS read already accepted is answered OKAY with bit 32 set. Once the fab_clk side has seen the
+  reset, no new AXI address or data is taken until the core is out of reset and the crossing is re-established.
 - The probe side and the cfg side each see the core reset at the third or fourth rising edge of their own clock
   after ``core_rst_n`` falls, or one edge later when a synchronizer settles late. A request that a side raised
   before it saw the reset is pending. The core takes only requests raised later and holds them until it is out of
