@@ -283,7 +283,7 @@ def read_result(address, response_word):
 
 
 class AccessPortBank:
-    """The nine access ports behind the debug port, with posted reads and STICKYERR.
+    """The nine access ports behind the debug port, with posted reads and the CTRL/STAT flags.
 
     `memory(access)` carries out one command and returns (status, 64-bit response word)."""
 
@@ -295,7 +295,12 @@ class AccessPortBank:
         self.apsel = 0
         self.bank = 0
         self.read_buffer = 0
+        self.overrun_detect = 0
+        self.debug_power_request = 0
+        self.system_power_request = 0
         self.sticky_error = 0
+        self.sticky_overrun = 0
+        self.write_data_error = 0
         self.commands = []
 
     # Register port CTRL
@@ -319,13 +324,42 @@ class AccessPortBank:
     def abort(self, value):
         if value & 0x4:
             self.sticky_error = 0
+        if value & 0x8:
+            self.write_data_error = 0
+        if value & 0x10:
+            self.sticky_overrun = 0
+
+    def write_ctrl_stat(self, value):
+        self.overrun_detect = value & 1
+        self.debug_power_request = (value >> 28) & 1
+        self.system_power_request = (value >> 30) & 1
 
     def read_ctrl_stat(self):
-        return self.sticky_error << 5
+        """Each power-up acknowledge follows its request, since the block has no power domains."""
+        value = self.overrun_detect | (self.sticky_overrun << 1) | (self.sticky_error << 5)
+        value |= self.write_data_error << 7
+        value |= (self.debug_power_request << 28) | (self.debug_power_request << 29)
+        value |= (self.system_power_request << 30) | (self.system_power_request << 31)
+        return value
+
+    def sticky(self):
+        return self.sticky_error or self.sticky_overrun or self.write_data_error
+
+    def answer_wait(self):
+        """An access answered WAIT."""
+        if self.overrun_detect:
+            self.sticky_overrun = 1
+
+    def check_write_parity(self, value, parity):
+        """An SWD write whose data parity is wrong sets WDATAERR and is not performed. False for such a write."""
+        if parity != swd_data_parity(value):
+            self.write_data_error = 1
+            return False
+        return True
 
     def read_rdbuff(self):
         """None stands for FAULT."""
-        if self.sticky_error:
+        if self.sticky():
             return None
         return self.read_buffer
 
@@ -340,7 +374,7 @@ class AccessPortBank:
 
     def ap_read(self, address_bits):
         """Posted read: returns the previous AP read's result, or None for FAULT."""
-        if self.sticky_error:
+        if self.sticky():
             return None
         previous = self.read_buffer
         register = self._register(address_bits)
@@ -368,7 +402,7 @@ class AccessPortBank:
 
     def ap_write(self, address_bits, value):
         """Returns False for FAULT."""
-        if self.sticky_error:
+        if self.sticky():
             return False
         if self.apsel >= NUM_DIES:
             return True

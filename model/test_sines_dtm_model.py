@@ -376,6 +376,82 @@ def test_error_response_sets_sticky_and_returns_zero():
     assert bank.read_rdbuff() is None
 
 
+def test_ctrl_stat_fields_and_power_up_handshake():
+    bank, _ = make_bank()
+    assert bank.read_ctrl_stat() == 0
+    bank.write_ctrl_stat(0xFFFF_FFFF)
+    assert bank.read_ctrl_stat() == 0xF000_0001
+    bank.write_ctrl_stat(0x1000_0000)
+    assert bank.read_ctrl_stat() == 0x3000_0000
+    bank.write_ctrl_stat(0x4000_0000)
+    assert bank.read_ctrl_stat() == 0xC000_0000
+    bank.write_ctrl_stat(0)
+    assert bank.read_ctrl_stat() == 0
+
+
+def test_wait_sets_stickyorun_only_with_orundetect():
+    bank, dies = make_bank()
+    dies[2].words[0x40] = 0x5555_0000_0000_7777
+    ap_write(bank, 2, TAR_LOW, 0x40)
+    bank.answer_wait()
+    assert bank.read_ctrl_stat() == 0
+    bank.write_ctrl_stat(0x1)
+    bank.answer_wait()
+    assert bank.read_ctrl_stat() == 0x3
+
+    # AP accesses are not performed while STICKYORUN is set.
+    commands = len(bank.commands)
+    ap_select(bank, 2, DRW)
+    assert bank.ap_read(0xC) is None
+    assert not bank.ap_write(0xC, 0x1234)
+    assert bank.read_rdbuff() is None
+    assert len(bank.commands) == commands
+    assert dies[2].words[0x40] == 0x5555_0000_0000_7777
+    bank.abort(0xC)
+    assert bank.read_ctrl_stat() == 0x3
+    bank.abort(0x10)
+    assert bank.read_ctrl_stat() == 0x1
+    assert ap_read(bank, 2, DRW) == 0x7777
+
+
+def test_write_data_parity_error_sets_wdataerr():
+    bank, dies = make_bank()
+    ap_write(bank, 7, TAR_LOW, 0x80)
+    assert bank.check_write_parity(0x0000_0003, 0)
+    assert bank.read_ctrl_stat() == 0
+    assert not bank.check_write_parity(0x0000_0003, 1)
+    assert bank.read_ctrl_stat() == 0x80
+
+    # AP accesses are not performed while WDATAERR is set.
+    ap_select(bank, 7, DRW)
+    assert not bank.ap_write(0xC, 0x0000_0003)
+    assert bank.ap_read(0xC) is None
+    assert bank.commands == []
+    assert dies[7].words == {}
+    bank.abort(0x14)
+    assert bank.read_ctrl_stat() == 0x80
+    bank.abort(0x8)
+    assert bank.read_ctrl_stat() == 0
+    assert bank.ap_write(0xC, 0x0000_0003)
+    assert dies[7].words[0x80] == 0x0000_0003
+
+
+def test_each_abort_bit_clears_its_own_flag():
+    bank, _ = make_bank()
+    ap_write(bank, 0, CSW, 0x0300_0002)
+    ap_write(bank, 0, DRW, 1)
+    bank.write_ctrl_stat(0x1)
+    bank.answer_wait()
+    bank.check_write_parity(0x0000_0001, 0)
+    assert bank.read_ctrl_stat() == 0xA3
+    bank.abort(0x4)
+    assert bank.read_ctrl_stat() == 0x83
+    bank.abort(0x10)
+    assert bank.read_ctrl_stat() == 0x81
+    bank.abort(0x8)
+    assert bank.read_ctrl_stat() == 0x01
+
+
 # TAGS AND RESPONSES
 def test_response_store_entries():
     assert model.response_store_entry(0, 0) == (0, 0)
