@@ -469,7 +469,8 @@ class Retirement:
 
 @dataclass
 class TagRing:
-    """One die's ring of slots, whose tags are given and retired in order."""
+    """One die's ring of slots. Tags are given in ring order, passing over quarantined slots, and retire in the
+    order in which they were given."""
     die: int
     outstanding: int = 16
     response_timeout: int = 4096
@@ -481,20 +482,29 @@ class TagRing:
     age: int = 0                                 # cycles since the oldest slot became oldest
     discarded: int = 0                           # responses whose tag was not outstanding
     timeouts: int = 0
+    discarding: bool = False                     # commands are discarded until a slot is free
 
     def __post_init__(self):
         self.state = [SLOT_FREE] * self.outstanding
         self.owner = [None] * self.outstanding
         self.result = [None] * self.outstanding
 
+    def _next_free(self):
+        for step in range(self.outstanding):
+            tag = (self.next_tag + step) % self.outstanding
+            if self.state[tag] != SLOT_QUARANTINED:
+                return tag if self.state[tag] == SLOT_FREE else None
+        return None
+
     def can_take(self):
-        return self.state[self.next_tag] == SLOT_FREE
+        return self._next_free() is not None
 
     def take(self, owner):
-        """The next tag in ring order, or None while that slot is busy or quarantined."""
-        if not self.can_take():
+        """The next tag in ring order after quarantined slots, or None while that slot is busy."""
+        tag = self._next_free()
+        if tag is None:
             return None
-        tag = self.next_tag
+        self.discarding = False
         self.state[tag] = SLOT_WAITING
         self.owner[tag] = owner
         if not self.order:
@@ -502,6 +512,20 @@ class TagRing:
         self.order.append(tag)
         self.next_tag = (tag + 1) % self.outstanding
         return tag
+
+    def wait(self, owner, cycles):
+        """A command that has waited `cycles` in a row for a tag. It is discarded once the die has had no free slot
+        for response_timeout of them, and so is every later one until a slot is free. Returns its retirement with
+        TIMEOUT, or [] while it may still take a tag."""
+        if self.can_take():
+            self.discarding = False
+            return []
+        if cycles >= self.response_timeout:
+            self.discarding = True
+        if not self.discarding:
+            return []
+        self.timeouts += 1
+        return [Retirement(self.die, None, owner, STATUS_TIMEOUT)]
 
     def respond(self, tag, status, data=0):
         """A response from the die. Returns False when it is discarded."""

@@ -495,14 +495,15 @@ def test_timeout_quarantines_until_the_late_response():
     # The second slot became oldest at the expiry and has its own full timeout.
     ring.respond(1, STATUS_OK)
     assert [(r.tag, r.status) for r in ring.retire()] == [(1, STATUS_OK)]
-    ring.take("ap")
-    ring.take("ap")
-    assert ring.take("ap") is None
+    assert [ring.take("ap") for _ in range(4)] == [2, 3, 1, None]
     assert ring.discarded == 0
     assert not ring.respond(0, STATUS_OK)
     assert ring.state[0] == model.SLOT_FREE
     assert ring.discarded == 1
-    assert ring.take("ap") == 0
+    for tag in (2, 3, 1):
+        ring.respond(tag, STATUS_OK)
+    assert [r.tag for r in ring.retire()] == [2, 3, 1]
+    assert [ring.take("ap") for _ in range(4)] == [2, 3, 0, 1]
 
 
 def test_timeout_counts_from_becoming_oldest():
@@ -532,6 +533,66 @@ def test_link_down_retires_in_order_and_frees_quarantine():
     assert [(r.tag, r.status) for r in retired] == [(1, STATUS_LINK_DOWN), (2, STATUS_LINK_DOWN)]
     assert all(state == model.SLOT_FREE for state in ring.state)
     assert not ring.respond(0, STATUS_OK)
+
+
+def test_take_passes_over_quarantined_slots_and_retires_in_taking_order():
+    ring = model.TagRing(die=6, outstanding=4, response_timeout=10)
+    assert [ring.take("ap") for _ in range(4)] == [0, 1, 2, 3]
+    assert [(r.tag, r.status) for r in ring.tick(10)] == [(0, STATUS_TIMEOUT)]
+    ring.respond(1, STATUS_OK)
+    assert [r.tag for r in ring.retire()] == [1]
+    assert ring.take("download") == 1
+    assert ring.take("ap") is None
+    ring.respond(1, STATUS_OK, 0x11)
+    ring.respond(3, STATUS_OK)
+    assert ring.retire() == []
+    ring.respond(2, STATUS_OK)
+    assert [(r.tag, r.owner) for r in ring.retire()] == [(2, "ap"), (3, "ap"), (1, "download")]
+    assert ring.take("ap") == 2
+
+
+def test_ring_of_quarantined_slots_gives_no_tag():
+    ring = model.TagRing(die=2, outstanding=2, response_timeout=5)
+    ring.take("ap")
+    ring.take("ap")
+    ring.tick(10)
+    assert ring.state == [model.SLOT_QUARANTINED] * 2
+    assert ring.take("ap") is None
+    assert not ring.respond(1, STATUS_OK)
+    assert ring.take("ap") == 1
+
+
+def test_command_without_a_free_slot_is_discarded_after_the_response_timeout():
+    ring = model.TagRing(die=5, outstanding=2, response_timeout=10)
+    ring.take("ap")
+    ring.take("ap")
+    assert len(ring.tick(20)) == 2
+    assert ring.take("download") is None
+    assert ring.wait("download", 9) == []
+    retired = ring.wait("download", 10)
+    assert [(r.die, r.tag, r.owner, r.status) for r in retired] == [(5, None, "download", STATUS_TIMEOUT)]
+
+    # Later commands toward the die are discarded at once until a slot is free.
+    assert ring.take("ap") is None
+    assert [(r.owner, r.status) for r in ring.wait("ap", 0)] == [("ap", STATUS_TIMEOUT)]
+    assert ring.timeouts == 4
+    assert not ring.respond(1, STATUS_OK)
+    assert ring.take("ap") == 1
+    assert ring.take("ap") is None
+    assert ring.wait("ap", 9) == []
+
+
+def test_command_that_finds_a_free_slot_in_time_is_not_discarded():
+    ring = model.TagRing(die=3, outstanding=2, response_timeout=10)
+    ring.take("ap")
+    ring.take("ap")
+    assert ring.take("ap") is None
+    assert ring.wait("ap", 9) == []
+    ring.respond(0, STATUS_OK)
+    assert [r.tag for r in ring.retire()] == [0]
+    assert ring.wait("ap", 10) == []
+    assert ring.take("ap") == 0
+    assert ring.timeouts == 0
 
 
 # DOWNLOAD
