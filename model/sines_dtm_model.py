@@ -283,7 +283,7 @@ def read_result(address, response_word):
 
 
 class AccessPortBank:
-    """The nine access ports behind the debug port, with posted reads and STICKYERR.
+    """The nine access ports behind the debug port, with posted reads and the CTRL/STAT flags.
 
     `memory(access)` carries out one command and returns (status, 64-bit response word)."""
 
@@ -295,7 +295,12 @@ class AccessPortBank:
         self.apsel = 0
         self.bank = 0
         self.read_buffer = 0
+        self.overrun_detect = 0
+        self.debug_power_request = 0
+        self.system_power_request = 0
         self.sticky_error = 0
+        self.sticky_overrun = 0
+        self.write_data_error = 0
         self.commands = []
 
     # Register port CTRL
@@ -319,13 +324,42 @@ class AccessPortBank:
     def abort(self, value):
         if value & 0x4:
             self.sticky_error = 0
+        if value & 0x8:
+            self.write_data_error = 0
+        if value & 0x10:
+            self.sticky_overrun = 0
+
+    def write_ctrl_stat(self, value):
+        self.overrun_detect = value & 1
+        self.debug_power_request = (value >> 28) & 1
+        self.system_power_request = (value >> 30) & 1
 
     def read_ctrl_stat(self):
-        return self.sticky_error << 5
+        """Each power-up acknowledge follows its request, since the block has no power domains."""
+        value = self.overrun_detect | (self.sticky_overrun << 1) | (self.sticky_error << 5)
+        value |= self.write_data_error << 7
+        value |= (self.debug_power_request << 28) | (self.debug_power_request << 29)
+        value |= (self.system_power_request << 30) | (self.system_power_request << 31)
+        return value
+
+    def sticky(self):
+        return self.sticky_error or self.sticky_overrun or self.write_data_error
+
+    def answer_wait(self):
+        """An access answered WAIT."""
+        if self.overrun_detect:
+            self.sticky_overrun = 1
+
+    def check_write_parity(self, value, parity):
+        """An SWD write whose data parity is wrong sets WDATAERR and is not performed. False for such a write."""
+        if parity != swd_data_parity(value):
+            self.write_data_error = 1
+            return False
+        return True
 
     def read_rdbuff(self):
         """None stands for FAULT."""
-        if self.sticky_error:
+        if self.sticky():
             return None
         return self.read_buffer
 
@@ -340,7 +374,7 @@ class AccessPortBank:
 
     def ap_read(self, address_bits):
         """Posted read: returns the previous AP read's result, or None for FAULT."""
-        if self.sticky_error:
+        if self.sticky():
             return None
         previous = self.read_buffer
         register = self._register(address_bits)
@@ -368,7 +402,7 @@ class AccessPortBank:
 
     def ap_write(self, address_bits, value):
         """Returns False for FAULT."""
-        if self.sticky_error:
+        if self.sticky():
             return False
         if self.apsel >= NUM_DIES:
             return True
@@ -435,7 +469,8 @@ class Retirement:
 
 @dataclass
 class TagRing:
-    """One die's ring of slots, whose tags are given and retired in order."""
+    """One die's ring of slots. Tags are given in ring order, passing over quarantined slots, and retire in the
+    order in which they were given."""
     die: int
     outstanding: int = 16
     response_timeout: int = 4096
@@ -447,20 +482,29 @@ class TagRing:
     age: int = 0                                 # cycles since the oldest slot became oldest
     discarded: int = 0                           # responses whose tag was not outstanding
     timeouts: int = 0
+    discarding: bool = False                     # commands are discarded until a slot is free
 
     def __post_init__(self):
         self.state = [SLOT_FREE] * self.outstanding
         self.owner = [None] * self.outstanding
         self.result = [None] * self.outstanding
 
+    def _next_free(self):
+        for step in range(self.outstanding):
+            tag = (self.next_tag + step) % self.outstanding
+            if self.state[tag] != SLOT_QUARANTINED:
+                return tag if self.state[tag] == SLOT_FREE else None
+        return None
+
     def can_take(self):
-        return self.state[self.next_tag] == SLOT_FREE
+        return self._next_free() is not None
 
     def take(self, owner):
-        """The next tag in ring order, or None while that slot is busy or quarantined."""
-        if not self.can_take():
+        """The next tag in ring order after quarantined slots, or None while that slot is busy."""
+        tag = self._next_free()
+        if tag is None:
             return None
-        tag = self.next_tag
+        self.discarding = False
         self.state[tag] = SLOT_WAITING
         self.owner[tag] = owner
         if not self.order:
@@ -468,6 +512,20 @@ class TagRing:
         self.order.append(tag)
         self.next_tag = (tag + 1) % self.outstanding
         return tag
+
+    def wait(self, owner, cycles):
+        """A command that has waited `cycles` in a row for a tag. It is discarded once the die has had no free slot
+        for response_timeout of them, and so is every later one until a slot is free. Returns its retirement with
+        TIMEOUT, or [] while it may still take a tag."""
+        if self.can_take():
+            self.discarding = False
+            return []
+        if cycles >= self.response_timeout:
+            self.discarding = True
+        if not self.discarding:
+            return []
+        self.timeouts += 1
+        return [Retirement(self.die, None, owner, STATUS_TIMEOUT)]
 
     def respond(self, tag, status, data=0):
         """A response from the die. Returns False when it is discarded."""
