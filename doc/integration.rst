@@ -29,25 +29,24 @@ Clocks
 - Each die link adapter and the local access port must be clocked from core_clk with the block's mean register
   arrival as reference, since the port budgets count from it.
 
-The clock arrivals inside the block, from each clock pin, were measured on the routed and extracted layout R7
+The clock arrivals inside the block, from each clock pin, were measured on the routed and extracted layout R8
 by our clock check in its ``make signoff`` (``make checks``), with the constraints' derates. The port registers
 are those that capture from an input or launch to an output.
 
-.. table:: Clock arrival at the registers (R7), in ps
+.. table:: Clock arrival at the registers (R8), in ps
 
    =============  ==========  ==========  ====================  ====================  ===========
    Clock          Mean at SS  Mean at FF  Port registers at SS  Port registers at FF  Clock pins
    =============  ==========  ==========  ====================  ====================  ===========
-   ``core_clk``   256.0       159.4       245.9 to 269.0        139.4 to 167.1        22,893
-   ``fab_clk``    130.8       73.3        124.1 to 133.1        71.7 to 75.1          761
-   ``cfg_clk``    91.5        52.0        83.8 to 92.6          48.9 to 52.7          104
-   ``probe_clk``  81.5        48.8        80.2 to 82.7          47.4 to 51.5          401
+   ``core_clk``   257.3       160.5       247.1 to 265.4        147.0 to 171.7        23,507
+   ``fab_clk``    143.2       80.8        140.9 to 146.9        79.0 to 86.3          761
+   ``cfg_clk``    97.8        54.6        91.2 to 98.6          52.8 to 55.1          104
+   ``probe_clk``  66.8        40.9        65.7 to 68.0          39.6 to 41.9          408
    =============  ==========  ==========  ====================  ====================  ===========
 
-The core_clk trunk reaches the five region gates in 27.0 to 27.5 ps at SS (13.7 to 14.3 ps at FF), and the
-registers and SRAMs behind them lie between 218.2 and 294.2 ps at SS, the SRAMs being the earliest, since each is
-clocked about 40 ps ahead of its branch's registers for its hold. The latest core_clk port register is a local
-access port skid register, at 269.0 ps. The handed-over clock reports give each region.
+The core_clk trunk reaches the five region gates in 27.3 to 28.1 ps at SS (14.8 ps at FF), and the registers and
+SRAMs behind them lie between 218.1 and 291.6 ps at SS, the SRAMs being the earliest, since each is clocked about
+40 ps ahead of its branch's registers for its hold. The handed-over clock reports give each region.
 - In shift mode all four clock pins run at 100 MHz.
 
 
@@ -74,25 +73,25 @@ and the ready outputs also pass one gate from the reset pin of their domain.
 
 .. table:: Port budgets, functional mode
 
-   =====================================================  ===========  ===============================================
+   =====================================================  ===========  ===========================================
    Ports                                                  Clock        Budget outside the block
-   =====================================================  ===========  ===============================================
+   =====================================================  ===========  ===========================================
    ``dl0_`` to ``dl7_``                                   core_clk     470 ps
    ``lap_``                                               core_clk     330 ps
    ``axi_``                                               fab_clk      500 ps
    ``cfg_``                                               cfg_clk      1.6 ns
-   ``probe_swdio_``, ``probe_tdi``, ``probe_swd_sel``     probe_clk    9 ns after the falling edge, from the clock pin
+   ``probe_swdio_``, ``probe_tdi``, ``probe_swd_sel``     probe_clk    9 ns from the falling edge at the clock pin
    ``probe_tdo``, ``probe_tdo_oe``, ``probe_sticky_err``  probe_clk    9 ns, counted from the clock pin
    resets, ``scan_en``, ``scan_mode``, chains             their clock  40% of the clock period
    ``probe_rst_n``                                        probe_clk    8 ns, counted from the clock pin
-   =====================================================  ===========  ===============================================
+   =====================================================  ===========  ===========================================
 
 The probe budgets count from the probe clock pin because that clock arrives from the debug pins with its data, and
 the probe reset comes in with them. The SWD and TMS/TDI pins are timed against the falling edge, at which the host
 drives them and samples SWDIO, so 400 ps of the 20 ns period remain inside the block at 50 MHz. Hold is timed with
 the inputs arriving at the mean clock arrival (the probe pins and reset at the clock pin), through the drive-4
-buffer. The thinnest hold margin of R7 is 7.0 ps at FF in sign-off, on a shift path inside link 1's receive buffer,
-and the routed layout's hold ECO holds every end point to 5 ps in the flow's own extraction, so a parent whose flat
+buffer. The thinnest hold margin of R8 is 7.2 ps at FF in sign-off, on a shift path inside the clock control, and
+the routed layout's hold ECO holds every end point to 5 ps in the flow's own extraction, so a parent whose flat
 timing reads a few picoseconds worse than the block's must add its own delay on its inputs. Inputs are timed as
 driven by a drive-4 buffer (``BUFx4``) and outputs as loaded with 4 fF. A parent with stronger loads or weaker
 drivers must buffer at the boundary. In shift mode every port gets 40% of the 10 ns period.
