@@ -2068,8 +2068,12 @@ module sines_dtm_tb;
 
     // Long packets under a stream of short ones, and a dead output toward a small response buffer
     starved_packets();
+    port_line_under_load(2);
     small_response_buffer(6, '{2, 3, 0});
     small_response_buffer(0, '{2, 3, 5});
+
+    // Reservations held when an output dies
+    reservations_of_dead_output();
   endtask
 
   task automatic read_dl_status(output logic [63:0] status);

@@ -262,8 +262,9 @@ task automatic load_die(input int target);
   join
 endtask
 
-// Cycles until a host command of the given type shows at the die's tx pins, or -1 after the limit.
-task automatic wait_host_header(input int die, input logic [3:0] kind, input int limit, output int cycles);
+// Cycles until a command of the given type from src shows at the die's tx pins, or -1 after the limit.
+task automatic wait_source_header(input int die, input logic [3:0] src, input logic [3:0] kind, input int limit,
+                                  output int cycles);
   int seen;
   logic [63:0] header;
   seen = ctls[die].header_in_data.size();
@@ -272,13 +273,16 @@ task automatic wait_host_header(input int die, input logic [3:0] kind, input int
     core_cycles(1);
     while (seen < ctls[die].header_in_data.size()) begin
       header = ctls[die].header_in_data[seen];
-      if (header[HDR_SRC_MSB:HDR_SRC_LSB] == DIE_HOST && header[HDR_TYPE_MSB:HDR_TYPE_LSB] == kind
-          && cycles < 0) begin
+      if (header[HDR_SRC_MSB:HDR_SRC_LSB] == src && header[HDR_TYPE_MSB:HDR_TYPE_LSB] == kind && cycles < 0) begin
         cycles = i;
       end
       seen++;
     end
   end
+endtask
+
+task automatic wait_host_header(input int die, input logic [3:0] kind, input int limit, output int cycles);
+  wait_source_header(die, DIE_HOST, kind, limit, cycles);
 endtask
 
 // A probe write to die `target`, timed from its call to its header at the die. With load set, the six other
@@ -411,6 +415,60 @@ task automatic starved_packets();
   cfg_write_reg(8'h0C, 32'd4096);
 endtask
 
+task automatic load_other_dies(input int target);
+  for (int src = 1; src < 9; src++) begin
+    if (src != target) begin
+      fork
+        automatic int loader = src;
+        read_load(loader, target);
+      join_none
+    end
+  end
+  wait fork;
+endtask
+
+// A line from the local access port to die `target`, timed from its call to its header at the die. With load
+// set, the seven other dies keep reads toward the die queued.
+task automatic timed_port_line(input int target, input bit load, input int index, input int limit,
+                               output int cycles);
+  load_on = load;
+  fork
+    if (load) begin
+      load_other_dies(target);
+    end
+    begin
+      if (load) begin
+        core_cycles(300);
+      end
+      send_command(0, target, TYPE_DL_WRITE, index);
+      wait_source_header(target, DIE_IO, TYPE_DL_WRITE, limit, cycles);
+      load_on = 0;
+    end
+  join
+endtask
+
+// The local access port is input 1 of the switch, next to the host port, and its line must get the
+// reservation of a die link's output like any die does. Die 2 takes a command flit every other cycle.
+task automatic port_line_under_load(input int target);
+  int line_free;
+  int line_loaded;
+  die_writes.delete();
+  ctls[target].drain_period = 2;
+  timed_port_line(target, 0, 70, 5000, line_free);
+  timed_port_line(target, 1, 71, line_free + 300, line_loaded);
+  wait_quiet(4000, $sformatf("reads toward die %0d", target));
+  $display("line from the local access port to die %0d: header after %0d cycles unloaded, %0d under load", target,
+           line_free, line_loaded);
+  if (line_free < 0) begin
+    bench_fail($sformatf("the line from the local access port to an idle die %0d did not arrive", target));
+  end else if (line_loaded < 0) begin
+    bench_fail($sformatf("the line (9 flits) from the local access port to die %0d waited more than %0d cycles %s",
+                         target, line_free + 300, "behind 2-flit reads"));
+  end
+  check_die_writes();
+  ctls[target].drain_period = 1;
+endtask
+
 // DEAD OUTPUT TOWARD A SMALL RESPONSE BUFFER
 // The die advertises 4 flits of response buffer, room for a longest response. Once its dead spell is over and
 // its buffers have drained, its output must take commands and responses again. The buffer depth takes effect at
@@ -469,5 +527,57 @@ task automatic small_response_buffer(input int die, input int sources [$]);
   end
   ctls[die].rsp_depth = 32;
   restart_port(die);
+  cfg_write_reg(8'h10, 32'd8192);
+endtask
+
+// RESERVATIONS OF A DYING OUTPUT
+// Die 1 waits for command credits toward die 4 and die 7 for the output itself when die 4 stops taking flits, so
+// both hold a reservation when the output dies. Neither sends toward die 4 afterwards, and once die 4 takes flits
+// again, commands and responses from the others must reach it.
+task automatic reservations_of_dead_output();
+  logic [63:0] address;
+  int commands_before;
+  int responses_before;
+  cfg_write_reg(8'h10, 32'd300);
+  die_writes.delete();
+  ctls[4].stall_commands = 1;
+  for (int i = 0; i < 14; i++) begin
+    void'(eps[1].request(4'd4, TYPE_AP_WRITE, 64'h0000_0043_0000_0000 + 64'(8 * i), 64'(i), '0, 1'b0));
+  end
+  core_cycles(100);
+  ctls[4].dead = 1;
+  core_cycles(20);
+  for (int i = 0; i < 8; i++) begin
+    address = 64'h0000_0043_0001_0000 + 64'(8 * i);
+    void'(eps[4].request(4'd7, TYPE_AP_READ, address, '0, eps[7].peek(address), 1'b1));
+  end
+  core_cycles(600);
+  ctls[4].stall_commands = 0;
+  ctls[4].dead = 0;
+  core_cycles(200);
+  if (abandon_requests_to(1, 4) == 0) begin
+    bench_fail("no command from die 1 toward die 4 was discarded when its output died");
+  end
+  if (abandon_requests_to(4, 7) == 0) begin
+    bench_fail("no response from die 7 toward die 4 was discarded when its output died");
+  end
+
+  commands_before = eps[4].commands;
+  responses_before = eps[4].responses;
+  fork
+    die_traffic(3, '{4}, 8, 32);
+    die_traffic(0, '{4}, 8, 32);
+    die_traffic(4, '{2, 8}, 8, 32);
+  join
+  wait_quiet(2000, "traffic toward die 4 after its output died with reservations held");
+  $display("die 4 after its output died with reservations held took %0d of 16 commands and %0d of 8 responses",
+           eps[4].commands - commands_before, eps[4].responses - responses_before);
+  if (eps[4].commands - commands_before != 16 || eps[4].responses - responses_before != 8) begin
+    bench_fail($sformatf("die 4 took %0d of 16 commands and %0d of 8 responses after its output died %s",
+                         eps[4].commands - commands_before, eps[4].responses - responses_before,
+                         "with reservations held"));
+  end else begin
+    check_die_writes();
+  end
   cfg_write_reg(8'h10, 32'd8192);
 endtask
