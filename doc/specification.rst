@@ -522,10 +522,12 @@ fails.
                     into a sleeping block
    credits          command credits exhausted toward a die while responses flow to it, dead die costing only its
                     own accesses, a download line waiting for a tag of a die whose slots are all held while a
-                    debug read of another die passes it, 3- and 9-flit packets to a die that takes a command flit
-                    every other cycle under a stream of 2-flit reads, a dead output toward a die with a 4-flit
-                    response buffer coming back, accesses and download lines to a die that never answers and
-                    after a cut line, each ending within the response timeout
+                    debug read of another die passes it, 3- and 9-flit packets from the host and a line from the
+                    local access port to a die that takes a command flit every other cycle under a stream of
+                    2-flit reads, a dead output toward a die with a 4-flit response buffer coming back, an output
+                    that dies while both its classes are reserved taking both from other sources again, accesses
+                    and download lines to a die that never answers and after a cut line, each ending within the
+                    response timeout
    resets           each domain's reset alone in mid-traffic and an access in the first cycle after it, a short
                     core reset with probe_clk stopped, SLVERR for accepted bursts, no stale FIFO word, a core
                     reset swept across a register write and an SWD write (performed once or answered with an

@@ -531,9 +531,10 @@ task automatic small_response_buffer(input int die, input int sources [$]);
 endtask
 
 // RESERVATIONS OF A DYING OUTPUT
-// Die 1 waits for command credits toward die 4 and die 7 for the output itself when die 4 stops taking flits, so
-// both hold a reservation when the output dies. Neither sends toward die 4 afterwards, and once die 4 takes flits
-// again, commands and responses from the others must reach it.
+// Die 1's writes toward die 4 need more than its command buffer holds, and dies 6 to 8 let their answers to
+// die 4 go once it has stopped taking flits, so that both classes are reserved when the output dies. Neither
+// sends toward die 4 afterwards, and once die 4 takes flits again, commands and responses from the others must
+// reach it.
 task automatic reservations_of_dead_output();
   logic [63:0] address;
   int commands_before;
@@ -541,15 +542,24 @@ task automatic reservations_of_dead_output();
   cfg_write_reg(8'h10, 32'd300);
   die_writes.delete();
   ctls[4].stall_commands = 1;
+  for (int die = 6; die < 9; die++) begin
+    eps[die].pause_answers = 1;
+  end
   for (int i = 0; i < 14; i++) begin
     void'(eps[1].request(4'd4, TYPE_AP_WRITE, 64'h0000_0043_0000_0000 + 64'(8 * i), 64'(i), '0, 1'b0));
+  end
+  for (int i = 0; i < 9; i++) begin
+    address = 64'h0000_0043_0001_0000 + 64'(8 * i);
+    void'(eps[4].request(4'(6 + i % 3), TYPE_AP_READ, address, '0, eps[6 + i % 3].peek(address), 1'b1));
+  end
+  for (int i = 0; i < 2000 && eps[6].answers.size() + eps[7].answers.size() + eps[8].answers.size() < 9; i++) begin
+    core_cycles(1);
   end
   core_cycles(100);
   ctls[4].dead = 1;
   core_cycles(20);
-  for (int i = 0; i < 8; i++) begin
-    address = 64'h0000_0043_0001_0000 + 64'(8 * i);
-    void'(eps[4].request(4'd7, TYPE_AP_READ, address, '0, eps[7].peek(address), 1'b1));
+  for (int die = 6; die < 9; die++) begin
+    eps[die].pause_answers = 0;
   end
   core_cycles(600);
   ctls[4].stall_commands = 0;
@@ -558,8 +568,8 @@ task automatic reservations_of_dead_output();
   if (abandon_requests_to(1, 4) == 0) begin
     bench_fail("no command from die 1 toward die 4 was discarded when its output died");
   end
-  if (abandon_requests_to(4, 7) == 0) begin
-    bench_fail("no response from die 7 toward die 4 was discarded when its output died");
+  if (abandon_requests_to(4, 6) + abandon_requests_to(4, 7) + abandon_requests_to(4, 8) == 0) begin
+    bench_fail("no response from dies 6 to 8 toward die 4 was discarded when its output died");
   end
 
   commands_before = eps[4].commands;
@@ -567,7 +577,7 @@ task automatic reservations_of_dead_output();
   fork
     die_traffic(3, '{4}, 8, 32);
     die_traffic(0, '{4}, 8, 32);
-    die_traffic(4, '{2, 8}, 8, 32);
+    die_traffic(4, '{2, 3}, 8, 32);
   join
   wait_quiet(2000, "traffic toward die 4 after its output died with reservations held");
   $display("die 4 after its output died with reservations held took %0d of 16 commands and %0d of 8 responses",
