@@ -548,7 +548,7 @@ control units.
 Our scripts also run a scan shift simulation through every chain and a short four-state simulation in which no
 control output is unknown after reset.
 
-The mutation check of the sign-off command runs on the top-level testbench. Four mutants of its sample cannot be
+The mutation check of the sign-off command runs on the top-level testbench. Five mutants of its sample cannot be
 seen at the block's ports, and no test can catch them there:
 
 - ``probe_jtag``, the Update-DR arm of the next-state case stuck off. The default arm gives the same next state.
@@ -559,11 +559,16 @@ seen at the block's ports, and no test can catch them there:
   entries are free whenever the space is tested.
 - ``ap_bank``, the AP select register loaded when no access is valid. The probe crossing holds the AP select
   stable for three core cycles before an access is valid, so the register holds the same value.
+- ``crossbar``, the host output's response reservation kept until a grant in its class, whether or not its
+  holder still waits. The host output never dies, and a response that waits for it leaves its input only by that
+  grant, because receive buffers keep their packets over a link initialization and the regions stay awake while
+  a head is valid.
 
-The AP bank's unit bench catches the last two. It drives noise on the access fields in every cycle but that of
+The switch's unit bench catches the last one at every output, and the credits run catches it at an output that
+dies with its reservations held. The AP bank's unit bench catches the two before it. It drives noise on the access fields in every cycle but that of
 the valid, offers the debug queue exactly the packet's length, one entry less or plenty, and checks every flit
-of 400 random packets. ``make unit-mutants`` (part of ``make test``) runs both mutants in their RTL form
-against it and fails unless the bench fails on each. By the reasons above, the first two give the same outputs
+of 400 random packets. ``make unit-mutants`` (part of ``make test``) runs these three mutants in their RTL form
+against their benches and fails unless the bench fails on each. By the reasons above, the first two give the same outputs
 as the design, so no bench can catch them.
 
 
