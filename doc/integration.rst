@@ -227,21 +227,16 @@ Status
 
 The RTL and the outline are frozen, with the changes since listed in the Sines-DTM specification, section RTL
 freeze. Release 1.0 is commit b4c3bcb, built as layout R6 (run record "Release run of R6"). The views above are now
-built from the layout R7 of the same RTL, which ``make signoff`` built from a clean checkout of commit 6dc4fd3 with
-our checks, the views, the reports and the read-back all passing (run record "Hold buffers and routability: R7").
-R7 has 41% of R6's hold buffers, and its detailed route closes with no violation in its own iterations. Its whole
-sign-off run passed 24 checks; the timing audit in func did not end inside its three-hour time-out, so clocks, sdc,
-constrained and exceptions failed without a verdict. The audit's time-out is now five hours. R7 is not signed off
-yet: a run of the audit's checks with ``--record`` and the release run of 1.1 are still to be made. Until then
-release 1.0 is the signed-off release. These items remain:
+built from the layout R8, which carries ten repairs to the RTL and the functional constraints made since release
+1.0 (run record "Function repairs: R8"). ``make signoff`` built R8 from a clean checkout, with our checks, the
+views, the reports and the read-back all passing. Its whole sign-off run gave SIGNOFF PASS with 28 checks. The
+release run of R8 is still to be made, so release 1.1 is not stated and release 1.0 is the released block. These
+items remain:
 
-- The sign-off command's rtl check takes 9,459 of its 75,556 compare points from random simulation. Our
+- The sign-off command's rtl check takes 9,468 of its 77,419 compare points from random simulation. Our
   equivalence check proves the final netlist equal to the RTL.
-- The model of ``axi_rready`` is 14.5 ps pessimistic on hold at SS against the flat layout (7.2 ps at FF). The
-  router's timer counts a gate's inputs that carry one signal as switching together, which shortens their
-  least delay, and the model writer applies that reduction on this path where the flat timing does not. With it
-  off in the writer and in both read-back sessions, every port agrees within 0.9 ps. A parent that meets hold on
-  the model meets it on the layout (run records "Release run of R5" and "Release run of R6").
+- The read-back finds every port's model within 4.4 ps of the flat layout at SS and FF, and never more than
+  0.21 ps optimistic.
 - Every timing and power figure through the SRAMs is an estimate, because the macros have typical views only.
 
-An integration can start from the port list, the pin sides, the budgets and R7's views.
+An integration can start from the port list, the pin sides, the budgets and R8's views.

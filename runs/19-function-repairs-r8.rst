@@ -128,4 +128,91 @@ frames costs nothing there.
 Whole sign-off run
 ------------------
 
-RESULT
+The sign-off run of ``make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=6`` started at 00:40 and gave:
+
+::
+
+    SIGNOFF PASS sines_dtm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took 2 hours 59 minutes. The timing audit, which reads both modes, ended inside its five-hour time-out in
+both: its last pass in func finished about 2 hours 55 minutes after it started. ``--record`` wrote all 18
+figures to ``runs/signoff.csv``, the audit's four among them (103,675 timed end points, 18 exceptions over 2,306
+end points, 0.941 ns).
+
+=============  ========  ==========================================================================
+Check          Result    Note
+=============  ========  ==========================================================================
+lock           PASS      the copy of the locked limits equals the lock
+design         PASS      14 of 14
+size           PASS
+structure      PASS      38 unread inputs listed with reasons
+placement      PASS
+bench          PASS      15 of 15
+coverage       PASS      99.1% of lines, 94.7% of branches
+crossings      PASS      shift mode not searched
+equiv          PASS      6 of 6, scan_en and scan_mode held at 0, scan_out not compared
+lvs            PASS      SRAMs taken as their LEF pins (ASAP7 has no device-level deck)
+grid           PASS
+electrical     PASS      13 of 13
+parasitics     PASS
+slack          PASS      48 of 48, see below
+corners        PASS      11 of 11
+macros         PASS      15 of 15
+power          PASS      55.86 mW over the workload at TT
+rtl            PASS      7 of 7, 9,468 of 77,419 compare points from 20,000 random cycles
+ir             PASS      1.59% (11.1 mV) static drop
+routing        PASS      5 of 5
+drc            PASS      3 of 3
+gatesim        PASS      18 of 18
+mutants        PASS      90.0% of all, 85% of control; see below
+sdc            PASS      23 of 23
+exceptions     PASS      3 of 3
+clocks         PASS      28 of 28
+constrained    PASS      19 of 19
+goals          PASS      die area 39,604 um2 (at most 39,605), download 9 cycles a packet
+record         N/A       18 figures written to ``runs/signoff.csv`` (this run used ``--record``)
+=============  ========  ==========================================================================
+
+.. table:: Slack from the slack check, in ps
+
+   ======  ==============  ==============  ==============  ==============  ==============
+   Mode    Setup at SS     Hold at SS      Setup at FF     Hold at FF      Hold at TT
+   ======  ==============  ==============  ==============  ==============  ==============
+   func    +13.2           +23.4           +219.4          +7.2            +13.6
+   shift   +364.6          +23.4           +642.4          +7.2            +13.6
+   ======  ==============  ==============  ==============  ==============  ==============
+
+The worst setup end point at SS is ``u_switch.g_output[6].g_credit.sent[5]`` from ``u_switch.header_flits[95]``;
+R7 had +20.7 ps at ``u_link3.u_tx.tx_data[38]``. The worst hold at FF is a shift path inside the clock control.
+The coverage, IR and power figures above were read from a run of ``bench,coverage,ir,power,goals`` on the same
+build, since the whole run writes its figures only at its end.
+
+The views' read-back (``make check-views``) finds every port's model within 4.4 ps of the flat layout at SS
+(``axi_araddr[36]`` setup) and 2.6 ps at FF, and never more than 0.21 ps optimistic. R7's 14.5 ps of
+pessimism at ``axi_rready`` hold does not appear on R8.
+
+Mutants
+-------
+
+The whole run's mutation check caught 27 of 30 mutants of its sample and 17 of 20 control mutants. Two
+survivors were new, both in the switch's reservations:
+
+- In the reservation arbiter of output 3 (die 2, command class), bit 1 of the lowest-bit search inverted. The
+  local access port, when first in line, then gets a reservation with no holder, so it never holds one toward
+  die 2 and the class loses every other allocation cycle. The credits run now sends a line from the local access
+  port to die 2 under a stream of 2-flit reads; with this mutant planted the line waits more than 309 cycles and
+  the run fails.
+- The host output's response reservation kept until a grant, whether or not its holder still waits. At the host
+  output a waiting response leaves only by that grant, so the ports cannot show it there; the specification's
+  Verification section gives the reason. The credits run now lets an output die with both its reservations held
+  and checks that traffic flows once it comes back, which catches the same change at any output that can die,
+  and the switch's unit bench catches it at every output (``make unit-mutants``).
+
+A run of the lock, design, bench, mutant and coverage checks on commit 5578157, which holds these checks, caught
+28 of 30 (93.3%) and 17 of 20 control mutants (85%), with the five survivors that the specification lists.
+
+Still to run
+------------
+
+R8 passes sign-off, and release 1.1 is not stated until the release run (``signoff run signoff/sines_dtm.toml
+--release``) has been made on it, alone on the machine. Its audit alone took about three hours here.

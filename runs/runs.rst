@@ -5,7 +5,8 @@ One row for each run that decided something. Timing is core_clk at SS, 0.63 V, 1
 uncertainty, with ideal clocks before the tree and extracted parasitics after routing. Hold is at SS (R1 also has
 +6.3 ps at FF). Overflow counts tracks over the global router's adjusted capacity after its repairs, and DRC
 counts the detailed router's violations after the route closure stage. R7's global route keeps back less of M4
-to M7 than the runs before it (record "Hold buffers and routability: R7").
+to M7 than the runs before it (record "Hold buffers and routability: R7"). R8 carries the function repairs on
+R7's flow (record "Function repairs: R8").
 
 =====  ===================  ==================  ============  =========  =========  ========  =====  ================
 Run    Record               Stage reached       WNS (ps)      TNS (ns)   Hold (ps)  Overflow  DRC    Cells / area
@@ -35,6 +36,8 @@ R6     17-release-r6        GDS, sign-off and   +9.9          0          +22.9  
                             release PASS                                            tracks           19,976
 R7     18-release-r7        GDS, sign-off run   +14.6         0          +24.8      2         0      130,629 cells /
                             (audit timed out)                                       tracks           19,501
+R8     19-function-         GDS, sign-off run   +1.2          0          +24.6      26        0      132,859 cells /
+       repairs-r8           PASS                                                    tracks           20,061
 =====  ===================  ==================  ============  =========  =========  ========  =====  ================
 
 Synthesis areas are in um2 and include the 14 SRAM macros. S3's figures are the synthesis estimates for
