@@ -84,6 +84,7 @@ module cfg_regs
   logic acknowledge_sync;
   logic core_notice_sync;
   logic notice_ack_sync;
+  logic notice_done;      // this reset's notice was raised and acknowledged
 
   // CFG SIDE REGISTERS
   logic cfg_gclk;
@@ -231,11 +232,15 @@ module cfg_regs
   // The request is taken only after it has stayed high for three more cycles, because a cfg reset
   // clears the hold registers on the edge that drops the request. The last check sees the request
   // after that edge has passed both synchronizer stages.
+  // The reset notice keeps a four-phase handshake across resets. It rises, in or after a reset, only once
+  // the cfg side has withdrawn its acknowledge of the last notice, and falls only on an acknowledge of that
+  // rise. So the cfg side sees every notice, and no acknowledge of an earlier one ends the wait.
   always_ff @(posedge clk_free) begin
     if (core_rst) begin
       core_state <= C_WAIT_LOW;
       acknowledge <= 1'b0;
-      core_notice <= 1'b1;
+      notice_done <= 1'b0;
+      core_notice <= core_notice | ~notice_ack_sync;
       access_write <= 1'b0;
       access_addr <= '0;
       access_wdata <= '0;
@@ -243,15 +248,20 @@ module cfg_regs
       result_err <= 1'b0;
       settle <= '0;
     end else begin
-      if (notice_ack_sync) begin
-        core_notice <= 1'b0;
+      if (!notice_done) begin
+        if (!notice_ack_sync) begin
+          core_notice <= 1'b1;
+        end else if (core_notice) begin
+          core_notice <= 1'b0;
+          notice_done <= 1'b1;
+        end
       end
 
       case (core_state)
         // A request raised before the cfg side saw the notice is answered there with an error. It falls
-        // no later than the notice acknowledge rises, so the wait ends once the notice is withdrawn.
+        // no later than the notice acknowledge rises, so the wait ends once the notice is acknowledged.
         C_WAIT_LOW: begin
-          if (!core_notice && !request_sync) begin
+          if (notice_done && !request_sync) begin
             core_state <= C_IDLE;
           end
         end
