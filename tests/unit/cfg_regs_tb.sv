@@ -544,6 +544,134 @@ module cfg_regs_tb;
              held_count);
   endtask
 
+  // TWO CORE RESETS AGAINST A HELD REQUEST
+  // A write of DEAD_TIMEOUT is raised during a core reset and held. A second core reset of three core cycles
+  // begins at every core cycle from 0 to 80 after the first one ends, which sweeps it across the cycles in which
+  // the cfg side withdraws its acknowledge of the first reset's notice. The write is either acknowledged with
+  // cfg_err and not performed once the second reset has begun, or acknowledged without it and performed once.
+  int dead_writes = 0;               // times dead_timeout took watch_value
+  logic [15:0] watch_value = '0;
+
+  // Whether the core entered its last reset with its notice withdrawn and the acknowledge still high, and then
+  // the edge at which the cfg side saw the next notice rise and the last edge before it that withdrew the
+  // acknowledge
+  bit stale_ack_at_reset = 1'b0;
+  int core_resets = 0;
+  int last_ack_fall = 0;
+  int ack_fall_edge = 0;
+  int notice_seen_edge = 0;
+  bit seen_pending = 1'b0;
+
+  always @(posedge core_rst) begin
+    core_resets++;
+    stale_ack_at_reset = !u_dut.core_notice && u_dut.notice_ack_sync;
+    seen_pending = stale_ack_at_reset;
+  end
+
+  always @(negedge u_dut.notice_ack) begin
+    last_ack_fall = cfg_edges;
+  end
+
+  always @(posedge u_dut.core_notice_sync) begin
+    if (seen_pending) begin
+      notice_seen_edge = cfg_edges;
+      ack_fall_edge = last_ack_fall;
+      seen_pending = 1'b0;
+    end
+  end
+
+  always @(dead_timeout) begin
+    if (dead_timeout === watch_value) begin
+      dead_writes++;
+    end
+  end
+
+  task automatic test_core_reset_twice();
+    logic [31:0] data;
+    logic err;
+    logic acked;
+    logic [15:0] value;
+    int writes_at_second;
+    int after_second;
+    int pending_count;
+    int performed_count;
+    int rise_edge;
+    int withdraw;
+    int seen;
+    int withdraw_min;
+    int withdraw_max;
+    int seen_min;
+    int seen_max;
+    int resets_before;
+
+    pending_count = 0;
+    performed_count = 0;
+    withdraw_min = 1000;
+    withdraw_max = 0;
+    seen_min = 1000;
+    seen_max = 0;
+    for (int gap = 0; gap <= 80; gap++) begin
+      value = 16'(300 + gap);
+      watch_value = value;
+      dead_writes = 0;
+      writes_at_second = 0;
+      resets_before = core_resets;
+      @(negedge cfg_clk);
+      core_rst_n = 1'b0;
+      fork
+        begin
+          repeat (2) @(negedge cfg_clk);
+          request_begin(1'b1, REG_DEAD_TIMEOUT, 32'(value));
+          request_end(data, err, acked);
+        end
+        begin
+          repeat (26) @(negedge core_clk);
+          core_rst_n = 1'b1;
+          rise_edge = cfg_edges;
+          repeat (gap) @(negedge core_clk);
+          writes_at_second = dead_writes;
+          core_rst_n = 1'b0;
+          repeat (3) @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      join
+      after_second = dead_writes - writes_at_second;
+      // A second reset that the core entered before the acknowledge was withdrawn is seen a few edges after the
+      // withdrawal.
+      if (core_resets == resets_before + 2 && stale_ack_at_reset) begin
+        withdraw = ack_fall_edge - rise_edge;
+        seen = notice_seen_edge - ack_fall_edge;
+        withdraw_min = (withdraw < withdraw_min) ? withdraw : withdraw_min;
+        withdraw_max = (withdraw > withdraw_max) ? withdraw : withdraw_max;
+        seen_min = (seen < seen_min) ? seen : seen_min;
+        seen_max = (seen > seen_max) ? seen : seen_max;
+        check(seen >= 2 && seen <= 4,
+              $sformatf("gap %0d: second reset seen at cfg edge %0d after the acknowledge was withdrawn", gap,
+                        seen));
+      end
+      check(acked, $sformatf("gap %0d: no acknowledge", gap));
+      check(dead_writes <= 1, $sformatf("gap %0d: write performed %0d times", gap, dead_writes));
+      if (err) begin
+        check(after_second == 0,
+              $sformatf("gap %0d: write acknowledged with cfg_err and performed after the second core reset",
+                        gap));
+        pending_count++;
+      end else begin
+        check(dead_writes == 1, $sformatf("gap %0d: write acknowledged without cfg_err and not performed", gap));
+        performed_count++;
+      end
+      expect_read(REG_DEAD_TIMEOUT, (after_second == 1) ? 32'(value) : 32'd8192,
+                  $sformatf("DEAD_TIMEOUT after two core resets %0d core cycles apart, cfg_err %b", gap, err));
+    end
+    $display("cfg_regs_tb: two core resets, %0d writes answered with cfg_err, %0d performed", pending_count,
+             performed_count);
+    check(seen_max > 0, "no second reset began before the acknowledge was withdrawn");
+    $display("cfg_regs_tb: acknowledge withdrawn at cfg edge %0d to %0d after core_rst_n rose,", withdraw_min,
+             withdraw_max);
+    $display("cfg_regs_tb: a second reset begun before that was seen %0d to %0d edges after it", seen_min,
+             seen_max);
+  endtask
+
   // SEQUENCE
   initial begin
     reset_all();
@@ -553,6 +681,7 @@ module cfg_regs_tb;
     test_gate();
     test_resets();
     test_core_reset_sweep();
+    test_core_reset_twice();
 
     $display("cfg_regs_tb: %0d checks", checks);
     if (errors != 0) begin

@@ -1154,6 +1154,119 @@ module probe_tb;
              held_count);
   endtask
 
+  // Whether the core entered its last reset with its notice withdrawn and the acknowledge still high, and then
+  // the edge at which the probe side saw the next notice rise and the last edge before it that withdrew the
+  // acknowledge
+  bit stale_ack_at_reset = 1'b0;
+  int core_resets = 0;
+  int last_ack_fall = 0;
+  int ack_fall_edge = 0;
+  int notice_seen_edge = 0;
+  bit seen_pending = 1'b0;
+
+  always @(posedge core_rst) begin
+    core_resets++;
+    stale_ack_at_reset = !u_probe_sync.core_notice && u_probe_sync.notice_ack_sync;
+    seen_pending = stale_ack_at_reset;
+  end
+
+  always @(negedge u_probe_sync.notice_ack) begin
+    last_ack_fall = probe_edges;
+  end
+
+  always @(posedge u_probe_sync.core_notice_sync) begin
+    if (seen_pending) begin
+      notice_seen_edge = probe_edges;
+      ack_fall_edge = last_ack_fall;
+      seen_pending = 1'b0;
+    end
+  end
+
+  // TWO CORE RESETS AGAINST A HELD ACCESS
+  // A DRW write is made during a core reset and held. The reset ends ten core cycles after the write, and a
+  // second core reset of three core cycles begins at every core cycle from 0 to 6 probe cycles after that, which
+  // sweeps it across the cycles in which the probe side withdraws its acknowledge of the first reset's notice. The
+  // write either ends with STICKYERR and is not performed once the second reset has begun, or ends without it and
+  // is performed once.
+  task automatic test_core_reset_twice();
+    logic [31:0] data;
+    logic [2:0] ack;
+    logic [31:0] ctrl_stat;
+    int sent_before;
+    int sent_at_second;
+    int pending_count;
+    int performed_count;
+    bit performed_after;
+    int resets_before;
+    int rise_edge;
+    int withdraw;
+    int seen;
+    int withdraw_min;
+    int withdraw_max;
+    int seen_min;
+    int seen_max;
+
+    pending_count = 0;
+    performed_count = 0;
+    withdraw_min = 1000;
+    withdraw_max = 0;
+    seen_min = 1000;
+    seen_max = 0;
+    for (int gap = 0; gap <= 6 * probe_half; gap++) begin
+      ap_write(0, AP_CSW, 32'hC300_0002);
+      set_tar(0, 64'h1000);
+      select_ap(0, AP_DRW);
+      sent_before = commands;
+      resets_before = core_resets;
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      swd(1'b1, 1'b0, AP_DRW[3:2], 32'hBEEF_0000 + 32'(gap), ack, data);
+      check(ack == ACK_OK, $sformatf("gap %0d: DRW write during a core reset: ACK %b", gap, ack));
+      repeat (10) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      rise_edge = probe_edges;
+      repeat (gap) @(negedge core_clk);
+      sent_at_second = commands;
+      core_rst_n = 1'b0;
+      repeat (3) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      wait_access_end(ack);
+      dp_read(DP_CTRL_STAT, ctrl_stat);
+      performed_after = commands > sent_at_second;
+      // A second reset that the core entered before the acknowledge was withdrawn is seen a few edges after the
+      // withdrawal.
+      if (core_resets == resets_before + 2 && stale_ack_at_reset) begin
+        withdraw = ack_fall_edge - rise_edge;
+        seen = notice_seen_edge - ack_fall_edge;
+        withdraw_min = (withdraw < withdraw_min) ? withdraw : withdraw_min;
+        withdraw_max = (withdraw > withdraw_max) ? withdraw : withdraw_max;
+        seen_min = (seen < seen_min) ? seen : seen_min;
+        seen_max = (seen > seen_max) ? seen : seen_max;
+        check(seen >= 2 && seen <= 4,
+              $sformatf("gap %0d: second reset seen at probe edge %0d after the acknowledge was withdrawn", gap,
+                        seen));
+      end
+      check((ctrl_stat & ~32'h20) == 32'h0, $sformatf("gap %0d: CTRL/STAT %h", gap, ctrl_stat));
+      check(commands <= sent_before + 1, $sformatf("gap %0d: write performed twice", gap));
+      if (ctrl_stat[5]) begin
+        check(!performed_after,
+              $sformatf("gap %0d: write ended with STICKYERR and was performed after the second core reset", gap));
+        pending_count++;
+        dp_write(DP_ABORT, 32'h4);
+      end else begin
+        check(commands == sent_before + 1, $sformatf("gap %0d: write lost without STICKYERR", gap));
+        performed_count++;
+      end
+    end
+    $display("probe_tb: two core resets, %0d writes ended with STICKYERR, %0d performed", pending_count,
+             performed_count);
+    check(seen_max > 0, "no second reset began before the acknowledge was withdrawn");
+    $display("probe_tb: acknowledge withdrawn at probe edge %0d to %0d after core_rst_n rose,", withdraw_min,
+             withdraw_max);
+    $display("probe_tb: a second reset begun before that was seen %0d to %0d edges after it", seen_min,
+             seen_max);
+  endtask
+
   // JTAG TESTS
   task automatic test_jtag();
     logic [31:0] data;
@@ -1264,6 +1377,7 @@ module probe_tb;
     test_swd_sticky_flags();
     test_swd_resets();
     test_core_reset_sweep();
+    test_core_reset_twice();
 
     // probe_swd_sel is static, so the probe domain is reset around its change.
     @(negedge probe_clk);
