@@ -132,6 +132,9 @@ Link peers
 - Its response receive buffer must hold at least 2 flits, one longest response.
 - The adapters must hold a flit while ready is low and must not add more than 15 cycles of delay in the flit and
   status directions together.
+- While it waits for credits or for acknowledgements it must repeat its last status frame at least every 16
+  cycles, as the block's links do, since the block sends its counts again only after two repeats of the peer's
+  frame.
 
 
 Power

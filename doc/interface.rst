@@ -266,7 +266,8 @@ last frame every 16 cycles while its region is awake. It keeps its region awake 
 sent twice since they last changed, so a damaged last frame is repaired before the link sleeps. A link also sends
 its counts again once two good frames that repeat the peer's last good frame have arrived since its own last frame.
 A peer that waits awake for counts that reached it damaged thus gets them after its second repeat, while a
-settling peer repeats its counts only once and idle links stay quiet.
+settling peer repeats its counts only once and idle links stay quiet. A link that waits for credits or for
+acknowledgements keeps its region awake, so it repeats its frame every 16 cycles.
 
 Credits
 -------
@@ -731,9 +732,10 @@ any order. The block sinks every response to the host.
   then discarded) or the link re-initializes. A late response therefore never completes a newer command, and the
   die goes on with the slots it has left. Die 0 (the local access port) has no link to re-initialize, so apart
   from a late response only a core reset frees its quarantined slots.
-- A command waits for a tag at the head of its queue. When its die has had no free slot for RSP_TIMEOUT cycles of
-  that wait in a row, the host port discards the command, and every later command toward that die until a slot
-  is free again. Such a command retires with TIMEOUT and counts as a response timeout.
+- A command waits for a tag at the head of its queue. When the slot at the tail of its die's ring has not been
+  free for RSP_TIMEOUT cycles of that wait in a row, the host port discards the command, and every later command
+  toward that die until that slot is free again. A slot that a late response frees after the tail has passed it
+  is taken when the tail comes round again. Such a command retires with TIMEOUT and counts as a response timeout.
 - A response whose tag is not outstanding is discarded and counted in ERR_COUNT.
 - When a link leaves UP, every outstanding command of that die retires with LINK_DOWN, in order, and its
   quarantined slots are freed. A response that has not reached the host port when its link leaves UP is

@@ -609,9 +609,9 @@ d81b286   ``probe_sync`` and ``cfg_regs``: after a core reset the core side wait
 f914d86   ``scoreboard``: the tail of a die's ring passes quarantined slots, and the head passes slots
           that hold no command. A timed-out slot had blocked its die's ring until a late response or a
           re-initialization, and with it the probe port and every download.
-626d0f2   ``host_port``, ``scoreboard`` and ``sines_dtm``: a command whose die has had no free tag for
-          RSP_TIMEOUT cycles is discarded with TIMEOUT, and so are later ones toward that die until a tag
-          is free. A command without a tag had held the queue that serves every die.
+626d0f2   ``host_port``, ``scoreboard`` and ``sines_dtm``: a command that has waited RSP_TIMEOUT cycles
+          for the slot at its die's tail is discarded with TIMEOUT, and so are later ones toward that die
+          until that slot is free. A command without a tag had held the queue that serves every die.
 97c4393   ``scoreboard``: the switch's take selects last between values built from the slot states, to
           keep the ring's new logic off the switch's pop path.
 ee312ee   ``host_port``: the tag-wait counters start from a registered flag. Synthesis had left them
