@@ -813,19 +813,22 @@ Core reset alone
   beats. A DL_STATUS read already accepted is answered OKAY with bit 32 set. Once the fab_clk side has seen the
   reset, no new AXI address or data is taken until the core is out of reset and the crossing is re-established.
 - The probe side and the cfg side each see the core reset at the third or fourth rising edge of their own clock
-  after ``core_rst_n`` falls, or one edge later when a synchronizer settles late. A request that a side raised
-  before it saw the reset is pending. The core takes only requests raised later and holds them until it is out of
-  reset, so a pending request is never performed after the reset.
-- The probe side raises the request of an AP access at the third rising edge of probe_clk after the one that
-  starts the access. That is the edge that samples the data parity bit of an SWD write, the edge at which the
-  block starts to drive the ACK of an SWD read, or the edge that leaves Update-DR. An AP access whose request the
-  probe side raised before it saw the core reset (at the latest at the third rising edge of probe_clk after
-  ``core_rst_n`` falls) is pending and ends with STICKYERR set. It may have been performed before the reset. A
-  later one is held and performed, and AP accesses and RDBUFF reads are answered WAIT meanwhile.
+  after ``core_rst_n`` falls, or one edge later when a synchronizer settles late. A side withdraws its acknowledge
+  of a core reset at the third or fourth edge after ``core_rst_n`` rises. A core reset that begins before that
+  withdrawal reaches the core is seen at the second to fourth edge after the withdrawal instead. A request that a
+  side raised before it saw the reset is pending. The core takes only requests raised later and holds them until it
+  is out of reset, so a pending request is never performed after the reset.
+- The probe side raises the request of an AP access at the third rising edge of probe_clk after the one that starts
+  the access. That is the edge that samples the data parity bit of an SWD write, the edge at which the block starts
+  to drive the ACK of an SWD read, or the edge that leaves Update-DR. An AP access whose request the probe side
+  raised before it saw the core reset (at the latest at the third rising edge of probe_clk after ``core_rst_n``
+  falls, or after the withdrawal above) is pending and ends with STICKYERR set. It may have been performed before
+  the reset. A later one is held and performed, and AP accesses and RDBUFF reads are answered WAIT meanwhile.
 - The cfg side raises a register request at the rising edge of cfg_clk after the one that first samples
   ``cfg_req`` high. A register request that the cfg side raised before it saw the core reset (``cfg_req`` first
-  sampled high at the latest at the second rising edge of cfg_clk after ``core_rst_n`` falls) is pending and is
-  acknowledged with ``cfg_err`` = 1 and ``cfg_rdata`` = 0. A later one is held and performed.
+  sampled high at the latest at the second rising edge of cfg_clk after ``core_rst_n`` falls, or after the
+  withdrawal above) is pending and is acknowledged with ``cfg_err`` = 1 and ``cfg_rdata`` = 0. A later one is held
+  and performed.
 
 Fab reset alone
 ---------------

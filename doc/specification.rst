@@ -544,7 +544,8 @@ fails.
 Every die model and the local access port model check each packet's header fields, length and download line
 address against the Sines-DTM interface. Unit benches cover the link (error injection, resets on either end,
 credit exhaustion and the counterexamples of the models), the switch, the memory units, the AP bank and the
-control units.
+control units. The probe and register benches sweep a second core reset across the cycles after a first one in
+which a request is held.
 Our scripts also run a scan shift simulation through every chain and a short four-state simulation in which no
 control output is unknown after reset.
 
@@ -634,4 +635,9 @@ dde504d   ``crossbar`` keeps one reservation per output and class, given in roun
           waiting requester whether its credits suffice or not, and its room flags cover a pending charge
           of one or two flits. Short packets had starved a longer one for as long as they kept coming, and
           header-only packets left an output at half rate.
+55f0231   ``probe_sync`` and ``cfg_regs`` keep the reset notice a four-phase handshake across resets: it
+          rises only once the far side has withdrawn its acknowledge of the last notice, and falls only on
+          an acknowledge of that rise. A second core reset that ended before that withdrawal had its notice
+          cleared by the stale acknowledge, so a held request could be answered with an error and still
+          performed.
 ========  ===========================================================================================
