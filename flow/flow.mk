@@ -132,17 +132,20 @@ $(PLACED_DEF): $(FLOW_BUILD)/floorplan/sines_dtm.def
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || { tail $(FLOW_BUILD)/picture.log; exit 1; }
 
-# The floorplan check runs on the layout, and on two cases that it must refuse, each for its own fault: a turned
-# macro, and a wake flop beyond its reach from the gate.
+# The floorplan check runs on the layout, and on three cases that it must refuse, each for its own fault: a turned
+# macro, a wake flop beyond its reach from the gate, and a pending row for a utilization that is met. A utilization
+# miss passes only as pending, with its row in tb/pending.
 bad_floorplan = ! python3 scripts/check_floorplan.py --placed tests/cases/$(1)/placed.def \
 	  --floorplan tests/cases/$(1)/floorplan.def --settings tests/cases/$(1)/config.mk --lef $(FLOW_LEFS) \
+	  $(if $(wildcard tests/cases/$(1)/pending),--pending tests/cases/$(1)/pending) \
 	  > $(FLOW_BUILD)/check_floorplan_$(1).log && \
 	grep -q "$(2)" $(FLOW_BUILD)/check_floorplan_$(1).log && echo "check_floorplan: $(1) is refused, as it must be"
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --placed $(PLACED_DEF) --floorplan $(FLOW_BUILD)/floorplan/sines_dtm.def \
-	  --settings flow/config.mk --lef $(FLOW_LEFS)
+	  --settings flow/config.mk --lef $(FLOW_LEFS) $(if $(wildcard tb/pending),--pending tb/pending)
 	$(call bad_floorplan,floorplan_turned_macro,is turned (W))
 	$(call bad_floorplan,floorplan_far_wake_flop,wake flop .* more than 250 um)
+	$(call bad_floorplan,floorplan_pending_met,lists check_floorplan: remove the row)
 
 # EQUIVALENCE
 equiv: $(PLACED_DEF)

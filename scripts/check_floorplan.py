@@ -10,9 +10,9 @@ LINK_FIELDS = [
 ]
 WEST_PREFIXES = ("lap_", "axi_", "cfg_", "probe_", "scan_", "core_clk", "fab_clk", "core_rst_n", "fab_rst_n")
 FLIPS = {"N", "FN", "S", "FS"}
-# The outline was frozen at 53% of the RTL-freeze netlist and fits between the link adapters. The function
-# repairs after freeze fill it to 56.1%, so the window reaches 57% and no further.
-UTILIZATION = (0.50, 0.57)
+# The specification's 53% starting utilization, to a point either way
+UTILIZATION = (0.52, 0.54)
+PENDING_KEY = "check_floorplan"
 ASPECT = (1.95, 2.05)
 SCAN_CHAINS = 19
 REGIONAL_GATES = 5
@@ -126,8 +126,10 @@ def check(args):
     floorplan_core = core_box(floorplan_rows, int(round(0.27 * floorplan_dbu)))
     core_area = (floorplan_core[2] - floorplan_core[0]) * (floorplan_core[3] - floorplan_core[1]) / floorplan_dbu ** 2
     utilization = area / core_area
+    utilization_miss = None
     if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
-        failures.append(f"utilization at the floorplan is {100 * utilization:.1f}%, outside 50% to 57%")
+        utilization_miss = (f"utilization at the floorplan is {100 * utilization:.1f}%, outside "
+                            f"{100 * UTILIZATION[0]:.0f}% to {100 * UTILIZATION[1]:.0f}%")
 
     # MACROS
     placed = components(found.get("COMPONENTS", []))
@@ -272,7 +274,22 @@ def check(args):
     if not layer or layer.group(1) != "M7":
         failures.append("MAX_ROUTING_LAYER is not M7")
 
-    return failures, utilization, core_width, core_height
+    return failures, utilization_miss, utilization, core_width, core_height
+
+
+def pending_reason(path):
+    """The reason of the pending row for this check, or None. Each row is a key and its reason."""
+    reason = None
+    with open(path) as rows:
+        for number, line in enumerate(rows, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            words = line.split(None, 1)
+            if len(words) < 2:
+                raise SystemExit(f"check_floorplan: {path}:{number}: a pending row without a reason")
+            if words[0] == PENDING_KEY:
+                reason = words[1].strip()
+    return reason
 
 
 def main():
@@ -281,14 +298,28 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, before placement")
     parser.add_argument("--settings", required=True, help="the flow's settings (config.mk)")
     parser.add_argument("--lef", required=True, nargs="+", help="technology, cell and macro LEF files")
+    parser.add_argument("--pending", help="pending list, whose row " + PENDING_KEY + " lists a utilization miss")
     args = parser.parse_args()
-    failures, utilization, width, height = check(args)
+    failures, utilization_miss, utilization, width, height = check(args)
     print(f"check_floorplan: core {width:.1f} x {height:.1f} um, {100 * utilization:.1f}% at the floorplan")
+    # A utilization miss stands as pending only with its row, and a row under which nothing fails is an error.
+    reason = pending_reason(args.pending) if args.pending else None
+    pending = None
+    if utilization_miss and reason:
+        pending = f"{utilization_miss} ({args.pending}: {reason})"
+    elif utilization_miss:
+        failures.append(utilization_miss)
+    elif reason:
+        failures.append(f"utilization at the floorplan is met, but {args.pending} lists {PENDING_KEY}: remove the row")
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures:
         sys.exit(1)
-    print("check_floorplan: passed")
+    if pending:
+        print(f"PENDING: {pending}")
+        print("check_floorplan: passed but for the pending item")
+    else:
+        print("check_floorplan: passed")
 
 
 if __name__ == "__main__":
