@@ -86,6 +86,9 @@ export HOLD_SLACK_MARGIN = 5
 # needs this much setup slack at SS to add a buffer.
 export HOLD_ECO_MARGIN = 5
 export HOLD_ECO_SETUP_MARGIN = 30
+# The same ECO swaps the cells of every setup path below SETUP_ECO_MARGIN at SS to their SLVT twins, which keep
+# footprint and pins. R9's detailed route ended with one end point 2.5 ps short of setup.
+export SETUP_ECO_MARGIN = 5
 
 # GLOBAL AND DETAILED ROUTING
 # The stock global route repairs slew, setup and hold at both corners on its parasitics.

@@ -1,9 +1,9 @@
-# PORT BUFFER AND HOLD ECO
+# PORT BUFFER, SETUP AND HOLD ECO
 # Hold repair after the tree may move a port's loads off its buffer and then remove the buffer, which leaves a
 # port that meets logic directly. Such ports get a buffer back on the routed database. The routed layout is
-# then extracted, and every end point whose hold slack at either corner is below HOLD_ECO_MARGIN gets hold
-# buffers in front of it: the global route's repair works on estimated wires, and R7's first build came out of
-# routing with two die link inputs at -1.1 ps at FF.
+# then extracted. Setup paths below SETUP_ECO_MARGIN get SLVT cells, and every end point whose hold slack at
+# either corner is below HOLD_ECO_MARGIN gets hold buffers in front of it: the global route's repair works on
+# estimated wires, and R7's first build came out of routing with two die link inputs at -1.1 ps at FF.
 read_db $::env(FLOW_DB)
 define_corners slow fast
 foreach library $::env(FLOW_SLOW_LIBS) {
@@ -105,20 +105,60 @@ if {$count > 0} {
   eco_place_and_route $port_cells $touched
 }
 
-# HOLD
-# Each round extracts the layout as routed and puts a hold buffer in front of every end point below the
-# margin at either corner, then places and routes them. A buffer goes in only where the end point keeps
-# HOLD_ECO_SETUP_MARGIN of setup slack at SS.
+# SETUP
+# Every end point below SETUP_ECO_MARGIN at SS has the cells of its worst path swapped to their SLVT twins.
+# A twin keeps the footprint and the pins, so no cell moves and no wire changes. Each round extracts the
+# layout first; the hold rounds below then see the faster cells.
 set dbu [$block getDbUnitsPerMicron]
-set hold_master BUFx2_ASAP7_75t_R
-set hold_count 0
 set spef [file rootname $::env(FLOW_DB)]_eco.spef
 define_process_corner -ext_model_index 0 X
-for {set round 1} {$round <= 4} {incr round} {
+proc extract_for_eco {spef} {
   extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
   write_spef $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
+}
+set swap_count 0
+for {set round 1} {$round <= 3} {incr round} {
+  extract_for_eco $spef
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max $::env(SETUP_ECO_MARGIN) \
+    -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  puts "setup eco: round $round, [llength $paths] end points below $::env(SETUP_ECO_MARGIN) ps"
+  if {![llength $paths]} break
+  set swapped 0
+  foreach path $paths {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set names {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [get_property $pin instance]]
+      set name [[$inst getMaster] getName]
+      if {![regsub {_75t_[RL]$} $name _75t_SL twin]} continue
+      set master [[ord::get_db] findMaster $twin]
+      if {$master eq "NULL"} continue
+      $inst swapMaster $master
+      lappend names [$inst getName]
+    }
+    puts [format "setup eco: %s at %.1f ps, %d cells to SLVT" $endpoint [sta::time_sta_ui [$path slack]] \
+      [llength $names]]
+    incr swapped [llength $names]
+  }
+  incr swap_count $swapped
+  if {!$swapped} break
+}
+set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1] 0]
+puts [format "setup eco: %d cells swapped to SLVT, worst setup at SS %.1f ps" $swap_count \
+  [sta::time_sta_ui [$worst slack]]]
+
+# HOLD
+# Each round extracts the layout as routed and puts a hold buffer in front of every end point below the
+# margin at either corner, then places and routes them. A buffer goes in only where the end point keeps
+# HOLD_ECO_SETUP_MARGIN of setup slack at SS.
+set hold_master BUFx2_ASAP7_75t_R
+set hold_count 0
+for {set round 1} {$round <= 4} {incr round} {
+  extract_for_eco $spef
   set failing {}
   foreach corner {fast slow} {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::env(HOLD_ECO_MARGIN) \

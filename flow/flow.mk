@@ -213,9 +213,10 @@ $(ROUTED_DEF): $(CTS_DEF) $(STAMPS)/route.sha256
 	  FLOW_SLOW_LIBS='$(FLOW_LAYOUT_LIBS) $(FLOW_MACRO_LIBS)' FLOW_FAST_LIBS='$(FLOW_FAST_LIBS)' \
 	  FLOW_SDC=constraints/func.sdc HOLD_ECO_MARGIN=$(call flow_setting,HOLD_ECO_MARGIN) \
 	  HOLD_ECO_SETUP_MARGIN=$(call flow_setting,HOLD_ECO_SETUP_MARGIN) \
+	  SETUP_ECO_MARGIN=$(call flow_setting,SETUP_ECO_MARGIN) \
 	  $(shell command -v $(PNR)) -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl \
 	  > $(FLOW_BUILD)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco.log; exit 1; }
-	grep "port buffer eco:\|hold eco:" $(FLOW_BUILD)/eco.log
+	grep "port buffer eco:\|setup eco:\|hold eco:" $(FLOW_BUILD)/eco.log
 	$(call route_closure,eco)
 	FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_OUT=$(FLOW_BUILD)/route.tmp $(FLOW_STAGE_REPORT) \
 	  > $(FLOW_BUILD)/route_report.log 2>&1 || { tail -20 $(FLOW_BUILD)/route_report.log; exit 1; }
