@@ -147,7 +147,7 @@ for {set round 1} {$round <= 3} {incr round} {
   incr swap_count $swapped
   if {!$swapped} break
 }
-set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1] 0]
+set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
 puts [format "setup eco: %d cells swapped to SLVT, worst setup at SS %.1f ps" $swap_count \
   [sta::time_sta_ui [$worst slack]]]
 
