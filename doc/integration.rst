@@ -29,24 +29,24 @@ Clocks
 - Each die link adapter and the local access port must be clocked from core_clk with the block's mean register
   arrival as reference, since the port budgets count from it.
 
-The clock arrivals inside the block, from each clock pin, were measured on the routed and extracted layout R8
+The clock arrivals inside the block, from each clock pin, were measured on the routed and extracted layout R9
 by our clock check in its ``make signoff`` (``make checks``), with the constraints' derates. The port registers
 are those that capture from an input or launch to an output.
 
-.. table:: Clock arrival at the registers (R8), in ps
+.. table:: Clock arrival at the registers (R9), in ps
 
    =============  ==========  ==========  ====================  ====================  ===========
    Clock          Mean at SS  Mean at FF  Port registers at SS  Port registers at FF  Clock pins
    =============  ==========  ==========  ====================  ====================  ===========
-   ``core_clk``   257.3       160.5       247.1 to 265.4        147.0 to 171.7        23,507
-   ``fab_clk``    143.2       80.8        140.9 to 146.9        79.0 to 86.3          761
-   ``cfg_clk``    97.8        54.6        91.2 to 98.6          52.8 to 55.1          104
-   ``probe_clk``  66.8        40.9        65.7 to 68.0          39.6 to 41.9          408
+   ``core_clk``   260.7       161.8       252.8 to 267.4        142.6 to 172.7        23,509
+   ``fab_clk``    140.9       78.5        138.6 to 143.9        74.5 to 86.6          761
+   ``cfg_clk``    109.3       62.2        108.2 to 117.8        61.4 to 68.2          104
+   ``probe_clk``  80.4        49.4        79.5 to 81.5          48.1 to 50.4          408
    =============  ==========  ==========  ====================  ====================  ===========
 
-The core_clk trunk reaches the five region gates in 27.3 to 28.1 ps at SS (14.8 ps at FF), and the registers and
-SRAMs behind them lie between 218.1 and 291.6 ps at SS, the SRAMs being the earliest, since each is clocked about
-40 ps ahead of its branch's registers for its hold. The handed-over clock reports give each region.
+The core_clk trunk reaches the five region gates in 27.3 to 27.6 ps at SS (14.0 to 14.3 ps at FF), and the
+registers and SRAMs behind them lie between 214.5 and 292.1 ps at SS, the SRAMs being the earliest, since each is
+clocked about 40 ps ahead of its branch's registers for its hold. The handed-over clock reports give each region.
 - In shift mode all four clock pins run at 100 MHz.
 
 
@@ -90,8 +90,8 @@ The probe budgets count from the probe clock pin because that clock arrives from
 the probe reset comes in with them. The SWD and TMS/TDI pins are timed against the falling edge, at which the host
 drives them and samples SWDIO, so 400 ps of the 20 ns period remain inside the block at 50 MHz. Hold is timed with
 the inputs arriving at the mean clock arrival (the probe pins and reset at the clock pin), through the drive-4
-buffer. The thinnest hold margin of R8 is 7.2 ps at FF in sign-off, on a shift path inside the clock control, and
-the routed layout's hold ECO holds every end point to 5 ps in the flow's own extraction, so a parent whose flat
+buffer. The thinnest hold margin of R9 is 6.3 ps at FF in sign-off, on a shift path inside the debug command queue,
+and the routed layout's hold ECO holds every end point to 5 ps in the flow's own extraction, so a parent whose flat
 timing reads a few picoseconds worse than the block's must add its own delay on its inputs. Inputs are timed as
 driven by a drive-4 buffer (``BUFx4``) and outputs as loaded with 4 fF. A parent with stronger loads or weaker
 drivers must buffer at the boundary. In shift mode every port gets 40% of the 10 ns period.
@@ -230,16 +230,16 @@ Status
 
 The RTL and the outline are frozen, with the changes since listed in the Sines-DTM specification, section RTL
 freeze. Release 1.0 is commit b4c3bcb, built as layout R6 (run record "Release run of R6"). The views above are now
-built from the layout R8, which carries ten repairs to the RTL and the functional constraints made since release
-1.0 (run record "Function repairs: R8"). ``make signoff`` built R8 from a clean checkout, with our checks, the
-views, the reports and the read-back all passing. Its whole sign-off run gave SIGNOFF PASS with 28 checks. The
-release run of R8 is still to be made, so release 1.1 is not stated and release 1.0 is the released block. These
-items remain:
+built from the layout R9, which carries eleven repairs to the RTL and the functional constraints made since release
+1.0 (run records "Function repairs: R8" and "Core reset crossings: R9"). ``make signoff`` built R9 from a clean
+checkout, with our checks, the views, the reports and the read-back all passing. Its whole sign-off run gave
+SIGNOFF PASS with 28 checks. The release run of R9 is still to be recorded, so release 1.1 is not stated and
+release 1.0 is the released block. These items remain:
 
-- The sign-off command's rtl check takes 9,468 of its 77,419 compare points from random simulation. Our
+- The sign-off command's rtl check takes 9,482 of its 77,425 compare points from random simulation. Our
   equivalence check proves the final netlist equal to the RTL.
-- The read-back finds every port's model within 4.4 ps of the flat layout at SS and FF, and never more than
-  0.21 ps optimistic.
+- The read-back finds every port's model within 6.9 ps of the flat layout at SS and 4.0 ps at FF, the model
+  being the pessimistic side, and never more than 0.18 ps optimistic.
 - Every timing and power figure through the SRAMs is an estimate, because the macros have typical views only.
 
-An integration can start from the port list, the pin sides, the budgets and R8's views.
+An integration can start from the port list, the pin sides, the budgets and R9's views.

@@ -56,7 +56,7 @@ Size
 The plan asked for about 50,000 standard-cell instances. Synthesis of commit c9c0217 gives 113,957 cells with the
 14 macros, of which 24,159 are flops (113,851 and 24,123 at commit 9bfa789, which the table counts), and no setting
 of ``OUTSTANDING`` brings it near the plan (see Pipelines). With the RTL changes since freeze, synthesis gives
-114,412 cells, 24,780 of them flops (R8). The table counts the synthesized netlist by unit with
+113,233 cells, 24,782 of them flops (R9). The table counts the synthesized netlist by unit with
 ``scripts/unit_cells.py``. Registers, macros and clock gates carry their unit's name, and any other cell is counted
 with the unit of the nearest named cell that it drives.
 
@@ -356,10 +356,10 @@ middle.
 Frozen outline
 --------------
 
-The outline was frozen at RTL freeze, when the synthesized netlist held 15,655 um2 of standard cells and 4,401
-um2 of macros, which filled 53% of the core below. The RTL changes since then bring the standard cells to 16,625
-um2, and R8 fills 56.1% of the core at the floorplan. The core is twice as wide as it is tall, its height is a whole number of
-rows, and a margin of eight rows separates it from the die edge on every side.
+The outline was frozen at RTL freeze, when the synthesized netlist held 15,655 um2 of standard cells and 4,401 um2
+of macros, which filled 53% of the core below. The RTL changes since then bring the standard cells to 16,594 um2,
+and R9 fills 56.0% of the core at the floorplan. The core is twice as wide as it is tall, its height is a whole
+number of rows, and a margin of eight rows separates it from the die edge on every side.
 
 =====  ==========  ===========  ==========
 Area   Width (um)  Height (um)  Area (um2)
@@ -423,21 +423,23 @@ Hold is checked at SS and FF with 10 ps of uncertainty. The macros need about 50
 clocked ahead of its branch's registers: the tree step moves its own leaf buffer up the branch, to the tree net
 that brings it nearest 40 ps before the mean of the branch's registers at SS (``CTS_MACRO_CLOCK_LEAD``), before
 the branches are balanced. The SRAMs' input paths had at least 123 ps of setup slack at SS and their reads 500 ps,
-and the tree's skew, macros counted, stays within 80 ps (73.5 ps at SS in R8). R8 keeps 617 hold buffers on macro
+and the tree's skew, macros counted, stays within 80 ps (77.6 ps at SS in R9). R9 keeps 672 hold buffers on macro
 inputs, against 2,834 in R6.
 
 A shift path from one scan flop to the next has no logic, so any clock arrival by which the capturing flop trails
 the launching one, and the 5% OCV on the clock paths that the two do not share, must be padded with hold
 buffers. The chains are therefore ordered again once the tree is built (see Scan in the integration notes).
 The die link inputs count from the mean clock arrival with no least delay, and their registers lie on the link
-branches, so each input still needs a hold buffer or two at FF: 3,034 of R8's 3,783 hold buffers. After routing,
+branches, so each input still needs a hold buffer or two at FF: 3,172 of R9's 3,984 hold buffers. After routing,
 the layout is extracted and every end point below the flow's 5 ps hold margin at either corner gets one more
 buffer (flow/eco.tcl).
 
 Cells
 -----
 
-We use RVT and LVT first and SLVT only where slack needs it, at most 35% of instances.
+We use RVT and LVT first and SLVT only where slack needs it, at most 35% of instances. After routing, the ECO
+swaps every cell of the worst path into an end point below 5 ps of setup at SS to its SLVT twin, which keeps the
+footprint and the pins (flow/eco.tcl).
 
 
 Idle power
@@ -565,12 +567,12 @@ seen at the block's ports, and no test can catch them there:
   grant, because receive buffers keep their packets over a link initialization and the regions stay awake while
   a head is valid.
 
-The switch's unit bench catches the last one at every output, and the credits run catches it at an output that
-dies with its reservations held. The AP bank's unit bench catches the two before it. It drives noise on the access fields in every cycle but that of
-the valid, offers the debug queue exactly the packet's length, one entry less or plenty, and checks every flit
-of 400 random packets. ``make unit-mutants`` (part of ``make test``) runs these three mutants in their RTL form
-against their benches and fails unless the bench fails on each. By the reasons above, the first two give the same outputs
-as the design, so no bench can catch them.
+The switch's unit bench catches the last one at every output, and the credits run catches it at an output that dies
+with its reservations held. The AP bank's unit bench catches the two before it. It drives noise on the access
+fields in every cycle but that of the valid, offers the debug queue exactly the packet's length, one entry less or
+plenty, and checks every flit of 400 random packets. ``make unit-mutants`` (part of ``make test``) runs these three
+mutants in their RTL form against their benches and fails unless the bench fails on each. By the reasons above, the
+first two give the same outputs as the design, so no bench can catch them.
 
 
 RTL freeze

@@ -6,7 +6,8 @@ uncertainty, with ideal clocks before the tree and extracted parasitics after ro
 +6.3 ps at FF). Overflow counts tracks over the global router's adjusted capacity after its repairs, and DRC
 counts the detailed router's violations after the route closure stage. R7's global route keeps back less of M4
 to M7 than the runs before it (record "Hold buffers and routability: R7"). R8 carries the function repairs on
-R7's flow (record "Function repairs: R8").
+R7's flow (record "Function repairs: R8"), and R9 the core reset crossings' repair with a setup ECO after routing
+(record "Core reset crossings: R9").
 
 =====  ===================  ==================  ============  =========  =========  ========  =====  ================
 Run    Record               Stage reached       WNS (ps)      TNS (ns)   Hold (ps)  Overflow  DRC    Cells / area
@@ -38,6 +39,8 @@ R7     18-release-r7        GDS, sign-off run   +14.6         0          +24.8  
                             (audit timed out)                                       tracks           19,501
 R8     19-function-         GDS, sign-off run   +1.2          0          +24.6      26        0      132,859 cells /
        repairs-r8           PASS                                                    tracks           20,061
+R9     20-core-reset-       GDS, sign-off run   +5.3          0          +22.4      32        0      132,055 cells /
+       crossings-r9         PASS                                                    tracks           20,096
 =====  ===================  ==================  ============  =========  =========  ========  =====  ================
 
 Synthesis areas are in um2 and include the 14 SRAM macros. S3's figures are the synthesis estimates for
