@@ -233,8 +233,8 @@ freeze. Release 1.0 is commit b4c3bcb, built as layout R6 (run record "Release r
 built from the layout R9, which carries eleven repairs to the RTL and the functional constraints made since release
 1.0 (run records "Function repairs: R8" and "Core reset crossings: R9"). ``make signoff`` built R9 from a clean
 checkout, with our checks, the views, the reports and the read-back all passing. Its whole sign-off run gave
-SIGNOFF PASS with 28 checks. The release run of R9 is still to be recorded, so release 1.1 is not stated and
-release 1.0 is the released block. These items remain:
+SIGNOFF PASS with 28 checks. Its release run passed on commit c0938e2, so release 1.1 is R9 at that commit (run
+record "Core reset crossings: R9"). These items remain:
 
 - The sign-off command's rtl check takes 9,482 of its 77,425 compare points from random simulation. Our
   equivalence check proves the final netlist equal to the RTL.

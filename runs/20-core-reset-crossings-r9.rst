@@ -191,4 +191,16 @@ between two registers of the debug command queue's prefetch stage (R8: +7.2 ps i
 Release run
 -----------
 
-The release run (``signoff run signoff/sines_dtm.toml --release``) on R9's build is still to be recorded.
+``signoff run signoff/sines_dtm.toml --release --out build/signoff/release -j 6`` ran on R9's build in a clone
+of commit c0938e2, beside the whole run, from 07:18, and ended at 10:21:
+
+::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sines_dtm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At that commit ``runs/signoff.csv`` still held R8's record, and all 20 compared figures lay within its tolerance.
+The run's figures equal the whole run's, which commit 6c483a6 then wrote to the record, so the release run judged
+the same layout and the same figures that the record now holds. The timing audit ended inside its time-out, its
+last check at 10,986 s. Release 1.1 is therefore R9 at commit c0938e2. The ``check_floorplan`` row of
+``tb/pending``, which names our own check, did not hold the release back.

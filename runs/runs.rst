@@ -39,8 +39,8 @@ R7     18-release-r7        GDS, sign-off run   +14.6         0          +24.8  
                             (audit timed out)                                       tracks           19,501
 R8     19-function-         GDS, sign-off run   +1.2          0          +24.6      26        0      132,859 cells /
        repairs-r8           PASS                                                    tracks           20,061
-R9     20-core-reset-       GDS, sign-off run   +5.3          0          +22.4      32        0      132,055 cells /
-       crossings-r9         PASS                                                    tracks           20,096
+R9     20-core-reset-       GDS, sign-off and   +5.3          0          +22.4      32        0      132,055 cells /
+       crossings-r9         release PASS                                            tracks           20,096
 =====  ===================  ==================  ============  =========  =========  ========  =====  ================
 
 Synthesis areas are in um2 and include the 14 SRAM macros. S3's figures are the synthesis estimates for
